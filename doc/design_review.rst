@@ -1,0 +1,166 @@
+=======================
+rle_slice design review
+=======================
+
+Before design work started, the plan was checked against the requirements
+by working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. Every fault in the table was shown with a
+failing case, and the plan was changed as stated. No requirement was
+relaxed. Cases DR-10 to DR-14 came from a second pass over the changed
+plan.
+
+The last column names the testbench run (``+test=NAME``) or sign-off run
+that covers each case. These runs are part of sign-off, and their results
+are recorded with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With full 32-byte output beats only, a counting stripe (0, 1, 2, ...)
+       gives fixed-delta runs of 4 or 5 bytes, so the first run's bytes wait
+       for later runs (about 770 cycles). A direct run at width 1 needs 240
+       values to fill its first beat (188 cycles). Both exceed the latency
+       cap of 152 cycles.
+     - high
+     - Any beat may carry 1 to 32 bytes. A run's header leaves as soon as
+       it is complete, and the funnel sends what it holds in any cycle in
+       which no new bytes arrive.
+     - ``latency``, ``basic``
+   * - DR-2
+     - The 24-cycle latency allowance was given to the percentile search and
+       selector alone, while the other stages outside the window read add 9
+       to 15 cycles. The first beat would leave at cycle 161 to 167 against
+       the cap of 152.
+     - high
+     - The 24 cycles are budgeted end to end (4 + 3 + 2 + 10 + 4 + 1
+       spare), and pass 1 may start while the last minimum and maximum
+       update settles.
+     - ``latency`` (``latency_cycles`` without back-pressure, at the final
+       LANES)
+   * - DR-3
+     - A gap-list macro has one write port, while pass 2 forms up to four
+       patch entries a cycle. Twelve outliers at positions 100 to 111 give
+       four entries in each of three cycles, entries are lost, and the run
+       does not decode.
+     - medium
+     - Entries alternate between the two gap-list macros behind an 8-entry
+       FIFO, and pass 2 stalls while it is full. The 32-cycle allowance of a
+       window covers the stalls.
+     - ``patched`` (25 patches in the first 28 values, and at the end of a
+       run)
+   * - DR-4
+     - A 512-value variable run followed by 1,200 values in repeats of four.
+       Repeat runs need no window, so the input never stalls, and about 280
+       descriptors (about 21,000 flops) would wait in the run queue.
+     - medium
+     - The run queue has a fixed depth of 8 to 16 entries, and the input
+       stalls when it is full.
+     - ``queue`` (long direct run, then many short repeats, with output
+       back-pressure)
+   * - DR-5
+     - A repeat that starts in the last lane of a beat and continues through
+       a one-value beat. A look-ahead of one beat cannot see that the value
+       starts a repeat, folds it into the variable run before it, and turns
+       a fixed-delta run of the reference writer into a longer direct run.
+     - high
+     - Look-ahead is counted in values. A value is decided once two later
+       values of the stripe, or its ``tlast``, have arrived.
+     - ``repeats`` (lane counts 1 to 3 without ``tlast`` around repeats),
+       the model's comparison with the ORC writer library
+   * - DR-6
+     - The mode is written to unsigned during stripe A and taken by stripe B
+       at once, while A's short repeat still waits in the run queue. A's
+       repeat of 5 is written ``00 05`` in place of ``00 0A``.
+     - high
+     - The mode is sampled at the stripe's first beat and travels with every
+       beat, descriptor and window record.
+     - ``modes`` (mode register written in every cycle of a stripe change)
+   * - DR-7
+     - With the reset registered at its pin, ``s_axis_tready`` and the
+       AXI4-Lite ready flops stay high for the first cycle of reset, so a
+       transfer is accepted while the logic behind the port is being reset.
+     - high
+     - The ready outputs are cleared at the same edge as the reset's pin
+       register.
+     - ``resets`` (each reset alone and together, in mid-traffic, in each
+       cycle of a transfer between clocks, an access in the first cycle
+       after each reset)
+   * - DR-8
+     - With ``scan_en`` held constant in the flow's constraints, every clock
+       gate's test enable is 1 in shift. The flow leaves gated registers
+       untimed, repairs no hold on chain links into them and never times the
+       ``scan_en`` tree. Sign-off at FF then fails links whose capture clock
+       is about 30 ps late.
+     - high
+     - The flow's constraints leave ``scan_en`` free with its 3.0 ns input
+       delay. Only the sign-off modes hold it (0 functional, 1 shift).
+     - ``signoff run`` shift mode, hold at FF, and the scan shift
+       simulation through every chain
+   * - DR-9
+     - The lane channels between paired window macros are about 10 um wide,
+       so their rows are under 14 um and the stock tap command leaves them
+       bare. Every channel cell is then more than 30 um from a tap along its
+       well.
+     - medium
+     - The floorplan script places taps in every channel row.
+     - ``signoff run --early`` tap check on the placed DEF, and the
+       floorplan check script
+   * - DR-10
+     - A triple at values 511 to 513 of a variable run with no earlier
+       triple. The reference writer closes the run at 512 and starts a new
+       run at 513. If look-ahead crossed the limit, a source pause of 1,000
+       cycles after value 512 would also hold the run past the latency cap.
+     - high
+     - A variable run closes at its 512th value unless values 510 to 512 are
+       equal. Look-ahead never crosses the limit.
+     - ``edges`` (triples at each position around the limit, a pause after
+       value 512)
+   * - DR-11
+     - An empty stripe (one beat with lane count 0 and ``tlast``), or a
+       zero-count ``tlast`` beat after a run that closed at 512 values, has
+       no legal output beat, so its ``tlast`` is lost.
+     - high
+     - A byte count of 0 is allowed on a beat with ``tlast``. An end of
+       stripe that no run carries travels through the run queue as its own
+       marker.
+     - ``edges``
+   * - DR-12
+     - Unsigned values from 2\ :sup:`63` up, compared as unsigned, make 0,
+       2\ :sup:`63`, 2\ :sup:`63` + 1, 2\ :sup:`63` + 3 a delta run that
+       decodes wrongly. The reference writer compares signed values in both
+       modes and writes the run as direct.
+     - high
+     - Minimum, maximum, order, deltas and the overflow test use signed
+       64-bit arithmetic in both modes.
+     - ``edges`` (unsigned vectors crossing 2\ :sup:`63`), the model's
+       comparison with the ORC writer library
+   * - DR-13
+     - Hold between the two clock pins was signed off with 8 ps of
+       uncertainty only, while the chip's branches, about 400 ps each, can
+       differ by about 40 ps at the pins at 5% OCV. Paths between the
+       domains and scan chains join flops of both clocks.
+     - high
+     - A skew of at most 40 ps between the pins is specified and given to
+       chip integration. The 40 ps is added to the setup and hold
+       uncertainty between the clocks in both modes, for repair and
+       sign-off.
+     - The constraints, and ``signoff run`` timing in both modes
+   * - DR-14
+     - AXI4-Lite reads were answered through the core domain, so a read
+       while ``rst_n`` was low could hang its handshake or return a false
+       value.
+     - high
+     - Counters are copied into ``clk_lite`` snapshots every ``clk_lite``
+       cycle and every read is answered from ``clk_lite`` registers. Events
+       and commands between the clocks are levels held long enough for the
+       other clock, and they recover from either reset alone.
+     - ``resets`` (a read while ``rst_n`` is held low, short ``rst_n``
+       pulses in mid-read)

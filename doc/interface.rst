@@ -1,0 +1,512 @@
+===================
+rle_slice interface
+===================
+
+``rle_slice`` takes 64-bit integers on an AXI4-Stream input and sends their
+ORC integer RLE v2 encoding on an AXI4-Stream output. An AXI4-Lite slave on
+the half-rate clock holds the control, statistics and interrupt registers.
+Every output comes from a flop. The encoding itself is specified in the
+rle_slice specification, section Run rules.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 11 55
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Description
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - Core clock, 800 MHz.
+   * - ``clk_lite``
+     - 1
+     - in
+     - 
+     - Register clock, 400 MHz, ``clk`` divided by two, rising edges
+       aligned with those of ``clk``.
+   * - ``rst_n``
+     - 1
+     - in
+     - ``clk``
+     - Core reset, active low.
+   * - ``s_axil_aresetn``
+     - 1
+     - in
+     - ``clk_lite``
+     - Register reset, active low.
+   * - ``s_axis_tdata``
+     - 256
+     - in
+     - ``clk``
+     - Values. Lane *i* is in bits 64\ *i* + 63 to 64\ *i*.
+   * - ``s_axis_tuser``
+     - 3
+     - in
+     - ``clk``
+     - Lane count. Lanes 0 to count - 1 carry values.
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - ``clk``
+     - End of stripe.
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - Input beat valid.
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - ``clk``
+     - Input beat accepted.
+   * - ``m_axis_tdata``
+     - 256
+     - out
+     - ``clk``
+     - Encoded bytes. Byte *k* is in bits 8\ *k* + 7 to 8\ *k*.
+   * - ``m_axis_tuser``
+     - 6
+     - out
+     - ``clk``
+     - Byte count, 1 to 32, or 0 on a ``tlast`` beat only.
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - ``clk``
+     - Last beat of a stripe.
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - ``clk``
+     - Output beat valid.
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - ``clk``
+     - Output beat accepted. It loads only the output skid buffer.
+   * - ``s_axil_awaddr``
+     - 8
+     - in
+     - ``clk_lite``
+     - Write address, bytes.
+   * - ``s_axil_awvalid``
+     - 1
+     - in
+     - ``clk_lite``
+     - Write address valid.
+   * - ``s_axil_awready``
+     - 1
+     - out
+     - ``clk_lite``
+     - Write address accepted.
+   * - ``s_axil_wdata``
+     - 32
+     - in
+     - ``clk_lite``
+     - Write data.
+   * - ``s_axil_wstrb``
+     - 4
+     - in
+     - ``clk_lite``
+     - Write byte strobes.
+   * - ``s_axil_wvalid``
+     - 1
+     - in
+     - ``clk_lite``
+     - Write data valid.
+   * - ``s_axil_wready``
+     - 1
+     - out
+     - ``clk_lite``
+     - Write data accepted.
+   * - ``s_axil_bresp``
+     - 2
+     - out
+     - ``clk_lite``
+     - Write response.
+   * - ``s_axil_bvalid``
+     - 1
+     - out
+     - ``clk_lite``
+     - Write response valid.
+   * - ``s_axil_bready``
+     - 1
+     - in
+     - ``clk_lite``
+     - Write response accepted.
+   * - ``s_axil_araddr``
+     - 8
+     - in
+     - ``clk_lite``
+     - Read address, bytes.
+   * - ``s_axil_arvalid``
+     - 1
+     - in
+     - ``clk_lite``
+     - Read address valid.
+   * - ``s_axil_arready``
+     - 1
+     - out
+     - ``clk_lite``
+     - Read address accepted.
+   * - ``s_axil_rdata``
+     - 32
+     - out
+     - ``clk_lite``
+     - Read data.
+   * - ``s_axil_rresp``
+     - 2
+     - out
+     - ``clk_lite``
+     - Read response.
+   * - ``s_axil_rvalid``
+     - 1
+     - out
+     - ``clk_lite``
+     - Read data valid.
+   * - ``s_axil_rready``
+     - 1
+     - in
+     - ``clk_lite``
+     - Read data accepted.
+   * - ``irq``
+     - 1
+     - out
+     - ``clk_lite``
+     - Interrupt, active high level.
+   * - ``scan_en``
+     - 1
+     - in
+     - test
+     - Scan enable. 0 in functional mode.
+   * - ``scan_in``
+     - 16
+     - in
+     - test
+     - Scan chain inputs.
+   * - ``scan_out``
+     - 16
+     - out
+     - test
+     - Scan chain outputs.
+
+The ``s_axis_`` pins are on the west edge, the ``m_axis_`` pins on the east
+edge and all others on the south edge.
+
+Input stream
+============
+
+A stripe is the sequence of values from the first beat after a ``tlast``
+beat (or after reset) up to and including the next ``tlast`` beat. Values
+are taken in stream order, lane 0 first within a beat. In signed mode a
+value is a two's complement integer, and in unsigned mode an unsigned one.
+
+A beat with lane count 1 to 4 carries values in lanes 0 to count - 1, and
+the other lanes are ignored. A beat with lane count 0 is legal only with
+``tlast``, and it ends the stripe without adding values. A stripe whose only
+beat has lane count 0 is an empty stripe. Beats may be short (lane counts 1
+to 3) anywhere in a stripe, not only at its end.
+
+A value is placed in a run only once two later values of its stripe, or
+the stripe's ``tlast``, have arrived. The one exception is the 512th value
+of a variable run, which closes the run at once. The last bytes of a stripe
+therefore leave only after its ``tlast`` beat, and the source must end
+every stripe with ``tlast``.
+
+``s_axis_tready`` can be low in any cycle. It is low while the core domain
+is in reset, while both windows are busy and a variable run needs one, while
+the run queue is full, and at a stripe's first beat while CONTROL.enable is
+0.
+
+A malformed beat (lane count 0 without ``tlast``, or a lane count of 5 to 7)
+is accepted and discarded. Its values are dropped and not counted, and
+IRQ_STATUS[1] is set. Its ``tlast`` still ends the stripe, and a stripe left
+without values by it is sent as an empty stripe.
+
+Output stream
+=============
+
+The bytes of a stripe form one RLE v2 stream that decodes with the stripe's
+mode. Byte *k* of a beat is in bits 8\ *k* + 7 to 8\ *k*, and byte 0 comes
+first in stream order. Bytes 0 to count - 1 carry data and the other bytes
+are not defined.
+
+Every input ``tlast`` gives exactly one output ``tlast``, and stripes leave
+in the order in which they arrived. A beat has a byte count of 1 to 32. A
+byte count of 0 is sent only on a ``tlast`` beat, and only when no byte of
+the stripe is left to carry the ``tlast``. This is always the case for an
+empty stripe, whose output is that single beat. It can also happen when a
+stripe's last run has already left, for example a run that closed at 512
+values before a ``tlast`` beat with lane count 0.
+
+Beats are full (32 bytes) except in these cases:
+
+* A run's header is sent as soon as it is complete.
+* In any cycle in which no new bytes reach the output funnel, it sends the
+  bytes that it holds.
+* The last beat of a stripe carries the stripe's remaining bytes.
+
+The boundaries of partial beats depend on timing. A receiver must take the
+byte stream of a stripe as the concatenation of its beats' counted bytes.
+
+Register port
+=============
+
+The AXI4-Lite slave runs on ``clk_lite`` with 32-bit data and 8-bit byte
+addresses. It has no protection signals. Address bits [1:0] are ignored.
+
+A write is taken when AWVALID and WVALID are both high. The slave then
+raises AWREADY and WREADY together for one cycle, and BVALID follows in the
+next cycle and stays high until BREADY. A read is taken when ARVALID is
+high. The slave raises ARREADY for one cycle, and RVALID follows in the next
+cycle and stays high until RREADY. One write and one read can be
+outstanding, and reads and writes proceed independently of each other. A
+new write or read is not taken while its response is still waiting.
+
+Offsets 0x00 to 0x28 are mapped and answer OKAY (2'b00). Any other offset
+answers SLVERR (2'b10). Such a write is ignored and such a read returns 0.
+A write to a read-only register is ignored and answers OKAY. A byte lane
+whose strobe is 0 is not written. All fields are in byte 0, so a write with
+``s_axil_wstrb[0]`` = 0 changes nothing. Bits without a field read 0 and
+are ignored on write.
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 9 60
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+   * - 0x00
+     - CONTROL
+     - RW
+     - [0] enable (reset 0). [1] signed (reset 1, 0 for unsigned). [2] clear
+       counters (write 1, reads 0).
+   * - 0x04
+     - STATUS
+     - RO
+     - [0] busy: the core domain holds values, runs or bytes. [1] core in
+       reset. [6:4] LANES (constant).
+   * - 0x08
+     - RUNS_SHORT_REPEAT
+     - RO
+     - [31:0] short-repeat runs emitted
+   * - 0x0C
+     - RUNS_DIRECT
+     - RO
+     - [31:0] direct runs emitted
+   * - 0x10
+     - RUNS_PATCHED_BASE
+     - RO
+     - [31:0] patched-base runs emitted
+   * - 0x14
+     - RUNS_DELTA
+     - RO
+     - [31:0] delta runs emitted
+   * - 0x18
+     - VALUES_IN
+     - RO
+     - [31:0] values accepted on ``s_axis``
+   * - 0x1C
+     - BYTES_OUT
+     - RO
+     - [31:0] bytes sent on ``m_axis``
+   * - 0x20
+     - STRIPES_DONE
+     - RO
+     - [31:0] ``tlast`` beats sent on ``m_axis``
+   * - 0x24
+     - IRQ_ENABLE
+     - RW
+     - [0] stripe done, [1] protocol error (reset 0)
+   * - 0x28
+     - IRQ_STATUS
+     - W1C
+     - [0] stripe done, [1] protocol error (reset 0)
+
+Enable and signed are sampled at each stripe's first beat, and the sampled
+mode holds for the whole stripe. A stripe already started completes when
+enable is cleared, and the next stripe's first beat waits until enable is 1.
+A write of CONTROL also writes enable and signed from its data, so a clear
+must be written together with their current values.
+
+The seven counters (0x08 to 0x20) are 32-bit and wrap. They are kept on
+``clk``, cleared by ``rst_n`` and by CONTROL.clear, and copied into
+``clk_lite`` snapshots every ``clk_lite`` cycle. A run is counted under the
+sub-encoding that it is written in, so a repeat run of 11 or more values
+counts as a delta run. A read returns the
+counters and STATUS[1:0] as they were at most two ``clk_lite`` cycles before
+its address was taken. A read taken three or more ``clk_lite`` cycles after
+the write that sets CONTROL.clear returns counts from after the clear.
+
+IRQ_STATUS[0] is set when a ``tlast`` beat is sent on ``m_axis``, and
+IRQ_STATUS[1] when a malformed input beat is taken. Either bit is set within
+three ``clk_lite`` cycles of its event, whether or not it is enabled. A bit
+is cleared by writing 1 to it, and writing 0 leaves it. ``irq`` comes from a
+flop and equals the OR of IRQ_STATUS AND IRQ_ENABLE one ``clk_lite`` cycle
+earlier.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A counter event and a clear in the same ``clk`` cycle
+     - The clear wins and the event is not counted. The clear is seen for
+       two ``clk`` cycles, and no event of either cycle is counted.
+   * - A W1C write of an IRQ_STATUS bit and a new event of that bit in the
+       same ``clk_lite`` cycle
+     - The bit stays set.
+   * - Two events (stripe done and protocol error) in one cycle
+     - Both bits are set.
+   * - A read and a write of the same register taken at the same
+       ``clk_lite`` edge
+     - The read returns the value before the write. This holds for every
+       register.
+   * - A read and a write of different registers at the same edge
+     - Independent. The order is free.
+   * - A write of CONTROL.signed or CONTROL.enable in mid-stripe
+     - Taken only at the next stripe's first beat. Runs of the current
+       stripe, including those still in the run queue, keep its mode.
+   * - A malformed input beat
+     - Discarded, not counted in VALUES_IN, IRQ_STATUS[1] set. Its
+       ``tlast`` still ends the stripe.
+   * - ``rst_n`` during a register transfer
+     - The transfer completes normally. Counters read 0 and STATUS[1] reads
+       1 once the snapshots have sampled the reset.
+   * - ``s_axil_aresetn`` during stream traffic
+     - The stream continues and the stripe in progress completes with its
+       own mode. The next stripe waits for enable. Events sampled while the
+       register domain is in reset are not recorded in IRQ_STATUS. The
+       counters are not affected.
+   * - A register read or write taken at the edge at which
+       ``s_axil_aresetn`` is first sampled low
+     - No response is given. A write's effect on the registers is undone
+       by the reset one edge later. Whether a counter clear that it carries
+       reaches the counters is not specified.
+   * - A stream beat taken at the edge at which ``rst_n`` is first sampled
+       low
+     - Discarded by the reset.
+
+Resets at the ports
+===================
+
+A reset of one domain does not change the ports of the other. Both resets
+together give both columns of the table. The edge numbers count ``clk``
+edges for ``rst_n`` and ``clk_lite`` edges for ``s_axil_aresetn``. Edge 1 is
+the first at which the reset pin is sampled low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Port
+     - ``rst_n`` low
+     - ``s_axil_aresetn`` low
+   * - ``s_axis_tready``
+     - 0 from edge 1
+     - Unchanged. Enable is 0 afterwards, so the next stripe waits.
+   * - ``m_axis_tvalid``
+     - 0 from edge 2. The interrupted stripe gets no ``tlast``.
+     - Unchanged.
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - Unchanged.
+     - 0 from edge 1
+   * - ``s_axil_bvalid``, ``s_axil_rvalid``
+     - Unchanged.
+     - 0 from edge 2. A pending response is dropped.
+   * - ``irq``
+     - Unchanged.
+     - 0 from edge 2
+   * - Registers as read
+     - Counters 0, STATUS[1] = 1, others kept
+     - CONTROL, IRQ_ENABLE and IRQ_STATUS at reset values. The snapshots
+       reload from the counters in the first cycle after the reset.
+
+After ``rst_n`` the values and bytes of the interrupted stripe are lost. The
+source starts a new stripe, and the receiver discards the partial stripe.
+The ready outputs stay low until their domain has left reset and rise as in
+normal operation. A transfer presented in the first cycle after a reset
+ends is taken when ready rises and completes normally. The reasons for the
+minimum reset lengths are given in the rle_slice specification, section
+Resets.
+
+Port timing
+===========
+
+Budgets count from the mean clock arrival at the registers. Inputs land in
+flops beside their pins and outputs leave from flops beside theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 12 14 14 14
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay
+     - Output delay
+     - Period
+   * - ``s_axis_``
+     - ``clk``
+     - functional
+     - 450 ps
+     - 450 ps
+     - 1.25 ns
+   * - ``m_axis_``
+     - ``clk``
+     - functional
+     - 600 ps
+     - 600 ps
+     - 1.25 ns
+   * - ``s_axil_``, ``irq``
+     - ``clk_lite``
+     - functional
+     - 1.1 ns
+     - 1.1 ns
+     - 2.5 ns
+   * - ``rst_n``
+     - ``clk``
+     - functional
+     - 450 ps
+     - 
+     - 1.25 ns
+   * - ``scan_``
+     - test clock
+     - shift
+     - 3.0 ns
+     - 3.0 ns
+     - 10 ns
+
+Sign-off assumes inputs driven by a ``BUFx2_ASAP7_75t_R``, clock
+pins driven by a ``BUFx4_ASAP7_75t_R`` and a load of 5 fF on each output.
+
+Chip integration must meet these conditions:
+
+* ``clk_lite`` is ``clk`` divided by two, with rising edges aligned at the
+  pins.
+* The skew between the ``clk`` and ``clk_lite`` pins is at most 40 ps in
+  functional mode and in shift. The block's constraints add it to the
+  uncertainty between the two clocks.
+* In shift both pins carry the same 100 MHz test clock, and ``scan_en`` is
+  0 in functional mode.
+* Each reset is synchronous to its own clock and held low for at least its
+  minimum length, 4 ``clk`` cycles for ``rst_n`` and 2 ``clk_lite`` cycles
+  for ``s_axil_aresetn``.
+* The block's static IR drop of at most 2% per rail is its own share, and
+  the drop of the chip's grid adds to it.

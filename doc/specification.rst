@@ -1,0 +1,760 @@
+=======================
+rle_slice specification
+=======================
+
+rle_slice encodes a stream of 64-bit integers in the integer run-length
+encoding version 2 of the ORC file format (ORC specification, section Run
+Length Encoding version 2). For every stripe its output is byte for byte the
+output of the reference writer, which is the integer RLE v2 encoder of the
+Apache ORC Java writer with the compression strategy (closest fixed widths,
+no aligned bit-packing). The columnar ingest accelerator writes ORC stripes
+from DDR5-fed buffers and carries eight of these slices.
+
+The slice is one flat block, ``rle_slice``, in ASAP7 on the approved cell
+list. Values arrive on a 256-bit AXI4-Stream port, four a beat, and encoded
+bytes leave on a 256-bit AXI4-Stream port, up to 32 a beat. An AXI4-Lite port
+on a clock of half the rate selects signed or unsigned mode and reads run
+statistics and interrupt status. The ports, stream rules and registers are
+specified in the rle_slice interface document.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Core clock ``clk``
+     - 800 MHz (1.25 ns), the quarter-rate clock of the DDR5-6400 controller
+   * - Register clock ``clk_lite``
+     - 400 MHz (2.5 ns), ``clk`` divided by two
+   * - Standard cells
+     - about 50,000 as placed (estimate until synthesis)
+   * - Macros
+     - eight ``fakeram7_128x64`` (window store), two ``fakeregfile_64x64``
+       (gap list)
+   * - Run length
+     - 1 to 512 values
+   * - Read-side lanes ``LANES``
+     - 2 or 4, planned 4
+   * - Cost of a full 512-value window
+     - 1,024/LANES + 32 cycles (288 at LANES = 4)
+   * - Latency cap without contention
+     - 512/LANES + 24 cycles (152 at LANES = 4)
+
+Design
+======
+
+The front end splits each stripe into runs as the values arrive. A repeat run
+travels on as a descriptor holding its value and count. The values of a
+variable run are written into one of two ping-pong windows of 512 values,
+while fill analyzers collect its minimum, maximum, order and deltas. The run
+queue passes the descriptors to the back end in stream order.
+
+The back end reads a variable run's window up to twice. The first pass
+(reduction) builds histograms of value widths, from which the percentile
+search and the selector choose the sub-encoding and its widths. The second
+pass (packing) feeds the values to the packer at the chosen width. The
+packer places header bytes, varints, packed values and the patch list into
+one bit stream, and the output funnel cuts it into 32-byte beats.
+
+Every value is 64 bits wide throughout. The mode of a stripe (signed or
+unsigned) is sampled at its first beat and travels with every beat, run
+descriptor and window record, so a mode written in mid-stripe never reaches
+a run of the stripe in progress.
+
+Units
+-----
+
+The units are listed in the order of the data flow.
+
+**in_stage.** A skid buffer takes the input stream, and ``s_axis_tready``
+comes from a flop. A beat with lane count 0 without ``tlast``, or with a
+lane count over 4, is malformed. It is discarded and raises the protocol
+error interrupt. The first beat of a stripe is not accepted while the
+enable bit is 0. Enable and mode are sampled from the register domain at
+that beat, and the sampled mode travels with the stripe. No later unit reads
+the mode register.
+
+**run_splitter.** The splitter applies the splitting rules below to four
+values a beat. A value is decided only when two later values of the stripe,
+or its ``tlast``, have arrived, so no value is folded into a run that it
+would leave. The look-ahead is counted in values, not beats, because beats
+may be short. The one exception is the 512th value of a variable run, which
+is decided at once (see Splitting). Repeat runs are emitted as (value,
+count) and variable runs as (window, count). A beat can end up to three
+runs, and a beat that ends more than one takes an extra cycle. Values are
+rotated so that value *i* of a variable run goes to lane *i* mod 4. An end
+of stripe that no run carries (an empty stripe, or a ``tlast`` beat with no
+values after a run that closed at 512 values) travels through the run queue
+as its own marker.
+
+**window_writer.** In signed mode each value is zigzagged before it is
+written. Value *i* of a run in window *w* is written into macro
+4\ *w* + (*i* mod 4) at address *i* div 4. The instances are
+``u_window_ram_w<w>_l<l>`` for window *w* (0, 1) and lane *l* (0 to 3).
+Windows are taken in order, 0, 1, 0, 1, for successive variable runs, and
+the back end releases each one once the run no longer needs it. A variable
+run needs a free window before its first value is written, and the window
+writer stalls the input only when both are busy at that point.
+
+**fill_analyzers.** For each variable run the analyzers collect, on the
+rotated values, the running minimum and maximum, the first value and first
+delta, whether the run is increasing, decreasing or of fixed delta, the
+largest absolute delta from the second delta on, whether max - min can be
+formed without overflow, and the bit length of the OR of all stored values.
+The four lanes are reduced in a pipeline stage first, so the minimum and
+maximum loop holds a single 64-bit compare and select.
+
+**run_queue.** The queue holds descriptors and analyzer results in stream
+order. Its depth is fixed at 8 to 16 entries. The input stalls when it is
+full, so a long stream of short repeat runs behind a long variable run
+cannot overflow it.
+
+**read_datapath.** One read port takes LANES consecutive values a cycle
+from the active window's four macros. The read latency from request flop
+through macro to read register is 3 cycles. Pass 1 computes for each value
+the width code of its stored value and of its base-reduced value (the value
+less the run's minimum) and adds them to two 32-bin histograms, LANES
+updates a cycle. Pass 1 runs only for variable runs that reach the
+percentile step. Pass 2 feeds the packer with stored values, base-reduced
+values or deltas. A run control sequences the passes, and a run that needs
+no read releases its window at once.
+
+**percentile_search.** The 90th, 95th and 100th percentile widths are found
+by a parallel prefix over the 32 bins, pipelined. Together with the selector
+and header it takes 10 cycles of the latency budget.
+
+**patch_builder.** During pass 1 the builder tracks, for each of the 32
+candidate widths, the number of values above it and the largest gap between
+them, so the list length and gap width are known as soon as the 95th
+percentile is. During pass 2 it forms up to LANES entries a cycle. They are
+written alternately into the two ``fakeregfile_64x64`` macros
+(``u_gap_ram_0``, ``u_gap_ram_1``), two a cycle, behind an 8-entry FIFO, and
+pass 2 stalls while the FIFO is full. After the data blob the packer drains
+the list while the next run's pass 1 proceeds.
+
+**selector.** The selector applies the encoding choice, builds the 1 to 4
+byte header, the base and delta varints (up to 10 bytes each) and the
+patched-base base value.
+
+**packer.** The packer places LANES values a cycle at the run's width (1 to
+64 bits), most significant bit first, into the bit stream, and passes header
+bytes through on byte boundaries. The width and shift controls are
+registered and replicated for each shifter slice before the pass, because
+the width select fans out across the 256-bit shifter array. The shifter has
+two registered stages.
+
+**out_funnel.** The funnel merges header bytes, data bits and patch lists
+into 32-byte beats with a byte count, sets ``tlast`` on a stripe's last beat
+and drives ``m_axis`` through a skid buffer. A run's header leaves as soon
+as it is complete, and in any cycle in which no new bytes arrive the funnel
+sends what it holds. Other beats are full.
+
+**csr.** The AXI4-Lite slave and its registers run on ``clk_lite``. The
+statistics counters run on ``clk`` and are copied into ``clk_lite`` snapshot
+registers every ``clk_lite`` cycle. Transfers between the two clocks are
+ordinary synchronous paths timed at 1.25 ns. Events from ``clk`` are held
+for two ``clk`` cycles, so exactly one ``clk_lite`` edge samples each. The
+counter clear is a ``clk_lite`` level held for one ``clk_lite`` cycle, which
+is two ``clk`` cycles.
+
+**resets.** Each reset is registered once at its pin and clears only its
+own domain (see Resets).
+
+Run rules
+=========
+
+The rules below are those of the reference writer. Runs never cross a
+stripe, and the bytes of each stripe form a complete RLE v2 stream that
+decodes with the stripe's mode.
+
+Splitting
+---------
+
+The splitter keeps the current run and takes the values of a stripe in
+order.
+
+1. Each value is appended to the current run. When the last three values
+   of a run that is not a repeat run are equal, the values before them, if
+   any, close as a variable run, and the three become a repeat run.
+2. A repeat run grows while the next value equals its value. It closes at
+   the first different value, which starts a new run, at 512 values, or at
+   the end of stripe.
+3. Any other run is a variable run. It closes when it holds 512 values, or
+   at the end of stripe.
+
+The equality test looks only inside the current run. A variable run
+therefore closes at its 512th value unless values 510 to 512 are equal, in
+which case 509 values close and the three start a repeat run. Look-ahead
+never crosses the limit. A triple at values 511 to 513, with no earlier
+triple, leaves 511 and 512 in the closed run, and value 513 starts a new
+run. A source pause after value 512 does not hold the run back.
+
+Encoding choice
+---------------
+
+A repeat run of 3 to 10 values is a short repeat. A repeat run of 11 to 512
+values is a delta run with fixed delta 0.
+
+For a variable run of *n* values the raw values are *raw[i]*, and the stored
+values *s[i]* are zigzag(*raw[i]*) in signed mode and *raw[i]* in unsigned
+mode. Its full width *zz_bits* is the closest fixed width of the bit length
+of the largest stored value. The first rule that applies, in this order,
+sets the encoding.
+
+1. *n* is at most 3: direct at *zz_bits*.
+2. max - min overflows in signed 64-bit arithmetic: direct at *zz_bits*.
+3. Every delta *raw[i]* - *raw[i-1]* equals the first: delta, fixed.
+4. The first delta is not 0 and the run is increasing (*raw[i-1]* <=
+   *raw[i]* for all *i*) or decreasing: delta, variable. The width is the
+   closest fixed width of the largest absolute delta from the second delta
+   on (0 counts as width 1), and a width of 1 is raised to 2.
+5. *zz_bits* less the 90th percentile width of the stored values is over 1,
+   the 100th and 95th percentile widths of the base-reduced values
+   *br[i]* = *raw[i]* - min differ, and \|min\| < 2\ :sup:`56`: patched base.
+6. Otherwise: direct at *zz_bits*.
+
+Percentiles
+-----------
+
+Each value is counted in a histogram over the 32 width codes, by the
+code of the closest fixed width of its bit length. A value of 0 counts as
+width 1. The percentile for an allowance *perLen* is the width of the
+highest code *c* for which the count of values with codes *c* and above
+exceeds *perLen*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Percentile
+     - Values
+     - *perLen*
+   * - 100th
+     - stored or base-reduced
+     - 0
+   * - 95th
+     - base-reduced
+     - floor(*n*/20)
+   * - 90th
+     - stored
+     - floor((*n* - 1)/10)
+
+The reference writer computes *perLen* as the integer part of
+*n* x (1.0 - *p*) in double arithmetic. Because 1.0 - 0.9 is slightly below
+0.1 and 1.0 - 0.95 slightly above 0.05 as doubles, the two formulas above
+give exactly its results for every *n* from 1 to 512.
+
+Fixed widths and width codes
+----------------------------
+
+Every packed width is a closest fixed width, coded in 5 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Bit length
+     - Closest fixed width
+     - Width code
+   * - 0
+     - 1
+     - 0
+   * - 1 to 24
+     - the bit length
+     - width - 1 (0 to 23)
+   * - 25, 26
+     - 26
+     - 24
+   * - 27, 28
+     - 28
+     - 25
+   * - 29, 30
+     - 30
+     - 26
+   * - 31, 32
+     - 32
+     - 27
+   * - 33 to 40
+     - 40
+     - 28
+   * - 41 to 48
+     - 48
+     - 29
+   * - 49 to 56
+     - 56
+     - 30
+   * - 57 to 64
+     - 64
+     - 31
+
+Patched base
+------------
+
+The data width *br95* and the largest width *br100* are the 95th and 100th
+percentile widths of the base-reduced values. The patch width *pw* is the
+closest fixed width of *br100* - *br95*. When *pw* is 64, it becomes 56 and
+*br95* becomes 8, so that a gap and a patch still fit one 64-bit entry.
+This only happens with *br95* below 8, so it never adds outliers.
+
+A value whose base-reduced value exceeds 2\ :sup:`br95` - 1 is an outlier.
+Its entry holds its gap, which is its index less the previous outlier's
+index (the first is counted from index 0), and its patch, which is the
+value shifted right by *br95*. Only the low *br95* bits of the value stay in
+the data blob.
+
+The gap width *gw* is the closest fixed width of the bit length of the
+largest gap, or 1 when the largest gap is 0 (a single outlier at index
+0). A gap of 256 or more would need
+9 bits, so *gw* is then limited to 8 and the gap is written as filler
+entries (gap 255, patch 0) followed by the outlier's entry with the rest of
+the gap. A gap of 256 to 510 takes one filler and a gap of 511 takes two.
+
+The list never exceeds the format's 31 entries. At most floor(*n*/20)
+values have codes above the 95th percentile width, which is 25 at
+*n* = 512. The gaps add up to the last outlier's index, at most 511, so at
+most one gap exceeds 255 and it takes at most two fillers. The list holds at
+most 27 entries.
+
+Byte layouts
+------------
+
+Bit 7 is the most significant bit of a byte. *n* - 1 is written in 9 bits,
+bit 8 in the first byte and bits 7 to 0 in the second.
+
+.. list-table:: Headers
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Sub-encoding
+     - Byte
+     - Contents
+   * - Short repeat
+     - 0
+     - [7:6] 00, [5:3] value bytes - 1, [2:0] count - 3
+   * - Direct
+     - 0
+     - [7:6] 01, [5:1] width code, [0] (*n* - 1)[8]
+   * -
+     - 1
+     - (*n* - 1)[7:0]
+   * - Patched base
+     - 0
+     - [7:6] 10, [5:1] code of *br95*, [0] (*n* - 1)[8]
+   * -
+     - 1
+     - (*n* - 1)[7:0]
+   * -
+     - 2
+     - [7:5] base bytes - 1, [4:0] code of *pw*
+   * -
+     - 3
+     - [7:5] *gw* - 1, [4:0] list length
+   * - Delta
+     - 0
+     - [7:6] 11, [5:1] width code (0 for fixed delta), [0] (*n* - 1)[8]
+   * -
+     - 1
+     - (*n* - 1)[7:0]
+
+.. list-table:: Fields after the header
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Sub-encoding
+     - Fields in order
+   * - Short repeat
+     - The stored value, big endian, in max(1, ceil(bit length/8)) bytes.
+   * - Direct
+     - The *n* stored values packed at *zz_bits*.
+   * - Patched base
+     - \|min\| big endian in base bytes = ceil((closest fixed width of
+       bit length of \|min\| + 1)/8), with the top bit set when min < 0.
+       Then the *n* base-reduced values, masked, packed at *br95*. Then
+       the entries (gap shifted left by *pw*, OR patch) packed at the
+       closest fixed width of *gw* + *pw*.
+   * - Delta
+     - The first value as a varint, zigzagged in signed mode and unsigned in
+       unsigned mode. Then the delta as a zigzagged varint (the fixed delta,
+       0 for a repeat run, or the first delta of a variable delta run). A
+       variable delta run then packs \|*raw[i]* - *raw[i-1]*\| for *i* = 2
+       to *n* - 1 at its width.
+
+A varint holds 7 bits a byte, least significant group first, with bit 7 set
+on every byte but the last (1 to 10 bytes). Packed values are written most
+significant bit first, value 0 first. Every packed blob starts on a byte
+boundary and is padded with zero bits to the next one.
+
+Arithmetic and unsigned mode
+----------------------------
+
+Minimum, maximum, order, deltas and the overflow test of max - min use
+signed 64-bit two's complement arithmetic in both modes, because the
+reference writer holds values as signed longs. Deltas wrap. Unsigned mode
+differs from signed mode only in that it skips zigzag. Stored values and
+the short-repeat value are then the raw 64-bit patterns, and a delta run's
+first value is an unsigned varint.
+
+For example, the unsigned values 0, 2\ :sup:`63`, 2\ :sup:`63` + 1 and
+2\ :sup:`63` + 3 are 0, -2\ :sup:`63`, -2\ :sup:`63` + 1 and -2\ :sup:`63` +
+3 as signed values. Max - min is 2\ :sup:`63`, which overflows, so the run is
+direct at width 64 (header ``7E 03``). Compared as unsigned values the run
+would be an increasing delta run that decodes wrongly.
+
+Throughput and latency
+======================
+
+A full window of 512 values costs at most 1,024/LANES + 32 cycles of the
+back end. The budget below is derived stage by stage. The front end fills
+the other window at four values a beat (128 cycles), which is less than the
+back end's time at either value of LANES, so the front end does not set the
+rate.
+
+.. list-table:: Window cost, budget (the ``workload`` run
+   measures ``window_cycles``)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - Cycles
+     - At LANES = 4
+   * - Pass 1 reads
+     - 512/LANES
+     - 128
+   * - Turnaround to pass 2 (read latency 3, histograms 2, percentile search
+       and selector 10)
+     - 15
+     - 15
+   * - Pass 2 reads
+     - 512/LANES
+     - 128
+   * - Gap-list stalls, at most (27 entries less the 8 the FIFO holds,
+       written two a cycle)
+     - 10
+     - 10
+   * - Handover between runs and margin
+     - 7
+     - 7
+   * - Total
+     - 1,024/LANES + 32
+     - 288
+
+At LANES = 4 this is 1.78 values a cycle, and at LANES = 2 it is 544 cycles,
+0.94 values a cycle. Faster input is held back by ``s_axis_tready``.
+
+Without contention, the first output beat of a variable run leaves at most
+512/LANES + 24 cycles after the input beat that decides the run's end. The
+24 cycles are the whole path outside the window read, budgeted end to end.
+Pass 1's first reads may overlap the last minimum and maximum update.
+
+.. list-table:: Latency, budget (the ``latency`` run measures
+   ``latency_cycles``)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Deciding input beat to the first pass-1 read
+     - 4
+   * - Pass-1 reads
+     - 512/LANES
+   * - Read latency
+     - 3
+   * - Width codes and histograms
+     - 2
+   * - Percentile search, selector and header
+     - 10
+   * - Packer, funnel, skid buffer and output flop
+     - 4
+   * - Spare
+     - 1
+   * - Total
+     - 512/LANES + 24 (152 at LANES = 4, 280 at LANES = 2)
+
+Sizing
+======
+
+``LANES`` sets the lanes of the reduction pass, the patch builder and the
+packer, which move the area most. The front end always takes four values a
+beat. ``LANES`` is 2 or 4. A value of 3 is not supported, because the read side
+takes lanes in whole fractions of the four window lanes. With 4 lanes,
+output *j* of a read always comes from window lane *j*, and with 2 lanes
+from lane *j* or *j* + 2. With 3 lanes the rotation would change from read
+to read and reads would straddle address rows, and 512 is not a multiple
+of 3.
+
+``LANES`` is chosen from the standard-cell count of the first synthesis on
+the approved list: 4 as planned when the netlist fits the plan's about
+50,000 cells, and 2 otherwise. The value is set after the first synthesis.
+
+Clocks and timing
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 1.25 ns
+     - Pin ``clk``, the core clock.
+   * - ``clk_lite``
+     - 2.5 ns
+     - Pin ``clk_lite``, ``clk`` divided by two at the chip's clock
+       generator, rising edges aligned with those of ``clk`` at the pins.
+   * - Test clock
+     - 10 ns
+     - One 100 MHz clock on both pins in scan shift.
+
+The modes are functional (``scan_en`` = 0) and scan shift (``scan_en`` = 1).
+No clock is asynchronous. The ``clk_lite`` tree is balanced to the mean
+insertion delay of the ``clk`` tree at the registers, so paths between the
+domains see no skew from two roots inside the block. These paths are
+ordinary synchronous paths timed at 1.25 ns, the shortest setup relation
+between a ``clk`` edge and a later ``clk_lite`` edge or the reverse. They
+carry no timing exception, and the design has no synchronizers.
+
+The chip drives the two pins from separate branches of about 400 ps each.
+At 5% OCV these can differ by 2 x 5% x 400 ps = 40 ps. Chip integration must
+hold the skew between the ``clk`` and ``clk_lite`` pins to at most 40 ps in
+both modes. The constraints add the 40 ps to the setup and hold uncertainty
+between the two clocks in both modes, for repair and for sign-off, because
+paths between the domains and the scan chains join flops of both. Between
+the clocks the setup figure is the capturing clock's own uncertainty plus
+40 ps.
+
+.. list-table:: Uncertainty (ps)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Relation
+     - Setup
+     - Hold
+   * - ``clk`` to ``clk``
+     - 40
+     - 8
+   * - ``clk_lite`` to ``clk_lite``
+     - 80
+     - 8
+   * - ``clk`` to ``clk_lite``
+     - 120
+     - 48
+   * - ``clk_lite`` to ``clk``
+     - 80
+     - 48
+   * - Shift, between flops on one pin's tree
+     - 80
+     - 8
+   * - Shift, between flops on the two pins' trees
+     - 120
+     - 48
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with
+extracted parasitics and 5% OCV, early and late, on cells and nets. The
+kit's macros have a typical view only, which is derated by 10%, and every
+figure that rests on it is an estimate. Every macro input is driven by a
+flop in the lane channel and every macro output lands in one, and the macro
+paths keep 25% of the period free at SS. Inputs land in flops beside their
+pins and outputs leave from flops beside theirs. The port budgets are given
+in the rle_slice interface document, section Port timing.
+
+Resets
+======
+
+Both resets are active low and synchronous to their own clocks. Each is
+registered once at its pin, and its domain resets from that register
+(optionally through a small replicated tree of flops fed from the same pin
+register). A reset clears only its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - ``rst_n``
+     - ``s_axil_aresetn``
+   * - Domain
+     - ``clk``, with the whole data path and the statistics counters
+     - ``clk_lite``, with the AXI4-Lite slave, CONTROL, IRQ_ENABLE,
+       IRQ_STATUS, the snapshots and ``irq``
+   * - Alone
+     - All data in flight is lost and the counters read 0. STATUS[1] reads
+       1 while the reset is held. CONTROL, IRQ_ENABLE and IRQ_STATUS keep
+       their values, and AXI4-Lite keeps working.
+     - CONTROL, the interrupt registers and snapshots take their reset
+       values, and a register transfer in progress is dropped. The data
+       path keeps running with enable 0 and signed 1, so a stripe already
+       started completes and new stripes wait.
+   * - Minimum length
+     - 4 ``clk`` cycles
+     - 2 ``clk_lite`` cycles
+
+Both resets together clear the whole block. The ports then show the reset
+state of both domains, and no stripe is accepted until enable is written
+to 1.
+
+The minimum of ``rst_n`` covers one edge for the pin register, one for the
+replicated reset flops, and a whole ``clk_lite`` cycle (two ``clk`` cycles)
+in which every ``clk`` flop is held in reset. A ``clk_lite`` edge therefore
+samples the core in reset, so STATUS[1] is set and the snapshots read 0 at
+least once. The minimum of ``s_axil_aresetn`` covers one edge for the pin
+register and one for the registers behind it. The data path reads the
+control levels directly and needs no further time.
+
+No port accepts a transfer while the logic behind it is in reset. The ready
+outputs of a domain are cleared by the raw pin at the same edge at which the
+pin register first samples it low. These are ``s_axis_tready`` for
+``rst_n``, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
+for ``s_axil_aresetn``. A transfer that completes at that first edge is
+discarded by the reset that follows. AXI4-Lite reads are answered from
+``clk_lite`` registers only, so a read never waits on the core domain and
+a core reset never hangs it. The ports' view of each reset is given in the
+rle_slice interface document, section Resets at the ports.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.6 times as wide as high. Its size follows from
+a starting utilization of 50%, counted as (standard-cell area + macro area)
+/ (outline area less the keep-out). The keep-out takes a twelfth of the
+outline.
+
+.. list-table:: First estimate of the outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Window macros, 8 x 16.72 x 21.6 um
+     - 2,889 um\ :sup:`2`
+   * - Gap-list macros, 2 x 8.36 x 28.0 um
+     - 468 um\ :sup:`2`
+   * - Standard cells, 50,000 at about 0.13 um\ :sup:`2` (estimate)
+     - 6,480 um\ :sup:`2`
+   * - Outline area, 2 x 12/11 x (cells + macros)
+     - 21,460 um\ :sup:`2`
+   * - Outline, 1.6:1
+     - 185 x 116 um
+   * - Keep-out, a quarter of the width by a third of the height
+     - 46.25 x 38.67 um
+
+The floorplan script repeats this calculation on the synthesized netlist,
+with the core margin included. The final outline is fixed at RTL freeze
+from the synthesized cell area.
+
+.. list-table:: Regions, west to east (at 185 um)
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Region
+     - x (um)
+     - Contents
+   * - West band
+     - 0 to 27.8
+     - in_stage, run_splitter, window_writer and fill_analyzers, beside the
+       ``s_axis_`` pins
+   * - Window store
+     - 27.8 to 74.0
+     - Four lane pairs of window macros
+   * - Centre
+     - 74.0 to 114.7
+     - Reduction pass, histograms, percentile_search, patch_builder,
+       selector
+   * - East, below the keep-out
+     - 114.7 to 185
+     - Packer and out_funnel beside the ``m_axis_`` pins, gap-list macros
+       against the keep-out's south or west edge with pins facing the packer
+   * - South strip
+     - full width
+     - csr, AXI4-Lite, ``irq``, scan, clock and reset pins
+
+The keep-out at the northeast corner (x 138.75 to 185 um, y 77.33 to 116 um)
+is reserved for the chip's process-monitor ring oscillators. It has no rows
+and holds a hard placement blockage and routing blockages on M1 to M4. M5
+and above may cross it.
+
+Each lane pair *l* holds the window-A macro of lane *l*, mirrored so its pins
+face east, a lane channel of about 10 um, and the window-B macro with its
+pins facing west. A pair is 16.72 + 10 + 16.72 = 43.44 um wide, within the
+46.25 um band. The four pairs are stacked 6 um apart, 4 x 21.6 + 3 x 6 =
+104.4 um high, which leaves 11.6 um of the 116 um height. The channel holds
+lane *l*'s write-data drivers, address and enable flops, read multiplexer
+and read register. Its rows are about 10 um long, under the 14 um that the
+stock tap insertion command needs, so the floorplan script places the taps
+of every channel row itself.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 14 58 10 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Spacing
+   * - West
+     - ``s_axis_``
+     - 262
+     - 0.44 um
+   * - East
+     - ``m_axis_``
+     - 265
+     - 0.44 um
+   * - South
+     - ``s_axil_``, ``irq``, ``scan_``, ``clk``, ``clk_lite``, ``rst_n``
+     - 136
+     - 1.36 um
+
+Pins are placed on M4 on the west and east edges and on M5 on the south
+edge. The spacing is well above the 48 nm pitch of both layers.
+
+Signals route on M1 to M7. The power grid uses M1 and M2 rails, sparse M5
+and M6 straps and an M7 to M9 mesh, with the block's power pins on M9, where
+the grid is fed. The macros' M4 power pins are reached by M5 straps. The
+mesh is sized for a static IR drop of at most 2% per rail at the workload
+power, with 2.0 mW for each window macro and 1.0 mW for each gap-list macro.
+
+Test and DFT
+============
+
+The block has full scan. Every flop is a scan flop (SDFH, LVT or RVT),
+stitched into 16 chains by placement and balanced within one flop. In the
+RTL ``scan_en`` and ``scan_in`` are unused and ``scan_out`` is tied low,
+because scan is inserted after synthesis. ``scan_en`` is distributed by a
+buffer tree. Clock gates are inferred in synthesis (ICG, integer drive, LVT
+or RVT) with their test enable on ``scan_en``. In shift the one test clock
+drives both clock pins.
+
+The flow's constraints leave ``scan_en`` free, with its 3.0 ns input delay,
+so that shift paths and registers behind clock gates get timing and hold
+repair and the ``scan_en`` tree is timed. Because the scan pins change only
+under the 10 ns test clock, the flow's constraints give paths from and to
+them eight core periods for setup. Only the sign-off modes hold ``scan_en``,
+at 0 in functional mode and at 1 in shift, and they time the scan pins
+without exceptions. A scan shift simulation passes
+data through every chain, and a four-state simulation checks that no control
+output is unknown after reset.
+
+Approved cell list
+==================
+
+The approved list is made at build time by a script from the kit's Liberty.
+It removes these cells:
+
+* every fractional-drive cell in every Vt, that is any drive with a ``p``
+  (xp2, xp25, xp33, xp5, xp67, xp75, x1p5, x2p67, x5p33, x6p67, x9p33)
+* all SLVT flops, latches and clock gates
+* AO333 and OA333 in every Vt
+
+The list applies as dont-use to synthesis and to every placement, clock
+tree, repair and ECO step, so clock-tree, hold and ECO buffers are
+full-drive cells from the same list. A check of every netlist, from
+synthesis to the last ECO, must find zero unapproved instances. SLVT cells
+may make up at most 35% of the instances, measured on the final netlist.
+
+Hand-off views
+==============
+
+Chip integration receives the GDS, an abstract LEF, the final netlist, SPEF,
+the SDC and Liberty timing models at SS and FF.
