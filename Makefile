@@ -1,0 +1,139 @@
+TOP = rle_slice
+LANES ?= 4
+
+BUILD_ROOT = build
+BUILD ?= $(BUILD_ROOT)/$(TOP)
+CELLS = $(BUILD_ROOT)/cells
+SIGNOFF_OUT = $(BUILD_ROOT)/signoff
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must point at the installed flow scripts, whose ASAP7 platform holds the Liberty)
+endif
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+
+RTL_FILES = rtl/rle_pkg.sv $(filter-out rtl/rle_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINT_FILES = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_SDC = constraints/$(TOP).flow.sdc
+SYNTH_OUT = $(BUILD)
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# layout targets that CI runs, unless flow/layout.mk names its own
+LAYOUT_TEST_TARGETS ?= place
+
+.PHONY: all cells synth check-cells check-cells-place check-cells-test equiv equiv-place signoff-early signoff-ci \
+	signoff test clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth check-cells equiv
+
+# content stamps
+# A stamp file is rewritten only when the hash of its inputs changes, so a stage
+# that depends on it runs again on new content and never on a new date alone.
+%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(STAMP_TEXT)'; sha256sum $(STAMP_FILES); } > $@.list
+	@sha256sum < $@.list > $@.new && rm -f $@.list
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+FORCE:
+
+# approved cell list
+$(CELLS)/stamps/cells.sha: STAMP_FILES = scripts/approved_cells.tcl $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*.lib*)) \
+	$(sort $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*.lef))
+$(CELLS)/stamps/cells.sha: STAMP_TEXT = $(LIB_DIR) $(LEF_DIR)
+
+$(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/physical.txt &: $(CELLS)/stamps/cells.sha
+	tclsh scripts/approved_cells.tcl $(LIB_DIR) $(LEF_DIR) $(CELLS)
+
+cells: $(CELLS)/approved.txt
+
+# synthesis
+$(BUILD)/stamps/synth.sha: STAMP_FILES = $(RTL_FILES) $(CONSTRAINT_FILES) $(SYNTH_TOOL_FILES)
+$(BUILD)/stamps/synth.sha: STAMP_TEXT = top=$(TOP) lanes=$(LANES) slvt=$(SYNTH_SLVT) boxes=$(SYNTH_BOXES)
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha $(CELLS)/dont_use.txt
+	@mkdir -p $(BUILD)/synth
+	$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -h -E 'wns|area' $(BUILD)/synth/wns.rpt $(BUILD)/synth/area.rpt
+
+synth: $(BUILD)/1_synth.v
+
+# approved cells in the synthesized netlist
+$(BUILD)/check_cells.synth.log: $(BUILD)/1_synth.v $(CELLS)/approved.txt scripts/check_cells.tcl
+	tclsh scripts/check_cells.tcl $(CELLS) $< $(TOP) 35 > $@.tmp 2>&1; \
+		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+check-cells: $(BUILD)/check_cells.synth.log
+
+$(BUILD)/netlists/3_place.v: $(BUILD)/3_place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl
+
+$(BUILD)/check_cells.place.log: $(BUILD)/netlists/3_place.v $(CELLS)/approved.txt scripts/check_cells.tcl
+	tclsh scripts/check_cells.tcl $(CELLS) $< $(TOP) 35 > $@.tmp 2>&1; \
+		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+check-cells-place: $(BUILD)/check_cells.place.log
+
+# The checker must reject the committed bad netlist, for each of its faults.
+check-cells-test: $(CELLS)/approved.txt scripts/check_cells.tcl tests/cases/unapproved_netlist.v
+	@mkdir -p $(BUILD_ROOT)/tests
+	@if tclsh scripts/check_cells.tcl $(CELLS) tests/cases/unapproved_netlist.v unapproved_netlist 35 \
+		> $(BUILD_ROOT)/tests/unapproved_netlist.log 2>&1; then \
+		echo "check-cells-test: FAIL: the checker passed tests/cases/unapproved_netlist.v"; exit 1; fi
+	@for expected in 'unapproved cell AO333x1_ASAP7_75t_R, 1 instances' \
+		'unapproved cell INVxp33_ASAP7_75t_L, 2 instances' \
+		'unapproved cell DFFHQNx1_ASAP7_75t_SL, 2 instances' \
+		'unapproved cell ICGx1_ASAP7_75t_SL, 1 instances' \
+		'SLVT share 60.00% is over the limit of 35%' \
+		'FAIL: 4 unapproved cells'; do \
+		grep -q -F "$$expected" $(BUILD_ROOT)/tests/unapproved_netlist.log || \
+			{ echo "check-cells-test: FAIL: no '$$expected'"; cat $(BUILD_ROOT)/tests/unapproved_netlist.log; exit 1; }; done
+	@echo "check-cells-test: PASS (the checker rejects tests/cases/unapproved_netlist.v as expected)"
+
+# equivalence of netlists and RTL
+$(BUILD)/stamps/equiv.sha: STAMP_FILES = $(RTL_FILES) $(EQUIV_TOOL_FILES)
+$(BUILD)/stamps/equiv.sha: STAMP_TEXT = top=$(TOP) lanes=$(LANES)
+
+$(BUILD)/equiv/synth/pass: $(BUILD)/1_synth.v $(BUILD)/stamps/equiv.sha
+	$(call EQUIV_PROVE,$<,$(BUILD)/equiv/synth,$(BUILD),)
+	touch $@
+
+equiv: $(BUILD)/equiv/synth/pass
+
+# Scan chains drive scan_out after placement, where the RTL ties it low.
+$(BUILD)/equiv/place/pass: $(BUILD)/netlists/3_place.v $(BUILD)/stamps/equiv.sha
+	$(call EQUIV_PROVE,$<,$(BUILD)/equiv/place,$(BUILD),scan_out)
+	touch $@
+
+equiv-place: $(BUILD)/equiv/place/pass
+
+# sign-off
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/$(TOP).ci
+
+signoff-early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/$(TOP).early
+
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
+
+# continuous integration
+# Every part runs even after another has failed, and the target fails if any did.
+TEST_TARGETS = signoff-ci check-cells check-cells-test $(LAYOUT_TEST_TARGETS) check-cells-place equiv-place signoff-early
+
+test:
+	@failed=""; \
+	for target in $(TEST_TARGETS); do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test: FAIL:$$failed"; exit 1; fi; \
+	echo "test: PASS"
+
+clean:
+	rm -rf $(CELLS) $(BUILD) $(SIGNOFF_OUT) $(BUILD_ROOT)/tests
