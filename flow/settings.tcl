@@ -1,0 +1,122 @@
+# design
+set design_name rle_slice
+set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/$design_name"}]
+set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/$design_name.flow.sdc"}]
+set dont_use_file [expr {[info exists ::env(DONT_USE_FILE)] ? $::env(DONT_USE_FILE) : "build/cells/dont_use.txt"}]
+set flow_dir [file dirname [file normalize [info script]]]
+
+# kit
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [list $platform_dir/lef/fakeram7_128x64.lef $platform_dir/lef/fakeregfile_64x64.lef]
+set slow_libs {}
+foreach vt {RVT LVT} {
+  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
+                 SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+  }
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram7_128x64.lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+
+# approved cell list
+# Only the RVT and LVT names are kept, since the other flavors are not read. DFFHQx4 has no
+# scan twin, so repair must never bring it back.
+if {![file readable $dont_use_file]} {
+  error "settings: no approved cell list at $dont_use_file"
+}
+set list_file [open $dont_use_file]
+set dont_use_cells [lsearch -all -inline -regexp [split [string trim [read $list_file]]] {_ASAP7_75t_[RL]$}]
+close $list_file
+lappend dont_use_cells DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L
+
+# floorplan
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set start_utilization 0.50
+set die_aspect 1.6
+set core_margin 1.08
+set keepout_width_share 0.25
+set keepout_height_share [expr {1.0 / 3.0}]
+set keepout_route_layers {M1 M2 M3 M4}
+set keepout_row_margin 0.54
+set window_band {0.15 0.40}
+set lane_channel 10.0
+set lane_pair_gap 6.0
+set macro_row_halo 1.0
+set macro_grid_halo 0.0
+set pin_hor_layer M4
+set pin_ver_layer M5
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 30.0
+
+# power grid
+set rail_width 0.018
+set m5_width 0.120
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 5.4
+set m8_width 1.600
+set m8_pitch 21.6
+set m9_width 1.600
+set m9_pitch 21.6
+set macro_m5_width 0.120
+set macro_m5_pitch 2.16
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# scan
+set scan_chains 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_vts {R L}
+set scan_out_inverter INVx2_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.62
+set clock_wire_layer M5
+set setup_margin 0.0
+set max_fanout 32
+
+# fast corner
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_sink_cluster 24
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set lite_delay_buffer BUFx4_ASAP7_75t_R
+set lite_balance_limit 12
+set lite_balance_tolerance 5
+
+# repair after the tree
+set hold_margin 10
+set cts_setup_margin 10
+set hold_buffer_percent 40
+
+# routing
+set layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.1 M7 0.15}
+set route_bottom_layer M2
+set route_top_layer M7
+set router_seed 1
+
+# finishing
+set filler_cells {}
+foreach lef $cell_lefs {
+  regexp {_28_([A-Z]+)_1x} [file tail $lef] -> vt
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
