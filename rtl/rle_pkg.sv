@@ -1,8 +1,6 @@
 package rle_pkg;
 
-  localparam int VALUE_BITS = 64;
   localparam int WINDOW_VALUES = 512;
-  localparam int WINDOW_LANES = 4;
 
   typedef enum logic [1:0] {
     RUN_VARIABLE   = 2'd0,
