@@ -28,18 +28,18 @@ specified in the rle_slice interface document.
    * - Register clock ``clk_lite``
      - 400 MHz (2.5 ns), ``clk`` divided by two
    * - Standard cells
-     - about 50,000 as placed (estimate until synthesis)
+     - 55,330 as placed at LANES = 2 (placement run of the LANES trial)
    * - Macros
      - eight ``fakeram7_128x64`` (window store), two ``fakeregfile_64x64``
        (gap list)
    * - Run length
      - 1 to 512 values
    * - Read-side lanes ``LANES``
-     - 2 or 4, planned 4
+     - 2 (2 or 4 supported, 4 planned)
    * - Cost of a full 512-value window
-     - 1,024/LANES + 32 cycles (288 at LANES = 4)
+     - 1,024/LANES + 32 cycles (544 at LANES = 2)
    * - Latency cap without contention
-     - 512/LANES + 24 cycles (152 at LANES = 4)
+     - 512/LANES + 24 cycles (280 at LANES = 2)
 
 Design
 ======
@@ -483,9 +483,28 @@ from lane *j* or *j* + 2. With 3 lanes the rotation would change from read
 to read and reads would straddle address rows, and 512 is not a multiple
 of 3.
 
-``LANES`` is chosen from the standard-cell count of the first synthesis on
-the approved list: 4 as planned when the netlist fits the plan's about
-50,000 cells, and 2 otherwise. The value is set after the first synthesis.
+``LANES`` is set to the supported value whose placed design comes nearest
+the plan's 50,000 standard-cell instances. Both values were synthesized and
+placed on the approved list (run record *Choice of LANES*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Synthesized cells
+     - Placed instances
+     - Placed setup slack at SS
+   * - 4
+     - 56,204
+     - 62,670
+     - +70 ps
+   * - 2
+     - 49,316
+     - 55,330
+     - +59 ps
+
+``LANES`` is therefore 2. A full window then costs 1,024/2 + 32 = 544 cycles
+(0.94 values a cycle), and the latency cap is 512/2 + 24 = 280 cycles.
 
 Clocks and timing
 =================

@@ -1,4 +1,4 @@
-module rle_slice #(parameter int LANES = 4) (
+module rle_slice #(parameter int LANES = 2) (
   input  logic         clk,
   input  logic         clk_lite,
   input  logic         rst_n,
