@@ -1,5 +1,5 @@
 TOP = rle_slice
-LANES ?= 4
+LANES ?= 2
 
 BUILD_ROOT = build
 BUILD ?= $(BUILD_ROOT)/$(TOP)
