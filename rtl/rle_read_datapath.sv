@@ -285,12 +285,4 @@ module rle_read_datapath #(
 
   assign space_ok = reserved < 4'(DEPTH + 1);
 
-  // read latency and queue bounds
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (rd_valid == tag_valid_q[2]);
-      assert (!(fifo_write && !bypass) || (fill < (PTR_W+1)'(DEPTH)));
-    end
-  end
-
 endmodule

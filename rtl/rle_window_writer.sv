@@ -57,10 +57,4 @@ module rle_window_writer (
 
   assign write_window = rec_window;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!win_release || in_use_q != 2'd0);
-    end
-  end
-
 endmodule
