@@ -291,7 +291,7 @@ proc link_ends {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend inputs $iterm
-      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINVDC)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
@@ -365,9 +365,9 @@ while {[llength $pending] > 0} {
         fail "SE of [$inst getName] sees scan_en inverted"
       }
       incr enable_pins
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINVDC)} $master]} {
       set output [$inst findITerm Y]
-      lappend pending [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+      lappend pending [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINVDC)} $master]}]]
     } else {
       fail "scan_en reaches [$inst getName] ($master) through its [[$iterm getMTerm] getName] pin"
     }
