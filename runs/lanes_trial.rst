@@ -23,9 +23,9 @@ count got its own die.
      - 11,896
      - 1,388
      - 11,566.7
-     - 62,670
+     - 62,670 to 63,091
      - 207.0 x 129.6
-     - +69 ps
+     - +69 to +78 ps
    * - 2
      - 49,316
      - 10,802
@@ -36,7 +36,7 @@ count got its own die.
      - +59 ps
 
 The placed count at two lanes lies 5,330 instances from the plan's 50,000, and
-at four lanes 12,670, so ``LANES`` is set to 2. The front end takes four values
+at four lanes at least 12,670, so ``LANES`` is set to 2. The front end takes four values
 a beat at either setting, which is why halving the read side saves only about
 7,000 cells: the fill analyzer, splitter and run queue stay as they are.
 
