@@ -54,8 +54,8 @@ are recorded with the runs.
      - Entries alternate between the two gap-list macros behind an 8-entry
        FIFO, and pass 2 stalls while it is full. The 32-cycle allowance of a
        window covers the stalls.
-     - ``patched`` (25 patches in the first 28 values, and at the end of a
-       run)
+     - ``stress`` on the patched case (25 patches in the first 28 values,
+       and at the end of a run), with output back-pressure
    * - DR-4
      - A 512-value variable run followed by 1,200 values in repeats of four.
        Repeat runs need no window, so the input never stalls, and about 280
@@ -63,8 +63,8 @@ are recorded with the runs.
      - medium
      - The run queue has a fixed depth of 8 to 16 entries, and the input
        stalls when it is full.
-     - ``queue`` (long direct run, then many short repeats, with output
-       back-pressure)
+     - ``stress`` on the queue case (long direct run, then many short
+       repeats, with output back-pressure)
    * - DR-5
      - A repeat that starts in the last lane of a beat and continues through
        a one-value beat. A look-ahead of one beat cannot see that the value
@@ -73,7 +73,7 @@ are recorded with the runs.
      - high
      - Look-ahead is counted in values. A value is decided once two later
        values of the stripe, or its ``tlast``, have arrived.
-     - ``repeats`` (lane counts 1 to 3 without ``tlast`` around repeats),
+     - ``edges`` (lane counts 1 to 3 without ``tlast`` around repeats),
        the model's comparison with the ORC writer library
    * - DR-6
      - The mode is written to unsigned during stripe A and taken by stripe B
@@ -82,7 +82,8 @@ are recorded with the runs.
      - high
      - The mode is sampled at the stripe's first beat and travels with every
        beat, descriptor and window record.
-     - ``modes`` (mode register written in every cycle of a stripe change)
+     - ``modes`` (mode register written back to back, as fast as AXI4-Lite
+       allows, while the previous stripe is accepted and in flight)
    * - DR-7
      - With the reset registered at its pin, ``s_axis_tready`` and the
        AXI4-Lite ready flops stay high for the first cycle of reset, so a
@@ -128,9 +129,11 @@ are recorded with the runs.
        zero-count ``tlast`` beat after a run that closed at 512 values, has
        no legal output beat, so its ``tlast`` is lost.
      - high
-     - A byte count of 0 is allowed on a beat with ``tlast``. An end of
-       stripe that no run carries travels through the run queue as its own
-       marker.
+     - An end of stripe that no run carries travels through the run queue
+       as its own marker. An empty stripe leaves as one beat with byte count
+       0 and ``tlast``. After a run that closed at 512 values the funnel
+       keeps the stripe's last byte back until the stripe ends, so that byte
+       carries the ``tlast``.
      - ``edges``
    * - DR-12
      - Unsigned values from 2\ :sup:`63` up, compared as unsigned, make 0,

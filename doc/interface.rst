@@ -240,17 +240,17 @@ are not defined.
 
 Every input ``tlast`` gives exactly one output ``tlast``, and stripes leave
 in the order in which they arrived. A beat has a byte count of 1 to 32. A
-byte count of 0 is sent only on a ``tlast`` beat, and only when no byte of
-the stripe is left to carry the ``tlast``. This is always the case for an
-empty stripe, whose output is that single beat. It can also happen when a
-stripe's last run has already left, for example a run that closed at 512
-values before a ``tlast`` beat with lane count 0.
+byte count of 0 is sent only on the single beat of an empty stripe, which
+carries ``tlast``.
 
 Beats are full (32 bytes) except in these cases:
 
 * A run's header is sent as soon as it is complete.
 * In any cycle in which no new bytes reach the output funnel, it sends the
-  bytes that it holds.
+  bytes that it holds but the last byte of a stripe that has not ended.
+  That byte waits for the next bytes or for the stripe's end, so the
+  ``tlast`` beat always has a byte to carry (for example after a run that
+  closed at 512 values, followed by a ``tlast`` beat with lane count 0).
 * The last beat of a stripe carries the stripe's remaining bytes.
 
 The boundaries of partial beats depend on timing. A receiver must take the

@@ -148,7 +148,9 @@ two registered stages.
 into 32-byte beats with a byte count, sets ``tlast`` on a stripe's last beat
 and drives ``m_axis`` through a skid buffer. A run's header leaves as soon
 as it is complete, and in any cycle in which no new bytes arrive the funnel
-sends what it holds. Other beats are full.
+sends what it holds, except the last byte of a stripe that has not ended.
+That byte waits for more bytes or the stripe's end, so a ``tlast`` beat
+always carries a byte unless the stripe is empty. Other beats are full.
 
 **csr.** The AXI4-Lite slave and its registers run on ``clk_lite``. The
 statistics counters run on ``clk`` and are copied into ``clk_lite`` snapshot
@@ -485,7 +487,8 @@ of 3.
 
 ``LANES`` is set to the supported value whose placed design comes nearest
 the plan's 50,000 standard-cell instances. Both values were synthesized and
-placed on the approved list (run record *Choice of LANES*):
+placed on the approved list, the four-lane netlist three times while the RTL
+settled (run record *Choice of LANES*):
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +499,8 @@ placed on the approved list (run record *Choice of LANES*):
      - Placed setup slack at SS
    * - 4
      - 56,204
-     - 62,670
-     - +70 ps
+     - 62,670 to 63,091
+     - +69 to +78 ps
    * - 2
      - 49,316
      - 55,330
