@@ -158,7 +158,7 @@ module rle_out_funnel (
   end
 
   // output skid buffer
-  rle_skid_buffer #(.WIDTH(263)) u_skid_buffer (
+  rle_skid_buffer #(.WIDTH(263), .CONTROL_WIDTH(7)) u_skid_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (emit),

@@ -1,4 +1,4 @@
-module rle_skid_buffer #(parameter int WIDTH = 8) (
+module rle_skid_buffer #(parameter int WIDTH = 8, parameter int CONTROL_WIDTH = 1) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             in_valid,
@@ -29,13 +29,26 @@ module rle_skid_buffer #(parameter int WIDTH = 8) (
     end
   end
 
+  // control bits, cleared so they are never unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_data[WIDTH-1 -: CONTROL_WIDTH] <= '0;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        out_data[WIDTH-1 -: CONTROL_WIDTH] <= skid_data[WIDTH-1 -: CONTROL_WIDTH];
+      end else if (in_valid) begin
+        out_data[WIDTH-1 -: CONTROL_WIDTH] <= in_data[WIDTH-1 -: CONTROL_WIDTH];
+      end
+    end
+  end
+
   // data
   always_ff @(posedge clk) begin
     if (out_free) begin
       if (skid_valid) begin
-        out_data <= skid_data;
+        out_data[WIDTH-CONTROL_WIDTH-1:0] <= skid_data[WIDTH-CONTROL_WIDTH-1:0];
       end else if (in_valid) begin
-        out_data <= in_data;
+        out_data[WIDTH-CONTROL_WIDTH-1:0] <= in_data[WIDTH-CONTROL_WIDTH-1:0];
       end
     end
   end
