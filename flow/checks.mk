@@ -1,0 +1,106 @@
+# scan shift and reset checks by simulation
+include tools/sim.mk
+
+# SCAN_NETLIST=$(BUILD)/6_final.v moves the netlist checks to the routed design.
+SCAN_NETLIST ?= $(BUILD)/netlists/3_place.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+# Results of each netlist go into a folder of its own, so that a pass on one never stands for another.
+CHECKS = $(BUILD)/checks
+NETLIST_CHECKS = $(CHECKS)/$(basename $(notdir $(SCAN_NETLIST)))
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
+
+# $(call SCAN_SHIFT_RUN,netlist,work folder)
+define SCAN_SHIFT_RUN
+rm -rf $(2) && mkdir -p $(2)
+python3 scripts/scan_shift.py --netlist $(1) --chains $(SCAN_CHAINS) --cells $(CELL_MODELS) \
+	--models $(MACRO_MODELS) --bench tb/rle_scan_shift_tb.sv --out $(2) > $(2)/chains.log 2>&1; \
+	status=$$?; cat $(2)/chains.log; test $$status -eq 0
+$(call SIM_RUN,$(2)/files.f,rle_scan_shift_tb,$(2)/sim.log,gate); echo $$? > $(2)/status; \
+	grep -E '^(chain|scan-shift)|FAIL' $(2)/sim.log || tail -n 20 $(2)/sim.log
+endef
+
+# shift through every chain of the stitched netlist
+$(NETLIST_CHECKS)/scan_shift/pass: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/rle_scan_shift_tb.sv scripts/scan_shift.py \
+		$(MACRO_MODELS) $(SIM_TOOL_FILES)
+	$(call SCAN_SHIFT_RUN,$<,$(@D))
+	@test "$$(cat $(@D)/status)" = 0 && grep -q '^scan-shift: PASS' $(@D)/sim.log || \
+		{ echo "scan-shift: FAIL, see $(@D)/sim.log"; exit 1; }
+	@touch $@
+
+scan-shift: $(NETLIST_CHECKS)/scan_shift/pass
+
+# $(call SCAN_SHIFT_BROKEN,case,break options,failed chains,chains that still pass)
+define SCAN_SHIFT_BROKEN
+python3 scripts/break_chain.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) $(2) \
+	--out $(NETLIST_CHECKS)/scan_shift_test/$(1).v
+$(call SCAN_SHIFT_RUN,$(NETLIST_CHECKS)/scan_shift_test/$(1).v,$(NETLIST_CHECKS)/scan_shift_test/$(1))
+@if [ "$$(cat $(NETLIST_CHECKS)/scan_shift_test/$(1)/status)" = 0 ]; then \
+	echo "scan-shift-test: FAIL: the check passed the $(1) netlist"; exit 1; fi
+@grep -q -x -F 'scan-shift: FAIL: chains $(3)' \
+	$(NETLIST_CHECKS)/scan_shift_test/$(1)/sim.log && \
+	test "$$(grep -c -E '^chain +[0-9]+: .*PASS$$$$' $(NETLIST_CHECKS)/scan_shift_test/$(1)/sim.log)" = $(4) || \
+	{ echo "scan-shift-test: FAIL: the $(1) netlist did not fail on chains $(3) alone"; exit 1; }
+endef
+
+# The shift check must fail on copies of the netlist with one link cut and with two links
+# swapped, and name the broken chains alone.
+scan-shift-test: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/rle_scan_shift_tb.sv scripts/scan_shift.py scripts/break_chain.py \
+		$(MACRO_MODELS) $(SIM_TOOL_FILES)
+	@rm -rf $(NETLIST_CHECKS)/scan_shift_test && mkdir -p $(NETLIST_CHECKS)/scan_shift_test
+	$(call SCAN_SHIFT_BROKEN,cut,--mode cut --chain 5,5,15)
+	$(call SCAN_SHIFT_BROKEN,swap,--mode swap --chain 3 --with-chain 12,3 12,14)
+	@echo "scan-shift-test: PASS (the check rejects the cut chain 5 and the swapped chains 3 and 12 as expected)"
+
+# known control outputs after reset
+# $(call XCHECK_RUN,file list,log,gate)
+define XCHECK_RUN
+$(call SIM_RUN,$(1),rle_xcheck_tb,$(2),$(3)); echo $$? > $(2).status; \
+	grep -E '^xcheck|FAIL' $(2) || tail -n 20 $(2)
+endef
+
+# The bench instantiates rle_slice with its default LANES, which must be the built one.
+$(CHECKS)/rtl/xcheck.pass: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv $(SIM_TOOL_FILES)
+	@test "$(LANES)" = 2 || { echo "xcheck: FAIL: the bench runs LANES = 2, not $(LANES)"; exit 1; }
+	@rm -f $@ && mkdir -p $(@D)
+	@printf '%s\n' $(abspath tb/rle_xcheck_tb.sv $(RTL_FILES) $(MACRO_MODELS)) > $(@D)/xcheck.f
+	$(call XCHECK_RUN,$(@D)/xcheck.f,$(@D)/xcheck.log)
+	@test "$$(cat $(@D)/xcheck.log.status)" = 0 && grep -q '^xcheck: PASS' $(@D)/xcheck.log || \
+		{ echo "xcheck: FAIL on the RTL, see $(@D)/xcheck.log"; exit 1; }
+	@touch $@
+
+$(NETLIST_CHECKS)/xcheck/netlist.pass: $(SCAN_NETLIST) tb/rle_xcheck_tb.sv scripts/scan_shift.py $(MACRO_MODELS) $(SIM_TOOL_FILES)
+	@rm -rf $@ $(@D)/gate && mkdir -p $(@D)
+	python3 scripts/scan_shift.py --netlist $< --cells $(CELL_MODELS) --models $(MACRO_MODELS) --out $(@D)/gate
+	@printf '%s\n' $(abspath tb/rle_xcheck_tb.sv) '-f $(abspath $(@D)/gate/cells.f)' > $(@D)/netlist.f
+	$(call XCHECK_RUN,$(@D)/netlist.f,$(@D)/netlist.log,gate)
+	@test "$$(cat $(@D)/netlist.log.status)" = 0 && grep -q '^xcheck: PASS' $(@D)/netlist.log || \
+		{ echo "xcheck: FAIL on $(SCAN_NETLIST), see $(@D)/netlist.log"; exit 1; }
+	@touch $@
+
+# Both runs go ahead even when the first fails.
+xcheck:
+	@status=0; \
+	$(MAKE) --no-print-directory $(CHECKS)/rtl/xcheck.pass || status=1; \
+	$(MAKE) --no-print-directory $(NETLIST_CHECKS)/xcheck/netlist.pass || status=1; \
+	exit $$status
+
+# The reset check must fail on RTL whose bvalid flop has lost its reset, and name that output.
+XCHECK_TEST = $(CHECKS)/rtl/xcheck_test
+XCHECK_BROKEN_RTL = $(addprefix $(XCHECK_TEST)/,$(RTL_FILES))
+
+xcheck-test: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv $(SIM_TOOL_FILES)
+	@rm -rf $(XCHECK_TEST) && mkdir -p $(XCHECK_TEST)/rtl
+	@cp $(RTL_FILES) $(XCHECK_TEST)/rtl/
+	sed -i "0,/s_axil_bvalid <= 1'b0;/{//d}" $(XCHECK_TEST)/rtl/rle_csr.sv
+	@! cmp -s rtl/rle_csr.sv $(XCHECK_TEST)/rtl/rle_csr.sv || { echo "xcheck-test: FAIL: the patch changed nothing"; exit 1; }
+	@printf '%s\n' $(abspath tb/rle_xcheck_tb.sv $(XCHECK_BROKEN_RTL) $(MACRO_MODELS)) > $(XCHECK_TEST)/rtl.f
+	$(call XCHECK_RUN,$(XCHECK_TEST)/rtl.f,$(XCHECK_TEST)/rtl.log)
+	@if [ "$$(cat $(XCHECK_TEST)/rtl.log.status)" = 0 ]; then \
+		echo "xcheck-test: FAIL: the check passed RTL without the bvalid reset"; exit 1; fi
+	@grep -q -E '^xcheck: s_axil_bvalid unknown in [0-9]+ samples, first at cycle 5$$' $(XCHECK_TEST)/rtl.log && \
+		grep -q '^xcheck: FAIL, [0-9]* unknown samples' $(XCHECK_TEST)/rtl.log || \
+		{ echo "xcheck-test: FAIL: no unknown s_axil_bvalid reported"; exit 1; }
+	@echo "xcheck-test: PASS (the check rejects the RTL without the bvalid reset as expected)"
+
+.PHONY: scan-shift scan-shift-test xcheck xcheck-test
