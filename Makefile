@@ -124,7 +124,8 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
 # continuous integration
 # Every part runs even after another has failed, and the target fails if any did.
-TEST_TARGETS = signoff-ci check-cells check-cells-test $(LAYOUT_TEST_TARGETS) check-cells-place equiv-place signoff-early
+TEST_TARGETS = signoff-ci check-cells check-cells-test $(LAYOUT_TEST_TARGETS) check-cells-place equiv-place signoff-early \
+	scan-shift scan-shift-test xcheck xcheck-test
 
 test:
 	@failed=""; \
