@@ -145,6 +145,88 @@ def mixed_values(rng, count, signed):
     return values[:count]
 
 
+# runs on the edge of a decision
+
+def overflow_runs(bit, falling):
+    """Runs of 8 values whose max - min is 2^63 - 1 or 2^63, with the given bit of the extreme that is kept
+    longest (the maximum of a falling run, the minimum of a rising one) both set and clear."""
+    if falling:
+        # a negative maximum keeps the spread under 2^63
+        extremes = [-1 if bit == 63 else 1 << bit, INT64_MAX & ~(1 << bit)]
+    else:
+        extremes = [INT64_MIN | (1 << bit) if bit < 63 else None, INT64_MIN | (((1 << 62) - 1) & ~(1 << bit))]
+    runs = []
+    for extreme in extremes:
+        for spread in (INT64_MAX, TOP):
+            if extreme is None:
+                continue
+            high, low = (extreme, extreme - spread) if falling else (extreme + spread, extreme)
+            if not INT64_MIN <= low <= high <= INT64_MAX:
+                continue
+            values = [high - i for i in range(4)] + [low + 3 - i for i in range(4)]
+            runs.append(values if falling else values[::-1])
+    return runs
+
+
+def joined(runs, separator):
+    """Runs of one stripe, kept apart by a repeat of three."""
+    values = []
+    for run in runs:
+        expect(separator not in (run[0], run[-1]), "separator differs from the runs around it")
+        if values:
+            values += [separator] * 3
+        values += run
+    return values
+
+
+def patched_with(values, signed, zz90_width):
+    """Whether a run would be patched if its 90th-percentile width were zz90_width."""
+    run = model.analyze(values, signed)
+    if rule_of(values, signed) not in model.REDUCTION_RULES:
+        return False
+    reduced = [v - run.minimum for v in run.raw]
+    br95 = model.percentile_bits(reduced, len(values) // 20)
+    br100 = model.percentile_bits(reduced, 0)
+    return run.zz_bits - zz90_width > 1 and br100 != br95 and abs(run.minimum) < model.BASE_LIMIT
+
+
+def percentile_edge(rng, code, other, count=40):
+    """A run whose 90th-percentile width code is code and whose encoding changes if it were other."""
+    width = model.code_width(code)
+    other_width = model.code_width(other)
+    widths = [model.code_width(c) for c in range(32)]
+    for _ in range(3000):
+        signed = rng.random() < 0.4
+        if rng.random() < 0.5:
+            # stored values below, at and above the width
+            wide = rng.choice([w for w in widths if w > width] or [width])
+            stored = [rng.getrandbits(rng.randint(1, max(1, width - 1))) for _ in range(count)]
+            places = rng.sample(range(count), rng.randint(4, 8))
+            for place in places[:rng.randint(1, 3)]:
+                stored[place] = rng.getrandbits(wide) | (1 << (wide - 1))
+            for place in places[3:]:
+                stored[place] = rng.getrandbits(width) | (1 << (width - 1))
+        else:
+            # every stored value at the width from its lowest value up, a few reduced values wide
+            base = 1 << model.code_width(code - 1) if code else 0
+            spread = rng.randint(0, max(0, width - 2))
+            stored = [base + rng.getrandbits(rng.randint(0, 3)) for _ in range(count)]
+            for place in rng.sample(range(count), rng.randint(1, 3)):
+                stored[place] = base + rng.getrandbits(spread)
+            if rng.random() < 0.3 and width < 64:
+                stored[rng.randrange(count)] = rng.getrandbits(width + 1) | (1 << width)
+            # one value just below keeps the base under 2^56 when every other value is at 2^56 or more
+            if rng.random() < 0.5 and base:
+                stored[rng.randrange(count)] = base - 1
+        values = no_triples([model.unzigzag(v) if signed else v for v in stored])
+        run = model.analyze(values, signed)
+        if model.percentile_bits(run.stored, (count - 1) // 10) != width:
+            continue
+        if patched_with(values, signed, width) != patched_with(values, signed, other_width):
+            return values, signed
+    return None
+
+
 # cases
 
 def case_basic():
@@ -272,6 +354,17 @@ def case_edges():
     case.add([-(1 << 56) + rng.getrandbits(3) for _ in range(100)] + [1 << 40], True)
     case.add([rng.choice(edge) + rng.randint(-2, 2) for _ in range(200)], True, rng=rng)
     case.add([rng.choice(edge) + rng.randint(-2, 2) for _ in range(200)], False, rng=rng)
+
+    # max - min of 2^63 - 1 and 2^63, each bit of the maximum and of the minimum set and clear
+    for falling in (True, False):
+        runs = [run for bit in range(64) for run in overflow_runs(bit, falling)]
+        for index, start in enumerate(range(0, len(runs), 16)):
+            part = runs[start:start + 16]
+            values = joined(part, 0x5A5A)
+            expected = [model.DIRECT if max(run) - min(run) > INT64_MAX else model.DELTA for run in part]
+            expect([r.encoding for r in stripe_runs(values, True) if r.variable] == expected,
+                   "runs past 2^63 - 1 are direct and the others delta")
+            case.add(values, index % 2 == 0, rng=rng if index % 4 == 1 else None)
     return case
 
 
@@ -333,8 +426,35 @@ def case_patched():
     for patch_width in sorted(widths):
         values, signed = widths[patch_width]
         case.add(values, signed, rng=rng)
+
+    # patches at the start of a run, the largest gap inside the first read
+    values = outliers([0, 1], count=40)
+    expect(patch_headers(values, True)[0][2:] == (1, 2), "gaps of 0 and 1 take one bit")
+    case.add(values, True)
+    case.add(outliers([0, 1]), False)
+    case.add(outliers([1], count=40), True)
+    case.add(outliers([0, 1, 2, 3], count=80), True)
+
     for values, signed, _ in case.stripes:
         expect(patch_headers(values, signed), "every patched stripe holds a patched run")
+
+    # 90th-percentile width code next to every code that differs in one bit, where the choice between
+    # patched base and direct turns on it
+    edge_runs = {True: [], False: []}
+    for code in range(32):
+        for bit in range(5):
+            found = percentile_edge(rng, code, code ^ (1 << bit))
+            if found:
+                edge_runs[found[1]].append(found[0])
+            else:
+                expect((code, bit) in ((22, 0), (23, 0)), f"percentile edge for code {code}, bit {bit}")
+    for signed, runs in edge_runs.items():
+        for start in range(0, len(runs), 8):
+            part = runs[start:start + 8]
+            values = joined(part, 0x3C3C3)
+            expect([r.count for r in stripe_runs(values, signed) if r.variable] == [40] * len(part),
+                   "percentile runs stay whole")
+            case.add(values, signed, rng=rng if start % 16 else None)
     return case
 
 
