@@ -1,0 +1,148 @@
+=========================
+rle_slice verification
+=========================
+
+The design is verified against the reference model, which encodes each
+stripe as the reference writer does. The model's bytes equal those of the ORC
+writer library (pyarrow 26.0.1, compression strategy) on 1,971 stripes and
+726,489 values, with no difference. Its vectors drive a self-checking
+testbench that compares the output stream byte for byte and checks the
+register map, the interrupts and both resets. Sign-off runs the bench on the
+RTL, draws mutants and measures coverage.
+
+Testbench runs
+==============
+
+The bench ``rle_slice_tb`` reads the vectors of ``tests/cases`` (``+case``,
+several cases separated by commas) and runs one test (``+test``) with a seed.
+Every run checks the output bytes, stripe ends and byte counts against the
+model, and the statistics registers against the case's totals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - What it covers
+   * - ``workload``, case workload
+     - Full 512-value windows with the source always valid and the sink
+       always ready. Prints ``window_cycles``, ``lanes`` and the latency. The
+       power workload.
+   * - ``latency``, case latency
+     - Each stripe after the design is idle, so no run waits behind
+       another. Prints the worst latency of a variable run.
+   * - ``basic``, seeds 1 and 2
+     - Random stripes of all four sub-encodings in both modes, with random
+       valid (70%) and ready (60%).
+   * - ``edges``, seed 1
+     - Short beats around repeats, triples at every position around the
+       512-value limit, a 1,000-cycle source pause after the 512th value of
+       14 runs (each held to the latency cap), empty stripes, a zero-count
+       ``tlast`` after a 512-value run, unsigned values across 2\ :sup:`63`,
+       and runs whose range is exactly 2\ :sup:`63` - 1 or 2\ :sup:`63`.
+   * - ``stress`` on patched, queue and repeats, seed 3
+     - Clustered outliers, gaps over 255 and of 511, every patch width, the
+       90th-percentile boundary runs, a long direct run followed by short
+       repeats, and repeats of every length, with ready at 35%.
+   * - ``stress`` on edges, seed 7
+     - The edges case with output back-pressure.
+   * - ``modes``, seed 1
+     - CONTROL.signed written back to back while the previous stripe is
+       still accepted and in flight.
+   * - ``csr`` on protocol, seed 1
+     - Register map, reset values, byte strobes, unmapped addresses, W1C
+       against an event at the same edge, one transfer outstanding, irq,
+       and malformed beats.
+   * - ``resets`` on protocol and on basic
+     - Random traffic before the first reset, then each reset alone and
+       both together, in mid-traffic, at minimum length, at both ``clk``
+       phases of a ``clk_lite`` cycle and in each cycle of an AXI4-Lite
+       transfer; a read of VALUES_IN while ``rst_n`` is held low; an access
+       in the first cycle after each reset; correct stripes afterwards.
+
+Figures of the sign-off bench check at commit 25bed1b, ``LANES`` = 2:
+``window_cycles`` 522 (limit 544), worst ``latency_cycles`` 277 (cap 280).
+
+Coverage and mutants
+====================
+
+Sign-off's coverage and mutant checks, run at commit db9a6ba:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - Lines
+     - 99.2% (1,510 of 1,522)
+     - 90%
+   * - Branches
+     - 98.3% (594 of 604)
+     - 90%
+   * - Mutants, all modules
+     - 29 of 30 caught
+     - 26 of 30
+   * - Mutants, control logic
+     - 20 of 20 caught
+     - 14 of 20
+
+Two mutants are known that no input catches at two lanes. They are listed
+here rather than answered with a test.
+
+* ``rle_packer``, ``lead[0]`` stuck at 0. Every VALUES segment before the
+  padded end of a blob carries two values, and byte segments are whole
+  bytes, so the bit offset is even in every reachable state. The proof does
+  not finish because the fact spans the run control, read datapath and
+  patch builder.
+* ``rle_patch_builder``, the inner-gap condition of the pass-1 gap tracking
+  inverted (not in the current draw). At two lanes it changes only a gap
+  length of 1 to 0 inside the first read, and the selector gives both the
+  gap width 1. A bench built with the mutation applied passes all runs.
+
+Own checks
+==========
+
+Each of these is seen to fail on a committed or generated bad input by its
+``-test`` target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - What it holds
+   * - Approved cells
+     - ``check-cells``, ``check-cells-place``
+     - No unapproved instance, and the SLVT share, in each netlist.
+   * - Floorplan and scan
+     - ``check-floorplan``
+     - Outline and utilization, keep-out, pin sides, macro orientation,
+       taps, 16 balanced chains, scan_en tree, routing layers.
+   * - Scan shift
+     - ``scan-shift``
+     - A distinct pattern through each of the 16 chains of the stitched
+       netlist returns after exactly the chain's length.
+   * - Known outputs after reset
+     - ``xcheck``
+     - In a four-state simulation from an unknown start, every control
+       output is 0 or 1 in every cycle after both resets, on the RTL and on
+       the netlist.
+
+Known weaknesses
+================
+
+* The model is compared with the library in unsigned mode only up to
+  2\ :sup:`24`, because the library writes unsigned streams only for string
+  lengths; larger unsigned values and empty stripes rest on the model's own
+  decoder.
+* A counter clear and an event in the same cycle are not tested exactly
+  (the bench sees the counters only through the snapshots), nor the
+  snapshot age of two ``clk_lite`` cycles. Counter wrap and unaligned
+  register addresses are not exercised.
+* ``irq`` is checked as a settled level, not for coming from a flop.
+* Bytes of ``m_axis_tdata`` beyond the byte count are not checked, since
+  they are not defined.
+* The scan shift and reset checks run without delays, so hold on chain
+  links is left to sign-off's timing. The chain's net inversion is taken
+  from the netlist.
