@@ -4,6 +4,9 @@ SIM = poppy
 EQUIV = eqcheck
 THREADS ?= 4
 
+# clock tree builder: bound the skew, which it otherwise spends on timing
+CTS_ARGS = -max_skew 25
+
 # synthesis
 SYNTH_SLVT ?= 0
 SYNTH_BOXES ?=
