@@ -1,0 +1,119 @@
+# layout from placement to the hand-off views
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KLAYOUT ?= klayout
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit has no layout for either memory, so they stay empty cells in the GDS.
+GDS_EMPTY_CELLS = fakeram7_128x64 fakeregfile_64x64
+
+# $(call ROUTE_RUN,script,log name,extra environment)
+# As LAYOUT_RUN, for the steps that load the SS and FF corners together. Two warnings of
+# that loading are expected and let through: the memories' typical-only views are read
+# once a corner (STA-1140), and the kit's FF RVT library lacks four XOR and XNOR arcs that
+# the SS one has (STA-1122).
+define ROUTE_RUN
+@mkdir -p $(LAYOUT_LOGS)
+$(LAYOUT_ENV) $(3) $(PNR) $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
+@! grep -E '^\[WARNING STA-' $(LAYOUT_LOGS)/$(2).log | \
+	grep -v -E 'STA-1140\] .*/(fakeram7_128x64|fakeregfile_64x64)\.lib|STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_[0-9]+/X(N)?OR2x[12]_ASAP7_75t_R ' || \
+	{ echo "$(2): constraint warnings above"; exit 1; }
+endef
+
+# clock trees, then timing and hold repair against the built trees
+# CTS_ARGS holds the tree builder's own options and is set with the tools.
+CTS_ARGS ?=
+$(BUILD)/stamps/cts.sha: STAMP_FILES = flow/cts.tcl
+$(BUILD)/stamps/cts.sha: STAMP_TEXT = cts_args=$(CTS_ARGS)
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb $(BUILD)/stamps/cts.sha $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/cts.tcl
+	$(call ROUTE_RUN,flow/cts.tcl,4_1_cts,CTS_ARGS="$(CTS_ARGS)")
+	@grep -E '^cts:' $(LAYOUT_LOGS)/4_1_cts.log
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/cts_repair.tcl
+	$(call ROUTE_RUN,flow/cts_repair.tcl,4_cts)
+	@grep -E '^cts:' $(LAYOUT_LOGS)/4_cts.log
+
+cts: $(BUILD)/4_cts.odb
+
+# global route with repair, then detailed route
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/global_route.tcl
+	$(call ROUTE_RUN,flow/global_route.tcl,5_1_grt)
+	@grep -E '^grt:|GRT-9010|GRT-9011' $(LAYOUT_LOGS)/5_1_grt.log
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/detailed_route.tcl
+	$(call ROUTE_RUN,flow/detailed_route.tcl,5_route)
+	@grep -E '^route:' $(LAYOUT_LOGS)/5_route.log
+
+route: $(BUILD)/5_route.odb
+
+# fill, final database, netlist and parasitics
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb \
+		$(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/finish.tcl
+	$(call ROUTE_RUN,flow/finish.tcl,6_final)
+	@grep -E '^finish:' $(LAYOUT_LOGS)/6_final.log
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+	@mkdir -p $(LAYOUT_LOGS)
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(TOP) \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+		-rd gds_files="$(GDS_CELLS)" -rd allow_empty="$(GDS_EMPTY_CELLS)" \
+		> $(LAYOUT_LOGS)/6_final_gds.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/6_final_gds.log; exit 1; }
+	@grep -E '^gds:' $(LAYOUT_LOGS)/6_final_gds.log
+
+final: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+# approved cells and SLVT share of the final netlist
+$(BUILD)/check_cells.final.log: $(BUILD)/6_final.v $(CELLS)/approved.txt scripts/check_cells.tcl
+	tclsh scripts/check_cells.tcl $(CELLS) $< $(TOP) 35 > $@.tmp 2>&1; \
+		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+# hand-off views, one corner a session
+$(BUILD)/$(TOP).lef $(BUILD)/6_final.sdc &: $(BUILD)/6_final.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/views.tcl
+	$(call LAYOUT_RUN,flow/views.tcl,6_views_lef,VIEW=lef)
+
+$(BUILD)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/views.tcl
+	$(call LAYOUT_RUN,flow/views.tcl,6_views_$*,VIEW=$*)
+
+views: $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/$(TOP).lef $(BUILD)/6_final.sdc \
+	$(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib $(BUILD)/check_cells.final.log
+
+# clock trees by clock and corner
+$(BUILD)/reports/clock_%.rpt: $(BUILD)/%.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) CLOCK_STAGE=$* $(PNR) scripts/clock_report.tcl > $@ 2>&1 || { tail -n 30 $@; exit 1; }
+	@grep -E '^clock: clk(_lite)? ' $@
+
+clock-report: $(BUILD)/reports/clock_4_cts.rpt $(BUILD)/reports/clock_6_final.rpt
+
+# picture of the routed design
+$(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/layout_image.tcl flow/settings.tcl
+	$(LAYOUT_ENV) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(LAYOUT_LOGS)/6_final_image.log 2>&1 || \
+		{ tail -n 30 $(LAYOUT_LOGS)/6_final_image.log; exit 1; }
+	@test -s $@ || { echo "layout image: $@ was not written"; exit 1; }
+
+.PHONY: cts route final views clock-report
+
+# keep-out of the routed design: no cell, no wire or via on M1 to M4
+$(BUILD)/check_keepout.log: $(BUILD)/6_final.def scripts/check_keepout.py
+	python3 scripts/check_keepout.py $< > $@.tmp 2>&1; \
+		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+check-keepout: $(BUILD)/check_keepout.log
+
+# The check must reject the committed bad layout, for each of its faults.
+check-keepout-test: scripts/check_keepout.py tests/cases/keepout_bad.def
+	@mkdir -p $(BUILD_ROOT)/tests
+	@if python3 scripts/check_keepout.py tests/cases/keepout_bad.def > $(BUILD_ROOT)/tests/keepout_bad.log 2>&1; then \
+		echo "check-keepout-test: FAIL: the check passed tests/cases/keepout_bad.def"; exit 1; fi
+	@for expected in 'FAIL: cell u_intruder is placed in the keep-out' 'FAIL: nets n_under has a M3 shape' \
+		'FAIL: specialnets VDD has a M1 shape'; do \
+		grep -q -F "$$expected" $(BUILD_ROOT)/tests/keepout_bad.log || \
+			{ echo "check-keepout-test: FAIL: no '$$expected'"; cat $(BUILD_ROOT)/tests/keepout_bad.log; exit 1; }; done
+	@if grep -q -F 'n_over' $(BUILD_ROOT)/tests/keepout_bad.log; then \
+		echo "check-keepout-test: FAIL: a wire on M5 and M6 was taken for an intrusion"; exit 1; fi
+	@echo "check-keepout-test: PASS (the check rejects tests/cases/keepout_bad.def as expected)"
+
+.PHONY: check-keepout check-keepout-test
