@@ -119,8 +119,20 @@ signoff-ci:
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/$(TOP).early
 
+# the whole sign-off on the final layout, then the project's own checks on it
+OWN_CHECKS = check-cells check-cells-place $(BUILD)/check_cells.final.log check-floorplan check-keepout \
+	scan-shift xcheck clock-report views \
+	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test
+
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP) || failed=" signoff"; \
+	for target in $(OWN_CHECKS); do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory $$target SCAN_NETLIST=$(BUILD)/6_final.v || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: own checks PASS"
 
 # continuous integration
 # Every part runs even after another has failed, and the target fails if any did.
