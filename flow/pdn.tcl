@@ -21,11 +21,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # macro grids
 # The macros' supply pins are M4 stripes across their width, reached by M5 straps.
-define_pdn_grid -name macros -macro -cells {fakeram7_128x64 fakeregfile_64x64} \
+define_pdn_grid -name window_macros -macro -cells {fakeram7_128x64} \
   -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 2}]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe -grid window_macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 2}]
+add_pdn_connect -grid window_macros -layers {M4 M5}
+add_pdn_connect -grid window_macros -layers {M5 M6}
+
+# The gap-list macros sit under the keep-out, where the core grid thins out, and
+# their M5 straps alone dropped 6 mV to the nearest M6 strap. Their own M6 straps
+# take the current up to M7 within a few microns.
+define_pdn_grid -name gap_macros -macro -cells {fakeregfile_64x64} \
+  -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo] -grid_over_boundary
+add_pdn_stripe -grid gap_macros -layer M5 -width $gap_macro_m5_width -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 2}]
+add_pdn_stripe -grid gap_macros -layer M6 -width $m6_width -pitch $gap_macro_m6_pitch -offset [expr {$gap_macro_m6_pitch / 2}]
+add_pdn_connect -grid gap_macros -layers {M4 M5}
+add_pdn_connect -grid gap_macros -layers {M5 M6}
+add_pdn_connect -grid gap_macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 check_power_grid -net VDD

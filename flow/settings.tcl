@@ -69,6 +69,8 @@ set m9_width 1.600
 set m9_pitch 21.6
 set macro_m5_width 0.120
 set macro_m5_pitch 2.16
+set gap_macro_m5_width 0.216
+set gap_macro_m6_pitch 2.70
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
