@@ -71,6 +71,7 @@ set macro_m5_width 0.120
 set macro_m5_pitch 2.16
 set gap_macro_m5_width 0.216
 set gap_macro_m6_pitch 2.70
+set gap_macro_grid_halo 0.6
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
