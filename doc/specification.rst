@@ -663,8 +663,29 @@ outline.
      - 46.25 x 38.67 um
 
 The floorplan script repeats this calculation on the synthesized netlist,
-with the core margin included. The final outline is fixed at RTL freeze
-from the synthesized cell area.
+with the core margin included and the sizes rounded up to whole sites and
+rows. The outline was fixed at RTL freeze from the netlist of the frozen
+RTL, and the floorplan settings hold it from then on:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Synthesized standard-cell area (49,233 cells)
+     - 7,348.1 um\ :sup:`2`
+   * - Macro area
+     - 3,357.4 um\ :sup:`2`
+   * - Core less the keep-out at 50%
+     - 21,411.0 um\ :sup:`2`
+   * - Outline (aspect 1.599)
+     - 195.966 x 122.580 um
+   * - Keep-out
+     - (146.934, 81.540) to (195.966, 122.580) um
+
+The region boundaries below are given for the first estimate; at the frozen
+outline they scale with its width.
 
 .. list-table:: Regions, west to east (at 185 um)
    :header-rows: 1
@@ -692,8 +713,8 @@ from the synthesized cell area.
      - full width
      - csr, AXI4-Lite, ``irq``, scan, clock and reset pins
 
-The keep-out at the northeast corner (x 138.75 to 185 um, y 77.33 to 116 um)
-is reserved for the chip's process-monitor ring oscillators. It has no rows
+The keep-out at the northeast corner (in the first estimate x 138.75 to
+185 um, y 77.33 to 116 um) is reserved for the chip's process-monitor ring oscillators. It has no rows
 and holds a hard placement blockage and routing blockages on M1 to M4. M5
 and above may cross it.
 
@@ -780,3 +801,12 @@ Hand-off views
 
 Chip integration receives the GDS, an abstract LEF, the final netlist, SPEF,
 the SDC and Liberty timing models at SS and FF.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that adds this section. Its last change
+reset the output skid buffer's control bits, which the four-state check
+after reset called for. From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, stated in its commit. The
+outline that the frozen netlist gave is listed under Floorplan.

@@ -54,6 +54,12 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 
 puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, sum %.1f um2" $cell_area $macro_area [expr {$cell_area + $macro_area}]]
 puts [format "floorplan: at %.0f%% the core less the keep-out must hold %.1f um2" [expr {100 * $start_utilization}] $needed_area]
+
+# outline fixed at RTL freeze
+if {[llength $frozen_die] == 2} {
+  puts [format "floorplan: derived die %.3f x %.3f um, frozen die %.3f x %.3f um" $die_width $die_height {*}$frozen_die]
+  lassign $frozen_die die_width die_height
+}
 puts [format "floorplan: die %.3f x %.3f um (aspect %.3f), core margin %.2f um" $die_width $die_height [expr {$die_width / $die_height}] $core_margin]
 
 set record [open $results_dir/2_floorplan.txt w]

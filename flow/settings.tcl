@@ -39,6 +39,8 @@ set row_height 0.270
 set site_width 0.054
 set start_utilization 0.50
 set die_aspect 1.6
+# the outline that 50% starting utilization gave the netlist at RTL freeze
+set frozen_die {195.966 122.580}
 set core_margin 1.08
 set keepout_width_share 0.25
 set keepout_height_share [expr {1.0 / 3.0}]
