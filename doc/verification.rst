@@ -60,13 +60,14 @@ model, and the statistics registers against the case's totals.
        transfer; a read of VALUES_IN while ``rst_n`` is held low; an access
        in the first cycle after each reset; correct stripes afterwards.
 
-Figures of the sign-off bench check at commit 25bed1b, ``LANES`` = 2:
+Figures of the sign-off bench check at commit 71192e7, ``LANES`` = 2:
 ``window_cycles`` 522 (limit 544), worst ``latency_cycles`` 277 (cap 280).
 
 Coverage and mutants
 ====================
 
-Sign-off's coverage and mutant checks, run at commit db9a6ba:
+Sign-off's coverage and mutant checks, in the sign-off run of the frozen RTL
+(commit 71192e7); the run at db9a6ba gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +124,9 @@ Each of these is seen to fail on a committed or generated bad input by its
      - ``scan-shift``
      - A distinct pattern through each of the 16 chains of the stitched
        netlist returns after exactly the chain's length.
+   * - Keep-out of the routed design
+     - ``check-keepout``
+     - No cell and no M1 to M4 shape in the keep-out of the final DEF.
    * - Known outputs after reset
      - ``xcheck``
      - In a four-state simulation from an unknown start, every control

@@ -4,8 +4,10 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided
 something. The commit is the repository state the run was made from. Slack is
 setup slack at the SS corner with 5% OCV and the flow's uncertainty, from the
-flow's own timing unless the stage is a sign-off run. Hold and overflow are
-given once the clock tree and routing exist.
+flow's own timing unless the stage is a sign-off run, where it is the worst
+over both modes and all corners. Hold is the worst over both modes and all
+corners. GR overflow is the global router's, and DRC counts markers beyond
+those of stock blocks. Area is standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +45,45 @@ given once the clock tree and routing exist.
      - not run
      - 55,330
      - 11,824.3
+   * - first-signoff
+     - 1043a22
+     - 2
+     - sign-off, FAIL (ir)
+     - +67.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 57,781
+     - 8,934.2
+   * - second-signoff
+     - 65ec234
+     - 2
+     - sign-off, FAIL (drc)
+     - passed, figure not kept
+     - 0
+     - passed, figure not kept
+     - 0
+     - 16
+     - not kept
+     - not kept
+   * - frozen-signoff
+     - 71192e7
+     - 2
+     - sign-off, PASS
+     - +73.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 58,198
+     - 8,986.2
 
 Records
 -------
 
 * *Choice of LANES* (``lanes_trial.rst``): both lane counts synthesized and
   placed; two lanes come nearest the planned cell count.
+* *First full sign-off* (``first_signoff.rst``): static drop on VSS over the
+  limit at the gap-list macros, and the grid fix.
+* *Sign-off of the frozen RTL* (``signoff_frozen.rst``): SIGNOFF PASS.
