@@ -6,8 +6,10 @@ rle_slice encodes a stream of 64-bit integers in the integer run-length
 encoding version 2 of the ORC file format (ORC specification, section Run
 Length Encoding version 2). For every stripe its output is byte for byte the
 output of the reference writer, which is the integer RLE v2 encoder of the
-Apache ORC Java writer with the compression strategy (closest fixed widths,
-no aligned bit-packing). The columnar ingest accelerator writes ORC stripes
+Apache ORC writer with the compression strategy (closest fixed widths, no
+aligned bit-packing). The reference model was compared with the C++ ORC
+library's writer through pyarrow (see the rle_slice verification document).
+The columnar ingest accelerator writes ORC stripes
 from DDR5-fed buffers and carries eight of these slices.
 
 The slice is one flat block, ``rle_slice``, in ASAP7 on the approved cell
