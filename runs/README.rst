@@ -24,7 +24,7 @@ those of stock blocks. Area is standard-cell area.
      - Instances
      - Area (um2)
    * - lanes4-place
-     - working tree before 7aa58b1
+     - working tree before 7f13030
      - 4
      - placement
      - +69 to +78
@@ -35,7 +35,7 @@ those of stock blocks. Area is standard-cell area.
      - 62,670 to 63,091
      - 13,200 (55.2% of the 23,915 um2 core less the keep-out)
    * - lanes2-place
-     - ca6576c
+     - 6902826
      - 2
      - placement
      - +59.1
@@ -46,7 +46,7 @@ those of stock blocks. Area is standard-cell area.
      - 55,330
      - 11,824.3
    * - first-signoff
-     - 1043a22
+     - df73aec
      - 2
      - sign-off, FAIL (ir)
      - +67.4
@@ -57,7 +57,7 @@ those of stock blocks. Area is standard-cell area.
      - 57,781
      - 8,934.2
    * - second-signoff
-     - 65ec234
+     - 2499163
      - 2
      - sign-off, FAIL (drc)
      - passed, figure not kept
@@ -68,7 +68,7 @@ those of stock blocks. Area is standard-cell area.
      - not kept
      - not kept
    * - frozen-signoff
-     - 71192e7
+     - bb863db
      - 2
      - sign-off, PASS
      - +73.5

@@ -2,7 +2,7 @@ First full sign-off
 ===================
 
 The first whole sign-off of the routed block (``make signoff`` from an empty
-build folder at commit 1043a22, eight threads, 15 minutes 43 seconds from
+build folder at commit df73aec, eight threads, 15 minutes 43 seconds from
 synthesis to the last own check) passed 27 checks and failed one: the static
 drop on VSS.
 
@@ -35,7 +35,7 @@ window macros keep their grid. Only the power grid stage changed.
    :header-rows: 1
 
    * - Figure
-     - Before (1043a22)
+     - Before (df73aec)
      - After (the commit that adds the gap-list grid)
    * - Drop on VSS
      - 2.20% (15.4 mV)

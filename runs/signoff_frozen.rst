@@ -1,7 +1,7 @@
 Sign-off of the frozen RTL
 ==========================
 
-``make signoff SIGNOFF_ARGS=--record`` at commit 71192e7 (frozen RTL and
+``make signoff SIGNOFF_ARGS=--record`` at commit bb863db (frozen RTL and
 outline, eight threads) rebuilt the layout from the floorplan on, ran the
 whole sign-off and then every own check. It took 15 minutes 55 seconds.
 
@@ -26,15 +26,15 @@ sign-off*):
      - Verdict
      - Failed item
      - Cause and fix
-   * - 1043a22
+   * - df73aec
      - FAIL
      - drop/VSS 2.20% (limit 2%)
      - thin M5 straps on the gap-list macros; own grid with M6 straps
-   * - 65ec234
+   * - 2499163
      - FAIL
      - V6.S.1-2-3, 16 markers
      - a core M7 strap split by the new grid's edge; grid halo of 0.6 um
-   * - 71192e7
+   * - bb863db
      - PASS
      -
      -
