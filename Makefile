@@ -24,7 +24,7 @@ include tools/tools.mk
 # layout targets that CI runs, unless flow/layout.mk names its own
 LAYOUT_TEST_TARGETS ?= place
 
-.PHONY: all cells synth check-cells check-cells-place check-cells-test equiv equiv-place signoff-early signoff-ci \
+.PHONY: model-check all cells synth check-cells check-cells-place check-cells-test equiv equiv-place signoff-early signoff-ci \
 	signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -134,9 +134,26 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: own checks PASS"
 
+# reference model against the ORC writer library, and the committed vectors against a fresh run
+MODEL_VENV = $(BUILD_ROOT)/model/venv
+
+$(MODEL_VENV)/installed: model/requirements.txt
+	rm -rf $(MODEL_VENV) && python3 -m venv $(MODEL_VENV)
+	$(MODEL_VENV)/bin/pip install --quiet --disable-pip-version-check -r model/requirements.txt
+	@touch $@
+
+model-check: $(MODEL_VENV)/installed
+	$(MODEL_VENV)/bin/python model/test_model.py
+	@rm -rf $(BUILD_ROOT)/model/cases && mkdir -p $(BUILD_ROOT)/model/cases
+	python3 model/gen_vectors.py --out $(BUILD_ROOT)/model/cases > $(BUILD_ROOT)/model/gen_vectors.log
+	@for file in tests/cases/*.hex; do \
+		cmp -s $$file $(BUILD_ROOT)/model/cases/$$(basename $$file) || \
+			{ echo "model-check: FAIL: $$file differs from the generator's output"; exit 1; }; done
+	@echo "model-check: PASS"
+
 # continuous integration
 # Every part runs even after another has failed, and the target fails if any did.
-TEST_TARGETS = signoff-ci check-cells check-cells-test $(LAYOUT_TEST_TARGETS) check-cells-place equiv-place signoff-early \
+TEST_TARGETS = model-check signoff-ci check-cells check-cells-test $(LAYOUT_TEST_TARGETS) check-cells-place equiv-place signoff-early \
 	scan-shift scan-shift-test xcheck xcheck-test
 
 test:
