@@ -28,7 +28,7 @@ are recorded with the runs.
        gives fixed-delta runs of 4 or 5 bytes, so the first run's bytes wait
        for later runs (about 770 cycles). A direct run at width 1 needs 240
        values to fill its first beat (188 cycles). Both exceed the latency
-       cap of 152 cycles.
+       cap of 152 cycles at the four lanes then planned.
      - high
      - Any beat may carry 1 to 32 bytes. A run's header leaves as soon as
        it is complete, and the funnel sends what it holds in any cycle in
@@ -38,18 +38,19 @@ are recorded with the runs.
      - The 24-cycle latency allowance was given to the percentile search and
        selector alone, while the other stages outside the window read add 9
        to 15 cycles. The first beat would leave at cycle 161 to 167 against
-       the cap of 152.
+       the cap of 152 at four lanes.
      - high
      - The 24 cycles are budgeted end to end (4 + 3 + 2 + 10 + 4 + 1
-       spare), and pass 1 may start while the last minimum and maximum
-       update settles.
+       spare). A run's descriptor enters the run queue with its final
+       minimum and maximum in the cycle of its last values, so pass 1
+       starts as soon as the back end takes it.
      - ``latency`` (``latency_cycles`` without back-pressure, at the final
        LANES)
    * - DR-3
-     - A gap-list macro has one write port, while pass 2 forms up to four
-       patch entries a cycle. Twelve outliers at positions 100 to 111 give
-       four entries in each of three cycles, entries are lost, and the run
-       does not decode.
+     - A gap-list macro has one write port, while pass 2 forms up to LANES
+       patch entries a cycle (four at the four lanes then planned). Twelve
+       outliers at positions 100 to 111 give four entries in each of three
+       cycles, entries are lost, and the run does not decode.
      - medium
      - Entries alternate between the two gap-list macros behind an 8-entry
        FIFO, and pass 2 stalls while it is full. The 32-cycle allowance of a
@@ -61,8 +62,8 @@ are recorded with the runs.
        Repeat runs need no window, so the input never stalls, and about 280
        descriptors (about 21,000 flops) would wait in the run queue.
      - medium
-     - The run queue has a fixed depth of 8 to 16 entries, and the input
-       stalls when it is full.
+     - The run queue has a fixed depth of 8 entries, and the input stalls
+       when it is full.
      - ``stress`` on the queue case (long direct run, then many short
        repeats, with output back-pressure)
    * - DR-5
@@ -111,7 +112,9 @@ are recorded with the runs.
        bare. Every channel cell is then more than 30 um from a tap along its
        well.
      - medium
-     - The floorplan script places taps in every channel row.
+     - The floorplan script places taps in every row piece that the tap
+       command leaves bare, the channel rows among them, one at each end and
+       one every 25 um between.
      - ``signoff run --early`` tap check on the placed DEF, and the
        floorplan check script
    * - DR-10

@@ -49,8 +49,9 @@ M1 to M4. The block's power straps on M5 to M9 cross it.
 The input stream ``s_axis_*`` has its pins on the west edge and the output
 stream ``m_axis_*`` on the east edge below the keep-out. The AXI4-Lite port,
 ``irq``, the scan pins, ``clk``, ``clk_lite``, ``rst_n`` and
-``s_axil_aresetn`` are on the south edge. Signals use M1 to M7; M8 and M9
-carry power, and VDD and VSS are pins on M9.
+``s_axil_aresetn`` are on the south edge. Signal wires use M2 to M7 (the
+limit is M1 to M7), M8 and M9 carry power only, and VDD and VSS are pins on
+M9.
 
 Clocks and resets
 =================

@@ -5,8 +5,9 @@ rle_slice interface
 ``rle_slice`` takes 64-bit integers on an AXI4-Stream input and sends their
 ORC integer RLE v2 encoding on an AXI4-Stream output. An AXI4-Lite slave on
 the half-rate clock holds the control, statistics and interrupt registers.
-Every output comes from a flop. The encoding itself is specified in the
-rle_slice specification, section Run rules.
+Every output comes from a flop, except that each ``scan_out`` pin comes
+from the last flop of its chain through one inverter or buffer. The encoding
+itself is specified in the rle_slice specification, section Run rules.
 
 Ports
 =====
@@ -75,7 +76,8 @@ Ports
      - 6
      - out
      - ``clk``
-     - Byte count, 1 to 32, or 0 on a ``tlast`` beat only.
+     - Byte count, 1 to 32, or 0 only on the single ``tlast`` beat of an
+       empty stripe.
    * - ``m_axis_tlast``
      - 1
      - out
@@ -215,20 +217,25 @@ beat has lane count 0 is an empty stripe. Beats may be short (lane counts 1
 to 3) anywhere in a stripe, not only at its end.
 
 A value is placed in a run only once two later values of its stripe, or
-the stripe's ``tlast``, have arrived. The one exception is the 512th value
-of a variable run, which closes the run at once. The last bytes of a stripe
+the stripe's ``tlast``, have arrived. The exceptions are a value equal to
+the repeat run in progress, which joins it at once, and the 512th value of
+a variable run, which closes the run at once. The last bytes of a stripe
 therefore leave only after its ``tlast`` beat, and the source must end
 every stripe with ``tlast``.
 
-``s_axis_tready`` can be low in any cycle. It is low while the core domain
-is in reset, while both windows are busy and a variable run needs one, while
-the run queue is full, and at a stripe's first beat while CONTROL.enable is
-0.
+``s_axis_tready`` can be low in any cycle. It comes from a flop and is low
+while the core domain is in reset, while the two-entry input buffer is full
+(for example while both windows are busy and a variable run needs one, while
+the run queue is full, or while a beat that ends several runs takes a cycle
+for each), and between stripes while CONTROL.enable is 0. A stripe's first
+beat is taken at a ``clk`` edge only if CONTROL.enable was 1 at the ``clk``
+edge before it. The mode is sampled at the edge that takes the beat.
 
 A malformed beat (lane count 0 without ``tlast``, or a lane count of 5 to 7)
 is accepted and discarded. Its values are dropped and not counted, and
 IRQ_STATUS[1] is set. Its ``tlast`` still ends the stripe, and a stripe left
-without values by it is sent as an empty stripe.
+without values by it is sent as an empty stripe. A malformed beat that
+opens a stripe is its first beat, at which enable and mode are sampled.
 
 Output stream
 =============
@@ -262,13 +269,15 @@ Register port
 The AXI4-Lite slave runs on ``clk_lite`` with 32-bit data and 8-bit byte
 addresses. It has no protection signals. Address bits [1:0] are ignored.
 
-A write is taken when AWVALID and WVALID are both high. The slave then
-raises AWREADY and WREADY together for one cycle, and BVALID follows in the
-next cycle and stays high until BREADY. A read is taken when ARVALID is
-high. The slave raises ARREADY for one cycle, and RVALID follows in the next
-cycle and stays high until RREADY. One write and one read can be
-outstanding, and reads and writes proceed independently of each other. A
-new write or read is not taken while its response is still waiting.
+A write is taken when AWVALID and WVALID are both high. At the first
+``clk_lite`` edge that samples both high with no write response waiting, the
+slave raises AWREADY and WREADY together for one cycle, so the handshake
+completes at the next edge. BVALID rises at that edge and stays high until
+BREADY. A read is taken in the same way when ARVALID is high: ARREADY is
+high for one cycle, and RVALID rises at the handshake edge and stays high
+until RREADY. One write and one read can be outstanding, and reads and
+writes proceed independently of each other. A new write or read is not
+taken while its response is still waiting.
 
 Offsets 0x00 to 0x28 are mapped and answer OKAY (2'b00). Any other offset
 answers SLVERR (2'b10). Such a write is ignored and such a read returns 0.
@@ -335,9 +344,10 @@ Register map
      - W1C
      - [0] stripe done, [1] protocol error (reset 0)
 
-Enable and signed are sampled at each stripe's first beat, and the sampled
-mode holds for the whole stripe. A stripe already started completes when
-enable is cleared, and the next stripe's first beat waits until enable is 1.
+Enable is sampled at the ``clk`` edge before the one that takes a stripe's
+first beat, and signed at the edge that takes it. The sampled mode holds for
+the whole stripe. A stripe already started completes when enable is
+cleared, and the next stripe's first beat waits until enable is 1.
 A write of CONTROL also writes enable and signed from its data, so a clear
 must be written together with their current values.
 
@@ -347,15 +357,16 @@ The seven counters (0x08 to 0x20) are 32-bit and wrap. They are kept on
 sub-encoding that it is written in, so a repeat run of 11 or more values
 counts as a delta run. A read returns the
 counters and STATUS[1:0] as they were at most two ``clk_lite`` cycles before
-its address was taken. A read taken three or more ``clk_lite`` cycles after
+its address was taken. A read taken two or more ``clk_lite`` cycles after
 the write that sets CONTROL.clear returns counts from after the clear.
 
 IRQ_STATUS[0] is set when a ``tlast`` beat is sent on ``m_axis``, and
-IRQ_STATUS[1] when a malformed input beat is taken. Either bit is set within
-three ``clk_lite`` cycles of its event, whether or not it is enabled. A bit
-is cleared by writing 1 to it, and writing 0 leaves it. ``irq`` comes from a
-flop and equals the OR of IRQ_STATUS AND IRQ_ENABLE one ``clk_lite`` cycle
-earlier.
+IRQ_STATUS[1] when a malformed input beat is taken. Either bit is set,
+whether or not it is enabled, at the first ``clk_lite`` edge that comes two
+or more ``clk`` edges after the edge of its event, that is two or three
+``clk`` cycles later. A bit is cleared by writing 1 to it, and writing 0
+leaves it. ``irq`` comes from a flop and equals the OR of IRQ_STATUS AND
+IRQ_ENABLE one ``clk_lite`` cycle earlier.
 
 Requests that meet
 ==================
@@ -383,6 +394,9 @@ Requests that meet
    * - A write of CONTROL.signed or CONTROL.enable in mid-stripe
      - Taken only at the next stripe's first beat. Runs of the current
        stripe, including those still in the run queue, keep its mode.
+   * - A write that clears CONTROL.enable and a stripe's first beat
+     - A first beat taken at the ``clk`` edge after the write's handshake
+       edge is still accepted, and its stripe runs. Later first beats wait.
    * - A malformed input beat
      - Discarded, not counted in VALUES_IN, IRQ_STATUS[1] set. Its
        ``tlast`` still ends the stripe.
@@ -396,9 +410,11 @@ Requests that meet
        counters are not affected.
    * - A register read or write taken at the edge at which
        ``s_axil_aresetn`` is first sampled low
-     - No response is given. A write's effect on the registers is undone
-       by the reset one edge later. Whether a counter clear that it carries
-       reaches the counters is not specified.
+     - BVALID or RVALID is high for the one cycle up to the next edge,
+       while the reset is still low, and is then cleared. A master in reset
+       must ignore it. A write's effect on the registers is undone by the
+       reset one edge later, but a counter clear that it carries reaches
+       the counters.
    * - A stream beat taken at the edge at which ``rst_n`` is first sampled
        low
      - Discarded by the reset.
@@ -429,7 +445,8 @@ the first at which the reset pin is sampled low.
      - 0 from edge 1
    * - ``s_axil_bvalid``, ``s_axil_rvalid``
      - Unchanged.
-     - 0 from edge 2. A pending response is dropped.
+     - 0 from edge 2. A pending response is dropped. A transfer taken at
+       edge 1 raises its valid for the cycle between edges 1 and 2.
    * - ``irq``
      - Unchanged.
      - 0 from edge 2
@@ -441,10 +458,14 @@ the first at which the reset pin is sampled low.
 After ``rst_n`` the values and bytes of the interrupted stripe are lost. The
 source starts a new stripe, and the receiver discards the partial stripe.
 The ready outputs stay low until their domain has left reset and rise as in
-normal operation. A transfer presented in the first cycle after a reset
-ends is taken when ready rises and completes normally. The reasons for the
-minimum reset lengths are given in the rle_slice specification, section
-Resets.
+normal operation. ``s_axis_tready`` rises at the second ``clk`` edge that
+samples ``rst_n`` high, if CONTROL.enable is 1, so the first beat is taken
+at the third edge at the earliest. ``s_axil_awready`` and
+``s_axil_arready`` can rise at the first ``clk_lite`` edge that samples
+``s_axil_aresetn`` high, and the transfer completes at the next. A transfer
+presented in the first cycle after a reset ends is taken when ready rises
+and completes normally. The reasons for the minimum reset lengths are given
+in the rle_slice specification, section Resets.
 
 Port timing
 ===========
@@ -491,6 +512,18 @@ flops beside their pins and outputs leave from flops beside theirs.
      - shift
      - 3.0 ns
      - 3.0 ns
+     - 10 ns
+   * - ``scan_``
+     - ``clk``
+     - functional
+     - 450 ps
+     - 600 ps
+     - 1.25 ns
+   * - All other ports
+     - test clock
+     - shift
+     - 450 ps
+     - 600 ps
      - 10 ns
 
 Sign-off assumes inputs driven by a ``BUFx2_ASAP7_75t_R``, clock

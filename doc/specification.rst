@@ -30,18 +30,22 @@ specified in the rle_slice interface document.
    * - Register clock ``clk_lite``
      - 400 MHz (2.5 ns), ``clk`` divided by two
    * - Standard cells
-     - 55,330 as placed at LANES = 2 (placement run of the LANES trial)
+     - 58,198 placed and routed (run frozen-signoff), 49,233 synthesized
+   * - Outline
+     - 195.966 x 122.580 um, fixed at RTL freeze
    * - Macros
      - eight ``fakeram7_128x64`` (window store), two ``fakeregfile_64x64``
        (gap list)
    * - Run length
      - 1 to 512 values
    * - Read-side lanes ``LANES``
-     - 2 (2 or 4 supported, 4 planned)
+     - 2 (4 also supported)
    * - Cost of a full 512-value window
-     - 1,024/LANES + 32 cycles (544 at LANES = 2)
+     - Budget 1,024/LANES + 32 cycles (544 at LANES = 2); 522 measured
+       (run frozen-signoff)
    * - Latency cap without contention
-     - 512/LANES + 24 cycles (280 at LANES = 2)
+     - Budget 512/LANES + 24 cycles (280 at LANES = 2); 277 measured
+       (run frozen-signoff)
 
 Design
 ======
@@ -53,11 +57,11 @@ while fill analyzers collect its minimum, maximum, order and deltas. The run
 queue passes the descriptors to the back end in stream order.
 
 The back end reads a variable run's window up to twice. The first pass
-(reduction) builds histograms of value widths, from which the percentile
-search and the selector choose the sub-encoding and its widths. The second
-pass (packing) feeds the values to the packer at the chosen width. The
-packer places header bytes, varints, packed values and the patch list into
-one bit stream, and the output funnel cuts it into 32-byte beats.
+(reduction) counts the values at or above each width code, from which the
+percentile search and the selector choose the sub-encoding and its widths.
+The second pass (packing) feeds the values to the packer at the chosen
+width. The packer places header bytes, varints, packed values and the patch
+list into one bit stream, and the output funnel cuts it into 32-byte beats.
 
 Every value is 64 bits wide throughout. The mode of a stripe (signed or
 unsigned) is sampled at its first beat and travels with every beat, run
@@ -69,82 +73,109 @@ Units
 
 The units are listed in the order of the data flow.
 
-**in_stage.** A skid buffer takes the input stream, and ``s_axis_tready``
-comes from a flop. A beat with lane count 0 without ``tlast``, or with a
-lane count over 4, is malformed. It is discarded and raises the protocol
-error interrupt. The first beat of a stripe is not accepted while the
-enable bit is 0. Enable and mode are sampled from the register domain at
-that beat, and the sampled mode travels with the stripe. No later unit reads
-the mode register.
+**in_stage.** A two-entry buffer takes the input stream, and
+``s_axis_tready`` comes from a flop. At each ``clk`` edge the flop is set
+when the buffer will have a free entry and either a stripe is open or the
+enable bit is 1. The first beat of a stripe is therefore accepted only if
+enable was 1 at the ``clk`` edge before the one that takes it, while the
+mode is sampled at the edge that takes it. A beat with lane count 0 without
+``tlast``, or with a lane count over 4, is malformed. Its values are
+discarded and it sets the protocol error bit IRQ_STATUS[1]. Its ``tlast``
+still ends the stripe, and a malformed beat that opens a stripe is that
+stripe's first beat. The sampled mode travels with the stripe. No later
+unit reads the mode register.
 
 **run_splitter.** The splitter applies the splitting rules below to four
-values a beat. A value is decided only when two later values of the stripe,
-or its ``tlast``, have arrived, so no value is folded into a run that it
-would leave. The look-ahead is counted in values, not beats, because beats
-may be short. The one exception is the 512th value of a variable run, which
-is decided at once (see Splitting). Repeat runs are emitted as (value,
-count) and variable runs as (window, count). A beat can end up to three
-runs, and a beat that ends more than one takes an extra cycle. Values are
-rotated so that value *i* of a variable run goes to lane *i* mod 4. An end
-of stripe that no run carries (an empty stripe, or a ``tlast`` beat with no
+values a beat. A value that does not extend a repeat run in progress is
+decided only when two later values of the stripe, or its ``tlast``, have
+arrived, so no value is folded into a run that it would leave. The
+look-ahead is counted in values, not beats, because beats may be short. The
+one exception is the 512th value of a variable run, which is decided at once
+(see Splitting). Repeat runs are emitted as (value, count), and the values
+of a variable run as records of up to four values in run order, with the
+run's window and count at its end. A beat can end up to three runs and takes
+one cycle for each run that it ends (one cycle if it ends none). An end of
+stripe that no run carries (an empty stripe, or a ``tlast`` beat with no
 values after a run that closed at 512 values) travels through the run queue
 as its own marker.
 
 **window_writer.** In signed mode each value is zigzagged before it is
-written. Value *i* of a run in window *w* is written into macro
-4\ *w* + (*i* mod 4) at address *i* div 4. The instances are
-``u_window_ram_w<w>_l<l>`` for window *w* (0, 1) and lane *l* (0 to 3).
+written. The writer rotates each record so that value *i* of a run in
+window *w* is written into macro 4\ *w* + (*i* mod 4) at address *i* div 4.
+The instances are ``u_window_ram_w<w>_l<l>`` for window *w* (0, 1) and lane
+*l* (0 to 3).
 Windows are taken in order, 0, 1, 0, 1, for successive variable runs, and
 the back end releases each one once the run no longer needs it. A variable
 run needs a free window before its first value is written, and the window
 writer stalls the input only when both are busy at that point.
 
 **fill_analyzers.** For each variable run the analyzers collect, on the
-rotated values, the running minimum and maximum, the first value and first
-delta, whether the run is increasing, decreasing or of fixed delta, the
-largest absolute delta from the second delta on, whether max - min can be
-formed without overflow, and the bit length of the OR of all stored values.
-The four lanes are reduced in a pipeline stage first, so the minimum and
-maximum loop holds a single 64-bit compare and select.
+splitter's records in run order, the running minimum and maximum, the first
+value and first delta, whether the run is increasing, decreasing or of fixed
+delta, the OR of the absolute deltas from the second delta on (whose bit
+length is that of the largest), whether max - min can be formed without
+overflow, and the bit length of the OR of all stored values. A record is
+folded in during the cycle in which it arrives: each of its values is
+compared with the running minimum and maximum and with the record's other
+values, and a one-hot select takes the new minimum and maximum. The run's
+descriptor carries the final results into the run queue in the cycle of its
+last record.
 
 **run_queue.** The queue holds descriptors and analyzer results in stream
-order. Its depth is fixed at 8 to 16 entries. The input stalls when it is
-full, so a long stream of short repeat runs behind a long variable run
-cannot overflow it.
+order. It has 8 entries and keeps the analyzer results of at most two
+variable runs, one for each window. The input stalls when it is full, so a
+long stream of short repeat runs behind a long variable run cannot overflow
+it.
 
 **read_datapath.** One read port takes LANES consecutive values a cycle
-from the active window's four macros. The read latency from request flop
-through macro to read register is 3 cycles. Pass 1 computes for each value
-the width code of its stored value and of its base-reduced value (the value
-less the run's minimum) and adds them to two 32-bin histograms, LANES
-updates a cycle. Pass 1 runs only for variable runs that reach the
-percentile step. Pass 2 feeds the packer with stored values, base-reduced
-values or deltas. A run control sequences the passes, and a run that needs
-no read releases its window at once.
+from the active window, at LANES = 2 from the two macros of the addressed
+lane pair (lanes 0 and 1, or 2 and 3) and at LANES = 4 from all four. The
+read latency from request flop through macro to read register is 3 cycles.
+Pass 1 computes for each value the width code of its stored value and of
+its base-reduced value (the value less the run's minimum), LANES values a
+cycle, and hands them to the percentile search and the patch builder. Pass 1
+runs only for variable runs that reach the percentile step. Pass 2 feeds the
+packer with stored values, base-reduced values or deltas through a queue of
+five entries, and a pass-2 read is issued only when the queue has room for
+it. A run control sequences the passes, and a fixed-delta run needs no read
+and releases its window at once.
 
-**percentile_search.** The 90th, 95th and 100th percentile widths are found
-by a parallel prefix over the 32 bins, pipelined. Together with the selector
-and header it takes 10 cycles of the latency budget.
+**percentile_search.** For each width code 1 to 31 the search counts the
+values whose code is that code or above, for stored and for base-reduced
+values, LANES values a cycle. The counts saturate above the largest
+allowances (51 and 25). After the last pass-1 codes one registered stage
+compares the counts with the allowances, and the next picks the highest code
+over each, so the 90th, 95th and 100th percentile widths are ready three
+cycles after the last codes. Together with the selector and header it has
+10 cycles of the latency budget.
 
-**patch_builder.** During pass 1 the builder tracks, for each of the 32
-candidate widths, the number of values above it and the largest gap between
-them, so the list length and gap width are known as soon as the 95th
-percentile is. During pass 2 it forms up to LANES entries a cycle. They are
-written alternately into the two ``fakeregfile_64x64`` macros
-(``u_gap_ram_0``, ``u_gap_ram_1``), two a cycle, behind an 8-entry FIFO, and
-pass 2 stalls while the FIFO is full. After the data blob the packer drains
-the list while the next run's pass 1 proceeds.
+**patch_builder.** During pass 1 the builder tracks, for each of the 31
+candidate data widths (codes 0 to 30), the bit length of the largest gap
+between values above it and whether a gap of 511 occurred. The number of
+values above it comes from the percentile search's counts, so the list
+length and gap width are known as soon as the 95th percentile is. During
+pass 2 it forms up to LANES entries a cycle, and filler entries enter a
+cycle ahead of their beat. The entries are written alternately into the two
+``fakeregfile_64x64`` macros (``u_gap_ram_0``, ``u_gap_ram_1``), two a
+cycle, behind an 8-entry FIFO, and pass 2 holds a beat while the FIFO has no
+room for its entries. After the data blob the run control reads the list
+back, two entries at a time, and sends it to the packer, while the next
+run's pass 1 proceeds.
 
 **selector.** The selector applies the encoding choice, builds the 1 to 4
 byte header, the base and delta varints (up to 10 bytes each) and the
 patched-base base value.
 
 **packer.** The packer places LANES values a cycle at the run's width (1 to
-64 bits), most significant bit first, into the bit stream, and passes header
-bytes through on byte boundaries. The width and shift controls are
-registered and replicated for each shifter slice before the pass, because
-the width select fans out across the 256-bit shifter array. The shifter has
-two registered stages.
+64 bits), most significant bit first, into the bit stream. Header bytes take
+the same path as four 64-bit values, up to 24 bytes a cycle, and start on a
+byte boundary because every blob is padded. Behind its input register the
+packer has two registered stages. The first left-aligns the values and
+registers each value's bit offset in one copy for each of the eight 33-bit
+slices of the 264-bit shifter, so that no control bit fans out across the
+whole array. The second shifts the values into place and merges the bits
+left over from the previous segment. A padded segment that fills 33 bytes
+leaves as 32 bytes and then its last byte alone.
 
 **out_funnel.** The funnel merges header bytes, data bits and patch lists
 into 32-byte beats with a byte count, sets ``tlast`` on a stripe's last beat
@@ -421,17 +452,17 @@ rate.
 
    * - Step
      - Cycles
-     - At LANES = 4
+     - At LANES = 2
    * - Pass 1 reads
      - 512/LANES
-     - 128
-   * - Turnaround to pass 2 (read latency 3, histograms 2, percentile search
-       and selector 10)
+     - 256
+   * - Turnaround to pass 2 (read latency 3, width codes and counts 2,
+       percentile search and selector 10)
      - 15
      - 15
    * - Pass 2 reads
      - 512/LANES
-     - 128
+     - 256
    * - Gap-list stalls, at most (27 entries less the 8 the FIFO holds,
        written two a cycle)
      - 10
@@ -441,15 +472,20 @@ rate.
      - 7
    * - Total
      - 1,024/LANES + 32
-     - 288
+     - 544
 
-At LANES = 4 this is 1.78 values a cycle, and at LANES = 2 it is 544 cycles,
-0.94 values a cycle. Faster input is held back by ``s_axis_tready``.
+At LANES = 2 this is 0.94 values a cycle (288 cycles and 1.78 values a
+cycle at LANES = 4). The workload run of run frozen-signoff measured 522
+cycles a window at LANES = 2. Faster input is held back by
+``s_axis_tready``.
 
 Without contention, the first output beat of a variable run leaves at most
 512/LANES + 24 cycles after the input beat that decides the run's end. The
 24 cycles are the whole path outside the window read, budgeted end to end.
-Pass 1's first reads may overlap the last minimum and maximum update.
+A run's descriptor enters the run queue with its final minimum and maximum
+in the cycle of its last values, so pass 1 starts as soon as the back end
+takes the descriptor. The latency run of run frozen-signoff measured 277
+cycles at LANES = 2.
 
 .. list-table:: Latency, budget (the ``latency`` run measures
    ``latency_cycles``)
@@ -464,7 +500,7 @@ Pass 1's first reads may overlap the last minimum and maximum update.
      - 512/LANES
    * - Read latency
      - 3
-   * - Width codes and histograms
+   * - Width codes and counts
      - 2
    * - Percentile search, selector and header
      - 10
@@ -473,7 +509,7 @@ Pass 1's first reads may overlap the last minimum and maximum update.
    * - Spare
      - 1
    * - Total
-     - 512/LANES + 24 (152 at LANES = 4, 280 at LANES = 2)
+     - 512/LANES + 24 (280 at LANES = 2, 152 at LANES = 4)
 
 Sizing
 ======
@@ -509,7 +545,9 @@ settled (run record *Choice of LANES*):
      - +59 ps
 
 ``LANES`` is therefore 2. A full window then costs 1,024/2 + 32 = 544 cycles
-(0.94 values a cycle), and the latency cap is 512/2 + 24 = 280 cycles.
+(0.94 values a cycle), and the latency cap is 512/2 + 24 = 280 cycles. The
+frozen RTL synthesizes to 49,233 cells, and run frozen-signoff placed and
+routed 58,198, with the scan, tap, clock-tree and repair cells.
 
 Clocks and timing
 =================
@@ -588,9 +626,8 @@ Resets
 ======
 
 Both resets are active low and synchronous to their own clocks. Each is
-registered once at its pin, and its domain resets from that register
-(optionally through a small replicated tree of flops fed from the same pin
-register). A reset clears only its own domain.
+registered once at its pin by a single flop, and its domain resets from
+that register through a buffer tree. A reset clears only its own domain.
 
 .. list-table::
    :header-rows: 1
@@ -619,23 +656,37 @@ Both resets together clear the whole block. The ports then show the reset
 state of both domains, and no stripe is accepted until enable is written
 to 1.
 
-The minimum of ``rst_n`` covers one edge for the pin register, one for the
-replicated reset flops, and a whole ``clk_lite`` cycle (two ``clk`` cycles)
-in which every ``clk`` flop is held in reset. A ``clk_lite`` edge therefore
-samples the core in reset, so STATUS[1] is set and the snapshots read 0 at
-least once. The minimum of ``s_axil_aresetn`` covers one edge for the pin
-register and one for the registers behind it. The data path reads the
-control levels directly and needs no further time.
+With the minimum of ``rst_n`` the pin register holds every ``clk`` flop in
+reset at four ``clk`` edges, the second to the fifth after the first edge
+that samples the pin low. These include two ``clk_lite`` edges, and the
+counters are 0 from the first of the four, so STATUS[1] is set and the
+snapshots read 0 at least once. The minimum of ``s_axil_aresetn`` covers one
+edge for the pin register and one for the registers behind it. The data path
+reads the control levels directly and needs no further time.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 outputs of a domain are cleared by the raw pin at the same edge at which the
 pin register first samples it low. These are ``s_axis_tready`` for
 ``rst_n``, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
 for ``s_axil_aresetn``. A transfer that completes at that first edge is
-discarded by the reset that follows. AXI4-Lite reads are answered from
-``clk_lite`` registers only, so a read never waits on the core domain and
-a core reset never hangs it. The ports' view of each reset is given in the
-rle_slice interface document, section Resets at the ports.
+discarded by the reset that follows. A register write taken there is undone
+one ``clk_lite`` edge later, but a counter clear that it carries reaches the
+counters. A register write or read taken there still raises
+``s_axil_bvalid`` or ``s_axil_rvalid`` for the one ``clk_lite`` cycle
+between the first and second edges, while ``s_axil_aresetn`` is low, and
+the reset clears it at the second edge.
+
+After ``rst_n`` is released, ``s_axis_tready`` rises at the second ``clk``
+edge that samples the pin high, if CONTROL.enable is 1, so the first beat
+can be taken at the third. After ``s_axil_aresetn`` is released,
+``s_axil_awready`` and ``s_axil_arready`` can rise at the first
+``clk_lite`` edge that samples the pin high, and the transfer completes at
+the next.
+
+AXI4-Lite reads are answered from ``clk_lite`` registers only, so a read
+never waits on the core domain and a core reset never hangs it. The ports'
+view of each reset is given in the rle_slice interface document, section
+Resets at the ports.
 
 Floorplan
 =========
@@ -687,7 +738,10 @@ RTL, and the floorplan settings hold it from then on:
      - (146.934, 81.540) to (195.966, 122.580) um
 
 The region boundaries below are given for the first estimate; at the frozen
-outline they scale with its width.
+outline they scale with its width. The floorplan script places only the
+macros and the pins. The regions are not placement constraints: the placer
+puts the standard cells near the macros and pins that they connect to, and
+in run frozen-signoff each unit lies in or next to its region.
 
 .. list-table:: Regions, west to east (at 185 um)
    :header-rows: 1
@@ -705,30 +759,33 @@ outline they scale with its width.
      - Four lane pairs of window macros
    * - Centre
      - 74.0 to 114.7
-     - Reduction pass, histograms, percentile_search, patch_builder,
-       selector
+     - Reduction pass, percentile_search, patch_builder, selector
    * - East, below the keep-out
      - 114.7 to 185
-     - Packer and out_funnel beside the ``m_axis_`` pins, gap-list macros
-       against the keep-out's south or west edge with pins facing the packer
+     - Packer and out_funnel beside the ``m_axis_`` pins, and the two
+       gap-list macros side by side against the keep-out's south edge, from
+       its west corner and 10 um apart, mirrored so that their pins face
+       east
    * - South strip
      - full width
      - csr, AXI4-Lite, ``irq``, scan, clock and reset pins
 
-The keep-out at the northeast corner (in the first estimate x 138.75 to
-185 um, y 77.33 to 116 um) is reserved for the chip's process-monitor ring oscillators. It has no rows
-and holds a hard placement blockage and routing blockages on M1 to M4. M5
-and above may cross it.
+The keep-out at the northeast corner (in the first estimate x 138.75 to 185
+um, y 77.33 to 116 um) is reserved for the chip's process-monitor ring
+oscillators. It has no rows and holds a hard placement blockage and routing
+blockages on M1 to M4. M5 and above may cross it. At the frozen outline it
+runs from (146.934, 81.540) um to the northeast corner.
 
-Each lane pair *l* holds the window-A macro of lane *l*, mirrored so its pins
-face east, a lane channel of about 10 um, and the window-B macro with its
-pins facing west. A pair is 16.72 + 10 + 16.72 = 43.44 um wide, within the
-46.25 um band. The four pairs are stacked 6 um apart, 4 x 21.6 + 3 x 6 =
+Each lane pair *l* holds the window-0 macro of lane *l*, mirrored so its
+pins face east, a lane channel of about 10 um, and the window-1 macro with
+its pins facing west. A pair is 16.72 + 10 + 16.72 = 43.44 um wide, within
+the 46.25 um band. The four pairs are stacked 6 um apart, 4 x 21.6 + 3 x 6 =
 104.4 um high, which leaves 11.6 um of the 116 um height. The channel holds
 lane *l*'s write-data drivers, address and enable flops, read multiplexer
-and read register. Its rows are about 10 um long, under the 14 um that the
-stock tap insertion command needs, so the floorplan script places the taps
-of every channel row itself.
+and read register. Its rows are about 10 um long. The stock tap command
+places its taps in columns, which miss many of the short row pieces beside
+the macros, so the floorplan script gives every row piece that it left
+without a tap one at each end and one every 25 um between them.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -737,28 +794,36 @@ of every channel row itself.
    * - Edge
      - Ports
      - Pins
-     - Spacing
+     - Span in run frozen-signoff
    * - West
      - ``s_axis_``
      - 262
-     - 0.44 um
-   * - East
+     - y 32.9 to 115.5 um
+   * - East, below the keep-out
      - ``m_axis_``
      - 265
-     - 0.44 um
+     - y 15.3 to 59.5 um
    * - South
      - ``s_axil_``, ``irq``, ``scan_``, ``clk``, ``clk_lite``, ``rst_n``
      - 136
-     - 1.36 um
+     - x 2.0 to 191.3 um
 
 Pins are placed on M4 on the west and east edges and on M5 on the south
-edge. The spacing is well above the 48 nm pitch of both layers.
+edge. The ``m_axis_`` pins are kept at least 1 um below the keep-out's
+south edge, because the keep-out closes M4 at the east edge above it.
+The pin placer puts each pin near the logic that it connects to, so the
+spacing is not even. The closest pins are 0.096 um apart, twice the 48 nm
+pitch of both layers.
 
-Signals route on M1 to M7. The power grid uses M1 and M2 rails, sparse M5
-and M6 straps and an M7 to M9 mesh, with the block's power pins on M9, where
-the grid is fed. The macros' M4 power pins are reached by M5 straps. The
-mesh is sized for a static IR drop of at most 2% per rail at the workload
-power, with 2.0 mW for each window macro and 1.0 mW for each gap-list macro.
+Signals route on M2 to M7; M1 carries only cell pins and rails. The power
+grid uses M1 and M2 rails, sparse M5 and M6 straps and an M7 to M9 mesh,
+with the block's power pins on M9, where the grid is fed. The macros' M4
+power pins are reached by M5 straps. The gap-list macros have a grid of
+their own, with M5 straps of 0.216 um, M6 straps every 2.7 um and vias to
+M7, reaching 0.6 um past the macros. The mesh is sized for a static IR drop
+of at most 2% per rail at the workload power, with 2.0 mW for each window
+macro and 1.0 mW for each gap-list macro. Run frozen-signoff measured 1.24%
+on VSS and 1.12% on VDD.
 
 Test and DFT
 ============
