@@ -410,11 +410,9 @@ Requests that meet
        counters are not affected.
    * - A register read or write taken at the edge at which
        ``s_axil_aresetn`` is first sampled low
-     - BVALID or RVALID is high for the one cycle up to the next edge,
-       while the reset is still low, and is then cleared. A master in reset
-       must ignore it. A write's effect on the registers is undone by the
-       reset one edge later, but a counter clear that it carries reaches
-       the counters.
+     - No response is given: BVALID and RVALID are cleared at that edge.
+       A write's effect on the registers is undone by the reset one edge
+       later, but a counter clear that it carries reaches the counters.
    * - A stream beat taken at the edge at which ``rst_n`` is first sampled
        low
      - Discarded by the reset.
@@ -438,15 +436,15 @@ the first at which the reset pin is sampled low.
      - 0 from edge 1
      - Unchanged. Enable is 0 afterwards, so the next stripe waits.
    * - ``m_axis_tvalid``
-     - 0 from edge 2. The interrupted stripe gets no ``tlast``.
+     - 0 from edge 1. The interrupted stripe gets no ``tlast``.
      - Unchanged.
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
      - Unchanged.
      - 0 from edge 1
    * - ``s_axil_bvalid``, ``s_axil_rvalid``
      - Unchanged.
-     - 0 from edge 2. A pending response is dropped. A transfer taken at
-       edge 1 raises its valid for the cycle between edges 1 and 2.
+     - 0 from edge 1. A pending response is dropped, and a transfer taken
+       at edge 1 gets none.
    * - ``irq``
      - Unchanged.
      - 0 from edge 2

@@ -665,16 +665,15 @@ edge for the pin register and one for the registers behind it. The data path
 reads the control levels directly and needs no further time.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
-outputs of a domain are cleared by the raw pin at the same edge at which the
-pin register first samples it low. These are ``s_axis_tready`` for
-``rst_n``, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
-for ``s_axil_aresetn``. A transfer that completes at that first edge is
-discarded by the reset that follows. A register write taken there is undone
-one ``clk_lite`` edge later, but a counter clear that it carries reaches the
-counters. A register write or read taken there still raises
-``s_axil_bvalid`` or ``s_axil_rvalid`` for the one ``clk_lite`` cycle
-between the first and second edges, while ``s_axil_aresetn`` is low, and
-the reset clears it at the second edge.
+and valid outputs of a domain are cleared by the raw pin at the same edge
+at which the pin register first samples it low, so no valid is high while a
+reset is low. These are ``s_axis_tready`` and ``m_axis_tvalid`` for
+``rst_n``, and ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` for ``s_axil_aresetn``. A transfer
+that completes at that first edge is discarded by the reset that follows,
+and a register transfer taken there gets no response. A register write
+taken there is undone one ``clk_lite`` edge later, but a counter clear that
+it carries reaches the counters.
 
 After ``rst_n`` is released, ``s_axis_tready`` rises at the second ``clk``
 edge that samples the pin high, if CONTROL.enable is 1, so the first beat

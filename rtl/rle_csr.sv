@@ -131,8 +131,9 @@ module rle_csr #(parameter int LANES = 4) (
 
   assign s_axil_wready = s_axil_awready;
 
+  // response valids drop at the pin's first reset edge, as the readies do
   always_ff @(posedge clk_lite) begin
-    if (!lite_rst_n) begin
+    if (!lite_rst_n || !lite_rst_pin_n) begin
       s_axil_bvalid <= 1'b0;
       s_axil_bresp  <= RESP_OKAY;
     end else if (write_fire) begin
@@ -205,7 +206,7 @@ module rle_csr #(parameter int LANES = 4) (
   end
 
   always_ff @(posedge clk_lite) begin
-    if (!lite_rst_n) begin
+    if (!lite_rst_n || !lite_rst_pin_n) begin
       s_axil_rvalid <= 1'b0;
       s_axil_rdata  <= 32'd0;
       s_axil_rresp  <= RESP_OKAY;

@@ -1,6 +1,7 @@
 module rle_out_funnel (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_pin_n,
   input  logic         chunk_valid,
   output logic         chunk_ready,
   input  logic [255:0] chunk_data,
@@ -161,6 +162,7 @@ module rle_out_funnel (
   rle_skid_buffer #(.WIDTH(263), .CONTROL_WIDTH(7)) u_skid_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rst_pin_n (rst_pin_n),
     .in_valid  (emit),
     .in_ready  (beat_ready),
     .in_data   ({emit_last, emit_count, merged[255:0]}),

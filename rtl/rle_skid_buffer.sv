@@ -1,6 +1,7 @@
 module rle_skid_buffer #(parameter int WIDTH = 8, parameter int CONTROL_WIDTH = 1) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_pin_n,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -16,9 +17,9 @@ module rle_skid_buffer #(parameter int WIDTH = 8, parameter int CONTROL_WIDTH = 
   assign in_ready = !skid_valid;
   assign out_free = !out_valid || out_ready;
 
-  // valid flags
+  // valid flags, cleared at the pin's first reset edge
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_pin_n) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin

@@ -208,6 +208,7 @@ module rle_slice #(parameter int LANES = 2) (
   rle_out_funnel u_out_funnel (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_pin_n        (rst_n),
     .chunk_valid      (chunk_valid),
     .chunk_ready      (chunk_ready),
     .chunk_data       (chunk_data),
