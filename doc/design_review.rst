@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. Every fault in the table was shown with a
 failing case, and the plan was changed as stated. No requirement was
 relaxed. Cases DR-10 to DR-14 came from a second pass over the changed
-plan.
+plan, and DR-15 from checking the documents against the frozen RTL.
 
 The last column names the testbench run (``+test=NAME``) or sign-off run
 that covers each case. These runs are part of sign-off, and their results
@@ -170,3 +170,15 @@ are recorded with the runs.
        other clock, and they recover from either reset alone.
      - ``resets`` (a read while ``rst_n`` is held low, short ``rst_n``
        pulses in mid-read)
+   * - DR-15
+     - A read or write taken at the edge at which ``s_axil_aresetn`` is
+       first sampled low raised BVALID or RVALID for one cycle while the
+       reset was low, and ``m_axis_tvalid`` stayed high for one cycle after
+       ``rst_n`` was first sampled low, because the registered reset cleared
+       them one edge late. Both protocols require valids to be low during
+       reset. Found by checking the documents against the RTL after the
+       freeze.
+     - medium
+     - The raw reset pin clears these valids at the same edge as the ready
+       outputs.
+     - ``resets`` (valids checked at every edge after the first reset edge)

@@ -871,8 +871,10 @@ the SDC and Liberty timing models at SS and FF.
 RTL freeze
 ==========
 
-The RTL is frozen at the commit that adds this section. Its last change
+The RTL was frozen at commit bb863db. Its last change before the freeze
 reset the output skid buffer's control bits, which the four-state check
 after reset called for. From the freeze on, an RTL change needs a reason
-from a report, a review or a failing test, stated in its commit. The
-outline that the frozen netlist gave is listed under Floorplan.
+from a report, a review or a failing test, stated in its commit. One such
+change followed: the stream and response valids clear at the first reset
+edge (design review, DR-15). The outline that the frozen netlist gave is
+listed under Floorplan and stays fixed.
