@@ -71,7 +71,7 @@ def read_netlist(path):
 
 
 def is_buffer(cell):
-    return re.match(r'(BUF|HB\d|INV)', cell) is not None
+    return re.match(r'(BUF|HB\d|INV|CKINVDC)', cell) is not None
 
 
 def is_flop(cell):
@@ -90,7 +90,7 @@ def trace_back(net, drivers, cells, pins):
             return name, inverters
         if not is_buffer(cell) or pin != 'Y':
             return name, inverters
-        inverters += cell.startswith('INV')
+        inverters += cell.startswith(('INV', 'CKINVDC'))
         net = pins[name].get('A')
     return net, inverters
 
