@@ -60,8 +60,9 @@ Clocks and resets
 reach their pins with rising edges aligned within 40 ps. The block's
 constraints add this skew to the uncertainty between the two clocks in both
 modes, and the block is signed off with it. Inside the block the ``clk_lite``
-tree is balanced to the mean register arrival of ``clk`` (about 214 ps at SS
-and 126 ps at FF, from the clock report of the final layout). In scan shift
+tree is balanced to the mean register arrival of ``clk`` (219.0 ps at SS
+and 128.4 ps at FF for ``clk``, 219.5 and 126.0 ps for ``clk_lite``, from
+the clock report of run final-signoff). In scan shift
 one 10 ns test clock drives both pins.
 
 Both resets are synchronous and active low: ``rst_n`` to ``clk`` for at
@@ -79,7 +80,7 @@ Power
 =====
 
 The block's static drop at its workload power (57.2 mW, with 2.0 mW for each
-window macro and 1.0 mW for each gap-list macro) is 1.24% on VSS and 1.12%
+window macro and 1.0 mW for each gap-list macro) is 1.24% on VSS and 1.11%
 on VDD, fed at its M9 pins with ideal supplies. The chip's grid must keep its
 own drop to the block's pins within the rest of the 2% budget.
 

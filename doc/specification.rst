@@ -30,7 +30,7 @@ specified in the rle_slice interface document.
    * - Register clock ``clk_lite``
      - 400 MHz (2.5 ns), ``clk`` divided by two
    * - Standard cells
-     - 58,198 placed and routed (run frozen-signoff), 49,233 synthesized
+     - 57,419 placed and routed (run final-signoff), 49,321 synthesized
    * - Outline
      - 195.966 x 122.580 um, fixed at RTL freeze
    * - Macros
@@ -42,10 +42,10 @@ specified in the rle_slice interface document.
      - 2 (4 also supported)
    * - Cost of a full 512-value window
      - Budget 1,024/LANES + 32 cycles (544 at LANES = 2); 522 measured
-       (run frozen-signoff)
+       (run final-signoff)
    * - Latency cap without contention
      - Budget 512/LANES + 24 cycles (280 at LANES = 2); 277 measured
-       (run frozen-signoff)
+       (run final-signoff)
 
 Design
 ======
@@ -475,7 +475,7 @@ rate.
      - 544
 
 At LANES = 2 this is 0.94 values a cycle (288 cycles and 1.78 values a
-cycle at LANES = 4). The workload run of run frozen-signoff measured 522
+cycle at LANES = 4). The workload run of run final-signoff measured 522
 cycles a window at LANES = 2. Faster input is held back by
 ``s_axis_tready``.
 
@@ -484,7 +484,7 @@ Without contention, the first output beat of a variable run leaves at most
 24 cycles are the whole path outside the window read, budgeted end to end.
 A run's descriptor enters the run queue with its final minimum and maximum
 in the cycle of its last values, so pass 1 starts as soon as the back end
-takes the descriptor. The latency run of run frozen-signoff measured 277
+takes the descriptor. The latency run of run final-signoff measured 277
 cycles at LANES = 2.
 
 .. list-table:: Latency, budget (the ``latency`` run measures
@@ -546,8 +546,8 @@ settled (run record *Choice of LANES*):
 
 ``LANES`` is therefore 2. A full window then costs 1,024/2 + 32 = 544 cycles
 (0.94 values a cycle), and the latency cap is 512/2 + 24 = 280 cycles. The
-frozen RTL synthesizes to 49,233 cells, and run frozen-signoff placed and
-routed 58,198, with the scan, tap, clock-tree and repair cells.
+frozen RTL synthesizes to 49,233 cells and, after the reset-valid change,
+49,321; run final-signoff placed and routed 57,419, with the scan, tap, clock-tree and repair cells.
 
 Clocks and timing
 =================
@@ -821,8 +821,8 @@ power pins are reached by M5 straps. The gap-list macros have a grid of
 their own, with M5 straps of 0.216 um, M6 straps every 2.7 um and vias to
 M7, reaching 0.6 um past the macros. The mesh is sized for a static IR drop
 of at most 2% per rail at the workload power, with 2.0 mW for each window
-macro and 1.0 mW for each gap-list macro. Run frozen-signoff measured 1.24%
-on VSS and 1.12% on VDD.
+macro and 1.0 mW for each gap-list macro. Run final-signoff measured 1.24%
+on VSS and 1.11% on VDD.
 
 Test and DFT
 ============

@@ -60,14 +60,14 @@ model, and the statistics registers against the case's totals.
        transfer; a read of VALUES_IN while ``rst_n`` is held low; an access
        in the first cycle after each reset; correct stripes afterwards.
 
-Figures of the sign-off bench check at commit bb863db, ``LANES`` = 2:
+Figures of the sign-off bench check in run final-signoff (commit d4d477a), ``LANES`` = 2:
 ``window_cycles`` 522 (limit 544), worst ``latency_cycles`` 277 (cap 280).
 
 Coverage and mutants
 ====================
 
-Sign-off's coverage and mutant checks, in the sign-off run of the frozen RTL
-(commit bb863db); the run at e415bc4 gave the same figures:
+Sign-off's coverage and mutant checks, in run final-signoff (commit
+d4d477a); the runs at e415bc4 and bb863db gave the same figures:
 
 .. list-table::
    :header-rows: 1

@@ -78,6 +78,17 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 58,198
      - 8,986.2
+   * - final-signoff
+     - d4d477a
+     - 2
+     - sign-off, PASS
+     - +67.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 57,419
+     - 8,920.9
 
 Records
 -------
@@ -87,3 +98,5 @@ Records
 * *First full sign-off* (``first_signoff.rst``): static drop on VSS over the
   limit at the gap-list macros, and the grid fix.
 * *Sign-off of the frozen RTL* (``signoff_frozen.rst``): SIGNOFF PASS.
+* *Sign-off after the reset-valid change* (``signoff_final.rst``): SIGNOFF
+  PASS with every own check, after a fix to the scan shift check's tracing.

@@ -3,17 +3,17 @@ rle_slice,bench_cycles,21133
 rle_slice,bench_lanes,2
 rle_slice,bench_latency_cycles,277
 rle_slice,bench_window_cycles,522
-rle_slice,cell_area_um2,8986.19
+rle_slice,cell_area_um2,8920.89
 rle_slice,core_area_um2,23338.1
 rle_slice,die_area_um2,24021.5
 rle_slice,excepted_endpoints,0
 rle_slice,exceptions,2
-rle_slice,hold_slack_ns,0.008569
+rle_slice,hold_slack_ns,0.008595
 rle_slice,latency_over_cap,-3
 rle_slice,period_ns,1.25
-rle_slice,power_mw,57.2637
-rle_slice,setup_slack_ns,0.073537
-rle_slice,synth_cells,49233
+rle_slice,power_mw,57.257
+rle_slice,setup_slack_ns,0.067332
+rle_slice,synth_cells,49321
 rle_slice,timed_endpoints,47570
 rle_slice,window_cycles_over_plan,-22
-rle_slice,wire_length_um,444628
+rle_slice,wire_length_um,440655
