@@ -114,7 +114,7 @@ equiv-place: $(BUILD)/equiv/place/pass
 
 # sign-off
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(TOP).ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(TOP).ci
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/$(TOP).early
