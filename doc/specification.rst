@@ -29,8 +29,11 @@ specified in the rle_slice interface document.
      - 800 MHz (1.25 ns), the quarter-rate clock of the DDR5-6400 controller
    * - Register clock ``clk_lite``
      - 400 MHz (2.5 ns), ``clk`` divided by two
-   * - Standard cells
-     - 57,419 placed and routed (run final-signoff), 49,321 synthesized
+   * - Planned size, as corrected by synthesis
+     - About 57,400 standard-cell instances placed and routed at
+       LANES = 2, with taps, scan, clock trees and hold repair (57,419 in
+       run final-signoff), from 49,321 synthesized. The plan's 50,000
+       was an estimate made before synthesis, and LANES = 2 came nearest to it.
    * - Outline
      - 195.966 x 122.580 um, fixed at RTL freeze
    * - Macros
@@ -43,6 +46,9 @@ specified in the rle_slice interface document.
    * - Cost of a full 512-value window
      - Budget 1,024/LANES + 32 cycles (544 at LANES = 2); 522 measured
        (run final-signoff)
+   * - Throughput at LANES = 2, full windows
+     - Budget 0.94 values a cycle (753 million values a second at 800 MHz);
+       0.98 measured (785 million a second, run final-signoff)
    * - Latency cap without contention
      - Budget 512/LANES + 24 cycles (280 at LANES = 2); 277 measured
        (run final-signoff)
