@@ -57,8 +57,15 @@ model, and the statistics registers against the case's totals.
      - Random traffic before the first reset, then each reset alone and
        both together, in mid-traffic, at minimum length, at both ``clk``
        phases of a ``clk_lite`` cycle and in each cycle of an AXI4-Lite
-       transfer; a read of VALUES_IN while ``rst_n`` is held low; an access
-       in the first cycle after each reset; correct stripes afterwards.
+       transfer; a read of VALUES_IN while ``rst_n`` is held low; correct
+       stripes afterwards. A stream beat and AXI4-Lite requests are
+       presented in the first cycle after each reset alone and both
+       together, and the edge at which each ready rises, the transfer is
+       taken and the response is valid is checked against the interface
+       document (section Resets at the ports), as is ``irq``. After both
+       resets, and for the next stripe after ``s_axil_aresetn`` alone, the
+       beat waits for a CONTROL.enable write and is checked to be taken at
+       the second ``clk`` edge after its handshake.
 
 Figures of the sign-off bench check in run final-signoff (commit d4d477a), ``LANES`` = 2:
 ``window_cycles`` 522 (limit 544), worst ``latency_cycles`` 277 (cap 280).
@@ -145,6 +152,10 @@ Known weaknesses
   snapshot age of two ``clk_lite`` cycles. Counter wrap and unaligned
   register addresses are not exercised.
 * ``irq`` is checked as a settled level, not for coming from a flop.
+* At the minimum ``rst_n`` length the bench does not check the edge at which
+  the snapshots read 0, since the interface gives it to within two
+  ``clk_lite`` cycles; a read of VALUES_IN during a 60-cycle ``rst_n``
+  checks the value.
 * Bytes of ``m_axis_tdata`` beyond the byte count are not checked, since
   they are not defined.
 * The scan shift and reset checks run without delays, so hold on chain
