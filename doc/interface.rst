@@ -456,13 +456,21 @@ the first at which the reset pin is sampled low.
 After ``rst_n`` the values and bytes of the interrupted stripe are lost. The
 source starts a new stripe, and the receiver discards the partial stripe.
 The ready outputs stay low until their domain has left reset and rise as in
-normal operation. ``s_axis_tready`` rises at the second ``clk`` edge that
-samples ``rst_n`` high, if CONTROL.enable is 1, so the first beat is taken
-at the third edge at the earliest. ``s_axil_awready`` and
-``s_axil_arready`` can rise at the first ``clk_lite`` edge that samples
-``s_axil_aresetn`` high, and the transfer completes at the next. A transfer
-presented in the first cycle after a reset ends is taken when ready rises
-and completes normally. The reasons for the minimum reset lengths are given
+normal operation. The first cycle after a reset is the one that ends at the
+first edge that samples its pin high, and a transfer presented in it is
+taken as follows.
+
+* ``s_axis_tready`` rises at the second ``clk`` edge that samples ``rst_n``
+  high, if CONTROL.enable is 1, and a first beat valid from the first cycle
+  is taken at the third edge. After both resets CONTROL.enable is 0, so the
+  beat waits until enable is written to 1 (see CONTROL).
+* ``s_axil_awready`` and ``s_axil_wready`` rise at the first ``clk_lite``
+  edge that samples ``s_axil_aresetn`` high if a write is presented, the
+  write completes at the next ``clk_lite`` edge, and ``s_axil_bvalid`` rises
+  at that edge. A read is taken in the same way by ``s_axil_arready`` and
+  answered by ``s_axil_rvalid``.
+* After ``rst_n`` alone, AXI4-Lite is unchanged, so a request is taken as in
+  normal operation. The reasons for the minimum reset lengths are given
 in the rle_slice specification, section Resets.
 
 Port timing

@@ -682,11 +682,11 @@ taken there is undone one ``clk_lite`` edge later, but a counter clear that
 it carries reaches the counters.
 
 After ``rst_n`` is released, ``s_axis_tready`` rises at the second ``clk``
-edge that samples the pin high, if CONTROL.enable is 1, so the first beat
-can be taken at the third. After ``s_axil_aresetn`` is released,
-``s_axil_awready`` and ``s_axil_arready`` can rise at the first
-``clk_lite`` edge that samples the pin high, and the transfer completes at
-the next.
+edge that samples the pin high, if CONTROL.enable is 1, so a beat presented
+in the first cycle after the reset is taken at the third. After
+``s_axil_aresetn`` is released, ``s_axil_awready`` and ``s_axil_arready``
+rise at the first ``clk_lite`` edge that samples the pin high if a request
+is presented, and the transfer completes at the next.
 
 AXI4-Lite reads are answered from ``clk_lite`` registers only, so a read
 never waits on the core domain and a core reset never hangs it. The ports'
