@@ -121,8 +121,8 @@ signoff-early: $(BUILD)/3_place.def
 
 # the whole sign-off on the final layout, then the project's own checks on it
 OWN_CHECKS = check-cells check-cells-place $(BUILD)/check_cells.final.log check-floorplan check-keepout \
-	scan-shift xcheck clock-report views \
-	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test
+	scan-shift xcheck clock-report views check-views \
+	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test check-views-test
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	@failed=""; \

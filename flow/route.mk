@@ -69,15 +69,30 @@ $(BUILD)/check_cells.final.log: $(BUILD)/6_final.v $(CELLS)/approved.txt scripts
 	tclsh scripts/check_cells.tcl $(CELLS) $< $(TOP) 35 > $@.tmp 2>&1; \
 		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 
-# hand-off views, one corner a session
-$(BUILD)/$(TOP).lef $(BUILD)/6_final.sdc &: $(BUILD)/6_final.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/views.tcl
+# hand-off views, under their hand-off names
+VIEWS = $(BUILD)/views
+VIEW_MODES = func shift
+VIEW_CORNERS = ss ff
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEW_SDCS) $(VIEW_LIBS)
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/6_final.odb $(LAYOUT_SETTINGS) flow/views.tcl
 	$(call LAYOUT_RUN,flow/views.tcl,6_views_lef,VIEW=lef)
 
-$(BUILD)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/views.tcl
-	$(call LAYOUT_RUN,flow/views.tcl,6_views_$*,VIEW=$*)
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/views.tcl
+	$(call ROUTE_RUN,flow/views.tcl,6_views_$*_sdc,VIEW=sdc VIEW_MODE=$*)
 
-views: $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/$(TOP).lef $(BUILD)/6_final.sdc \
-	$(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib $(BUILD)/check_cells.final.log
+# one corner a session; the mode and corner come from the name (func_ss)
+$(VIEWS)/$(TOP)_%.lib $(BUILD)/reports/views_%.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINT_FILES) \
+		$(LAYOUT_SETTINGS) flow/views.tcl
+	$(call LAYOUT_RUN,flow/views.tcl,6_views_$*,VIEW=$(lastword $(subst _, ,$*)) VIEW_MODE=$(firstword $(subst _, ,$*)))
+
+$(VIEWS)/$(TOP).%: $(BUILD)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES) $(BUILD)/check_cells.final.log
 
 # clock trees by clock and corner
 $(BUILD)/reports/clock_%.rpt: $(BUILD)/%.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) scripts/clock_report.tcl
@@ -117,3 +132,58 @@ check-keepout-test: scripts/check_keepout.py tests/cases/keepout_bad.def
 	@echo "check-keepout-test: PASS (the check rejects tests/cases/keepout_bad.def as expected)"
 
 .PHONY: check-keepout check-keepout-test
+
+# hand-off views against each other, the frozen outline, the keep-out and the port budgets
+PYTHON_EXE ?= python3
+VIEW_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/reports/views_$(mode)_$(corner).rpt))
+VIEW_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(BUILD)/check_views.log: $(VIEW_FILES) $(VIEW_REPORTS) scripts/check_views.py flow/settings.tcl
+	$(PYTHON_EXE) scripts/check_views.py --top $(TOP) --settings flow/settings.tcl --tech $(VIEW_TECH) \
+		--lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --spef $(VIEWS)/$(TOP).spef --gds $(VIEWS)/$(TOP).gds \
+		$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS)/$(TOP)_$(mode).sdc) \
+		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--liberty $(mode):$(corner)=$(VIEWS)/$(TOP)_$(mode)_$(corner).lib \
+			--latency $(mode):$(corner)=$(BUILD)/reports/views_$(mode)_$(corner).rpt)) > $@.tmp 2>&1; \
+		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+check-views: $(BUILD)/check_views.log
+
+# The check must reject the committed bad views, for each of their faults, and a layout without pin labels.
+VIEWS_TEST = $(BUILD_ROOT)/tests/views
+VIEWS_BAD = --top views_bad --settings flow/settings.tcl --tech $(VIEW_TECH) --lef tests/cases/views_bad.lef \
+	--netlist tests/cases/views_bad.v --liberty func:ss=tests/cases/views_bad_func_ss.lib \
+	--latency func:ss=tests/cases/views_bad_func_ss.rpt
+
+check-views-test: scripts/check_views.py flow/settings.tcl $(sort $(wildcard tests/cases/views_*))
+	@rm -rf $(VIEWS_TEST) && mkdir -p $(VIEWS_TEST)
+	$(PYTHON_EXE) scripts/check_views.py --write-gds tests/cases/views_bad.gds.txt $(VIEWS_TEST)/views_bad.gds
+	$(PYTHON_EXE) scripts/check_views.py --write-gds tests/cases/views_unlabeled.gds.txt $(VIEWS_TEST)/views_unlabeled.gds
+	@if $(PYTHON_EXE) scripts/check_views.py $(VIEWS_BAD) --gds $(VIEWS_TEST)/views_bad.gds \
+		--sdc func=tests/cases/views_bad_func.sdc --liberty func:ff=tests/cases/views_bad_func_ff.lib \
+		--latency func:ff=tests/cases/views_bad_func_ff.rpt > $(VIEWS_TEST)/views_bad.log 2>&1; then \
+		echo "check-views-test: FAIL: the check passed the bad views"; exit 1; fi
+	@for expected in 'FAIL: LEF outline 195.966 x 120.000 um, not the frozen die 195.966 x 122.580 um' \
+		'FAIL: LEF obstructions on M4 leave part of the keep-out from (146.934, 81.540) open' \
+		'FAIL: pin rst_n is output in the LEF and input in the netlist' \
+		'FAIL: pin m_axis_tlast of the netlist is missing in the func ss Liberty' \
+		'FAIL: pin m_axis_tready has no label in the GDS' 'FAIL: GDS label spare names no pin of the LEF' \
+		'FAIL: GDS label s_axis_tready on M4 at (0.042, 48.012) is on no M4 shape of the LEF pin' \
+		'FAIL: func: SDC input delay -max of rst_n is 500 ps on clk, the budget 450 ps on clk' \
+		'FAIL: func ss: input s_axis_tvalid setup misses its budget by 130.0 ps' \
+		'FAIL: func ss: output m_axis_tvalid hold misses its budget by 48.0 ps' \
+		'FAIL: func ss: input s_axis_tdata[1] has no setup_rising arc' \
+		'FAIL: cannot read the func ff Liberty: tests/cases/views_bad_func_ff.lib:7: unparsed line' \
+		'FAIL: cannot read the func ff latency report'; do \
+		grep -q -F "$$expected" $(VIEWS_TEST)/views_bad.log || \
+			{ echo "check-views-test: FAIL: no '$$expected'"; cat $(VIEWS_TEST)/views_bad.log; exit 1; }; done
+	@if grep -E '^FAIL: .*(s_axis_tdata\[0\]|scan_en|s_axis_tready (setup|hold)| on M[123] )' $(VIEWS_TEST)/views_bad.log; then \
+		echo "check-views-test: FAIL: a view that agrees was reported"; exit 1; fi
+	@if $(PYTHON_EXE) scripts/check_views.py $(VIEWS_BAD) --gds $(VIEWS_TEST)/views_unlabeled.gds \
+		--sdc func=$(VIEWS_TEST)/missing.sdc > $(VIEWS_TEST)/views_unlabeled.log 2>&1; then \
+		echo "check-views-test: FAIL: the check passed a layout without pin labels"; exit 1; fi
+	@for expected in 'FAIL: the GDS carries no pin labels' 'FAIL: cannot read the func SDC'; do \
+		grep -q -F "$$expected" $(VIEWS_TEST)/views_unlabeled.log || \
+			{ echo "check-views-test: FAIL: no '$$expected'"; cat $(VIEWS_TEST)/views_unlabeled.log; exit 1; }; done
+	@echo "check-views-test: PASS (the check rejects the bad views and the layout without pin labels as expected)"
+
+.PHONY: check-views check-views-test

@@ -1,0 +1,25 @@
+# constraints of the bad views in the hand-off form, with rst_n over its budget
+current_design views_bad
+create_clock -name clk -period 1250.0000 [get_ports {clk}]
+set_clock_uncertainty -setup 40.0000 clk
+set_clock_uncertainty -hold 8.0000 clk
+set_propagated_clock [get_clocks {clk}]
+set_case_analysis 0 [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {scan_en}]
+set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {rst_n}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 600.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {m_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 600.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 600.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_valid/CLK}] [get_ports {m_axis_tlast}]
