@@ -139,6 +139,12 @@ Each of these is seen to fail on a committed or generated bad input by its
      - In a four-state simulation from an unknown start, every control
        output is 0 or 1 in every cycle after both resets, on the RTL and on
        the netlist.
+   * - Hand-off views
+     - ``check-views``
+     - The views of both modes agree on pins and directions, the LEF
+       outline is the frozen die and its obstructions cover the keep-out on
+       M1 to M4, and the SDC and models meet the port budgets (rle_slice
+       integration notes, section Views check).
 
 Known weaknesses
 ================
