@@ -51,6 +51,11 @@ the fast model never takes the slow clock-to-output.
        near the mean clock arrival, so the files need none of the procedures
        that the sources call. Driving cells, output loads and derates are
        kept, and the driving cells name the SS library.
+   * - Scan chain order
+     - ``rle_slice_scan_chains.txt``
+     - One line per scan flop: chain, position from ``scan_in``, whether the
+       bit is inverted at that flop relative to ``scan_in``, and the
+       instance name in the netlist.
    * - Functional models
      - ``rle_slice_func_ss.lib``, ``rle_slice_func_ff.lib``
      - Functional mode with ``scan_en`` held at 0, so ``scan_en`` has no

@@ -75,7 +75,8 @@ VIEW_MODES = func shift
 VIEW_CORNERS = ss ff
 VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
-VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEW_SDCS) $(VIEW_LIBS)
+VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEW_SDCS) $(VIEW_LIBS) \
+	$(VIEWS)/$(TOP)_scan_chains.txt
 
 $(VIEWS)/$(TOP).lef: $(BUILD)/6_final.odb $(LAYOUT_SETTINGS) flow/views.tcl
 	$(call LAYOUT_RUN,flow/views.tcl,6_views_lef,VIEW=lef)
@@ -87,6 +88,10 @@ $(VIEWS)/$(TOP)_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINT_F
 $(VIEWS)/$(TOP)_%.lib $(BUILD)/reports/views_%.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINT_FILES) \
 		$(LAYOUT_SETTINGS) flow/views.tcl
 	$(call LAYOUT_RUN,flow/views.tcl,6_views_$*,VIEW=$(lastword $(subst _, ,$*)) VIEW_MODE=$(firstword $(subst _, ,$*)))
+
+$(VIEWS)/$(TOP)_scan_chains.txt: $(BUILD)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS)/$(TOP).%: $(BUILD)/6_final.%
 	@mkdir -p $(@D)
