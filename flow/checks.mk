@@ -104,3 +104,41 @@ xcheck-test: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv $(SIM_TOOL_FILES)
 	@echo "xcheck-test: PASS (the check rejects the RTL without the bvalid reset as expected)"
 
 .PHONY: scan-shift scan-shift-test xcheck xcheck-test
+
+# margin by class of path, one mode and corner a session, on what the sign-off run timed
+# OpenROAD runs the script, as it runs the sign-off timing. The layout tool can't read the
+# sign-off database, and from its DEF it timed the clock port drivers its own way, which put
+# the worst hold at FF 10 ps away from the sign-off run's.
+PATH_MODES ?= func shift
+PATH_CORNERS ?= SS FF
+SIGNOFF_TIMING = $(SIGNOFF_OUT)/$(TOP)/timing
+PATH_CLASS_REPORTS = $(foreach mode,$(PATH_MODES),$(foreach corner,$(PATH_CORNERS),$(BUILD)/reports/path_classes_$(mode)_$(corner).rpt))
+
+$(BUILD)/reports/path_classes_%.rpt: scripts/path_classes.tcl $(SIGNOFF_OUT)/$(TOP)/report.json
+	@mkdir -p $(@D) $(LAYOUT_LOGS)
+	SIGNOFF_TIMING=$(SIGNOFF_TIMING) PATH_MODE=$(word 1,$(subst _, ,$*)) PATH_CORNER=$(word 2,$(subst _, ,$*)) PATH_REPORT=$@.tmp \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/path_classes.tcl > $(LAYOUT_LOGS)/path_classes_$*.log 2>&1; \
+		status=$$?; grep -E '^path classes: [^,]*: ' $(LAYOUT_LOGS)/path_classes_$*.log; \
+		test $$status -eq 0 || { tail -n 20 $(LAYOUT_LOGS)/path_classes_$*.log; exit 1; }
+	@mv $@.tmp $@
+
+path-classes: $(PATH_CLASS_REPORTS)
+
+# The report must refuse a sign-off record whose worst hold it does not reproduce: a copy of
+# the func FF record with every hold slack 1 ps higher.
+PATH_CLASSES_TEST = $(BUILD_ROOT)/tests/path_classes
+
+path-classes-test: scripts/path_classes.tcl $(SIGNOFF_OUT)/$(TOP)/report.json
+	@rm -rf $(PATH_CLASSES_TEST) && mkdir -p $(PATH_CLASSES_TEST)/timing/func/FF
+	@cp $(SIGNOFF_TIMING)/func/FF/sta.tcl $(PATH_CLASSES_TEST)/timing/func/FF/
+	@awk -F '\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" { $$5 = sprintf("%.6f", $$5 + 0.001) } { print }' \
+		$(SIGNOFF_TIMING)/func/FF/sta.tsv > $(PATH_CLASSES_TEST)/timing/func/FF/sta.tsv
+	@if SIGNOFF_TIMING=$(PATH_CLASSES_TEST)/timing PATH_MODE=func PATH_CORNER=FF PATH_REPORT=$(PATH_CLASSES_TEST)/func_FF.rpt \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/path_classes.tcl > $(PATH_CLASSES_TEST)/func_FF.log 2>&1; then \
+		echo "path-classes-test: FAIL: the report took hold slacks 1 ps off the timing"; exit 1; fi
+	@grep -q -E "^path classes: FAIL: func FF: hold: worst [0-9.]+ ps differs from the sign-off run's [0-9.]+ ps$$" \
+		$(PATH_CLASSES_TEST)/func_FF.log && ! grep -q 'FAIL: func FF: setup' $(PATH_CLASSES_TEST)/func_FF.log || \
+		{ echo "path-classes-test: FAIL: no hold mismatch alone, see $(PATH_CLASSES_TEST)/func_FF.log"; exit 1; }
+	@echo "path-classes-test: PASS (the report refuses hold slacks 1 ps off the sign-off run's as expected)"
+
+.PHONY: path-classes path-classes-test
