@@ -117,46 +117,155 @@ Outline and pins
 
 The outline is 195.966 x 122.580 um, fixed at RTL freeze. The northeast
 corner, from (146.934, 81.540) um to the die's corner, is a keep-out for the
-chip's process-monitor ring oscillators: it holds no cells and no shapes on
-M1 to M4. The block's power straps on M5 to M9 cross it.
+chip's process-monitor ring oscillators. It holds no cells and no shapes on
+M1 to M4, and the block's power straps on M5 to M9 cross it. The chip may
+route over it only on M5 and above.
 
 The input stream ``s_axis_*`` has its pins on the west edge and the output
 stream ``m_axis_*`` on the east edge below the keep-out. The AXI4-Lite port,
 ``irq``, the scan pins, ``clk``, ``clk_lite``, ``rst_n`` and
-``s_axil_aresetn`` are on the south edge. Signal wires use M2 to M7 (the
-limit is M1 to M7), M8 and M9 carry power only, and VDD and VSS are pins on
-M9.
+``s_axil_aresetn`` are on the south edge. Signal pins are on M4 (west and
+east) and M5 (south). Signal wires use M2 to M7, within the limit of M1 to
+M7, and M8 and M9 carry power only.
 
-Clocks and resets
-=================
+Supply pins
+-----------
+
+VDD and VSS are pins on M9: vertical straps 1.6 um wide over the whole
+height of the block, alternating between the two nets, 21.6 um apart for
+each net. The block's grid runs from the M1 and M2 rails through M5 to M8
+straps up to them, and the memory macros have their own M5 and M6 grids
+down to their M4 supply pins.
+
+Clocks
+======
 
 ``clk`` (1.25 ns) and ``clk_lite`` (2.5 ns, ``clk`` divided by two) must
 reach their pins with rising edges aligned within 40 ps. The block's
 constraints add this skew to the uncertainty between the two clocks in both
 modes, and the block is signed off with it. Inside the block the ``clk_lite``
-tree is balanced to the mean register arrival of ``clk`` (219.0 ps at SS
-and 128.4 ps at FF for ``clk``, 219.5 and 126.0 ps for ``clk_lite``, from
-the clock report of run final-signoff). In scan shift
-one 10 ns test clock drives both pins.
+tree is balanced to the mean register arrival of ``clk``. The chip must clock
+its own registers at the ports at the block's mean register arrival, since
+the port budgets count from there (the models' clock-tree arcs give the
+insertion delay, and the mean arrivals are listed under Views check). In
+scan shift one 10 ns test clock drives both pins.
 
-Both resets are synchronous and active low: ``rst_n`` to ``clk`` for at
-least 4 cycles, ``s_axil_aresetn`` to ``clk_lite`` for at least 2 cycles.
+Resets
+======
+
+Both resets are synchronous and active low, each registered once at its
+pin. ``rst_n`` belongs to ``clk`` and must be held low for at least 4
+``clk`` cycles. ``s_axil_aresetn`` belongs to ``clk_lite`` and must be held
+low for at least 2 ``clk_lite`` cycles. Either can be asserted alone. What
+each does to the ports, and the edge at which each ready output rises after
+the release, are given in the rle_slice interface document, section Resets
+at the ports.
+
+Port budgets
+============
+
+The chip's paths to and from the block's ports get the share of the period
+below. An input must arrive at its pin within the budget after the clock
+edge at the block's registers, and an output is valid at its pin no later
+than the budget before the next edge. Hold is met with inputs held to the
+edge (a minimum delay of 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Ports
+     - Mode
+     - Clock
+     - Period
+     - Chip's input path
+     - Chip's output path
+   * - ``s_axis_``
+     - functional
+     - ``clk``
+     - 1.25 ns
+     - 450 ps
+     - 450 ps
+   * - ``m_axis_``
+     - functional
+     - ``clk``
+     - 1.25 ns
+     - 600 ps
+     - 600 ps
+   * - ``s_axil_``, ``irq``, ``s_axil_aresetn``
+     - functional
+     - ``clk_lite``
+     - 2.5 ns
+     - 1.1 ns
+     - 1.1 ns
+   * - ``rst_n``
+     - functional
+     - ``clk``
+     - 1.25 ns
+     - 450 ps
+     -
+   * - ``scan_``
+     - functional
+     - ``clk``
+     - 1.25 ns
+     - 450 ps
+     - 600 ps
+   * - ``scan_``
+     - shift
+     - test clock
+     - 10 ns
+     - 3.0 ns
+     - 3.0 ns
+   * - All other ports
+     - shift
+     - test clock
+     - 10 ns
+     - 450 ps
+     - 600 ps
+
+Inputs are driven in sign-off by a ``BUFx2_ASAP7_75t_R`` and the clock
+pins by a ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF. The same
+budgets are defined for the block in the rle_slice interface document,
+section Port timing.
 
 Scan
 ====
 
 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 675 or 676 flops each,
 with ``scan_en`` high during shift. Each chain returns its input unchanged
-after its length in shift cycles. The chain order is written to
-``build/rle_slice/scan_chains.txt`` by the flow.
+after its length in shift cycles. The order of the flops in every chain is
+the view ``rle_slice_scan_chains.txt``. The scan pins are timed in shift
+against the 10 ns test clock, and the shift models carry them.
 
 Power
 =====
 
-The block's static drop at its workload power (57.2 mW, with 2.0 mW for each
-window macro and 1.0 mW for each gap-list macro) is 1.24% on VSS and 1.11%
-on VDD, fed at its M9 pins with ideal supplies. The chip's grid must keep its
-own drop to the block's pins within the rest of the 2% budget.
+The block's static drop at its workload power is 1.24% on VSS and 1.11% on
+VDD (run final-signoff), with the whole length of each M9 strap held at
+the supply. The drop of the chip's grid to those straps adds to it, and
+must stay within the rest of the 2% budget: 0.76% on VSS and 0.89% on VDD.
+The workload power is 57.3 mW at TT, of which 45.2 mW is in the memory
+macros.
 
-Memory macro timing rests on the kit's typical views, derated by 10% at
-every corner, so paths to and from the macros are estimates.
+Memory macros
+=============
+
+The GDS holds the eight ``fakeram7_128x64`` and two ``fakeregfile_64x64``
+instances as empty cells of those names, because the kit has no layout for
+them. Chip assembly must merge the memories' layouts under the same cell
+names. The block was placed, routed and checked against the kit's LEF of
+each memory, and its layout checks took each memory as a black box with
+the pins of that LEF.
+
+Estimates
+=========
+
+The kit gives each memory a typical timing view only, which sign-off
+derates by 10% at every corner, and no power view beyond that Liberty. The
+drop analysis assumes 2.0 mW for each window macro and 1.0 mW for each
+gap-list macro. These figures rest on them and are estimates:
+
+* the slack of every path to and from a memory macro, and the minimum
+  period of ``clk`` in the timing models where such a path sets it;
+* the workload power and the memory macros' part of it;
+* the static drop on both rails.
