@@ -119,10 +119,11 @@ signoff-ci:
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/$(TOP).early
 
-# the whole sign-off on the final layout, then the project's own checks on it
+# the whole sign-off on the final layout, then the project's own checks and margin report on it
 OWN_CHECKS = check-cells check-cells-place $(BUILD)/check_cells.final.log check-floorplan check-keepout \
-	scan-shift xcheck clock-report views check-views \
-	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test check-views-test
+	scan-shift xcheck clock-report views check-views path-classes \
+	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test check-views-test \
+	path-classes-test
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	@failed=""; \
