@@ -90,6 +90,18 @@ those of stock blocks. Area is standard-cell area.
      - 57,419
      - 8,920.9
 
+   * - closure
+     - b1b6798
+     - 2
+     - sign-off, PASS
+     - +67.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 57,419
+     - 8,920.9
+
 Records
 -------
 
@@ -100,3 +112,7 @@ Records
 * *Sign-off of the frozen RTL* (``signoff_frozen.rst``): SIGNOFF PASS.
 * *Sign-off after the reset-valid change* (``signoff_final.rst``): SIGNOFF
   PASS with every own check, after a fix to the scan shift check's tracing.
+* *Timing margin by class of path* (``margins.rst``): worst setup and hold
+  by class, the path behind the +8.6 ps hold at FF, and the hold buffers.
+* *Closure on the frozen outline* (``closure.rst``): SIGNOFF PASS with the
+  outline goal and every own check.
