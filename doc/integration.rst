@@ -106,9 +106,10 @@ launch to the capture edge, the period or 1.25 ns where a port's arcs reach
 the other clock. Tables are read at an ideal clock edge, input transitions
 of 0 to 20 ps and the 5 fF output load of sign-off.
 
-On the database of run final-signoff the check passes. The smallest
-margins are 113.7 ps of setup at ``s_axis_tdata[2]`` (functional, SS) and
-7.8 ps of hold at ``scan_in[10]`` (FF, both modes). The mean register
+On the database of run release-1.0 the check passes. The smallest
+margins are 113.7 ps of setup at ``s_axis_tdata[2]`` (functional, SS),
+7.8 ps of hold at ``scan_in[10]`` (FF, both modes) and 4.2 ps of hold at
+``scan_en`` (shift, FF). The mean register
 arrivals without a clock driver are 190.7 and 117.9 ps for ``clk`` and
 213.4 and 123.3 ps for ``clk_lite`` at SS and FF.
 
@@ -241,7 +242,7 @@ Power
 =====
 
 The block's static drop at its workload power is 1.24% on VSS and 1.11% on
-VDD (run final-signoff), with the whole length of each M9 strap held at
+VDD (run release-1.0), with the whole length of each M9 strap held at
 the supply. The drop of the chip's grid to those straps adds to it, and
 must stay within the rest of the 2% budget: 0.76% on VSS and 0.89% on VDD.
 The workload power is 57.3 mW at TT, of which 45.2 mW is in the memory

@@ -101,6 +101,17 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 57,419
      - 8,920.9
+   * - release-1.0
+     - a7d9f73
+     - 2
+     - sign-off with release bars, PASS
+     - +67.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 57,419
+     - 8,920.9
 
 Records
 -------
@@ -116,3 +127,5 @@ Records
   by class, the path behind the +8.6 ps hold at FF, and the hold buffers.
 * *Closure on the frozen outline* (``closure.rst``): SIGNOFF PASS with the
   outline goal and every own check.
+* *Release 1.0* (``release_1_0.rst``): SIGNOFF PASS with the release bars
+  from a clean checkout, every own check, and the hand-off views.
