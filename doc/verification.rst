@@ -145,6 +145,12 @@ Each of these is seen to fail on a committed or generated bad input by its
        outline is the frozen die and its obstructions cover the keep-out on
        M1 to M4, and the SDC and models meet the port budgets (rle_slice
        integration notes, section Views check).
+   * - Margin report
+     - ``path-classes``
+     - The sign-off run's slack by class of path, which must reproduce the
+       run's worst setup and hold at every mode and corner and leave no
+       endpoint outside a class (run record *Timing margin by class of
+       path*).
 
 Known weaknesses
 ================
