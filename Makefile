@@ -1,11 +1,30 @@
 TOP = rle_slice
 LANES ?= 2
 
+# Speed grade: 800 MHz, the release 1.0 build and the default, or 900 MHz. Each grade has
+# its own sign-off configuration, design file and build folder under its name.
+GRADE ?= 800
+GRADES = 800 900
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not $(GRADE))
+endif
+NAME_800 = $(TOP)
+NAME_900 = $(TOP)-900
+NAME = $(NAME_$(GRADE))
+
 BUILD_ROOT = build
-BUILD ?= $(BUILD_ROOT)/$(TOP)
+BUILD ?= $(BUILD_ROOT)/$(NAME)
 CELLS = $(BUILD_ROOT)/cells
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
-SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CONFIG = signoff/$(NAME).toml
+
+# The core clock period, in ps, is the variable CLK_PERIOD_PS of the functional mode in the
+# grade's sign-off configuration; synthesis, layout and views read it from the environment.
+CLK_PERIOD_PS := $(shell sed -n 's/^vars = { *CLK_PERIOD_PS = "\([0-9.]*\)" *}.*/\1/p' $(SIGNOFF_CONFIG) | head -n 1)
+ifeq ($(CLK_PERIOD_PS),)
+$(error no CLK_PERIOD_PS in the functional mode of $(SIGNOFF_CONFIG))
+endif
+export CLK_PERIOD_PS
 
 ifndef FLOW_HOME
 $(error FLOW_HOME must point at the installed flow scripts, whose ASAP7 platform holds the Liberty)
@@ -53,7 +72,7 @@ cells: $(CELLS)/approved.txt
 
 # synthesis
 $(BUILD)/stamps/synth.sha: STAMP_FILES = $(RTL_FILES) $(CONSTRAINT_FILES) $(SYNTH_TOOL_FILES)
-$(BUILD)/stamps/synth.sha: STAMP_TEXT = top=$(TOP) lanes=$(LANES) slvt=$(SYNTH_SLVT) boxes=$(SYNTH_BOXES)
+$(BUILD)/stamps/synth.sha: STAMP_TEXT = top=$(TOP) lanes=$(LANES) period=$(CLK_PERIOD_PS) slvt=$(SYNTH_SLVT) boxes=$(SYNTH_BOXES)
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha $(CELLS)/dont_use.txt
 	@mkdir -p $(BUILD)/synth
@@ -114,10 +133,10 @@ equiv-place: $(BUILD)/equiv/place/pass
 
 # sign-off
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(TOP).ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(NAME).ci
 
 signoff-early: $(BUILD)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/$(TOP).early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/$(NAME).early
 
 # the whole sign-off on the final layout, then the project's own checks and margin report on it
 OWN_CHECKS = check-cells check-cells-place $(BUILD)/check_cells.final.log check-floorplan check-keepout \
@@ -127,7 +146,7 @@ OWN_CHECKS = check-cells check-cells-place $(BUILD)/check_cells.final.log check-
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP) || failed=" signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(NAME) || failed=" signoff"; \
 	for target in $(OWN_CHECKS); do \
 		echo "== $$target"; \
 		$(MAKE) --no-print-directory $$target SCAN_NETLIST=$(BUILD)/6_final.v || failed="$$failed $$target"; \

@@ -111,10 +111,10 @@ xcheck-test: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv $(SIM_TOOL_FILES)
 # the worst hold at FF 10 ps away from the sign-off run's.
 PATH_MODES ?= func shift
 PATH_CORNERS ?= SS FF
-SIGNOFF_TIMING = $(SIGNOFF_OUT)/$(TOP)/timing
+SIGNOFF_TIMING = $(SIGNOFF_OUT)/$(NAME)/timing
 PATH_CLASS_REPORTS = $(foreach mode,$(PATH_MODES),$(foreach corner,$(PATH_CORNERS),$(BUILD)/reports/path_classes_$(mode)_$(corner).rpt))
 
-$(BUILD)/reports/path_classes_%.rpt: scripts/path_classes.tcl $(SIGNOFF_OUT)/$(TOP)/report.json
+$(BUILD)/reports/path_classes_%.rpt: scripts/path_classes.tcl $(SIGNOFF_OUT)/$(NAME)/report.json
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
 	SIGNOFF_TIMING=$(SIGNOFF_TIMING) PATH_MODE=$(word 1,$(subst _, ,$*)) PATH_CORNER=$(word 2,$(subst _, ,$*)) PATH_REPORT=$@.tmp \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/path_classes.tcl > $(LAYOUT_LOGS)/path_classes_$*.log 2>&1; \
@@ -128,7 +128,7 @@ path-classes: $(PATH_CLASS_REPORTS)
 # the func FF record with every hold slack 1 ps higher.
 PATH_CLASSES_TEST = $(BUILD_ROOT)/tests/path_classes
 
-path-classes-test: scripts/path_classes.tcl $(SIGNOFF_OUT)/$(TOP)/report.json
+path-classes-test: scripts/path_classes.tcl $(SIGNOFF_OUT)/$(NAME)/report.json
 	@rm -rf $(PATH_CLASSES_TEST) && mkdir -p $(PATH_CLASSES_TEST)/timing/func/FF
 	@cp $(SIGNOFF_TIMING)/func/FF/sta.tcl $(PATH_CLASSES_TEST)/timing/func/FF/
 	@awk -F '\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" { $$5 = sprintf("%.6f", $$5 + 0.001) } { print }' \

@@ -1,6 +1,6 @@
 # layout from the synthesized netlist to placement
 LAYOUT_LOGS = $(BUILD)/logs
-LAYOUT_ENV = RESULTS_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) DONT_USE_FILE=$(CELLS)/dont_use.txt
+LAYOUT_ENV = RESULTS_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) DONT_USE_FILE=$(CELLS)/dont_use.txt GRADE=$(GRADE)
 LAYOUT_SETTINGS = flow/settings.tcl $(CELLS)/dont_use.txt
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 OPENROAD ?= openroad

@@ -8,13 +8,24 @@ set flow_dir [file dirname [file normalize [info script]]]
 # kit
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+# speed grade
+# The 900 MHz grade reads the SLVT views too, so that repair can swap critical cells to
+# SLVT. RVT comes first, which gives the flops, and the approved list bars SLVT flops,
+# latches and clock gates. The 800 MHz grade reads RVT and LVT, as released.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 800}]
+if {![dict exists {800 {} 900 {}} $grade]} {
+  error "settings: no speed grade $grade"
+}
+set layout_vts [dict get {800 {R L} 900 {R L SL}} $grade]
+set vt_libs {R RVT L LVT SL SLVT}
+
 set cell_lefs {}
-foreach vt {R L} {
+foreach vt $layout_vts {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set macro_lefs [list $platform_dir/lef/fakeram7_128x64.lef $platform_dir/lef/fakeregfile_64x64.lef]
 set slow_libs {}
-foreach vt {RVT LVT} {
+foreach vt [lmap vt $layout_vts {dict get $vt_libs $vt}] {
   foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
                  SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib} {
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
@@ -23,14 +34,16 @@ foreach vt {RVT LVT} {
 lappend slow_libs $platform_dir/lib/NLDM/fakeram7_128x64.lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 
 # approved cell list
-# Only the RVT and LVT names are kept, since the other flavors are not read. DFFHQx4 has no
-# scan twin, so repair must never bring it back.
+# Only the names of the flavors read are kept. DFFHQx4 has no scan twin, so repair must
+# never bring it back.
 if {![file readable $dont_use_file]} {
   error "settings: no approved cell list at $dont_use_file"
 }
 set list_file [open $dont_use_file]
-set dont_use_cells [lsearch -all -inline -regexp [split [string trim [read $list_file]]] {_ASAP7_75t_[RL]$}]
+set dont_use_cells [lsearch -all -inline -regexp [split [string trim [read $list_file]]] "_ASAP7_75t_([join $layout_vts |])\$"]
 close $list_file
+# The kit's separate SLVT flop libraries (DFFHQNV2X and kin) have no views here.
+set dont_use_cells [lsearch -all -inline -not -regexp $dont_use_cells {^DFFHQN(H2V2X|V2X|V4X)x[0-9]_}]
 lappend dont_use_cells DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L
 
 # floorplan
@@ -120,8 +133,8 @@ set route_top_layer M7
 set router_seed 1
 
 # finishing
+# fillers of each flavor read, since the placer fills a gap with its neighbours' implant
 set filler_cells {}
-foreach lef $cell_lefs {
-  regexp {_28_([A-Z]+)_1x} [file tail $lef] -> vt
+foreach vt $layout_vts {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
