@@ -115,8 +115,12 @@ check-cells-test: $(CELLS)/approved.txt scripts/check_cells.tcl tests/cases/unap
 	@echo "check-cells-test: PASS (the checker rejects tests/cases/unapproved_netlist.v as expected)"
 
 # equivalence of netlists and RTL
+# The 900 MHz layout swaps critical cells to SLVT, which synthesis does not read.
+EQUIV_EXTRA_LIBERTY_900 = $(foreach family,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_SLVT_SS_nldm_*.lib*))
+EQUIV_EXTRA_LIBERTY = $(EQUIV_EXTRA_LIBERTY_$(GRADE))
+
 $(BUILD)/stamps/equiv.sha: STAMP_FILES = $(RTL_FILES) $(EQUIV_TOOL_FILES)
-$(BUILD)/stamps/equiv.sha: STAMP_TEXT = top=$(TOP) lanes=$(LANES)
+$(BUILD)/stamps/equiv.sha: STAMP_TEXT = top=$(TOP) lanes=$(LANES) extra=$(EQUIV_EXTRA_LIBERTY)
 
 $(BUILD)/equiv/synth/pass: $(BUILD)/1_synth.v $(BUILD)/stamps/equiv.sha
 	$(call EQUIV_PROVE,$<,$(BUILD)/equiv/synth,$(BUILD),)
@@ -175,12 +179,18 @@ model-check: $(MODEL_VENV)/installed
 # Every part runs even after another has failed, and the target fails if any did.
 TEST_TARGETS = model-check signoff-ci check-cells check-cells-test $(LAYOUT_TEST_TARGETS) check-cells-place equiv-place signoff-early \
 	scan-shift scan-shift-test xcheck xcheck-test
+# the 900 MHz grade through placement, with its proof, cell checks and early sign-off
+TEST_TARGETS_900 = check-cells place check-floorplan check-cells-place equiv-place signoff-early
 
 test:
 	@failed=""; \
 	for target in $(TEST_TARGETS); do \
 		echo "== $$target"; \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(TEST_TARGETS_900); do \
+		echo "== $$target, GRADE=900"; \
+		$(MAKE) --no-print-directory $$target GRADE=900 || failed="$$failed $$target(900)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test: FAIL:$$failed"; exit 1; fi; \
 	echo "test: PASS"
