@@ -146,7 +146,9 @@ signoff-early: $(BUILD)/3_place.def
 OWN_CHECKS = check-cells check-cells-place $(BUILD)/check_cells.final.log check-floorplan check-keepout \
 	scan-shift xcheck clock-report views check-views path-classes \
 	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test check-views-test \
-	path-classes-test
+	path-classes-test $(OWN_CHECKS_$(GRADE))
+# the repair stage's netlist, which only the 900 MHz grade has
+OWN_CHECKS_900 = $(BUILD)/check_cells.eco.log
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	@failed=""; \

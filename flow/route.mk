@@ -48,10 +48,20 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS
 
 route: $(BUILD)/5_route.odb
 
+# setup and hold repair on the extracted routes, a routed ECO
+$(BUILD)/5_2_eco.odb $(BUILD)/5_2_eco.spef &: $(BUILD)/5_route.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/eco.tcl
+	$(call ROUTE_RUN,flow/eco.tcl,5_2_eco)
+	@grep -E '^eco:' $(LAYOUT_LOGS)/5_2_eco.log
+
 # fill, final database, netlist and parasitics
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb \
+# The 900 MHz grade finishes from the repaired database, the 800 MHz grade from the routed one.
+FINISH_INPUT_800 = $(BUILD)/5_route.odb
+FINISH_INPUT_900 = $(BUILD)/5_2_eco.odb
+FINISH_ENV_900 = ROUTED_DATABASE=$(FINISH_INPUT_900)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(FINISH_INPUT_$(GRADE)) \
 		$(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/finish.tcl
-	$(call ROUTE_RUN,flow/finish.tcl,6_final)
+	$(call ROUTE_RUN,flow/finish.tcl,6_final,$(FINISH_ENV_$(GRADE)))
 	@grep -E '^finish:' $(LAYOUT_LOGS)/6_final.log
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
@@ -66,6 +76,15 @@ final: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # approved cells and SLVT share of the final netlist
 $(BUILD)/check_cells.final.log: $(BUILD)/6_final.v $(CELLS)/approved.txt scripts/check_cells.tcl
+	tclsh scripts/check_cells.tcl $(CELLS) $< $(TOP) 35 > $@.tmp 2>&1; \
+		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+# the same on the repaired database of the 900 MHz grade
+$(BUILD)/netlists/5_2_eco.v: $(BUILD)/5_2_eco.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl
+
+$(BUILD)/check_cells.eco.log: $(BUILD)/netlists/5_2_eco.v $(CELLS)/approved.txt scripts/check_cells.tcl
 	tclsh scripts/check_cells.tcl $(CELLS) $< $(TOP) 35 > $@.tmp 2>&1; \
 		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 

@@ -132,6 +132,12 @@ set route_bottom_layer M2
 set route_top_layer M7
 set router_seed 1
 
+# repair after routing
+# The hold margin is above that of the earlier stages, so that FF hold keeps some 15 ps on
+# extracted wires once the new buffers are routed.
+set eco_setup_margin 10
+set eco_hold_margin 16
+
 # finishing
 # fillers of each flavor read, since the placer fills a gap with its neighbours' implant
 set filler_cells {}
