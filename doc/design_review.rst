@@ -8,7 +8,9 @@ timing budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. Every fault in the table was shown with a
 failing case, and the plan was changed as stated. No requirement was
 relaxed. Cases DR-10 to DR-14 came from a second pass over the changed
-plan, and DR-15 from checking the documents against the frozen RTL.
+plan, DR-15 from checking the documents against the frozen RTL, and DR-16
+and DR-17 from checking the hand-off views of release 1.0 against the
+chip's needs and the sign-off timing.
 
 The last column names the testbench run (``+test=NAME``) or sign-off run
 that covers each case. These runs are part of sign-off, and their results
@@ -182,3 +184,33 @@ are recorded with the runs.
      - The raw reset pin clears these valids at the same edge as the ready
        outputs.
      - ``resets`` (valids checked at every edge after the first reset edge)
+   * - DR-16
+     - The abstract of release 1.0, written with every occupied layer
+       blocked over the die, obstructs the threshold-voltage implants and
+       M1 to M9 over the whole outline, the keep-out included. The chip
+       cannot place its process-monitor ring oscillators in the keep-out or
+       route to them on M1 to M4.
+     - high
+     - The abstract leaves the keep-out open on the implants, M1 to M4 and
+       V1 to V3, keeps V4 to M9 over the whole outline, where the block's
+       straps and wires cross the keep-out, and gives the footprint, the
+       outline less the keep-out, on the OVERLAP layer. The pins are
+       unchanged.
+     - ``make check-views`` keep-out, outline and footprint checks, which
+       reject the release 1.0 abstract, and ``make check-views-test``
+   * - DR-17
+     - The timing models of release 1.0 include the 5% on-chip variation
+       derate in their input checks but not in their clock-to-output and
+       clock tree arcs. At the sign-off load and clock transition the late
+       arc of ``m_axis_tvalid`` at SS is 476.0 ps against 505.1 ps in
+       sign-off, and the early arc of ``s_axis_tready`` at FF is 208.9 ps
+       against 194.1 ps, so the chip times the outputs optimistically.
+     - high
+     - After the model is written, its clock-to-output and clock tree arcs
+       are scaled by the design's derates, 1.05 on the late arcs and the
+       maximum tree delay and 0.95 on the early arcs and the minimum. The
+       input checks stay as the timer wrote them.
+     - ``make check-views`` comparison of six named outputs with the
+       sign-off timing within 2.5%, and the tree delays against the early
+       and late register arrivals, which reject the release 1.0 models;
+       ``make check-views-test``

@@ -12,7 +12,9 @@ Views
 ``make views`` writes every hand-off view under its hand-off name into
 ``build/rle_slice/views``, from the final database of the layout. Each
 timing model is written in a session of its own with one corner loaded, so
-the fast model never takes the slow clock-to-output.
+the fast model never takes the slow clock-to-output. ``flow/views.py``
+finishes two of the views: it opens the keep-out in the abstract and
+applies the derate to the models' clock-to-output and clock tree arcs.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +33,12 @@ the fast model never takes the slow clock-to-output.
    * - Abstract
      - ``rle_slice.lef``
      - Outline, signal pins on M4 (west and east edges) and M5 (south
-       edge), supply pins on M9, obstructions over the whole outline on M1
-       to M9, which cover the keep-out. ``clk`` and ``clk_lite`` are clock
-       pins. It has no antenna data, since the kit has no antenna rules.
+       edge) and supply pins on M9. The threshold-voltage implants and M1
+       to M4 are obstructed over the outline less the keep-out, and V4 to
+       M9 over the whole outline. The footprint, the outline less the
+       keep-out, is an obstruction on the OVERLAP layer. ``clk`` and
+       ``clk_lite`` are clock pins. It has no antenna data, since the kit
+       has no antenna rules.
    * - Netlist
      - ``rle_slice.v``
      - Flat netlist of the final database, without taps, fillers and supply
@@ -61,10 +66,10 @@ the fast model never takes the slow clock-to-output.
      - Functional mode with ``scan_en`` held at 0, so ``scan_en`` has no
        arcs. Inputs have setup and hold checks against the rising edge of
        ``clk`` or ``clk_lite``, outputs have early and late clock-to-output
-       arcs, and the clock pins carry their tree delays, minimum period and
-       pulse width. The 36 AXI4-Lite inputs that no register reads have no
-       arcs. The models are written without driving cells on the ports, so
-       no arc holds the delay of a clock driver.
+       arcs, and the clock pins carry their early and late tree delays,
+       minimum period and pulse width. The 36 AXI4-Lite inputs that no
+       register reads have no arcs. The models are written without driving
+       cells on the ports, so no arc holds the delay of a clock driver.
    * - Shift models
      - ``rle_slice_shift_ss.lib``, ``rle_slice_shift_ff.lib``
      - Scan shift with the 10 ns test clock on both clock pins. They hold
@@ -77,10 +82,16 @@ the fast model never takes the slow clock-to-output.
        functional models. The minimum period differs by the 40 ps more
        clock uncertainty of shift.
 
-Every model shares these limits. Clock-to-output arcs are at nominal delay,
-without the block's 5% on-chip variation derate, while the input checks
-include it. Macro paths rest on the memories'
-typical-only views derated by 10%, so they are estimates.
+Every arc of the models carries the block's 5% on-chip variation derate.
+The timer writes the input checks, minimum periods and pulse widths with
+the derate in effect, but leaves it out of the clock-to-output and clock
+tree arcs. Those are scaled afterwards by the design's derates in the
+mode's hand-off constraints: 1.05 on the late arcs and the maximum tree
+delay, 0.95 on the early arcs and the minimum tree delay. One factor
+serves every arc because the paths to the outputs run through standard
+cells and wires alone, without the memories' 10%, which the views session
+checks. The chip must not derate the models' arcs again. Macro paths rest on
+the memories' typical-only views derated by 10%, so they are estimates.
 
 Views check
 -----------
@@ -89,10 +100,13 @@ Views check
 and fails where they disagree or where a view cannot be read. It compares
 the pins and their directions in the LEF, the four models, the netlist and
 the SPEF, and requires a GDS label for every LEF pin on a shape of that pin
-and layer. It checks the LEF outline against the frozen die, the LEF
-obstructions on M1 to M4 over the keep-out, and the SDC port delays
-against the budgets of the rle_slice interface document, section Port
-timing.
+and layer. It checks the LEF outline against the frozen die, and the
+keep-out: no obstruction or pin shape on a layer below V4 may enter it, M1
+to M4 must be obstructed over the rest of the outline and V4 to M9 over
+the whole outline, and the OVERLAP footprint must be exactly the outline
+less the keep-out. It checks the SDC port delays against the budgets of
+the rle_slice interface document, section Port timing, at the periods of
+the speed grade built (``CLK_PERIOD_PS``, which the build exports).
 
 The models are checked against the budgets as follows. An input must meet
 S + L + D + U\ :sub:`setup` <= T and H + U\ :sub:`hold` <= L. An output
@@ -102,25 +116,159 @@ hold values and C its clock-to-output, all referred to the clock pin. L is
 the mean register arrival of the budget's clock, measured in the session
 that wrote the model, so it holds no driver delay either. D is the port's
 budget, U the clock uncertainty of the mode's SDC and T the time from the
-launch to the capture edge, the period or 1.25 ns where a port's arcs reach
-the other clock. Tables are read at an ideal clock edge, input transitions
-of 0 to 20 ps and the 5 fF output load of sign-off.
+launch to the capture edge, the period or that of ``clk`` where a port's
+arcs reach the other clock. Tables are read at an ideal clock edge, input
+transitions of 0 to 20 ps and the 5 fF output load of sign-off. The mean
+early and late register arrivals must lie within the model's minimum and
+maximum tree delay, which they do only with the derate.
 
-On the database of run release-1.0 the check passes. The smallest
-margins are 113.7 ps of setup at ``s_axis_tdata[2]`` (functional, SS),
-7.8 ps of hold at ``scan_in[10]`` (FF, both modes) and 4.2 ps of hold at
-``scan_en`` (shift, FF). The mean register
-arrivals without a clock driver are 190.7 and 117.9 ps for ``clk`` and
-213.4 and 123.3 ps for ``clk_lite`` at SS and FF.
+The clock-to-output arcs of ``m_axis_tvalid``, ``m_axis_tdata[0]``,
+``s_axis_tready``, ``s_axil_rdata[0]`` and ``irq`` (functional) and
+``scan_out[0]`` (shift) are compared with the sign-off timing of the same
+port, the late arc at SS with its setup path and the early arc at FF with
+its hold path. The ports cover both clocks, both stream interfaces and a
+scan chain that crosses between the clocks. The check reads the timing
+folder of the sign-off run (``timing`` in its output folder, or the one that
+``VIEW_SIGNOFF_TIMING`` names), and any file that is missing or cut short
+fails it. It turns the port's slack into its arrival after the clock pin
+with the output delay, uncertainty and reference register of the sign-off
+record and the clock driver of its path reports, and reads the arc at that
+driver's transition and the port's load. The record holds the reference
+register's latency midway between early and late, so half the spread of
+the mean register arrival is added or taken away. The arc must agree with
+sign-off within 2.5%, half the derate, because a model without the
+derate, or with it twice, is 5% away. The other half covers the layout's
+own extraction and the ideal clock pin on which the models rest.
+
+On the database and sign-off timing of run release-1.0 the check passes.
+The smallest margins are 113.7 ps of setup at ``s_axis_tdata[2]``
+(functional, SS), 7.8 ps of hold at ``scan_in[10]`` (FF, both modes) and
+4.2 ps of hold at ``scan_en`` (shift, FF). On the outputs the smallest is
+18.9 ps of hold at ``scan_out[4]`` (FF, both modes), which was 28.6 ps in
+the models without the derate.
+
+.. list-table:: Named arcs against sign-off, run release-1.0 (ps)
+   :header-rows: 1
+   :widths: 24 16 15 15 15 15
+
+   * - Port
+     - Arc
+     - Sign-off
+     - Model
+     - Difference
+     - Without derate
+   * - ``m_axis_tvalid``
+     - late, SS
+     - 505.1
+     - 499.8
+     - -1.1%
+     - -5.8%
+   * - ``m_axis_tdata[0]``
+     - late, SS
+     - 391.4
+     - 396.5
+     - +1.3%
+     - -3.5%
+   * - ``s_axis_tready``
+     - late, SS
+     - 422.1
+     - 430.0
+     - +1.9%
+     - -3.0%
+   * - ``s_axil_rdata[0]``
+     - late, SS
+     - 408.1
+     - 411.2
+     - +0.8%
+     - -4.0%
+   * - ``irq``
+     - late, SS
+     - 388.3
+     - 391.2
+     - +0.7%
+     - -4.1%
+   * - ``scan_out[0]``
+     - late, SS
+     - 436.2
+     - 438.5
+     - +0.5%
+     - -4.3%
+   * - ``m_axis_tvalid``
+     - early, FF
+     - 221.5
+     - 220.7
+     - -0.4%
+     - +4.9%
+   * - ``m_axis_tdata[0]``
+     - early, FF
+     - 177.0
+     - 180.7
+     - +2.1%
+     - +7.5%
+   * - ``s_axis_tready``
+     - early, FF
+     - 194.1
+     - 198.5
+     - +2.3%
+     - +7.6%
+   * - ``s_axil_rdata[0]``
+     - early, FF
+     - 184.6
+     - 185.1
+     - +0.3%
+     - +5.5%
+   * - ``irq``
+     - early, FF
+     - 179.4
+     - 179.7
+     - +0.2%
+     - +5.4%
+   * - ``scan_out[0]``
+     - early, FF
+     - 198.3
+     - 198.3
+     - 0.0%
+     - +5.2%
+
+The mean register arrivals without a clock driver, in the same run, are
+these.
+
+.. list-table:: Mean register arrival, run release-1.0 (ps)
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Clock
+     - Corner
+     - Early
+     - Midway
+     - Late
+   * - ``clk``
+     - SS
+     - 173.8
+     - 190.7
+     - 207.7
+   * - ``clk``
+     - FF
+     - 108.3
+     - 117.9
+     - 127.4
+   * - ``clk_lite``
+     - SS
+     - 198.2
+     - 213.4
+     - 228.7
+   * - ``clk_lite``
+     - FF
+     - 114.6
+     - 123.3
+     - 132.0
 
 Outline and pins
 ================
 
 The outline is 195.966 x 122.580 um, fixed at RTL freeze. The northeast
 corner, from (146.934, 81.540) um to the die's corner, is a keep-out for the
-chip's process-monitor ring oscillators. It holds no cells and no shapes on
-M1 to M4, and the block's power straps on M5 to M9 cross it. The chip may
-route over it only on M5 and above.
+chip's process-monitor ring oscillators (see Keep-out below).
 
 The input stream ``s_axis_*`` has its pins on the west edge and the output
 stream ``m_axis_*`` on the east edge below the keep-out. The AXI4-Lite port,
@@ -128,6 +276,45 @@ stream ``m_axis_*`` on the east edge below the keep-out. The AXI4-Lite port,
 ``s_axil_aresetn`` are on the south edge. Signal pins are on M4 (west and
 east) and M5 (south). Signal wires use M2 to M7, within the limit of M1 to
 M7, and M8 and M9 carry power only.
+
+Keep-out
+--------
+
+The keep-out is 49.032 x 41.040 um. The block has no cells there and no
+shapes on M1 to M4 or their vias, and its power straps and signal wires on
+M5 to M9 cross it. The chip may place its own standard cells in the
+keep-out, of any threshold-voltage flavour, and route there on M1 to M4
+with the vias V1 to V3. V4 and every layer above it belong to the block
+over the whole outline, keep-out included.
+
+Nothing reaches the keep-out from above, and its south and west sides
+border the block's own M1 to M4. The chip's cells there therefore take
+their supply and signals across the block's north and east edges. The
+chip continues its M1 and M2 rails into the keep-out from the rows beyond
+those edges, ties them to its own grid outside the block with M3 and M4
+straps, and brings its signals in on M2 to M4. The corner lies on the
+block's site and row grid (0.054 and 0.270 um, counted from the core
+margin of 1.08 um), so the chip's rows continue into the keep-out when the
+block is placed on the chip's row grid. The block's own rows stop 0.54 um
+short of the keep-out.
+
+The abstract gives the block's footprint, the outline less the keep-out,
+as an obstruction on the OVERLAP layer. A tool places cells in the
+keep-out only if it reads that layer, and the kit's technology LEF has
+the layer's definition commented out. With that LEF the footprint is
+dropped with a warning (undefined layer OVERLAP) and the block is taken as
+its whole outline, so the chip's technology LEF must define the layer
+(``TYPE OVERLAP``).
+
+A scratch top that placed the block and four cells in its keep-out, with
+the layer defined, was checked with the layout tool and with OpenROAD.
+Both tools' ``check_placement`` accepted the cells in the keep-out and
+rejected a cell on the block's own area. OpenROAD's
+``detailed_placement`` left the keep-out cells in place. The layout
+tool's ``detailed_placement`` took the block as its whole outline and
+moved them out, so with that tool the cells of the keep-out must be placed
+and fixed before detailed placement. Routing in the keep-out was not
+tried.
 
 Supply pins
 -----------

@@ -97,16 +97,24 @@ VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEW_SDCS) $(VIEW_LIBS) \
 	$(VIEWS)/$(TOP)_scan_chains.txt
 
-$(VIEWS)/$(TOP).lef: $(BUILD)/6_final.odb $(LAYOUT_SETTINGS) flow/views.tcl
+VIEW_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# the abstract with its keep-out opened up to M4
+$(VIEWS)/$(TOP).lef: $(BUILD)/6_final.odb $(LAYOUT_SETTINGS) flow/views.tcl flow/views.py
 	$(call LAYOUT_RUN,flow/views.tcl,6_views_lef,VIEW=lef)
+	python3 flow/views.py abstract --tech $(VIEW_TECH_LEF) --settings flow/settings.tcl \
+		--keepout $(BUILD)/reports/abstract_keepout.rpt $(BUILD)/6_abstract.lef $@
 
 $(VIEWS)/$(TOP)_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/views.tcl
 	$(call ROUTE_RUN,flow/views.tcl,6_views_$*_sdc,VIEW=sdc VIEW_MODE=$*)
 
 # one corner a session; the mode and corner come from the name (func_ss)
+# The clock-to-output and clock tree arcs are then derated as the mode's hand-off constraints say.
 $(VIEWS)/$(TOP)_%.lib $(BUILD)/reports/views_%.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINT_FILES) \
-		$(LAYOUT_SETTINGS) flow/views.tcl
+		$(LAYOUT_SETTINGS) flow/views.tcl flow/views.py $(VIEW_SDCS)
 	$(call LAYOUT_RUN,flow/views.tcl,6_views_$*,VIEW=$(lastword $(subst _, ,$*)) VIEW_MODE=$(firstword $(subst _, ,$*)))
+	python3 flow/views.py derate --sdc $(VIEWS)/$(TOP)_$(firstword $(subst _, ,$*)).sdc $(BUILD)/6_model_$*.lib \
+		$(VIEWS)/$(TOP)_$*.lib
 
 $(VIEWS)/$(TOP)_scan_chains.txt: $(BUILD)/scan_chains.txt
 	@mkdir -p $(@D)
@@ -157,37 +165,52 @@ check-keepout-test: scripts/check_keepout.py tests/cases/keepout_bad.def
 
 .PHONY: check-keepout check-keepout-test
 
-# hand-off views against each other, the frozen outline, the keep-out and the port budgets
+# hand-off views against each other, the frozen outline, the keep-out, the port budgets and
+# the sign-off timing of a few outputs
 PYTHON_EXE ?= python3
 VIEW_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/reports/views_$(mode)_$(corner).rpt))
 VIEW_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+VIEW_SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/$(NAME)/timing
+VIEW_SIGNOFF_PORTS = func:m_axis_tvalid func:m_axis_tdata[0] func:s_axis_tready func:s_axil_rdata[0] func:irq \
+	shift:scan_out[0]
 
-$(BUILD)/check_views.log: $(VIEW_FILES) $(VIEW_REPORTS) scripts/check_views.py flow/settings.tcl
+# A missing sign-off file is no make error but the check's own failure.
+$(BUILD)/check_views.log: $(VIEW_FILES) $(VIEW_REPORTS) scripts/check_views.py flow/settings.tcl \
+		$(wildcard $(foreach file,sta.tsv setup.rpt hold.rpt,$(VIEW_SIGNOFF_TIMING)/*/*/$(file)))
 	$(PYTHON_EXE) scripts/check_views.py --top $(TOP) --settings flow/settings.tcl --tech $(VIEW_TECH) \
 		--lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --spef $(VIEWS)/$(TOP).spef --gds $(VIEWS)/$(TOP).gds \
 		$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS)/$(TOP)_$(mode).sdc) \
 		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--liberty $(mode):$(corner)=$(VIEWS)/$(TOP)_$(mode)_$(corner).lib \
-			--latency $(mode):$(corner)=$(BUILD)/reports/views_$(mode)_$(corner).rpt)) > $@.tmp 2>&1; \
+			--latency $(mode):$(corner)=$(BUILD)/reports/views_$(mode)_$(corner).rpt)) \
+		--signoff-timing $(VIEW_SIGNOFF_TIMING) $(foreach port,$(VIEW_SIGNOFF_PORTS),--signoff-port '$(port)') > $@.tmp 2>&1; \
 		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 
 check-views: $(BUILD)/check_views.log
 
-# The check must reject the committed bad views, for each of their faults, and a layout without pin labels.
+# The check must reject the committed bad views, for each of their faults, a layout without pin
+# labels, and sign-off timing that is missing or cut short. The bad views are timed at 1250 ps,
+# whatever the grade.
 VIEWS_TEST = $(BUILD_ROOT)/tests/views
 VIEWS_BAD = --top views_bad --settings flow/settings.tcl --tech $(VIEW_TECH) --lef tests/cases/views_bad.lef \
 	--netlist tests/cases/views_bad.v --liberty func:ss=tests/cases/views_bad_func_ss.lib \
-	--latency func:ss=tests/cases/views_bad_func_ss.rpt
+	--latency func:ss=tests/cases/views_bad_func_ss.rpt --signoff-port func:m_axis_tvalid --signoff-port func:s_axis_tready
 
 check-views-test: scripts/check_views.py flow/settings.tcl $(sort $(wildcard tests/cases/views_*))
 	@rm -rf $(VIEWS_TEST) && mkdir -p $(VIEWS_TEST)
 	$(PYTHON_EXE) scripts/check_views.py --write-gds tests/cases/views_bad.gds.txt $(VIEWS_TEST)/views_bad.gds
 	$(PYTHON_EXE) scripts/check_views.py --write-gds tests/cases/views_unlabeled.gds.txt $(VIEWS_TEST)/views_unlabeled.gds
-	@if $(PYTHON_EXE) scripts/check_views.py $(VIEWS_BAD) --gds $(VIEWS_TEST)/views_bad.gds \
+	@if CLK_PERIOD_PS=1250 $(PYTHON_EXE) scripts/check_views.py $(VIEWS_BAD) --gds $(VIEWS_TEST)/views_bad.gds \
 		--sdc func=tests/cases/views_bad_func.sdc --liberty func:ff=tests/cases/views_bad_func_ff.lib \
-		--latency func:ff=tests/cases/views_bad_func_ff.rpt > $(VIEWS_TEST)/views_bad.log 2>&1; then \
+		--latency func:ff=tests/cases/views_bad_func_ff.rpt --signoff-timing tests/cases/views_bad_timing \
+		> $(VIEWS_TEST)/views_bad.log 2>&1; then \
 		echo "check-views-test: FAIL: the check passed the bad views"; exit 1; fi
 	@for expected in 'FAIL: LEF outline 195.966 x 120.000 um, not the frozen die 195.966 x 122.580 um' \
-		'FAIL: LEF obstructions on M4 leave part of the keep-out from (146.934, 81.540) open' \
+		'FAIL: LEF obstruction on RVTN enters the keep-out from (146.934, 81.540)' \
+		'FAIL: LEF obstruction on V3 enters the keep-out from (146.934, 81.540)' \
+		'FAIL: LEF obstruction on M4 enters the keep-out from (146.934, 81.540)' \
+		'FAIL: LEF pin m_axis_tlast has a M4 shape in the keep-out from (146.934, 81.540)' \
+		'FAIL: LEF obstructions on M7 leave part of the outline open' \
+		'FAIL: LEF OVERLAP footprint is not the outline less the keep-out' \
 		'FAIL: pin rst_n is output in the LEF and input in the netlist' \
 		'FAIL: pin m_axis_tlast of the netlist is missing in the func ss Liberty' \
 		'FAIL: pin m_axis_tready has no label in the GDS' 'FAIL: GDS label spare names no pin of the LEF' \
@@ -196,18 +219,29 @@ check-views-test: scripts/check_views.py flow/settings.tcl $(sort $(wildcard tes
 		'FAIL: func ss: input s_axis_tvalid setup misses its budget by 130.0 ps' \
 		'FAIL: func ss: output m_axis_tvalid hold misses its budget by 48.0 ps' \
 		'FAIL: func ss: input s_axis_tdata[1] has no setup_rising arc' \
+		"FAIL: func ss: mean register arrival of clk, early 165.0 and late 215.0 ps, lies outside the model's tree" \
+		'FAIL: func ss: m_axis_tvalid late arc 400.0 ps is -7.0% from the sign-off 430.0 ps, over 2.5%' \
 		'FAIL: cannot read the func ff Liberty: tests/cases/views_bad_func_ff.lib:7: unparsed line' \
 		'FAIL: cannot read the func ff latency report'; do \
 		grep -q -F "$$expected" $(VIEWS_TEST)/views_bad.log || \
 			{ echo "check-views-test: FAIL: no '$$expected'"; cat $(VIEWS_TEST)/views_bad.log; exit 1; }; done
-	@if grep -E '^FAIL: .*(s_axis_tdata\[0\]|scan_en|s_axis_tready (setup|hold)| on M[123] )' $(VIEWS_TEST)/views_bad.log; then \
+	@if grep -E '^FAIL: .*(s_axis_tdata\[0\]|scan_en|s_axis_tready (setup|hold|late)| on (M[1-35689]|V[4-8]) )' \
+		$(VIEWS_TEST)/views_bad.log; then \
 		echo "check-views-test: FAIL: a view that agrees was reported"; exit 1; fi
-	@if $(PYTHON_EXE) scripts/check_views.py $(VIEWS_BAD) --gds $(VIEWS_TEST)/views_unlabeled.gds \
-		--sdc func=$(VIEWS_TEST)/missing.sdc > $(VIEWS_TEST)/views_unlabeled.log 2>&1; then \
+	@if env -u CLK_PERIOD_PS $(PYTHON_EXE) scripts/check_views.py $(VIEWS_BAD) --gds $(VIEWS_TEST)/views_unlabeled.gds \
+		--sdc func=$(VIEWS_TEST)/missing.sdc --signoff-timing $(VIEWS_TEST)/missing > $(VIEWS_TEST)/views_unlabeled.log 2>&1; then \
 		echo "check-views-test: FAIL: the check passed a layout without pin labels"; exit 1; fi
-	@for expected in 'FAIL: the GDS carries no pin labels' 'FAIL: cannot read the func SDC'; do \
+	@for expected in 'FAIL: the GDS carries no pin labels' 'FAIL: cannot read the func SDC' \
+		'FAIL: cannot read the speed grade: CLK_PERIOD_PS is' \
+		'FAIL: cannot read the sign-off timing of func SS: [Errno 2] No such file or directory'; do \
 		grep -q -F "$$expected" $(VIEWS_TEST)/views_unlabeled.log || \
 			{ echo "check-views-test: FAIL: no '$$expected'"; cat $(VIEWS_TEST)/views_unlabeled.log; exit 1; }; done
-	@echo "check-views-test: PASS (the check rejects the bad views and the layout without pin labels as expected)"
+	@if CLK_PERIOD_PS=1250 $(PYTHON_EXE) scripts/check_views.py $(VIEWS_BAD) --gds $(VIEWS_TEST)/views_bad.gds \
+		--sdc func=tests/cases/views_bad_func.sdc --signoff-timing tests/cases/views_cut_timing \
+		> $(VIEWS_TEST)/views_cut.log 2>&1 || \
+		! grep -q -F 'FAIL: cannot read the sign-off timing of func SS: tests/cases/views_cut_timing/func/SS/sta.tsv is cut short' \
+		$(VIEWS_TEST)/views_cut.log; then \
+		echo "check-views-test: FAIL: sign-off timing cut short was read"; cat $(VIEWS_TEST)/views_cut.log; exit 1; fi
+	@echo "check-views-test: PASS (the check rejects the bad views, the layout without pin labels and missing or cut sign-off timing as expected)"
 
 .PHONY: check-views check-views-test

@@ -4,22 +4,27 @@ import argparse
 import ast
 import math
 import operator
+import os
 import re
 import sys
 
 # port budgets from the rle_slice interface document, section Port timing
-# (mode, interface, port pattern, budget clock, period ps, input budget ps, output budget ps)
+# (mode, interface, port pattern, budget clock, input budget ps, output budget ps)
 BUDGETS = [
-    ("func", "s_axis_", r"s_axis_", "clk", 1250, 450, 450),
-    ("func", "m_axis_", r"m_axis_", "clk", 1250, 600, 600),
-    ("func", "s_axil_ irq", r"s_axil_|irq$", "clk_lite", 2500, 1100, 1100),
-    ("func", "rst_n", r"rst_n$", "clk", 1250, 450, None),
-    ("func", "scan_", r"scan_", "clk", 1250, 450, 600),
-    ("shift", "scan_", r"scan_", "clk", 10000, 3000, 3000),
-    ("shift", "s_axil_ irq", r"s_axil_|irq$", "clk_lite", 10000, 450, 600),
-    ("shift", "other", r"", "clk", 10000, 450, 600),
+    ("func", "s_axis_", r"s_axis_", "clk", 450, 450),
+    ("func", "m_axis_", r"m_axis_", "clk", 600, 600),
+    ("func", "s_axil_ irq", r"s_axil_|irq$", "clk_lite", 1100, 1100),
+    ("func", "rst_n", r"rst_n$", "clk", 450, None),
+    ("func", "scan_", r"scan_", "clk", 450, 600),
+    ("shift", "scan_", r"scan_", "clk", 3000, 3000),
+    ("shift", "s_axil_ irq", r"s_axil_|irq$", "clk_lite", 450, 600),
+    ("shift", "other", r"", "clk", 450, 600),
 ]
 HOLD_BUDGET = 0.0
+
+# The budgets are the same at every speed grade. The functional periods follow the grade's
+# core clock, CLK_PERIOD_PS, and clk_lite runs at half its rate; shift has the 10 ns test clock.
+SHIFT_PERIOD = 10000.0
 
 # ports that a mode's SDC holds, but whose arcs that mode's models keep
 TIMED_IN_MODEL = {"shift": {"scan_en"}}
@@ -30,6 +35,16 @@ TIMED_IN_MODEL = {"shift": {"scan_en"}}
 CLOCK_TRANSITION = 0.0
 DATA_TRANSITION = (0.0, 20.0)
 OUTPUT_LOAD_FF = 5.0
+
+# layers that the chip leaves to the block over the whole outline, keep-out included
+OUTLINE_LAYERS = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# Each named port's clock-to-output arcs must agree with its sign-off timing: the late arc
+# at SS with the setup path, the early arc at FF with the hold path. The derate moves an
+# arc by 5%, so half of that is the tolerance; the rest covers the layout's own extraction,
+# on which the models rest, against the one sign-off makes.
+SIGNOFF_SIDES = {"ss": ("SS", "late"), "ff": ("FF", "early")}
+SIGNOFF_TOLERANCE = 0.025
 
 CHECK_TYPES = {"setup_rising", "hold_rising"}
 EDGE_TYPES = {"rising_edge"}
@@ -52,6 +67,9 @@ def parse_args():
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
     parser.add_argument("--liberty", action="append", default=[], metavar="MODE:CORNER=FILE")
     parser.add_argument("--latency", action="append", default=[], metavar="MODE:CORNER=FILE")
+    parser.add_argument("--signoff-timing", help="timing folder of the sign-off run, MODE/CORNER below it")
+    parser.add_argument("--signoff-port", action="append", default=[], metavar="MODE:PORT",
+                        help="output whose arcs are compared with its sign-off timing")
     parser.add_argument("--write-gds", nargs=2, metavar=("DESCRIPTION", "GDS"))
     return parser.parse_args()
 
@@ -124,15 +142,18 @@ def read_lef(path, top):
         index = end + 1
         return found
 
-    def geometry(where):
+    # A shape is a box of four numbers; obstructions may also be polygons, given by their points.
+    def geometry(where, polygons=False):
         nonlocal index
         shapes = []
         layer = None
         while words[index] != "END":
             found = statement()
-            if found[0] == "LAYER":
+            if found[0] == "LAYER" and len(found) == 2:
                 layer = found[1]
             elif found[0] == "RECT" and len(found) == 5 and layer:
+                shapes.append((layer, tuple(float(value) for value in found[1:])))
+            elif found[0] == "POLYGON" and polygons and layer and len(found) >= 7 and len(found) % 2 == 1:
                 shapes.append((layer, tuple(float(value) for value in found[1:])))
             else:
                 raise ParseError(f"{path}: unparsed {' '.join(found)} in {where}")
@@ -174,7 +195,7 @@ def read_lef(path, top):
                     index += 2
                 elif words[index] == "OBS":
                     index += 1
-                    for layer, box in geometry("OBS"):
+                    for layer, box in geometry("OBS", polygons=True):
                         lef["obstructions"].setdefault(layer, []).append(box)
                 else:
                     statement()
@@ -511,7 +532,15 @@ def read_model(path, top):
                      for table in names if table in tables]
             if not found:
                 raise ParseError(f"{path}: pin {name} {kind} arc has no table")
-            arcs.append({"type": kind, "related": related, "early": early, "value": pick(found)})
+
+            # the arc at another clock transition and load, both in ps and fF
+            def at(transition, load, tables=tables, names=names, pick=pick):
+                other = dict(conditions, input_net_transition=transition / time_ps,
+                             total_output_net_capacitance=load / load_ff)
+                return pick(table_value(tables[table], templates, other, pick) * time_ps
+                            for table in names if table in tables)
+
+            arcs.append({"type": kind, "related": related, "early": early, "value": pick(found), "at": at})
         pins[name] = {"direction": direction, "arcs": arcs}
 
     for group in cells[0]["children"]:
@@ -541,13 +570,130 @@ def read_latency(path, mode, corner):
         raise ParseError("none given")
     found = {}
     for line in read_text(path).splitlines():
-        match = re.fullmatch(r"views: (\w+) (\w+) at (\w+), mean register arrival ([-\d.]+) ps", line.strip())
+        match = re.fullmatch(r"views: (\w+) (\w+) at (\w+), mean register arrival ([-\d.]+) ps, "
+                             r"early ([-\d.]+) ps, late ([-\d.]+) ps", line.strip())
         if not match or match.group(1) != mode or match.group(3) != corner:
             raise ParseError(f"{path}: unparsed line {line.strip()}")
-        found[match.group(2)] = float(match.group(4))
+        mean, early, late = (float(value) for value in match.group(4, 5, 6))
+        if abs(mean - (early + late) / 2) > 0.15:
+            raise ParseError(f"{path}: mean register arrival of {match.group(2)} is not midway between early and late")
+        found[match.group(2)] = {"mean": mean, "early": early, "late": late}
     if not found:
         raise ParseError(f"{path} holds no arrival")
     return found
+
+
+# sign-off timing, in ps and fF
+def read_signoff(folder, mode, corner):
+    if folder is None:
+        raise ParseError("no --signoff-timing given")
+    here = os.path.join(folder, mode, corner)
+    facts = {"clocks": {}, "sources": {}, "uncertainty": {}, "delays": {}, "loads": {}, "references": {},
+             "slacks": {}, "drivers": {}}
+    ended = False
+    path = os.path.join(here, "sta.tsv")
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            if fields[0] == "clock":
+                facts["clocks"][fields[1]] = float(fields[2]) * 1000
+                for source in fields[4:]:
+                    facts["sources"][source] = fields[1]
+            elif fields[0] == "reference":
+                facts["references"][(fields[1], fields[2])] = float(fields[3]) * 1000
+            elif fields[0] == "slack" and fields[2] in ("output setup", "output hold"):
+                key = (fields[5], fields[2].split()[1])
+                value = float(fields[4]) * 1000
+                facts["slacks"][key] = min(value, facts["slacks"].get(key, value))
+            elif fields[0] == "sdc" and fields[1] == "set_clock_uncertainty":
+                words = fields[2:]
+                if len(words) == 3:
+                    facts["uncertainty"][(words[2], words[2], words[0][1:])] = float(words[1]) * 1000
+                elif words[0] == "-rise_from" and words[2] == "-rise_to":
+                    key = (words[1].removeprefix("clocks:"), words[3].removeprefix("clocks:"), words[4][1:])
+                    facts["uncertainty"][key] = float(words[5]) * 1000
+            elif fields[0] == "sdc" and fields[1] == "set_output_delay":
+                words = fields[2:]
+                reference = words[words.index("-reference_pin") + 1].removeprefix("pins:") \
+                    if "-reference_pin" in words else None
+                bound = "max" if "-max" in words else "min" if "-min" in words else None
+                for port in words[-1].removeprefix("ports:").split():
+                    facts["delays"][(port, bound)] = (words[2].removeprefix("clocks:"), float(words[0]) * 1000,
+                                                      reference)
+            elif fields[0] == "sdc" and fields[1] == "set_load":
+                for port in fields[-1].removeprefix("ports:").split():
+                    facts["loads"][port] = float(fields[3])
+            elif fields[0] == "end":
+                ended = True
+        except (IndexError, ValueError):
+            raise ParseError(f"{path}:{number}: unparsed {fields[0]} line")
+    if not ended or not facts["clocks"]:
+        raise ParseError(f"{path} is cut short or names no clock")
+
+    # Each clock pin's driver, late and early, as the path reports show it at the pin.
+    pin_line = re.compile(r"\s*\d+\s+[\d.]+\s+([\d.]+)\s+([\d.]+)\s+[\d.]+\s+\^ (\S+) \(in\)")
+    for report in ("setup.rpt", "hold.rpt"):
+        for line in read_text(os.path.join(here, report)).splitlines():
+            match = pin_line.fullmatch(line)
+            if match and match.group(3) in facts["sources"]:
+                slew, delay = float(match.group(1)) * 1000, float(match.group(2)) * 1000
+                facts["drivers"].setdefault(match.group(3), set()).add((delay, slew))
+    for source in facts["sources"]:
+        found = sorted(facts["drivers"].get(source, []))
+        if len(found) < 2 or found[0][0] == found[-1][0]:
+            raise ParseError(f"{here}: the path reports do not give the early and late driver of {source}")
+        facts["drivers"][source] = {"early": found[0], "late": found[-1]}
+    return facts
+
+
+def check_signoff_port(mode, corner, model, facts, arrival, port, fail):
+    """Compares an output's arc, at the sign-off clock slew and load, with its arrival from the clock pin."""
+    signoff_corner, side = SIGNOFF_SIDES[corner]
+    where = f"{mode} {corner}: {port}"
+    pin = model[0].get(port)
+    arcs = [arc for arc in (pin or {"arcs": []})["arcs"]
+            if arc["type"] in EDGE_TYPES and arc["early"] == (side == "early")]
+    if pin is None or pin["direction"] != "output" or len({arc["related"] for arc in arcs}) != 1:
+        fail(f"{where} is no output with {side} arcs from one clock")
+        return
+    bound, check = ("max", "setup") if side == "late" else ("min", "hold")
+    launch = facts["sources"].get(arcs[0]["related"])
+    delay = facts["delays"].get((port, bound))
+    slack = facts["slacks"].get((port, check))
+    if launch is None or delay is None or delay[2] is None or slack is None or port not in facts["loads"]:
+        fail(f"{where}: the sign-off timing of {signoff_corner} has no {check} path, output delay or load")
+        return
+    capture, budget, reference = delay
+    if (capture, reference) not in facts["references"] or capture not in arrival:
+        fail(f"{where}: no latency of the reference pin {reference}")
+        return
+    if facts["clocks"][launch] != facts["clocks"][capture]:
+        fail(f"{where}: launch clock {launch} and capture clock {capture} differ in period")
+        return
+    uncertainty = facts["uncertainty"].get((launch, capture, check),
+                                           facts["uncertainty"].get((capture, capture, check), 0.0))
+    capture_pin = next(source for source, clock in facts["sources"].items() if clock == capture)
+    launch_driver = facts["drivers"][arcs[0]["related"]][side]
+    capture_driver = facts["drivers"][capture_pin]
+
+    # The sign-off record holds the reference register's latency midway between early and
+    # late. Its own spread is taken as the mean spread of the block's registers in the model's
+    # session, and its driver's spread from the path reports.
+    spread = (arrival[capture]["late"] - arrival[capture]["early"]) / 2 + \
+        (capture_driver["late"][0] - capture_driver["early"][0]) / 2
+    midway = facts["references"][(capture, reference)]
+    if side == "late":
+        signoff = facts["clocks"][capture] - uncertainty - budget - slack + midway + spread - launch_driver[0]
+    else:
+        signoff = slack + uncertainty - budget + midway - spread - launch_driver[0]
+    load = facts["loads"][port]
+    value = (max if side == "late" else min)(arc["at"](launch_driver[1], load) for arc in arcs)
+    share = value / signoff - 1
+    print(f"check_views: {mode} {corner} {port} {side} arc {value:.1f} ps at {launch_driver[1]:.1f} ps and "
+          f"{load:g} fF, sign-off {signoff:.1f} ps at {signoff_corner} ({100 * share:+.1f}%)")
+    if abs(share) > SIGNOFF_TOLERANCE:
+        fail(f"{where} {side} arc {value:.1f} ps is {100 * share:+.1f}% from the sign-off {signoff:.1f} ps, "
+             f"over {100 * SIGNOFF_TOLERANCE:g}%")
 
 
 # GDS
@@ -605,14 +751,17 @@ def write_gds(description, path):
     layout.write(path)
 
 
-def covered(box, rects):
+# shapes in um on a 1 nm grid: boxes of four numbers and polygons of their points
+def region(shapes):
     import klayout.db as db
-    scale_factor = 1000
-    wanted = db.Region(db.Box(*(round(value * scale_factor) for value in box)))
-    have = db.Region()
-    for rect in rects:
-        have.insert(db.Box(*(round(value * scale_factor) for value in rect)))
-    return (wanted - have).is_empty()
+    found = db.Region()
+    for shape in shapes:
+        values = [round(value * 1000) for value in shape]
+        if len(values) == 4:
+            found.insert(db.Box(*values))
+        else:
+            found.insert(db.Polygon([db.Point(x, y) for x, y in zip(values[0::2], values[1::2])]))
+    return found
 
 
 def crossing_period(launch, capture):
@@ -679,30 +828,63 @@ def check_outline(lef, settings, fail):
 
     keepout_x = snapped(die[0], settings["keepout_width_share"], settings["site_width"])
     keepout_y = snapped(die[1], settings["keepout_height_share"], settings["row_height"])
+    corner = f"({keepout_x:.3f}, {keepout_y:.3f})"
+    outline = region([(0.0, 0.0) + die])
+    keepout = region([(keepout_x, keepout_y) + die])
+    footprint = outline - keepout
+
+    # The chip places its cells in the keep-out and routes there on M1 to M4, so no layer
+    # below the block's own straps may enter it.
+    obstructions = lef["obstructions"]
+    for layer, shapes in sorted(obstructions.items()):
+        if layer != "OVERLAP" and layer not in OUTLINE_LAYERS and not (region(shapes) & keepout).is_empty():
+            fail(f"LEF obstruction on {layer} enters the keep-out from {corner}")
+    for name, pin in sorted(lef["pins"].items()):
+        for layer in sorted({layer for layer, box in pin["shapes"] if layer not in OUTLINE_LAYERS
+                             and not (region([box]) & keepout).is_empty()}):
+            fail(f"LEF pin {name} has a {layer} shape in the keep-out from {corner}")
     for layer in settings["keepout_route_layers"]:
-        if not covered((keepout_x, keepout_y, die[0], die[1]), lef["obstructions"].get(layer, [])):
-            fail(f"LEF obstructions on {layer} leave part of the keep-out from ({keepout_x:.3f}, {keepout_y:.3f}) open")
-    print(f"check_views: keep-out from ({keepout_x:.3f}, {keepout_y:.3f}) to the northeast corner, "
-          f"obstructions checked on {' '.join(settings['keepout_route_layers'])}")
+        if not (footprint - region(obstructions.get(layer, []))).is_empty():
+            fail(f"LEF obstructions on {layer} leave part of the block outside the keep-out open")
+    for layer in OUTLINE_LAYERS:
+        if not (outline - region(obstructions.get(layer, []))).is_empty():
+            fail(f"LEF obstructions on {layer} leave part of the outline open")
+    if "OVERLAP" not in obstructions:
+        fail("LEF has no OVERLAP footprint")
+    elif not (region(obstructions["OVERLAP"]) ^ footprint).is_empty():
+        fail("LEF OVERLAP footprint is not the outline less the keep-out")
+    print(f"check_views: keep-out from {corner} to the northeast corner, open up to "
+          f"{settings['keepout_route_layers'][-1]}; {OUTLINE_LAYERS[0]} to {OUTLINE_LAYERS[-1]} over the outline "
+          f"and the OVERLAP footprint checked")
 
 
-def budget_of(mode, name, side):
-    for entry_mode, interface, pattern, clock, period, input_budget, output_budget in BUDGETS:
+def budget_periods():
+    text = os.environ.get("CLK_PERIOD_PS", "")
+    try:
+        period = float(text)
+    except ValueError:
+        raise ParseError(f"CLK_PERIOD_PS is {text!r}, not the core clock period in ps")
+    return {("func", "clk"): period, ("func", "clk_lite"): 2 * period,
+            ("shift", "clk"): SHIFT_PERIOD, ("shift", "clk_lite"): SHIFT_PERIOD}
+
+
+def budget_of(mode, name, side, periods):
+    for entry_mode, interface, pattern, clock, input_budget, output_budget in BUDGETS:
         if entry_mode == mode and re.match(pattern, name):
-            return interface, clock, period, input_budget if side == "input" else output_budget
+            return interface, clock, periods[(mode, clock)], input_budget if side == "input" else output_budget
     return None
 
 
-def check_sdc(mode, sdc, ports, fail):
+def check_sdc(mode, sdc, ports, periods, fail):
     for name, side in sorted(ports.items()):
         if name in sdc["clock_ports"]:
             continue
-        found = budget_of(mode, name, side)
+        found = budget_of(mode, name, side, periods)
         if found is None or found[3] is None:
             fail(f"{mode}: {side} {name} has no budget")
             continue
         _, clock, period, budget = found
-        if sdc["periods"].get(clock) != period:
+        if abs(sdc["periods"].get(clock, -1.0) - period) > 1e-3:
             fail(f"{mode}: {clock} period {sdc['periods'].get(clock)} ps in the SDC, {period} ps in the budgets")
         for bound, value in (("max", budget), ("min", HOLD_BUDGET)):
             given = sdc["delays"].get((name, side, bound))
@@ -711,7 +893,7 @@ def check_sdc(mode, sdc, ports, fail):
                 fail(f"{mode}: SDC {side} delay -{bound} of {name} is {text}, the budget {value:g} ps on {clock}")
 
 
-def check_model(mode, corner, model, sdc, arrival, unread, fail):
+def check_model(mode, corner, model, sdc, arrival, unread, periods, fail):
     pins, clocks = model
     if clocks != set(sdc["clock_ports"]):
         fail(f"{mode} {corner}: clock pins {sorted(clocks)} in the Liberty, {sorted(sdc['clock_ports'])} in the SDC")
@@ -724,9 +906,11 @@ def check_model(mode, corner, model, sdc, arrival, unread, fail):
             fail(f"{mode} {corner}: no mean register arrival of {clock}")
         elif "min_clock_tree_path" not in arcs or "max_clock_tree_path" not in arcs:
             fail(f"{mode} {corner}: {port} has no clock tree arcs")
-        elif not arcs["min_clock_tree_path"] <= arrival[clock] <= arcs["max_clock_tree_path"]:
-            fail(f"{mode} {corner}: mean register arrival {arrival[clock]:.1f} ps of {clock} lies outside the "
-                 f"model's tree, {arcs['min_clock_tree_path']:.1f} to {arcs['max_clock_tree_path']:.1f} ps")
+        elif not arcs["min_clock_tree_path"] <= arrival[clock]["early"] <= arrival[clock]["late"] \
+                <= arcs["max_clock_tree_path"]:
+            fail(f"{mode} {corner}: mean register arrival of {clock}, early {arrival[clock]['early']:.1f} and late "
+                 f"{arrival[clock]['late']:.1f} ps, lies outside the model's tree, "
+                 f"{arcs['min_clock_tree_path']:.1f} to {arcs['max_clock_tree_path']:.1f} ps")
 
     # An input must meet S + L + D + U <= T and H + U <= L, an output C_late + D + U <= T + L and
     # C_early >= L + U, with L the mean register arrival of the budget's clock, D the port's budget,
@@ -734,7 +918,7 @@ def check_model(mode, corner, model, sdc, arrival, unread, fail):
     worst = {}
     for name, pin in sorted(pins.items()):
         side = pin["direction"]
-        found = budget_of(mode, name, side)
+        found = budget_of(mode, name, side, periods)
         if name in sdc["clock_ports"] or found is None or found[3] is None:
             continue
         interface, budget_clock, _, budget = found
@@ -745,7 +929,7 @@ def check_model(mode, corner, model, sdc, arrival, unread, fail):
             continue
         if budget_clock not in arrival:
             continue
-        latency = arrival[budget_clock]
+        latency = arrival[budget_clock]["mean"]
         kinds = {arc["type"] if side == "input" else ("early" if arc["early"] else "late") for arc in checks}
         for kind in ("setup_rising", "hold_rising") if side == "input" else ("late", "early"):
             if kind not in kinds:
@@ -775,8 +959,8 @@ def check_model(mode, corner, model, sdc, arrival, unread, fail):
     for (interface, side, what), (margin, name, period) in sorted(worst.items()):
         print(f"check_views: {mode} {corner} {interface} {side}s, worst {what} margin {margin:.1f} ps "
               f"at {name} ({period:.0f} ps)")
-    print(f"check_views: {mode} {corner} mean register arrival "
-          f"{', '.join(f'{clock} {value:.1f} ps' for clock, value in sorted(arrival.items()))}")
+    means = ", ".join(f"{clock} {value['mean']:.1f} ps" for clock, value in sorted(arrival.items()))
+    print(f"check_views: {mode} {corner} mean register arrival {means}")
 
 
 def main():
@@ -841,12 +1025,28 @@ def main():
         check_outline(lef, settings, failures.append)
 
     # budgets
+    periods = attempt("the speed grade", budget_periods)
     for mode, sdc in sorted(sdcs.items()):
-        if sdc and netlist:
-            check_sdc(mode, sdc, netlist[0], failures.append)
+        if sdc and netlist and periods:
+            check_sdc(mode, sdc, netlist[0], periods, failures.append)
     for (mode, corner), model in sorted(models.items()):
-        if model and sdcs.get(mode) and latencies.get((mode, corner)) and netlist:
-            check_model(mode, corner, model, sdcs[mode], latencies[(mode, corner)], netlist[1], failures.append)
+        if model and sdcs.get(mode) and latencies.get((mode, corner)) and netlist and periods:
+            check_model(mode, corner, model, sdcs[mode], latencies[(mode, corner)], netlist[1], periods,
+                        failures.append)
+
+    # output arcs against sign-off
+    named = [item.partition(":")[::2] for item in args.signoff_port]
+    if models and not named:
+        failures.append("no --signoff-port given")
+    for (mode, corner), model in sorted(models.items()):
+        ports = [port for port_mode, port in named if port_mode == mode]
+        if not model or not latencies.get((mode, corner)) or not ports or corner not in SIGNOFF_SIDES:
+            continue
+        signoff_corner = SIGNOFF_SIDES[corner][0]
+        facts = attempt(f"the sign-off timing of {mode} {signoff_corner}",
+                        lambda: read_signoff(args.signoff_timing, mode, signoff_corner))
+        for port in ports if facts else []:
+            check_signoff_port(mode, corner, model, facts, latencies[(mode, corner)], port, failures.append)
 
     for message in failures[:40]:
         print(f"FAIL: {message}")

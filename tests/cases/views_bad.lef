@@ -5,7 +5,8 @@ UNITS
     DATABASE MICRONS 1000 ;
 END UNITS
 
-# outline short of the frozen die, M4 obstruction short of the keep-out
+# outline short of the frozen die; RVTN, V3 and M4 obstructions and the pin m_axis_tlast in the
+# keep-out; M7 short of the outline; OVERLAP over the whole outline
 MACRO views_bad
   FOREIGN views_bad 0 0 ;
   CLASS BLOCK ;
@@ -79,7 +80,7 @@ MACRO views_bad
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  195.882 41.0 195.966 41.024 ;
+        RECT  195.882 100.0 195.966 100.024 ;
     END
   END m_axis_tlast
   PIN m_axis_tready
@@ -99,14 +100,43 @@ MACRO views_bad
     END
   END VDD
   OBS
+    LAYER OVERLAP ;
+     RECT  0 0 195.966 122.58 ;
+    LAYER RVTN ;
+     RECT  0 0 195.966 122.58 ;
     LAYER M1 ;
-     RECT  0 0 195.966 122.58 ;
+     RECT  0 0 195.966 81.54 ;
+     RECT  0 81.54 146.934 122.58 ;
     LAYER M2 ;
-     RECT  0 0 195.966 122.58 ;
+     RECT  0 0 195.966 81.54 ;
+     RECT  0 81.54 146.934 122.58 ;
     LAYER M3 ;
+     POLYGON  0 0 195.966 0 195.966 81.54 146.934 81.54 146.934 122.58 0 122.58 ;
+    LAYER V3 ;
      RECT  0 0 195.966 122.58 ;
     LAYER M4 ;
      RECT  0 0 195.966 100.0 ;
+     RECT  0 100.0 146.934 122.58 ;
+    LAYER V4 ;
+     RECT  0 0 195.966 122.58 ;
+    LAYER M5 ;
+     RECT  0 0 195.966 122.58 ;
+    LAYER V5 ;
+     RECT  0 0 195.966 122.58 ;
+    LAYER M6 ;
+     RECT  0 0 195.966 122.58 ;
+    LAYER V6 ;
+     RECT  0 0 195.966 122.58 ;
+    LAYER M7 ;
+     RECT  0 0 195.966 81.54 ;
+    LAYER V7 ;
+     RECT  0 0 195.966 122.58 ;
+    LAYER M8 ;
+     RECT  0 0 195.966 122.58 ;
+    LAYER V8 ;
+     RECT  0 0 195.966 122.58 ;
+    LAYER M9 ;
+     RECT  0 0 195.966 122.58 ;
   END
 END views_bad
 END LIBRARY
