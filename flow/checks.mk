@@ -142,3 +142,28 @@ path-classes-test: scripts/path_classes.tcl $(SIGNOFF_OUT)/$(NAME)/report.json
 	@echo "path-classes-test: PASS (the report refuses hold slacks 1 ps off the sign-off run's as expected)"
 
 .PHONY: path-classes path-classes-test
+
+# IR drop with the memory power scaled by the clock, an estimate beside the sign-off figure
+# Sign-off takes the memories' power from the specification's limits, stated at 800 MHz. This
+# copy of the configuration scales it by the grade's clock and runs the power and drop checks.
+ESTIMATES = $(BUILD_ROOT)/estimates
+SCALED_NAME = $(NAME)-scaled
+SCALED_LIMITS = $(ESTIMATES)/$(SCALED_NAME).limits.toml
+SCALED_CONFIG = $(ESTIMATES)/$(SCALED_NAME).toml
+MACRO_POWER_SCALE = $(shell awk 'BEGIN { printf "%.6f", 1250 / $(CLK_PERIOD_PS) }')
+
+ir-estimate: $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	@mkdir -p $(ESTIMATES)
+	awk -v scale=$(MACRO_POWER_SCALE) 'section == "[power.macro_mw]" && /^[a-z0-9_]+ = [0-9.]+/ { \
+		printf "%s = %.4f\n", $$1, $$3 * scale; scaled++; next } /^\[/ { section = $$1 } { print } \
+		END { if (scaled != 2) exit 1 }' signoff/$(TOP).limits.toml > $(SCALED_LIMITS) || \
+		{ echo "ir-estimate: FAIL: the limits do not list the two memories' power"; exit 1; }
+	awk 'BEGIN { print "name = \"$(SCALED_NAME)\"" } /^\[/ { body = 1 } !body && /^name = / { next } \
+		{ sub("signoff/$(TOP).limits.toml", "$(SCALED_LIMITS)"); print }' $(SIGNOFF_CONFIG) > $(SCALED_CONFIG)
+	@grep -q -F '$(SCALED_LIMITS)' $(SCALED_CONFIG) || { echo "ir-estimate: FAIL: the configuration includes no limits"; exit 1; }
+	signoff run $(SCALED_CONFIG) -j $(THREADS) --only power,ir --out $(SIGNOFF_OUT)/$(SCALED_NAME)
+	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+		print("ir-estimate: memory power x $(MACRO_POWER_SCALE): power %.1f mW, IR drop %.2f%% (%.1f mV)" % \
+		(figures["power_mw"], figures["ir_drop_pct"], figures["ir_drop_mv"]))' $(SIGNOFF_OUT)/$(SCALED_NAME)/report.json
+
+.PHONY: ir-estimate
