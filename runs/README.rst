@@ -112,6 +112,28 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 57,419
      - 8,920.9
+   * - 900-a
+     - 0646e06
+     - 2
+     - sign-off at 900 MHz, FAIL (record: no row yet)
+     - +42.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 58,261
+     - 8,945.9
+   * - closure-900
+     - 3106199
+     - 2
+     - sign-off at 900 MHz with the record written, PASS
+     - +43.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 58,738
+     - 8,980.8
 
 Records
 -------
@@ -129,3 +151,6 @@ Records
   outline goal and every own check.
 * *Release 1.0* (``release_1_0.rst``): SIGNOFF PASS with the release bars
   from a clean checkout, every own check, and the hand-off views.
+* *900 MHz grade* (``grade_900.rst``): the plan by class of path, trial
+  900-a with the SLVT views, the repair stage after routing, and run
+  closure-900 with SIGNOFF PASS and every own check.

@@ -17,3 +17,21 @@ rle_slice,synth_cells,49321
 rle_slice,timed_endpoints,47570
 rle_slice,window_cycles_over_plan,-22
 rle_slice,wire_length_um,440655
+rle_slice-900,bench_cycles,21133
+rle_slice-900,bench_lanes,2
+rle_slice-900,bench_latency_cycles,277
+rle_slice-900,bench_window_cycles,522
+rle_slice-900,cell_area_um2,8980.78
+rle_slice-900,core_area_um2,23338.1
+rle_slice-900,die_area_um2,24021.5
+rle_slice-900,excepted_endpoints,0
+rle_slice-900,exceptions,2
+rle_slice-900,hold_slack_ns,0.013423
+rle_slice-900,latency_over_cap,-3
+rle_slice-900,period_ns,1.111
+rle_slice-900,power_mw,61.9093
+rle_slice-900,setup_slack_ns,0.04304
+rle_slice-900,synth_cells,49683
+rle_slice-900,timed_endpoints,47570
+rle_slice-900,window_cycles_over_plan,-22
+rle_slice-900,wire_length_um,441392
