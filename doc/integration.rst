@@ -2,15 +2,21 @@
 rle_slice integration notes
 ===========================
 
-The block is delivered as a hard macro. ``make views`` builds every hand-off
-view from the repository into ``build/rle_slice``, and ``make signoff`` signs
-off the same database.
+The block is delivered as a hard macro in two speed grades, 800 and 900
+MHz, which share the outline, pins, keep-out and port budgets (rle_slice
+specification, section Speed grades). ``make views`` builds every hand-off
+view of the 800 MHz grade from the repository into ``build/rle_slice``, and
+``make views GRADE=900`` those of the 900 MHz grade into
+``build/rle_slice-900``. ``make signoff``, with the same ``GRADE``, signs
+off the same database. Both grades' views have the cell name
+``rle_slice`` and the same file names, so the chip takes one grade.
 
 Views
 =====
 
 ``make views`` writes every hand-off view under its hand-off name into
-``build/rle_slice/views``, from the final database of the layout. Each
+``build/rle_slice/views`` (``build/rle_slice-900/views``), from the final
+database of the layout. Each
 timing model is written in a session of its own with one corner loaded, so
 the fast model never takes the slow clock-to-output. ``flow/views.py``
 finishes two of the views: it opens the keep-out in the abstract and
@@ -145,7 +151,11 @@ The smallest margins are 113.7 ps of setup at ``s_axis_tdata[2]``
 (functional, SS), 7.8 ps of hold at ``scan_in[10]`` (FF, both modes) and
 4.2 ps of hold at ``scan_en`` (shift, FF). On the outputs the smallest is
 18.9 ps of hold at ``scan_out[4]`` (FF, both modes), which was 28.6 ps in
-the models without the derate.
+the models without the derate. On the 900 MHz database and sign-off timing
+of run closure-900 the check passes with 22.3 ps of setup at
+``scan_out[3]`` (functional, SS) and 23.3 ps of hold at ``s_axil_aresetn``
+(FF, both modes) as the smallest margins, and the named arcs lie within
+-1.6% and +1.6% of sign-off.
 
 .. list-table:: Named arcs against sign-off, run release-1.0 (ps)
    :header-rows: 1
@@ -328,8 +338,9 @@ down to their M4 supply pins.
 Clocks
 ======
 
-``clk`` (1.25 ns) and ``clk_lite`` (2.5 ns, ``clk`` divided by two) must
-reach their pins with rising edges aligned within 40 ps. The block's
+``clk`` (1.25 ns, or 1.111 ns in the 900 MHz grade) and ``clk_lite`` (2.5
+or 2.222 ns, ``clk`` divided by two) must reach their pins with rising
+edges aligned within 40 ps. The block's
 constraints add this skew to the uncertainty between the two clocks in both
 modes, and the block is signed off with it. Inside the block the ``clk_lite``
 tree is balanced to the mean register arrival of ``clk``. The chip must clock
@@ -353,8 +364,8 @@ Port budgets
 ============
 
 The chip's paths to and from the block's ports get the share of the period
-below. An input must arrive at its pin within the budget after the clock
-edge at the block's registers, and an output is valid at its pin no later
+below, in both grades. An input must arrive at its pin within the budget
+after the clock edge at the block's registers, and an output is valid at its pin no later
 than the budget before the next edge. Hold is met with inputs held to the
 edge (a minimum delay of 0).
 
@@ -371,31 +382,31 @@ edge (a minimum delay of 0).
    * - ``s_axis_``
      - functional
      - ``clk``
-     - 1.25 ns
+     - 1.25 (1.111) ns
      - 450 ps
      - 450 ps
    * - ``m_axis_``
      - functional
      - ``clk``
-     - 1.25 ns
+     - 1.25 (1.111) ns
      - 600 ps
      - 600 ps
    * - ``s_axil_``, ``irq``, ``s_axil_aresetn``
      - functional
      - ``clk_lite``
-     - 2.5 ns
+     - 2.5 (2.222) ns
      - 1.1 ns
      - 1.1 ns
    * - ``rst_n``
      - functional
      - ``clk``
-     - 1.25 ns
+     - 1.25 (1.111) ns
      - 450 ps
      -
    * - ``scan_``
      - functional
      - ``clk``
-     - 1.25 ns
+     - 1.25 (1.111) ns
      - 450 ps
      - 600 ps
    * - ``scan_``
@@ -411,7 +422,8 @@ edge (a minimum delay of 0).
      - 450 ps
      - 600 ps
 
-Inputs are driven in sign-off by a ``BUFx2_ASAP7_75t_R`` and the clock
+Periods in parentheses are those of the 900 MHz grade. Inputs are driven
+in sign-off by a ``BUFx2_ASAP7_75t_R`` and the clock
 pins by a ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF. The same
 budgets are defined for the block in the rle_slice interface document,
 section Port timing.
@@ -428,12 +440,40 @@ against the 10 ns test clock, and the shift models carry them.
 Power
 =====
 
-The block's static drop at its workload power is 1.24% on VSS and 1.11% on
-VDD (run release-1.0), with the whole length of each M9 strap held at
-the supply. The drop of the chip's grid to those straps adds to it, and
-must stay within the rest of the 2% budget: 0.76% on VSS and 0.89% on VDD.
-The workload power is 57.3 mW at TT, of which 45.2 mW is in the memory
-macros.
+The block's static drop at its workload power, with the whole length of
+each M9 strap held at the supply, is given below. The drop of the chip's
+grid to those straps adds to it, and must stay within the rest of the 2%
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Run
+     - Power at TT (memories)
+     - Drop VSS / VDD
+     - Left to the chip, VSS / VDD
+   * - 800 MHz
+     - release-1.0
+     - 57.3 mW (45.2 mW)
+     - 1.24% / 1.11%
+     - 0.76% / 0.89%
+   * - 900 MHz
+     - closure-900
+     - 61.9 mW (48.4 mW)
+     - 1.39% / 1.53%
+     - 0.61% / 0.47%
+   * - 900 MHz, memory power scaled by 900/800 (estimate)
+     - closure-900, ``make ir-estimate GRADE=900``
+     - 64.2 mW (50.6 mW)
+     - 1.41% / 1.53%
+     - 0.59% / 0.47%
+
+The workload runs at the grade's period. The memories' power is the
+Liberty's internal power at that activity plus the specification's 2.0 mW
+for each window macro and 1.0 mW for each gap-list macro, which are stated
+at 800 MHz. The last row scales those by 900/800 in a copy of the sign-off
+configuration that runs only the power and drop checks.
 
 Memory macros
 =============

@@ -25,12 +25,12 @@ Ports
      - 1
      - in
      - 
-     - Core clock, 800 MHz.
+     - Core clock, 800 MHz (900 MHz in the 900 MHz grade).
    * - ``clk_lite``
      - 1
      - in
      - 
-     - Register clock, 400 MHz, ``clk`` divided by two, rising edges
+     - Register clock, 400 MHz (450 MHz), ``clk`` divided by two, rising edges
        aligned with those of ``clk``.
    * - ``rst_n``
      - 1
@@ -470,13 +470,17 @@ taken as follows.
   at that edge. A read is taken in the same way by ``s_axil_arready`` and
   answered by ``s_axil_rvalid``.
 * After ``rst_n`` alone, AXI4-Lite is unchanged, so a request is taken as in
-  normal operation. The reasons for the minimum reset lengths are given
-in the rle_slice specification, section Resets.
+  normal operation.
+
+The reasons for the minimum reset lengths are given in the rle_slice
+specification, section Resets.
 
 Port timing
 ===========
 
-Budgets count from the mean clock arrival at the registers. Inputs land in
+Budgets count from the mean clock arrival at the registers, and are the
+same in both speed grades. Periods in parentheses are those of the 900 MHz
+grade. Inputs land in
 flops beside their pins and outputs leave from flops beside theirs.
 
 .. list-table::
@@ -494,25 +498,25 @@ flops beside their pins and outputs leave from flops beside theirs.
      - functional
      - 450 ps
      - 450 ps
-     - 1.25 ns
+     - 1.25 (1.111) ns
    * - ``m_axis_``
      - ``clk``
      - functional
      - 600 ps
      - 600 ps
-     - 1.25 ns
+     - 1.25 (1.111) ns
    * - ``s_axil_``, ``irq``
      - ``clk_lite``
      - functional
      - 1.1 ns
      - 1.1 ns
-     - 2.5 ns
+     - 2.5 (2.222) ns
    * - ``rst_n``
      - ``clk``
      - functional
      - 450 ps
      - 
-     - 1.25 ns
+     - 1.25 (1.111) ns
    * - ``scan_``
      - test clock
      - shift
@@ -524,7 +528,7 @@ flops beside their pins and outputs leave from flops beside theirs.
      - functional
      - 450 ps
      - 600 ps
-     - 1.25 ns
+     - 1.25 (1.111) ns
    * - All other ports
      - test clock
      - shift

@@ -26,9 +26,11 @@ specified in the rle_slice interface document.
    * - Item
      - Value
    * - Core clock ``clk``
-     - 800 MHz (1.25 ns), the quarter-rate clock of the DDR5-6400 controller
+     - 800 MHz (1.25 ns), the quarter-rate clock of the DDR5-6400
+       controller; 900 MHz (1.111 ns) in the 900 MHz grade, for the
+       DDR5-7200 controller
    * - Register clock ``clk_lite``
-     - 400 MHz (2.5 ns), ``clk`` divided by two
+     - ``clk`` divided by two: 400 MHz (2.5 ns), or 450 MHz (2.222 ns)
    * - Planned size, as corrected by synthesis
      - About 57,400 standard-cell instances placed and routed at
        LANES = 2, with taps, scan, clock trees and hold repair (57,419 in
@@ -47,8 +49,9 @@ specified in the rle_slice interface document.
      - Budget 1,024/LANES + 32 cycles (544 at LANES = 2); 522 measured
        (run final-signoff)
    * - Throughput at LANES = 2, full windows
-     - Budget 0.94 values a cycle (753 million values a second at 800 MHz);
-       0.98 measured (785 million a second, run final-signoff)
+     - Budget 0.94 values a cycle (753 million values a second at 800 MHz,
+       847 million at 900 MHz); 0.98 measured (785 and 883 million a
+       second, runs final-signoff and closure-900)
    * - Latency cap without contention
      - Budget 512/LANES + 24 cycles (280 at LANES = 2); 277 measured
        (run final-signoff)
@@ -194,7 +197,7 @@ always carries a byte unless the stripe is empty. Other beats are full.
 **csr.** The AXI4-Lite slave and its registers run on ``clk_lite``. The
 statistics counters run on ``clk`` and are copied into ``clk_lite`` snapshot
 registers every ``clk_lite`` cycle. Transfers between the two clocks are
-ordinary synchronous paths timed at 1.25 ns. Events from ``clk`` are held
+ordinary synchronous paths timed at one ``clk`` period. Events from ``clk`` are held
 for two ``clk`` cycles, so exactly one ``clk_lite`` edge samples each. The
 counter clear is a ``clk_lite`` level held for one ``clk_lite`` cycle, which
 is two ``clk`` cycles.
@@ -566,21 +569,22 @@ Clocks and timing
      - Period
      - Source
    * - ``clk``
-     - 1.25 ns
+     - 1.25 ns (1.111 ns)
      - Pin ``clk``, the core clock.
    * - ``clk_lite``
-     - 2.5 ns
+     - 2.5 ns (2.222 ns)
      - Pin ``clk_lite``, ``clk`` divided by two at the chip's clock
        generator, rising edges aligned with those of ``clk`` at the pins.
    * - Test clock
      - 10 ns
      - One 100 MHz clock on both pins in scan shift.
 
+Periods in parentheses are those of the 900 MHz grade (see Speed grades).
 The modes are functional (``scan_en`` = 0) and scan shift (``scan_en`` = 1).
 No clock is asynchronous. The ``clk_lite`` tree is balanced to the mean
 insertion delay of the ``clk`` tree at the registers, so paths between the
 domains see no skew from two roots inside the block. These paths are
-ordinary synchronous paths timed at 1.25 ns, the shortest setup relation
+ordinary synchronous paths timed at one ``clk`` period, the shortest setup relation
 between a ``clk`` edge and a later ``clk_lite`` edge or the reverse. They
 carry no timing exception, and the design has no synchronizers.
 
@@ -627,6 +631,41 @@ flop in the lane channel and every macro output lands in one, and the macro
 paths keep 25% of the period free at SS. Inputs land in flops beside their
 pins and outputs leave from flops beside theirs. The port budgets are given
 in the rle_slice interface document, section Port timing.
+
+Speed grades
+============
+
+The block is built in two speed grades from the same RTL at LANES = 2, in
+the same outline, with the same pins, macros, keep-out, approved list and
+port budgets in ps. The chip's paths to the ports are wires and logic whose
+delay does not shrink with the clock, so the budgets stay as they are and
+the block's share of each port path shrinks by the 139 ps of period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 800 MHz grade
+     - 900 MHz grade
+   * - ``clk``, ``clk_lite``
+     - 1.25 ns, 2.5 ns
+     - 1.111 ns, 2.222 ns
+   * - Threshold voltages in layout
+     - RVT and LVT
+     - RVT, LVT and SLVT, for repair's swap of critical cells
+   * - Repair after routing
+     - none, as released
+     - setup and hold on the extracted routes
+   * - Build folder, sign-off configuration
+     - ``build/rle_slice``, ``signoff/rle_slice.toml``
+     - ``build/rle_slice-900``, ``signoff/rle_slice-900.toml``
+
+Flops, latches and clock gates stay RVT or LVT in both grades. The make
+variable ``GRADE`` (800 by default) selects the grade, and the functional
+mode's variable ``CLK_PERIOD_PS`` of its sign-off configuration sets the
+period in the constraints, in synthesis and in layout. Cycle counts are the
+same in both grades.
 
 Resets
 ======

@@ -122,7 +122,9 @@ Each of these is seen to fail on a committed or generated bad input by its
      - What it holds
    * - Approved cells
      - ``check-cells``, ``check-cells-place``
-     - No unapproved instance, and the SLVT share, in each netlist.
+     - No unapproved instance, and the SLVT share, in each netlist: the
+       synthesized, placed and final netlists, and at 900 MHz the netlist
+       of the repair stage after routing (``check_cells.eco.log``).
    * - Floorplan and scan
      - ``check-floorplan``
      - Outline and utilization, keep-out, pin sides, macro orientation,
@@ -142,9 +144,11 @@ Each of these is seen to fail on a committed or generated bad input by its
    * - Hand-off views
      - ``check-views``
      - The views of both modes agree on pins and directions, the LEF
-       outline is the frozen die and its obstructions cover the keep-out on
-       M1 to M4, and the SDC and models meet the port budgets (rle_slice
-       integration notes, section Views check).
+       outline is the frozen die, the keep-out is open below V4 with the
+       OVERLAP footprint of the outline less the keep-out, the SDC and
+       models meet the port budgets at the grade's periods, and six named
+       clock-to-output arcs agree with the sign-off timing within 2.5%
+       (rle_slice integration notes, section Views check).
    * - Margin report
      - ``path-classes``
      - The sign-off run's slack by class of path, which must reproduce the
@@ -170,6 +174,11 @@ Known weaknesses
   checks the value.
 * Bytes of ``m_axis_tdata`` beyond the byte count are not checked, since
   they are not defined.
+* The views check compares the derated clock-to-output arcs with sign-off
+  within 2.5%. At 800 MHz the largest difference is +2.3%
+  (``s_axis_tready``, early at FF), so little is left between a correct
+  model and a failing check; a model without the derate is 3.0% to 7.6%
+  away.
 * The scan shift and reset checks run without delays, so hold on chain
   links is left to sign-off's timing. The chain's net inversion is taken
   from the netlist.
