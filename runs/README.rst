@@ -135,6 +135,29 @@ those of stock blocks. Area is standard-cell area.
      - 58,738
      - 8,980.8
 
+   * - release-1.1
+     - 416a63e
+     - 2
+     - sign-off with release bars, 800 MHz, PASS
+     - +67.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 57,419
+     - 8,920.9
+   * - release-1.1-900
+     - 416a63e
+     - 2
+     - sign-off with release bars, 900 MHz, PASS
+     - +43.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 58,738
+     - 8,980.8
+
 Records
 -------
 
@@ -154,3 +177,6 @@ Records
 * *900 MHz grade* (``grade_900.rst``): the plan by class of path, trial
   900-a with the SLVT views, the repair stage after routing, and run
   closure-900 with SIGNOFF PASS and every own check.
+* *Release 1.1* (``release_1_1.rst``): both grades with SIGNOFF PASS under
+  the release bars from a clean checkout, every own check, and the views
+  check failing on the views of release 1.0.
