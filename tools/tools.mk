@@ -29,7 +29,7 @@ $(SYNTH) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) \
 tclsh tools/eqcheck/strip_ports.tcl $(1) $(2)/in/net.v $(4)
 cp -r $(3)/hints $(2)/in/hints
 sed -e "s|@TOP@|$(TOP)|g" \
-	-e "s|@LIBERTY@|$(shell { cat $(3)/synth/liberty.txt; printf '%s\n' $(EQUIV_EXTRA_LIBERTY); } | sed "s/.*/'&'/" | paste -sd, -)|" \
+	-e "s|@LIBERTY@|$(shell { cat $(3)/synth/liberty.txt; printf '%s\n' $(EQUIV_EXTRA_LIBERTY); } | grep . | sed "s/.*/'&'/" | paste -sd, -)|" \
 	-e "s|@THREADS@|$(THREADS)|" tools/eqcheck/job.yaml > $(2)/job.yaml
 cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	tail -n 3 run.log; test $$status -eq 0 || { echo "equivalence: no proof (exit $$status), see $(2)/run.log"; exit 1; }
