@@ -136,7 +136,7 @@ those of stock blocks. Area is standard-cell area.
      - 8,980.8
 
    * - release-1.1
-     - 416a63e
+     - af22dec
      - 2
      - sign-off with release bars, 800 MHz, PASS
      - +67.3
@@ -147,7 +147,7 @@ those of stock blocks. Area is standard-cell area.
      - 57,419
      - 8,920.9
    * - release-1.1-900
-     - 416a63e
+     - af22dec
      - 2
      - sign-off with release bars, 900 MHz, PASS
      - +43.0

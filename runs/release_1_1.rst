@@ -2,7 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 carries both speed grades. Each was built and signed off from
-a clean checkout of commit 416a63e with an empty build folder, eight
+a clean checkout of commit af22dec with an empty build folder, eight
 threads, and the sign-off command's release bars, which leave nothing open
 and compare the figures with ``runs/signoff.csv``:
 
@@ -91,8 +91,12 @@ margins against the port budgets are 7.8 ps of hold at ``scan_in[10]`` and
      - 649,305
 
 Each run took about 25 minutes at eight threads, layout included
-(23 min 49 s for release-1.1 and 25 min 27 s for release-1.1-900, run side
-by side).
+(23 min 4 s for release-1.1 and 24 min 1 s for release-1.1-900, run side
+by side). A first pair of these runs at commit 416a63e gave the same
+results and the same databases. The commit after it drops an empty
+Liberty entry from the equivalence job of ``make test``, which had stopped
+the 800 MHz proof after placement in CI and which no sign-off step reads,
+so both runs were made again at af22dec.
 
 What stays open is listed in the README: the hold margins at FF on scan
 links, the OVERLAP layer that the kit's technology LEF leaves undefined and
