@@ -148,18 +148,19 @@ path-classes-test: scripts/path_classes.tcl $(SIGNOFF_OUT)/$(NAME)/report.json
 # copy of the configuration scales it by the grade's clock and runs the power and drop checks.
 ESTIMATES = $(BUILD_ROOT)/estimates
 SCALED_NAME = $(NAME)-scaled
+LIMITS_FILE = signoff/$(NAME).limits.toml
 SCALED_LIMITS = $(ESTIMATES)/$(SCALED_NAME).limits.toml
 SCALED_CONFIG = $(ESTIMATES)/$(SCALED_NAME).toml
 MACRO_POWER_SCALE = $(shell awk 'BEGIN { printf "%.6f", 1250 / $(CLK_PERIOD_PS) }')
 
-ir-estimate: $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(BUILD)/6_final.def $(BUILD)/6_final.gds
+ir-estimate: $(SIGNOFF_CONFIG) $(LIMITS_FILE) $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	@mkdir -p $(ESTIMATES)
 	awk -v scale=$(MACRO_POWER_SCALE) 'section == "[power.macro_mw]" && /^[a-z0-9_]+ = [0-9.]+/ { \
 		printf "%s = %.4f\n", $$1, $$3 * scale; scaled++; next } /^\[/ { section = $$1 } { print } \
-		END { if (scaled != 2) exit 1 }' signoff/$(TOP).limits.toml > $(SCALED_LIMITS) || \
+		END { if (scaled != 2) exit 1 }' $(LIMITS_FILE) > $(SCALED_LIMITS) || \
 		{ echo "ir-estimate: FAIL: the limits do not list the two memories' power"; exit 1; }
 	awk 'BEGIN { print "name = \"$(SCALED_NAME)\"" } /^\[/ { body = 1 } !body && /^name = / { next } \
-		{ sub("signoff/$(TOP).limits.toml", "$(SCALED_LIMITS)"); print }' $(SIGNOFF_CONFIG) > $(SCALED_CONFIG)
+		{ sub("$(LIMITS_FILE)", "$(SCALED_LIMITS)"); print }' $(SIGNOFF_CONFIG) > $(SCALED_CONFIG)
 	@grep -q -F '$(SCALED_LIMITS)' $(SCALED_CONFIG) || { echo "ir-estimate: FAIL: the configuration includes no limits"; exit 1; }
 	signoff run $(SCALED_CONFIG) -j $(THREADS) --only power,ir --out $(SIGNOFF_OUT)/$(SCALED_NAME)
 	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \

@@ -1,6 +1,6 @@
 # Speed grade 900 MHz: the released RTL in the same outline, with clk at 1.111 ns.
 name = "rle_slice-900"
-include = ["signoff/rle_slice.limits.toml", "signoff/rle_slice.common.toml"]
+include = ["signoff/rle_slice-900.limits.toml", "signoff/rle_slice.common.toml"]
 design = "design-900.json"
 
 [files]
