@@ -1,16 +1,22 @@
 TOP = rle_slice
-LANES ?= 2
 
-# Speed grade: 800 MHz, the release 1.0 build and the default, or 900 MHz. Each grade has
-# its own sign-off configuration, design file and build folder under its name.
+# Configuration. GRADE picks the speed grade of the two-lane slice: 800 MHz, the release 1.0
+# build and the default, or 900 MHz. LANES = 4 picks the four-lane derivative, at 800 MHz.
+# Each configuration has its own sign-off configuration, design file and build folder under
+# its name.
 GRADE ?= 800
+LANES ?= 2
 GRADES = 800 900
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES), not $(GRADE))
 endif
-NAME_800 = $(TOP)
-NAME_900 = $(TOP)-900
-NAME = $(NAME_$(GRADE))
+NAME_800_2 = $(TOP)
+NAME_900_2 = $(TOP)-900
+NAME_800_4 = $(TOP)-x4
+NAME = $(NAME_$(GRADE)_$(LANES))
+ifeq ($(NAME),)
+$(error no configuration with GRADE $(GRADE) and LANES $(LANES): LANES is 2, or 4 at GRADE 800)
+endif
 
 BUILD_ROOT = build
 BUILD ?= $(BUILD_ROOT)/$(NAME)
@@ -32,10 +38,24 @@ endif
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 
-RTL_FILES = rtl/rle_pkg.sv $(filter-out rtl/rle_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_SOURCES = rtl/rle_pkg.sv $(filter-out rtl/rle_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The derivative reads a copy of the RTL in its build folder, in which the top's default LANES
+# is patched to 4. The bench, coverage, mutants and the four-state check instantiate the top
+# with its default, so they see four lanes as synthesis and the proof do.
+RTL_COPY = $(BUILD)/rtl
+RTL_PATCH = variants/x4/lanes.patch
+RTL_FILES_2 = $(RTL_SOURCES)
+RTL_FILES_4 = $(patsubst rtl/%,$(RTL_COPY)/%,$(RTL_SOURCES))
+RTL_FILES = $(RTL_FILES_$(LANES))
 CONSTRAINT_FILES = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_SDC = constraints/$(TOP).flow.sdc
 SYNTH_OUT = $(BUILD)
+
+# The 900 MHz grade and the derivative repair setup and hold on the extracted routes, in a
+# stage that the 800 MHz grade, as released, does not have.
+REPAIR_STAGE_$(TOP)-900 = yes
+REPAIR_STAGE_$(TOP)-x4 = yes
+REPAIR_STAGE = $(REPAIR_STAGE_$(NAME))
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -43,7 +63,7 @@ include tools/tools.mk
 # layout targets that CI runs, unless flow/layout.mk names its own
 LAYOUT_TEST_TARGETS ?= place
 
-.PHONY: model-check all cells synth check-cells check-cells-place check-cells-test equiv equiv-place signoff-early signoff-ci \
+.PHONY: model-check all cells rtl synth check-cells check-cells-place check-cells-test equiv equiv-place signoff-early signoff-ci \
 	signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -70,9 +90,25 @@ $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/physical.txt &: $(CELLS)/st
 
 cells: $(CELLS)/approved.txt
 
+# the derivative's RTL copy
+$(RTL_COPY)/%.sv: rtl/%.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(RTL_COPY)/$(TOP).sv: rtl/$(TOP).sv $(RTL_PATCH)
+	@mkdir -p $(@D)
+	patch --quiet --output=- rtl/$(TOP).sv $(RTL_PATCH) > $@
+	@grep -q -x -F 'module $(TOP) #(parameter int LANES = $(LANES)) (' $@ || \
+		{ echo "rtl: FAIL: the patched top does not default to LANES = $(LANES)"; rm -f $@; exit 1; }
+
+rtl: $(RTL_FILES)
+
 # synthesis
 $(BUILD)/stamps/synth.sha: STAMP_FILES = $(RTL_FILES) $(CONSTRAINT_FILES) $(SYNTH_TOOL_FILES)
 $(BUILD)/stamps/synth.sha: STAMP_TEXT = top=$(TOP) lanes=$(LANES) period=$(CLK_PERIOD_PS) slvt=$(SYNTH_SLVT) boxes=$(SYNTH_BOXES)
+
+# the stamps hash the derivative's RTL copy, so it must be made first
+$(BUILD)/stamps/synth.sha $(BUILD)/stamps/equiv.sha: $(RTL_FILES)
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha $(CELLS)/dont_use.txt
 	@mkdir -p $(BUILD)/synth
@@ -116,8 +152,8 @@ check-cells-test: $(CELLS)/approved.txt scripts/check_cells.tcl tests/cases/unap
 
 # equivalence of netlists and RTL
 # The 900 MHz layout swaps critical cells to SLVT, which synthesis does not read.
-EQUIV_EXTRA_LIBERTY_900 = $(foreach family,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_SLVT_SS_nldm_*.lib*))
-EQUIV_EXTRA_LIBERTY = $(EQUIV_EXTRA_LIBERTY_$(GRADE))
+EQUIV_EXTRA_LIBERTY_$(TOP)-900 = $(foreach family,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_SLVT_SS_nldm_*.lib*))
+EQUIV_EXTRA_LIBERTY = $(EQUIV_EXTRA_LIBERTY_$(NAME))
 
 $(BUILD)/stamps/equiv.sha: STAMP_FILES = $(RTL_FILES) $(EQUIV_TOOL_FILES)
 $(BUILD)/stamps/equiv.sha: STAMP_TEXT = top=$(TOP) lanes=$(LANES) extra=$(EQUIV_EXTRA_LIBERTY)
@@ -136,7 +172,7 @@ $(BUILD)/equiv/place/pass: $(BUILD)/netlists/3_place.v $(BUILD)/stamps/equiv.sha
 equiv-place: $(BUILD)/equiv/place/pass
 
 # sign-off
-signoff-ci:
+signoff-ci: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(NAME).ci
 
 signoff-early: $(BUILD)/3_place.def
@@ -146,11 +182,9 @@ signoff-early: $(BUILD)/3_place.def
 OWN_CHECKS = check-cells check-cells-place $(BUILD)/check_cells.final.log check-floorplan check-keepout \
 	scan-shift xcheck clock-report views check-views path-classes \
 	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test check-views-test \
-	path-classes-test $(OWN_CHECKS_$(GRADE))
-# the repair stage's netlist, which only the 900 MHz grade has
-OWN_CHECKS_900 = $(BUILD)/check_cells.eco.log
+	path-classes-test $(if $(REPAIR_STAGE),$(BUILD)/check_cells.eco.log)
 
-signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
+signoff: $(RTL_FILES) $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(NAME) || failed=" signoff"; \
 	for target in $(OWN_CHECKS); do \
@@ -183,6 +217,8 @@ TEST_TARGETS = model-check signoff-ci check-cells check-cells-test $(LAYOUT_TEST
 	scan-shift scan-shift-test xcheck xcheck-test
 # the 900 MHz grade through placement, with its proof, cell checks and early sign-off
 TEST_TARGETS_900 = check-cells place check-floorplan check-cells-place equiv-place signoff-early
+# the derivative's function checks, and its flow through placement as for the 900 MHz grade
+TEST_TARGETS_X4 = signoff-ci xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
 
 test:
 	@failed=""; \
@@ -193,6 +229,10 @@ test:
 	for target in $(TEST_TARGETS_900); do \
 		echo "== $$target, GRADE=900"; \
 		$(MAKE) --no-print-directory $$target GRADE=900 || failed="$$failed $$target(900)"; \
+	done; \
+	for target in $(TEST_TARGETS_X4); do \
+		echo "== $$target, LANES=4"; \
+		$(MAKE) --no-print-directory $$target LANES=4 || failed="$$failed $$target(x4)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test: FAIL:$$failed"; exit 1; fi; \
 	echo "test: PASS"

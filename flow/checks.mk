@@ -61,7 +61,8 @@ endef
 
 # The bench instantiates rle_slice with its default LANES, which must be the built one.
 $(CHECKS)/rtl/xcheck.pass: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv $(SIM_TOOL_FILES)
-	@test "$(LANES)" = 2 || { echo "xcheck: FAIL: the bench runs LANES = 2, not $(LANES)"; exit 1; }
+	@grep -q -x -F 'module $(TOP) #(parameter int LANES = $(LANES)) (' $(filter %/$(TOP).sv,$(RTL_FILES)) || \
+		{ echo "xcheck: FAIL: the top read does not default to LANES = $(LANES)"; exit 1; }
 	@rm -f $@ && mkdir -p $(@D)
 	@printf '%s\n' $(abspath tb/rle_xcheck_tb.sv $(RTL_FILES) $(MACRO_MODELS)) > $(@D)/xcheck.f
 	$(call XCHECK_RUN,$(@D)/xcheck.f,$(@D)/xcheck.log)
@@ -87,7 +88,7 @@ xcheck:
 
 # The reset check must fail on RTL whose bvalid flop has lost its reset, and name that output.
 XCHECK_TEST = $(CHECKS)/rtl/xcheck_test
-XCHECK_BROKEN_RTL = $(addprefix $(XCHECK_TEST)/,$(RTL_FILES))
+XCHECK_BROKEN_RTL = $(addprefix $(XCHECK_TEST)/rtl/,$(notdir $(RTL_FILES)))
 
 xcheck-test: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv $(SIM_TOOL_FILES)
 	@rm -rf $(XCHECK_TEST) && mkdir -p $(XCHECK_TEST)/rtl

@@ -1,7 +1,9 @@
 # layout from the synthesized netlist to placement
 LAYOUT_LOGS = $(BUILD)/logs
-LAYOUT_ENV = RESULTS_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) DONT_USE_FILE=$(CELLS)/dont_use.txt GRADE=$(GRADE)
-LAYOUT_SETTINGS = flow/settings.tcl $(CELLS)/dont_use.txt
+LAYOUT_ENV = RESULTS_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) DONT_USE_FILE=$(CELLS)/dont_use.txt GRADE=$(GRADE) LANES=$(LANES)
+LAYOUT_SETTINGS = flow/settings.tcl $(CELLS)/dont_use.txt $(LAYOUT_SETTINGS_$(LANES))
+# the derivative's own outline and floorplan settings
+LAYOUT_SETTINGS_4 = flow/settings_x4.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 OPENROAD ?= openroad
 

@@ -54,14 +54,14 @@ $(BUILD)/5_2_eco.odb $(BUILD)/5_2_eco.spef &: $(BUILD)/5_route.odb $(CONSTRAINT_
 	@grep -E '^eco:' $(LAYOUT_LOGS)/5_2_eco.log
 
 # fill, final database, netlist and parasitics
-# The 900 MHz grade finishes from the repaired database, the 800 MHz grade from the routed one.
-FINISH_INPUT_800 = $(BUILD)/5_route.odb
-FINISH_INPUT_900 = $(BUILD)/5_2_eco.odb
-FINISH_ENV_900 = ROUTED_DATABASE=$(FINISH_INPUT_900)
+# A configuration with the repair stage finishes from the repaired database, the 800 MHz grade
+# from the routed one.
+FINISH_INPUT = $(if $(REPAIR_STAGE),$(BUILD)/5_2_eco.odb,$(BUILD)/5_route.odb)
+FINISH_ENV = $(if $(REPAIR_STAGE),ROUTED_DATABASE=$(FINISH_INPUT))
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(FINISH_INPUT_$(GRADE)) \
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(FINISH_INPUT) \
 		$(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/finish.tcl
-	$(call ROUTE_RUN,flow/finish.tcl,6_final,$(FINISH_ENV_$(GRADE)))
+	$(call ROUTE_RUN,flow/finish.tcl,6_final,$(FINISH_ENV))
 	@grep -E '^finish:' $(LAYOUT_LOGS)/6_final.log
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
@@ -79,7 +79,7 @@ $(BUILD)/check_cells.final.log: $(BUILD)/6_final.v $(CELLS)/approved.txt scripts
 	tclsh scripts/check_cells.tcl $(CELLS) $< $(TOP) 35 > $@.tmp 2>&1; \
 		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 
-# the same on the repaired database of the 900 MHz grade
+# the same on the repaired database
 $(BUILD)/netlists/5_2_eco.v: $(BUILD)/5_2_eco.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl

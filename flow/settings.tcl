@@ -17,6 +17,11 @@ if {![dict exists {800 {} 900 {}} $grade]} {
   error "settings: no speed grade $grade"
 }
 set layout_vts [dict get {800 {R L} 900 {R L SL}} $grade]
+# LANES = 4 is the four-lane derivative at 800 MHz, whose own settings follow those below.
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 2}]
+if {$lanes != 2 && !($lanes == 4 && $grade == 800)} {
+  error "settings: no configuration with $lanes lanes at grade $grade"
+}
 set vt_libs {R RVT L LVT SL SLVT}
 
 set cell_lefs {}
@@ -96,6 +101,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_vts {R L}
 set scan_out_inverter INVx2_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
+# order of the flops in a chain: by_place, as released, or by_clock_gate
+set scan_order by_place
 
 # routing
 set signal_layers M2-M7
@@ -143,4 +150,9 @@ set eco_hold_margin 16
 set filler_cells {}
 foreach vt $layout_vts {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# the derivative
+if {$lanes == 4} {
+  source $flow_dir/settings_x4.tcl
 }

@@ -1,0 +1,18 @@
+# Four-lane derivative at 800 MHz: the released RTL with LANES = 4, in its own outline.
+name = "rle_slice-x4"
+include = ["signoff/rle_slice-x4.limits.toml", "signoff/rle_slice.common.toml"]
+design = "design-x4.json"
+
+[files]
+synth = "build/rle_slice-x4/1_synth.v"
+def = "build/rle_slice-x4/6_final.def"
+gds = "build/rle_slice-x4/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rle_slice.func.sdc"]
+vars = { CLK_PERIOD_PS = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rle_slice.shift.sdc"]
