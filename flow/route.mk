@@ -171,13 +171,15 @@ PYTHON_EXE ?= python3
 VIEW_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/reports/views_$(mode)_$(corner).rpt))
 VIEW_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 VIEW_SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/$(NAME)/timing
+# the configuration's own settings file follows the common one, as in the flow
+VIEW_SETTINGS = flow/settings.tcl $(LAYOUT_SETTINGS_$(LANES))
 VIEW_SIGNOFF_PORTS = func:m_axis_tvalid func:m_axis_tdata[0] func:s_axis_tready func:s_axil_rdata[0] func:irq \
 	shift:scan_out[0]
 
 # A missing sign-off file is no make error but the check's own failure.
-$(BUILD)/check_views.log: $(VIEW_FILES) $(VIEW_REPORTS) scripts/check_views.py flow/settings.tcl \
+$(BUILD)/check_views.log: $(VIEW_FILES) $(VIEW_REPORTS) scripts/check_views.py $(VIEW_SETTINGS) \
 		$(wildcard $(foreach file,sta.tsv setup.rpt hold.rpt,$(VIEW_SIGNOFF_TIMING)/*/*/$(file)))
-	$(PYTHON_EXE) scripts/check_views.py --top $(TOP) --settings flow/settings.tcl --tech $(VIEW_TECH) \
+	$(PYTHON_EXE) scripts/check_views.py --top $(TOP) $(foreach file,$(VIEW_SETTINGS),--settings $(file)) --tech $(VIEW_TECH) \
 		--lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --spef $(VIEWS)/$(TOP).spef --gds $(VIEWS)/$(TOP).gds \
 		$(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS)/$(TOP)_$(mode).sdc) \
 		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--liberty $(mode):$(corner)=$(VIEWS)/$(TOP)_$(mode)_$(corner).lib \

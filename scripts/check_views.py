@@ -58,7 +58,7 @@ class ParseError(Exception):
 def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top")
-    parser.add_argument("--settings")
+    parser.add_argument("--settings", action="append")
     parser.add_argument("--tech", help="KLayout technology file with the layer map")
     parser.add_argument("--lef")
     parser.add_argument("--netlist")
@@ -107,11 +107,13 @@ def arithmetic(text):
     return walk(ast.parse(text, mode="eval").body)
 
 
-def read_settings(path):
+def read_settings(paths):
     wanted = {"frozen_die", "core_margin", "site_width", "row_height", "keepout_width_share",
               "keepout_height_share", "keepout_route_layers"}
     values = {}
-    for line in read_text(path).splitlines():
+    # a later file overrides an earlier one, as the flow sources them
+    lines = [line for path in paths for line in read_text(path).splitlines()]
+    for line in lines:
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if not match or match.group(1) not in wanted:
             continue
@@ -125,7 +127,7 @@ def read_settings(path):
             values[match.group(1)] = float(value)
     missing = wanted - set(values)
     if missing:
-        raise ParseError(f"{path} sets no {' '.join(sorted(missing))}")
+        raise ParseError(f"{' '.join(paths)} set no {' '.join(sorted(missing))}")
     return values
 
 

@@ -16,3 +16,10 @@ vars = { CLK_PERIOD_PS = "1250" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/rle_slice.shift.sdc"]
+
+# Outline, fixed at the derivative's first synthesis: 204.984 x 128.250 um (1.6:1), from 50%
+# starting utilization of its standard cells and macros in the core less the keep-out.
+[[goal]]
+figure = "die_area_um2"
+min = 26289
+max = 26290
