@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
+if {$scan_order ni {by_place by_clock_gate}} {
+  error "scan: no scan order $scan_order"
+}
 
 foreach lib $slow_libs {
   read_liberty $lib
@@ -49,6 +52,50 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
+# clock group of each flop
+# A flop belongs to the clock gate that drives its clock pin, or to the clock port when its
+# clock is ungated. Buffers and inverters on the way are passed.
+set clock_group {}
+set net_group {}
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "scan: [$inst getName] has no clock"
+  }
+  set clock_net [$net getName]
+  if {![dict exists $net_group $clock_net]} {
+    set root ""
+    while {$root eq ""} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+          set root [$bterm getName]
+        }
+        if {$root eq ""} {
+          error "scan: clock net [$net getName] has no driver"
+        }
+      } elseif {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        set root [$driver getName]
+      }
+    }
+    dict set net_group $clock_net $root
+  }
+  dict set clock_group $inst [dict get $net_group $clock_net]
+}
+
+# place along the serpentine of a region
+proc path_position {x y middle top} {
+  expr {$x < $middle ? $y : 2 * $top - $y}
+}
+
 # order inside a region
 # A chain runs north along the west half of its region and back south along the east half,
 # so both ends stay near the south edge, where the scan pins are.
@@ -56,17 +103,58 @@ set chains {}
 foreach group $groups {
   set xs [lsort -integer [lmap flop $group {lindex $flop 1}]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
-  set west {}
-  set east {}
-  foreach flop $group {
-    if {[lindex $flop 1] < $middle} {
-      lappend west $flop
-    } else {
-      lappend east $flop
+  if {$scan_order eq "by_place"} {
+    set west {}
+    set east {}
+    foreach flop $group {
+      if {[lindex $flop 1] < $middle} {
+        lappend west $flop
+      } else {
+        lappend east $flop
+      }
     }
+    lappend chains [concat [lsort -integer -index 2 $west] [lsort -integer -decreasing -index 2 $east]]
+    continue
   }
-  lappend chains [concat [lsort -integer -index 2 $west] [lsort -integer -decreasing -index 2 $east]]
+
+  # by clock gate
+  # The flops of one gate follow each other, so that a link rarely joins two clock arrivals.
+  # Gates take their turn by centroid, and the flops of a gate by place, both along the path.
+  set top [tcl::mathfunc::max {*}[lmap flop $group {lindex $flop 2}]]
+  set gate_flops {}
+  foreach flop $group {
+    dict lappend gate_flops [dict get $clock_group [lindex $flop 0]] $flop
+  }
+  set runs {}
+  dict for {gate members} $gate_flops {
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / double($count)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / double($count)}]
+    set run {}
+    foreach flop $members {
+      lappend run [list [path_position [lindex $flop 1] [lindex $flop 2] $middle $top] $flop]
+    }
+    lappend runs [list [path_position $x $y $middle $top] [lmap pair [lsort -integer -index 0 $run] {lindex $pair 1}]]
+  }
+  lappend chains [concat {*}[lmap run [lsort -real -index 0 $runs] {lindex $run 1}]]
 }
+
+# links across clock gates
+set dbu [$block getDbUnitsPerMicron]
+set links 0
+set crossings 0
+set link_length 0
+foreach chain $chains {
+  foreach flop [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+    incr links
+    if {[dict get $clock_group [lindex $flop 0]] ne [dict get $clock_group [lindex $next 0]]} {
+      incr crossings
+    }
+    incr link_length [expr {abs([lindex $flop 1] - [lindex $next 1]) + abs([lindex $flop 2] - [lindex $next 2])}]
+  }
+}
+puts [format "scan: %d links, %d of them between flops under different clock gates, %.0f um in all" \
+  $links $crossings [expr {double($link_length) / $dbu}]]
 
 # stitch
 # SDFH has only QN, so each flop inverts the shift data. A chain with an odd number of flops
