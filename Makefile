@@ -209,6 +209,9 @@ model-check: $(MODEL_VENV)/installed
 	@for file in tests/cases/*.hex; do \
 		cmp -s $$file $(BUILD_ROOT)/model/cases/$$(basename $$file) || \
 			{ echo "model-check: FAIL: $$file differs from the generator's output"; exit 1; }; done
+	python3 variants/x4/gap_vectors.py $(BUILD_ROOT)/model/gap_vectors.svh > $(BUILD_ROOT)/model/gap_vectors.log
+	@cmp -s variants/x4/gap_vectors.svh $(BUILD_ROOT)/model/gap_vectors.svh || \
+		{ echo "model-check: FAIL: variants/x4/gap_vectors.svh differs from the generator's output"; exit 1; }
 	@echo "model-check: PASS"
 
 # continuous integration

@@ -23,3 +23,12 @@ sdc = ["constraints/rle_slice.shift.sdc"]
 figure = "die_area_um2"
 min = 26289
 max = 26290
+
+# Patched base runs whose widest gap lies inside one four-value read, which the released bench
+# does not reach at four lanes. It does not count at a release.
+[[extra_bench]]
+top = "rle_slice_x4_tb"
+files = ["variants/x4/rle_slice_x4_tb.sv"]
+inc = ["variants/x4"]
+timescale = "1ns/1ps"
+plusargs = ["+ready=100 +seed=1", "+ready=60 +valid=80 +seed=2"]
