@@ -214,3 +214,73 @@ are recorded with the runs.
        sign-off timing within 2.5%, and the tree delays against the early
        and late register arrivals, which reject the release 1.0 models;
        ``make check-views-test``
+
+Four-lane derivative
+====================
+
+The plan of the four-lane derivative (rle_slice specification, section
+Four-lane derivative) was read against the requirements by one reviewer
+who had no part in it. Each finding was shown with a failing case or an
+argument. No requirement was eased, and X4-2 was not adopted for the
+reason given with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X4-1
+     - The 900 MHz configuration included the locked limits of
+       ``rle_slice``, whose ``clk`` entry of 1.25 ns binds first, so a
+       ``CLK_PERIOD_PS`` of 1250 would pass every locked limit. Including a
+       900 MHz file beside that of ``rle_slice`` would bind nothing, and
+       for the derivative the same include would bring in the die-area
+       goal of ``rle_slice`` (24,021 um\ :sup:`2`).
+     - high
+     - Each configuration includes exactly one locked limits file, its
+       own, beside the common file. The 900 MHz file holds ``clk`` at
+       1.111 ns and ``clk_lite`` at 2.222 ns.
+     - ``signoff run signoff/rle_slice-900.toml`` on a fresh build. Run
+       r14a at commit 73ac748 gave SIGNOFF PASS with 29 checks passed,
+       and its report holds ``target/clk: 1.111 ns (at most 1.111), the
+       shortest period of any mode``, ``target/clk_lite: 2.222 ns (at
+       most 2.222)`` and the record item ``period_ns`` 1.111.
+   * - X4-2
+     - The size check fails only above 1.5 times ``cells``, so the
+       derivative's 100,000 lets 150,000 synthesized cells pass, three
+       times the requirements' 50,000.
+     - medium
+     - Not adopted. ``cells`` stays at twice the planned 50,000, because
+       synthesis settings alone move the count by half. The effective bar
+       of 150,000 synthesized cells is stated in the specification,
+       section Sizing.
+     - size check: ``synth_cells`` 56,421 and ``logic_cells`` 56,281 against
+       the 150,000 that pass (run x4-record)
+   * - X4-3
+     - The plan asked for the packer's ``lead[0]`` mutant to be caught at
+       four lanes. Every segment before a padded end still carries an even
+       number of values (a read of four, the two values that a delta run's
+       first read keeps, the two entries that the gap list drains at a
+       time), so ``lead[0]`` is 0 in every reachable state.
+     - low
+     - The mutant stays a listed survivor with this argument. A mutant that
+       four lanes make reachable gets a new test in a bench file of the
+       derivative's configuration.
+     - ``signoff run signoff/rle_slice-x4.toml --only mutants``, and the
+       rle_slice verification document, section Coverage and mutants
+   * - X4-4
+     - The plan's outline estimate of 207 x 130 um did not follow from the
+       11,566.7 um\ :sup:`2` of the LANES trial. The sizing rule gives
+       about 203.6 x 127.4 um, and 207.0 x 129.6 um would start at 48.3%,
+       outside the floorplan check's 50 +/- 1 points.
+     - low
+     - The estimate is corrected. The outline is taken only from the
+       derivative's first synthesis and then locked.
+     - The floorplan check's starting utilization on the derivative's
+       placement (49.9% at commit 7e6af0b, ``make check-floorplan
+       LANES=4``), and the die-area goal of the derivative's sign-off
+       configuration

@@ -37,24 +37,25 @@ specified in the rle_slice interface document.
        run final-signoff), from 49,321 synthesized. The plan's 50,000
        was an estimate made before synthesis, and LANES = 2 came nearest to it.
    * - Outline
-     - 195.966 x 122.580 um, fixed at RTL freeze
+     - 195.966 x 122.580 um, fixed at RTL freeze (204.984 x 128.250 um in
+       the four-lane derivative)
    * - Macros
      - eight ``fakeram7_128x64`` (window store), two ``fakeregfile_64x64``
        (gap list)
    * - Run length
      - 1 to 512 values
    * - Read-side lanes ``LANES``
-     - 2 (4 also supported)
+     - 2 in both speed grades, 4 in the four-lane derivative
    * - Cost of a full 512-value window
-     - Budget 1,024/LANES + 32 cycles (544 at LANES = 2); 522 measured
-       (run final-signoff)
+     - Budget 1,024/LANES + 32 cycles (544 at LANES = 2, 288 at
+       LANES = 4); 522 measured at LANES = 2 (run final-signoff)
    * - Throughput at LANES = 2, full windows
      - Budget 0.94 values a cycle (753 million values a second at 800 MHz,
        847 million at 900 MHz); 0.98 measured (785 and 883 million a
        second, runs final-signoff and closure-900)
    * - Latency cap without contention
-     - Budget 512/LANES + 24 cycles (280 at LANES = 2); 277 measured
-       (run final-signoff)
+     - Budget 512/LANES + 24 cycles (280 at LANES = 2, 152 at
+       LANES = 4); 277 measured at LANES = 2 (run final-signoff)
 
 Design
 ======
@@ -553,10 +554,21 @@ settled (run record *Choice of LANES*):
      - 55,330
      - +59 ps
 
-``LANES`` is therefore 2. A full window then costs 1,024/2 + 32 = 544 cycles
-(0.94 values a cycle), and the latency cap is 512/2 + 24 = 280 cycles. The
-frozen RTL synthesizes to 49,233 cells and, after the reset-valid change,
-49,321; run final-signoff placed and routed 57,419, with the scan, tap, clock-tree and repair cells.
+``LANES`` is therefore 2 in both speed grades. A full window then costs
+1,024/2 + 32 = 544 cycles (0.94 values a cycle), and the latency cap is
+512/2 + 24 = 280 cycles. The frozen RTL synthesizes to 49,233 cells and,
+after the reset-valid change, 49,321; run final-signoff placed and routed
+57,419, with the scan, tap, clock-tree and repair cells. The four-lane
+derivative builds the same RTL at LANES = 4 for the higher rate and accepts
+the larger size. Its first synthesis gave 56,431 cells (see Four-lane
+derivative).
+
+The sign-off size check compares the synthesized cell count with ``cells``
+of the locked limits, which is 100,000 in every configuration, twice the
+planned 50,000. The check fails only above 1.5 times ``cells``, so the
+effective bar is 150,000 synthesized cells. ``cells`` is not lowered,
+because synthesis settings alone move the count by half (design review,
+X4-2).
 
 Clocks and timing
 =================
@@ -665,7 +677,208 @@ Flops, latches and clock gates stay RVT or LVT in both grades. The make
 variable ``GRADE`` (800 by default) selects the grade, and the functional
 mode's variable ``CLK_PERIOD_PS`` of its sign-off configuration sets the
 period in the constraints, in synthesis and in layout. Cycle counts are the
-same in both grades.
+same in both grades. Beside the two grades, a four-lane derivative of the
+800 MHz grade is built from the same RTL in an outline of its own.
+
+Four-lane derivative
+====================
+
+``rle_slice-x4`` is the released RTL built at LANES = 4. It serves
+accelerators that need the full rate of the size requirement, a full window
+in at most 288 cycles (about 1.8 values a cycle) against 544 at two lanes.
+The RTL in ``rtl/`` is unchanged. The build copies it into the derivative's
+build folder and patches the top's default LANES to 4 there
+(``variants/x4/lanes.patch``), so the bench, coverage, mutants and the
+four-state check, which instantiate the top with its default, see four
+lanes as synthesis and the equivalence proof do.
+
+The derivative shares with the 800 MHz grade the clocks (``clk`` at
+800 MHz, ``clk_lite`` at 400 MHz, the 100 MHz test clock in shift), modes,
+resets, ports, port budgets, macros (eight window and two gap-list), pin
+sides, keep-out proportions, threshold voltages, approved list and targets.
+It differs in these items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 800 MHz grade
+     - Four-lane derivative
+   * - ``LANES``
+     - 2
+     - 4
+   * - Outline
+     - 195.966 x 122.580 um
+     - 204.984 x 128.250 um
+   * - Keep-out
+     - From (146.934, 81.540) um to the northeast corner
+     - From (153.738, 85.320) um to the northeast corner, 51.246 x
+       42.930 um
+   * - Window band
+     - 15% to 40% of the die width
+     - The same band in microns, 15% to 40% of 195.966 um
+   * - Scan order in a chain
+     - By place
+     - By clock gate
+   * - Repair after routing
+     - None, as released
+     - Setup and hold on the extracted routes, as in the 900 MHz grade
+   * - Build folder, sign-off configuration
+     - ``build/rle_slice``, ``signoff/rle_slice.toml``
+     - ``build/rle_slice-x4``, ``signoff/rle_slice-x4.toml`` (design file
+       ``design-x4.json``)
+   * - Throughput bar, full window
+     - 1,024/2 + 32 = 544 cycles
+     - 1,024/4 + 32 = 288 cycles
+   * - Latency cap
+     - 512/2 + 24 = 280 cycles
+     - 512/4 + 24 = 152 cycles
+
+``make`` selects the derivative with ``LANES=4``, and ``GRADE`` stays at
+800. LANES = 4 with ``GRADE=900`` is refused by the makefile and by the
+layout settings, which read the derivative's own settings after the common
+ones. Each configuration includes exactly one locked limits file, its own,
+and the common file (design review, X4-1). The derivative's locked limits
+are those of ``rle_slice`` without the outline goal, with ``bench_lanes``
+fixed at 4 and ``cells`` at 100,000. Its outline goal is in its sign-off
+configuration.
+
+Outline
+-------
+
+The floorplan script's sizing rule, unchanged from the grades, was applied
+to the derivative's first synthesis (commit debaf33), which had 11,896
+registers and 1,387 clock gates among its cells and a synthesized area of
+11,578.8 um\ :sup:`2` with the macros.
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Synthesized cells
+     - 56,431
+   * - Standard-cell area counted by the sizing rule
+     - 8,368.3 um\ :sup:`2`
+   * - Macro area
+     - 3,357.4 um\ :sup:`2`
+   * - Core less the keep-out at 50%
+     - 23,451.3 um\ :sup:`2`
+   * - Outline (aspect 1.598), on the site and row grid, core margin
+       1.08 um
+     - 204.984 x 128.250 um
+   * - Keep-out
+     - (153.738, 85.320) to (204.984, 128.250) um
+
+The derivative's floorplan settings hold this outline, and its sign-off
+configuration holds it with a die-area goal of 26,289 to 26,290
+um\ :sup:`2`. The design review's estimate was about 204 x 127 um (design
+review, X4-4). The keep-out is closed to cells (no rows, a hard placement
+blockage) and to M1 to M4, as in the grades.
+
+Macros and pins
+---------------
+
+The front end takes four values a beat at either lane count, so the west
+band keeps the grades' width in microns (29.4 um, 15% of 195.966 um) and
+not 15% of the wider die. The width that the outline gained goes to the
+read side, which doubles at four lanes. The read pass takes one 64-bit
+value a cycle from each of the four macros of the active window, so 256
+bits a cycle leave the four channels for the reduction pass, against 128 at
+two lanes. The stack stays centred in height, because all four channels
+deliver every cycle. Two placements of the same netlist compared the two
+bands. The band as a share of the die gave setup +53.2 ps with 62,650
+instances, and the band in microns +63.2 ps with 62,948 instances. The
+comparison was made at placement only.
+
+.. list-table:: Macros of the derivative
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Macros
+     - Placement
+   * - Window store
+     - Four lane pairs, each 43.44 um wide (two 16.72 um macros and a 10 um
+       channel), from x = 32.184 um, in a stack 104.40 um tall from
+       y = 11.880 um with 6 um between pairs. Window-0 macros are mirrored
+       (pins east) and window-1 macros unmirrored (pins west), so each
+       lane's channel holds its write drivers, address and enable flops,
+       read multiplexer and read register.
+   * - Gap list
+     - At (153.738, 57.264) and (172.098, 57.264) um against the keep-out's
+       south edge, mirrored so that their pins face east toward the packer
+
+.. list-table:: Pins of the derivative
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``s_axis_``
+     - 262
+   * - East, below y = 84.0 um
+     - ``m_axis_``
+     - 265
+   * - South
+     - ``s_axil_``, ``irq``, ``scan_``, ``clk``, ``clk_lite``, ``rst_n``
+     - 136
+
+Each group of pins is spread along its edge. The ``m_axis_`` pins keep the
+grades' rule of at least 1 um below the keep-out's south edge.
+
+Scan order
+----------
+
+The derivative orders each chain by clock gate. Inside each of the 16
+fixed regions the flops of one clock gate follow each other, the gates in
+the order of their centroids along the chain's path and the flops of a gate
+by place. The speed grades keep the order by place. A link between flops
+of two clock gates sees the skew between their branches, so at four lanes
+the order by place left many links for hold repair. Both orders were taken
+from the same synthesis and global placement through the clock tree and
+its repair (commit 7e6af0b):
+
+.. list-table:: Scan order at four lanes, at the clock tree
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - By place
+     - By clock gate
+   * - Links across clock gates, of 11,880
+     - 8,708
+     - 1,681
+   * - Scan link length
+     - 88,305 um
+     - 48,949 um
+   * - Hold buffers inserted by the repair after the tree
+     - 3,302
+     - 2,361
+   * - Of these, driving an SI pin
+     - 924
+     - 79
+   * - FF hold on scan links before repair
+     - -56.2 ps
+     - -41.6 ps
+   * - SS setup after the tree's repair
+     - +4.4 ps
+     - +0.4 ps
+
+Both orders reach the 10 ps hold margin after repair. The order by clock
+gate leaves less setup slack after the tree's repair. Scan shift passes
+through all 16 chains on the new order.
+
+Layout
+------
+
+The derivative was signed off at commit 7e6af0b in run x4-record, with the
+floorplan above and the chains ordered by clock gate. Its figures are listed
+beside those of the two grades in the README, and the run record *Four-lane
+derivative* gives the paths, the hold buffers and the margins by class.
 
 Resets
 ======
@@ -781,6 +994,9 @@ RTL, and the floorplan settings hold it from then on:
    * - Keep-out
      - (146.934, 81.540) to (195.966, 122.580) um
 
+The four-lane derivative has an outline, keep-out and window band of its
+own (see Four-lane derivative).
+
 The region boundaries below are given for the first estimate; at the frozen
 outline they scale with its width. The floorplan script places only the
 macros and the pins. The regions are not placement constraints: the placer
@@ -873,10 +1089,11 @@ Test and DFT
 ============
 
 The block has full scan. Every flop is a scan flop (SDFH, LVT or RVT),
-stitched into 16 chains by placement and balanced within one flop. In the
-RTL ``scan_en`` and ``scan_in`` are unused and ``scan_out`` is tied low,
-because scan is inserted after synthesis. ``scan_en`` is distributed by a
-buffer tree. Clock gates are inferred in synthesis (ICG, integer drive, LVT
+stitched into 16 chains by placement and balanced within one flop. The
+four-lane derivative orders the flops inside each chain by clock gate (see
+Four-lane derivative). In the RTL ``scan_en`` and ``scan_in`` are unused
+and ``scan_out`` is tied low, because scan is inserted after synthesis.
+``scan_en`` is distributed by a buffer tree. Clock gates are inferred in synthesis (ICG, integer drive, LVT
 or RVT) with their test enable on ``scan_en``. In shift the one test clock
 drives both clock pins.
 
