@@ -134,6 +134,17 @@ dict for {macro pins} $macro_pins {
 global_connect
 detailed_placement
 
+# clk pin buffer
+if {$clock_pin_buffer ne ""} {
+  set clk_port [$block findBTerm clk]
+  set pin_x [expr {double([[$clk_port getBBox] xCenter]) / $dbu}]
+  set pin_y [expr {double([[$clk_port getBBox] yCenter]) / $dbu + 2.0}]
+  insert_buffer -buffer_cell $clock_pin_buffer -net [[$clk_port getNet] getName] \
+    -location [list $pin_x $pin_y] -buffer_name clk_pin_buffer -net_name clk_pin
+  detailed_placement
+  puts [format "cts: %s beside the clk pin at (%.3f, %.3f)" $clock_pin_buffer $pin_x $pin_y]
+}
+
 # clk_lite balanced to clk
 # Paths between the two clocks are timed as synchronous, so the smaller clk_lite tree is
 # delayed at its root until its mean register arrival at SS meets that of clk.

@@ -124,6 +124,8 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_sink_cluster 24
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# buffer beside the clk pin, none as released
+set clock_pin_buffer ""
 set lite_delay_buffer BUFx4_ASAP7_75t_R
 set lite_balance_limit 12
 set lite_balance_tolerance 5
