@@ -39,17 +39,17 @@ rle_slice-x4,bench_cycles,10893
 rle_slice-x4,bench_lanes,4
 rle_slice-x4,bench_latency_cycles,149
 rle_slice-x4,bench_window_cycles,266
-rle_slice-x4,cell_area_um2,9937.47
+rle_slice-x4,cell_area_um2,9982.04
 rle_slice-x4,core_area_um2,25574.1
 rle_slice-x4,die_area_um2,26289.2
 rle_slice-x4,excepted_endpoints,0
 rle_slice-x4,exceptions,2
-rle_slice-x4,hold_slack_ns,0.014613
+rle_slice-x4,hold_slack_ns,0.01499
 rle_slice-x4,latency_over_cap,-3
 rle_slice-x4,period_ns,1.25
-rle_slice-x4,power_mw,59.2827
-rle_slice-x4,setup_slack_ns,0.067587
+rle_slice-x4,power_mw,59.3601
+rle_slice-x4,setup_slack_ns,0.055657
 rle_slice-x4,synth_cells,56421
 rle_slice-x4,timed_endpoints,52358
 rle_slice-x4,window_cycles_over_plan,-22
-rle_slice-x4,wire_length_um,453944
+rle_slice-x4,wire_length_um,457819
