@@ -4,7 +4,8 @@ rle_slice integration notes
 
 The block is delivered as a hard macro in two speed grades, 800 and 900
 MHz, which share the outline, pins, keep-out and port budgets (rle_slice
-specification, section Speed grades). ``make views`` builds every hand-off
+specification, section Speed grades), and as the four-lane derivative at
+800 MHz in an outline of its own (see Four-lane derivative below). ``make views`` builds every hand-off
 view of the 800 MHz grade from the repository into ``build/rle_slice``, and
 ``make views GRADE=900`` those of the 900 MHz grade into
 ``build/rle_slice-900``. ``make signoff``, with the same ``GRADE``, signs
@@ -156,6 +157,14 @@ of run closure-900 the check passes with 22.3 ps of setup at
 ``scan_out[3]`` (functional, SS) and 23.3 ps of hold at ``s_axil_aresetn``
 (FF, both modes) as the smallest margins, and the named arcs lie within
 -1.6% and +1.6% of sign-off.
+
+On the derivative's database and sign-off timing of run x4-record the
+check passes. The named arcs lie within -0.3% and +1.3% of sign-off, and
+the smallest margin is 11.1 ps of hold at ``scan_in[5]`` (FF, both modes).
+The derivative's ``clk`` pin drives a buffer beside it. Without it, in run
+x4-a, the long port net was shared between the port's driver and the tree
+differently by the two timers, and two early arcs at FF lay 2.6% and 2.7%
+above sign-off (run record *Four-lane derivative*).
 
 .. list-table:: Named arcs against sign-off, run release-1.0 (ps)
    :header-rows: 1
@@ -326,12 +335,31 @@ moved them out, so with that tool the cells of the keep-out must be placed
 and fixed before detailed placement. Routing in the keep-out was not
 tried.
 
+Four-lane derivative
+--------------------
+
+``make views LANES=4`` builds the derivative's views into
+``build/rle_slice-x4/views``, under the same cell and file names as the
+grades', and ``make signoff LANES=4`` signs off the same database. Its
+ports, port budgets, clocks, resets, scan chains (16) and pin layers are
+those of the 800 MHz grade, and its status register reads LANES = 4. Its
+``clk`` pin drives a ``BUFx12f_ASAP7_75t_L`` beside the pin, which the tree
+follows.
+
+The outline is 204.984 x 128.250 um. The keep-out runs from
+(153.738, 85.320) um to the northeast corner, 51.246 x 42.930 um, on the
+same site and row grid, and the abstract opens it and gives the OVERLAP
+footprint as for the grades. The pins keep their sides and spread along
+each edge: 262 ``s_axis_`` pins on the west edge, 265 ``m_axis_`` pins on the
+east edge below y = 84.0 um, and 136 on the south edge.
+
 Supply pins
 -----------
 
 VDD and VSS are pins on M9: vertical straps 1.6 um wide over the whole
 height of the block, alternating between the two nets, 21.6 um apart for
-each net. The block's grid runs from the M1 and M2 rails through M5 to M8
+each net. The derivative's grid is built by the same script over its own
+outline. The block's grid runs from the M1 and M2 rails through M5 to M8
 straps up to them, and the memory macros have their own M5 and M6 grids
 down to their M4 supply pins.
 
@@ -468,6 +496,11 @@ budget.
      - 64.2 mW (50.6 mW)
      - 1.41% / 1.53%
      - 0.59% / 0.47%
+   * - Four-lane derivative, 800 MHz
+     - x4-record
+     - 59.4 mW (45.1 mW)
+     - 1.55% / 1.22%
+     - 0.45% / 0.78%
 
 The workload runs at the grade's period. The memories' power is the
 Liberty's internal power at that activity plus the specification's 2.0 mW

@@ -721,6 +721,9 @@ It differs in these items:
    * - Scan order in a chain
      - By place
      - By clock gate
+   * - Clock pin
+     - The ``clk`` port net runs to the tree's root buffer
+     - A ``BUFx12f_ASAP7_75t_L`` beside the ``clk`` pin drives the root
    * - Repair after routing
      - None, as released
      - Setup and hold on the extracted routes, as in the 900 MHz grade
@@ -743,6 +746,14 @@ and the common file (design review, X4-1). The derivative's locked limits
 are those of ``rle_slice`` without the outline goal, with ``bench_lanes``
 fixed at 4 and ``cells`` at 100,000. Its outline goal is in its sign-off
 configuration.
+
+The buffer beside the ``clk`` pin keeps the port's net short, so the chip's
+driver sees the pin's load alone. Without it, the long net from the south
+edge to the root buffer was shared between the port's driver and the tree
+differently by the sign-off timer and by the layout's timer, which writes
+the timing models without a driver, and the models' early ``clk`` arcs at
+FF lay 2.1% to 2.7% from sign-off (run record *Four-lane derivative*). The
+``clk_lite`` pin already has its delay buffers beside it.
 
 Outline
 -------
@@ -840,7 +851,7 @@ by place. The speed grades keep the order by place. A link between flops
 of two clock gates sees the skew between their branches, so at four lanes
 the order by place left many links for hold repair. Both orders were taken
 from the same synthesis and global placement through the clock tree and
-its repair (commit 7e6af0b):
+its repair, with the ordering code of commit 7e6af0b:
 
 .. list-table:: Scan order at four lanes, at the clock tree
    :header-rows: 1
@@ -870,13 +881,14 @@ its repair (commit 7e6af0b):
 
 Both orders reach the 10 ps hold margin after repair. The order by clock
 gate leaves less setup slack after the tree's repair. Scan shift passes
-through all 16 chains on the new order.
+through all 16 chains on the new order (run x4-record).
 
 Layout
 ------
 
-The derivative was signed off at commit 7e6af0b in run x4-record, with the
-floorplan above and the chains ordered by clock gate. Its figures are listed
+The derivative was signed off at commit 37538bd in run x4-record, with the
+floorplan above, the chains ordered by clock gate and the ``clk`` pin
+buffer. Its figures are listed
 beside those of the two grades in the README, and the run record *Four-lane
 derivative* gives the paths, the hold buffers and the margins by class.
 

@@ -119,14 +119,18 @@ to the working tree::
     signoff run signoff/rle_slice-x4.toml -j 6 --only lock,design,bench,mutants,coverage \
         --out build/signoff/rle_slice-x4.fn
 
-All five groups passed and the verdict was SIGNOFF PARTIAL. The bench
-printed ``lanes`` 4 in the workload run.
+This is run x4-function. All five groups passed and the verdict was
+SIGNOFF PARTIAL. The bench printed ``lanes`` 4 in the workload run. Among
+the lines not covered is the packer's path for a padded segment of 33
+bytes, which four lanes should not reach, because the offset and the bits
+of a read would have to pass 256. That was reasoned from the RTL and not
+proved.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result in run rle_slice-x4.fn
+     - Result in run x4-function
      - Bar
    * - ``window_cycles``, workload run
      - 266
@@ -185,8 +189,10 @@ The four-state check on the four-lane RTL, also at commit 7e6af0b, gave
 (``make build/rle_slice-x4/checks/rtl/xcheck.pass LANES=4``). Its bad-input
 test gave ``xcheck-test: PASS`` (``make xcheck-test LANES=4``).
 
-Not run at four lanes: gate-level simulation, the four-state check on the
-netlist, equivalence, timing, power and the layout and physical checks.
+Gate-level simulation, equivalence, timing, power, scan shift, the
+four-state check on the netlist and the layout and physical checks ran at
+four lanes in the sign-off run x4-record (run record *Four-lane
+derivative*).
 
 Own checks
 ==========

@@ -158,6 +158,74 @@ those of stock blocks. Area is standard-cell area.
      - 58,738
      - 8,980.8
 
+   * - limits-900
+     - 73ac748
+     - 2
+     - sign-off at 900 MHz under its own locked limits, PASS
+     - +43.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 58,738
+     - 8,980.8
+   * - x4-a
+     - 7e6af0b
+     - 4
+     - sign-off with the record written, PASS; views check FAIL
+     - +67.6
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 64,067
+     - 9,937.5
+   * - x4-record
+     - 37538bd
+     - 4
+     - sign-off with the record written, PASS, every own check
+     - +55.7
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 64,201
+     - 9,982.0
+
+   * - release-1.2
+     - 4313837
+     - 2
+     - sign-off with release bars, 800 MHz, PASS
+     - +67.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 57,419
+     - 8,920.9
+   * - release-1.2-900
+     - 4313837
+     - 2
+     - sign-off with release bars, 900 MHz, PASS
+     - +43.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 58,738
+     - 8,980.8
+   * - release-1.2-x4
+     - 4313837
+     - 4
+     - sign-off with release bars, four lanes, PASS
+     - +55.7
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 64,201
+     - 9,982.0
+
 Records
 -------
 
@@ -180,3 +248,10 @@ Records
 * *Release 1.1* (``release_1_1.rst``): both grades with SIGNOFF PASS under
   the release bars from a clean checkout, every own check, and the views
   check failing on the views of release 1.0.
+* *Four-lane derivative* (``x4_derivative.rst``): the outline from the
+  first synthesis, the window band and the scan order judged at placement
+  and at the tree, run x4-a and its views check, the clock pin buffer, and
+  run x4-record with SIGNOFF PASS and every own check.
+* *Release 1.2* (``release_1_2.rst``): the two grades and the derivative
+  with SIGNOFF PASS under the release bars from a clean checkout and every
+  own check, and run limits-900 under the 900 MHz grade's own limits.
