@@ -23,6 +23,9 @@ BUILD ?= $(BUILD_ROOT)/$(NAME)
 CELLS = $(BUILD_ROOT)/cells
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
 SIGNOFF_CONFIG = signoff/$(NAME).toml
+# The bad-input tests of the own checks write under the configuration's folder, so that
+# configurations checked side by side never share a file.
+TESTS = $(BUILD)/tests
 
 # The core clock period, in ps, is the variable CLK_PERIOD_PS of the functional mode in the
 # grade's sign-off configuration; synthesis, layout and views read it from the environment.
@@ -135,9 +138,9 @@ check-cells-place: $(BUILD)/check_cells.place.log
 
 # The checker must reject the committed bad netlist, for each of its faults.
 check-cells-test: $(CELLS)/approved.txt scripts/check_cells.tcl tests/cases/unapproved_netlist.v
-	@mkdir -p $(BUILD_ROOT)/tests
+	@mkdir -p $(TESTS)
 	@if tclsh scripts/check_cells.tcl $(CELLS) tests/cases/unapproved_netlist.v unapproved_netlist 35 \
-		> $(BUILD_ROOT)/tests/unapproved_netlist.log 2>&1; then \
+		> $(TESTS)/unapproved_netlist.log 2>&1; then \
 		echo "check-cells-test: FAIL: the checker passed tests/cases/unapproved_netlist.v"; exit 1; fi
 	@for expected in 'unapproved cell AO333x1_ASAP7_75t_R, 1 instances' \
 		'unapproved cell INVxp33_ASAP7_75t_L, 2 instances' \
@@ -145,13 +148,13 @@ check-cells-test: $(CELLS)/approved.txt scripts/check_cells.tcl tests/cases/unap
 		'unapproved cell ICGx1_ASAP7_75t_SL, 1 instances' \
 		'SLVT share 60.00% is over the limit of 35%' \
 		'FAIL: 4 unapproved cells'; do \
-		grep -q -F "$$expected" $(BUILD_ROOT)/tests/unapproved_netlist.log || \
-			{ echo "check-cells-test: FAIL: no '$$expected'"; cat $(BUILD_ROOT)/tests/unapproved_netlist.log; exit 1; }; done
+		grep -q -F "$$expected" $(TESTS)/unapproved_netlist.log || \
+			{ echo "check-cells-test: FAIL: no '$$expected'"; cat $(TESTS)/unapproved_netlist.log; exit 1; }; done
 	@echo "check-cells-test: PASS (the checker rejects tests/cases/unapproved_netlist.v as expected)"
 
 # The four-lane bench must report a padded segment forced into the packer at 33 bytes, and
 # nothing else.
-PACKER_CHECK_TEST = $(BUILD_ROOT)/tests/packer_check
+PACKER_CHECK_TEST = $(TESTS)/packer_check
 
 packer-check-test: $(RTL_FILES) variants/x4/rle_slice_x4_tb.sv variants/x4/gap_vectors.svh $(SIM_TOOL_FILES)
 	@test "$(LANES)" = 4 || { echo "packer-check-test: FAIL: the four-lane bench needs LANES=4"; exit 1; }
@@ -257,4 +260,4 @@ test:
 	echo "test: PASS"
 
 clean:
-	rm -rf $(CELLS) $(BUILD) $(SIGNOFF_OUT) $(BUILD_ROOT)/tests
+	rm -rf $(CELLS) $(BUILD) $(SIGNOFF_OUT) $(TESTS)

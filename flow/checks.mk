@@ -127,7 +127,7 @@ path-classes: $(PATH_CLASS_REPORTS)
 
 # The report must refuse a sign-off record whose worst hold it does not reproduce: a copy of
 # the func FF record with every hold slack 1 ps higher.
-PATH_CLASSES_TEST = $(BUILD_ROOT)/tests/path_classes
+PATH_CLASSES_TEST = $(TESTS)/path_classes
 
 path-classes-test: scripts/path_classes.tcl $(SIGNOFF_OUT)/$(NAME)/report.json
 	@rm -rf $(PATH_CLASSES_TEST) && mkdir -p $(PATH_CLASSES_TEST)/timing/func/FF
@@ -192,13 +192,13 @@ power-breakdown: $(BUILD)/reports/power_breakdown.txt
 
 # Both scripts must reject a missing database or sign-off run.
 measure-test: scripts/hold_buffers.tcl scripts/power_breakdown.py
-	@mkdir -p $(BUILD_ROOT)/tests
-	@if DATABASE=$(BUILD_ROOT)/tests/none.odb $(PNR) scripts/hold_buffers.tcl > $(BUILD_ROOT)/tests/hold_none.log 2>&1; then \
+	@mkdir -p $(TESTS)
+	@if DATABASE=$(TESTS)/none.odb $(PNR) scripts/hold_buffers.tcl > $(TESTS)/hold_none.log 2>&1; then \
 		echo "measure-test: FAIL: hold_buffers.tcl passed a missing database"; exit 1; fi
-	@grep -q -F 'hold: FAIL: no database' $(BUILD_ROOT)/tests/hold_none.log || { cat $(BUILD_ROOT)/tests/hold_none.log; exit 1; }
-	@if python3 scripts/power_breakdown.py $(BUILD_ROOT)/tests/none $(BUILD_ROOT)/tests/none.tsv signoff/$(NAME).limits.toml \
-		> $(BUILD_ROOT)/tests/power_none.log 2>&1; then echo "measure-test: FAIL: power_breakdown.py passed a missing run"; exit 1; fi
-	@grep -q -F 'power: FAIL: cannot read' $(BUILD_ROOT)/tests/power_none.log || { cat $(BUILD_ROOT)/tests/power_none.log; exit 1; }
+	@grep -q -F 'hold: FAIL: no database' $(TESTS)/hold_none.log || { cat $(TESTS)/hold_none.log; exit 1; }
+	@if python3 scripts/power_breakdown.py $(TESTS)/none $(TESTS)/none.tsv signoff/$(NAME).limits.toml \
+		> $(TESTS)/power_none.log 2>&1; then echo "measure-test: FAIL: power_breakdown.py passed a missing run"; exit 1; fi
+	@grep -q -F 'power: FAIL: cannot read' $(TESTS)/power_none.log || { cat $(TESTS)/power_none.log; exit 1; }
 	@echo "measure-test: PASS (both scripts reject missing inputs)"
 
 .PHONY: hold-buffers power-breakdown measure-test

@@ -54,17 +54,17 @@ check-floorplan: $(BUILD)/check_floorplan.log
 
 # The check must reject the committed bad floorplan, for each of its faults.
 check-floorplan-test: $(LAYOUT_SETTINGS) scripts/check_floorplan.tcl tests/cases/floorplan_bad.def tests/cases/floorplan_bad.txt
-	@mkdir -p $(BUILD_ROOT)/tests
+	@mkdir -p $(TESTS)
 	@if $(LAYOUT_ENV) CHECK_DEF=tests/cases/floorplan_bad.def CHECK_RECORD=tests/cases/floorplan_bad.txt \
-		$(PNR) scripts/check_floorplan.tcl > $(BUILD_ROOT)/tests/floorplan_bad.log 2>&1; then \
+		$(PNR) scripts/check_floorplan.tcl > $(TESTS)/floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-test: FAIL: the check passed tests/cases/floorplan_bad.def"; exit 1; fi
 	@for expected in 'FAIL: start utilization' 'FAIL: die aspect' 'FAIL: keep-out has no hard placement blockage' \
 		'FAIL: keep-out has no routing blockage on M3' 'FAIL: row ROW_KEEPOUT enters the keep-out' \
 		'FAIL: pin s_axis_tvalid is on the south edge' 'FAIL: pin m_axis_tlast is on the east edge above the keep-out' \
 		'FAIL: u_window_ram_w0_l1.u_macro has its pins on the west' 'FAIL: 2 scan chains' \
 		'FAIL: 1 flops are on no chain' 'FAIL: cell u_far' 'FAIL: signal layers M2-M8'; do \
-		grep -q -F "$$expected" $(BUILD_ROOT)/tests/floorplan_bad.log || \
-			{ echo "check-floorplan-test: FAIL: no '$$expected'"; cat $(BUILD_ROOT)/tests/floorplan_bad.log; exit 1; }; done
+		grep -q -F "$$expected" $(TESTS)/floorplan_bad.log || \
+			{ echo "check-floorplan-test: FAIL: no '$$expected'"; cat $(TESTS)/floorplan_bad.log; exit 1; }; done
 	@echo "check-floorplan-test: PASS (the check rejects tests/cases/floorplan_bad.def as expected)"
 
 LAYOUT_TEST_TARGETS = place check-floorplan check-floorplan-test

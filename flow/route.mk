@@ -157,14 +157,14 @@ check-keepout: $(BUILD)/check_keepout.log
 
 # The check must reject the committed bad layout, for each of its faults.
 check-keepout-test: scripts/check_keepout.py tests/cases/keepout_bad.def
-	@mkdir -p $(BUILD_ROOT)/tests
-	@if python3 scripts/check_keepout.py tests/cases/keepout_bad.def > $(BUILD_ROOT)/tests/keepout_bad.log 2>&1; then \
+	@mkdir -p $(TESTS)
+	@if python3 scripts/check_keepout.py tests/cases/keepout_bad.def > $(TESTS)/keepout_bad.log 2>&1; then \
 		echo "check-keepout-test: FAIL: the check passed tests/cases/keepout_bad.def"; exit 1; fi
 	@for expected in 'FAIL: cell u_intruder is placed in the keep-out' 'FAIL: nets n_under has a M3 shape' \
 		'FAIL: specialnets VDD has a M1 shape'; do \
-		grep -q -F "$$expected" $(BUILD_ROOT)/tests/keepout_bad.log || \
-			{ echo "check-keepout-test: FAIL: no '$$expected'"; cat $(BUILD_ROOT)/tests/keepout_bad.log; exit 1; }; done
-	@if grep -q -F 'n_over' $(BUILD_ROOT)/tests/keepout_bad.log; then \
+		grep -q -F "$$expected" $(TESTS)/keepout_bad.log || \
+			{ echo "check-keepout-test: FAIL: no '$$expected'"; cat $(TESTS)/keepout_bad.log; exit 1; }; done
+	@if grep -q -F 'n_over' $(TESTS)/keepout_bad.log; then \
 		echo "check-keepout-test: FAIL: a wire on M5 and M6 was taken for an intrusion"; exit 1; fi
 	@echo "check-keepout-test: PASS (the check rejects tests/cases/keepout_bad.def as expected)"
 
@@ -197,7 +197,7 @@ check-views: $(BUILD)/check_views.log
 # The check must reject the committed bad views, for each of their faults, a layout without pin
 # labels, and sign-off timing that is missing or cut short. The bad views are timed at 1250 ps,
 # whatever the grade.
-VIEWS_TEST = $(BUILD_ROOT)/tests/views
+VIEWS_TEST = $(TESTS)/views
 VIEWS_BAD = --top views_bad --settings flow/settings.tcl --tech $(VIEW_TECH) --lef tests/cases/views_bad.lef \
 	--netlist tests/cases/views_bad.v --liberty func:ss=tests/cases/views_bad_func_ss.lib \
 	--latency func:ss=tests/cases/views_bad_func_ss.rpt --signoff-port func:m_axis_tvalid --signoff-port func:s_axis_tready
