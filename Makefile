@@ -3,7 +3,8 @@ TOP = rle_slice
 # Configuration. GRADE picks the speed grade of the two-lane slice: 800 MHz, the release 1.0
 # build and the default, or 900 MHz. LANES = 4 picks the four-lane derivative, at 800 MHz.
 # Each configuration has its own sign-off configuration, design file and build folder under
-# its name.
+# its name. ECO = eco1 picks the first functional ECO, the stripe length queue, on the released
+# database of the configuration that GRADE and LANES pick.
 GRADE ?= 800
 LANES ?= 2
 GRADES = 800 900
@@ -13,13 +14,22 @@ endif
 NAME_800_2 = $(TOP)
 NAME_900_2 = $(TOP)-900
 NAME_800_4 = $(TOP)-x4
-NAME = $(NAME_$(GRADE)_$(LANES))
-ifeq ($(NAME),)
+BASE_NAME = $(NAME_$(GRADE)_$(LANES))
+ifeq ($(BASE_NAME),)
 $(error no configuration with GRADE $(GRADE) and LANES $(LANES): LANES is 2, or 4 at GRADE 800)
 endif
+ECO ?=
+ECOS = eco1
+ifneq ($(ECO),)
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error ECO must be one of $(ECOS), or empty, not $(ECO))
+endif
+endif
+NAME = $(BASE_NAME)$(if $(ECO),-$(ECO))
 
 BUILD_ROOT = build
 BUILD ?= $(BUILD_ROOT)/$(NAME)
+BASE_BUILD = $(BUILD_ROOT)/$(BASE_NAME)
 CELLS = $(BUILD_ROOT)/cells
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
 SIGNOFF_CONFIG = signoff/$(NAME).toml
@@ -45,11 +55,15 @@ RTL_SOURCES = rtl/rle_pkg.sv $(filter-out rtl/rle_pkg.sv,$(sort $(wildcard rtl/*
 # The derivative reads a copy of the RTL in its build folder, in which the top's default LANES
 # is patched to 4. The bench, coverage, mutants and the four-state check instantiate the top
 # with its default, so they see four lanes as synthesis and the proof do.
+# An ECO configuration reads a copy too, with the ECO's patch applied after the lanes patch,
+# and runs a patched copy of the bench.
 RTL_COPY = $(BUILD)/rtl
 RTL_PATCH = variants/x4/lanes.patch
-RTL_FILES_2 = $(RTL_SOURCES)
-RTL_FILES_4 = $(patsubst rtl/%,$(RTL_COPY)/%,$(RTL_SOURCES))
-RTL_FILES = $(RTL_FILES_$(LANES))
+ECO_RTL_PATCH = eco/$(ECO)_rtl.patch
+ECO_BENCH_PATCH = eco/$(ECO)_bench.patch
+RTL_COPIED = $(if $(ECO),yes,$(filter 4,$(LANES)))
+RTL_FILES = $(if $(RTL_COPIED),$(patsubst rtl/%,$(RTL_COPY)/%,$(RTL_SOURCES)),$(RTL_SOURCES))
+BENCH_FILES = $(if $(ECO),$(BUILD)/tb/rle_slice_tb.sv)
 CONSTRAINT_FILES = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_SDC = constraints/$(TOP).flow.sdc
 SYNTH_OUT = $(BUILD)
@@ -97,13 +111,26 @@ $(RTL_COPY)/%.sv: rtl/%.sv
 	@mkdir -p $(@D)
 	cp $< $@
 
+ifeq ($(LANES),4)
 $(RTL_COPY)/$(TOP).sv: rtl/$(TOP).sv $(RTL_PATCH)
 	@mkdir -p $(@D)
 	patch --quiet --output=- rtl/$(TOP).sv $(RTL_PATCH) > $@
 	@grep -q -x -F 'module $(TOP) #(parameter int LANES = $(LANES)) (' $@ || \
 		{ echo "rtl: FAIL: the patched top does not default to LANES = $(LANES)"; rm -f $@; exit 1; }
+endif
 
-rtl: $(RTL_FILES)
+# the ECO's patches of the register block and the bench
+ifneq ($(ECO),)
+$(RTL_COPY)/rle_csr.sv: rtl/rle_csr.sv $(ECO_RTL_PATCH)
+	@mkdir -p $(@D)
+	patch --quiet --output=- rtl/rle_csr.sv $(ECO_RTL_PATCH) > $@.tmp && mv $@.tmp $@
+
+$(BUILD)/tb/rle_slice_tb.sv: tb/rle_slice_tb.sv $(ECO_BENCH_PATCH)
+	@mkdir -p $(@D)
+	patch --quiet --output=- tb/rle_slice_tb.sv $(ECO_BENCH_PATCH) > $@.tmp && mv $@.tmp $@
+endif
+
+rtl: $(RTL_FILES) $(BENCH_FILES)
 
 # synthesis
 $(BUILD)/stamps/synth.sha: STAMP_FILES = $(RTL_FILES) $(CONSTRAINT_FILES) $(SYNTH_TOOL_FILES)
@@ -190,19 +217,23 @@ $(BUILD)/equiv/place/pass: $(BUILD)/netlists/3_place.v $(BUILD)/stamps/equiv.sha
 equiv-place: $(BUILD)/equiv/place/pass
 
 # sign-off
-signoff-ci: $(RTL_FILES)
+signoff-ci: $(RTL_FILES) $(BENCH_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(NAME).ci
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/$(NAME).early
 
 # the whole sign-off on the final layout, then the project's own checks and margin report on it
-OWN_CHECKS = check-cells check-cells-place $(BUILD)/check_cells.final.log check-floorplan check-keepout \
+# An ECO configuration checks the cells of its patched database where the base checks its
+# placement, and its frozen exceptions.
+OWN_CHECKS_BASE = check-cells-place
+OWN_CHECKS_ECO = $(BUILD)/check_cells.patch.log check-except
+OWN_CHECKS = check-cells $(OWN_CHECKS_$(if $(ECO),ECO,BASE)) $(BUILD)/check_cells.final.log check-floorplan check-keepout \
 	scan-shift xcheck clock-report views check-views path-classes \
 	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test check-views-test \
 	path-classes-test hold-buffers power-breakdown measure-test $(BUILD)/check_cells.eco.log
 
-signoff: $(RTL_FILES) $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
+signoff: $(RTL_FILES) $(BENCH_FILES) $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(NAME) || failed=" signoff"; \
 	for target in $(OWN_CHECKS); do \

@@ -26,9 +26,12 @@ floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/3_1_place_global.odb: $(BUILD)/2_floorplan.odb $(LAYOUT_SETTINGS) flow/place.tcl
 	$(call LAYOUT_RUN,flow/place.tcl,3_1_place_global,PLACE_STEP=global)
 
+# An ECO configuration writes its chain list in its own stages.
+ifeq ($(ECO),)
 $(BUILD)/3_2_place_scan.odb $(BUILD)/scan_chains.txt &: $(BUILD)/3_1_place_global.odb $(LAYOUT_SETTINGS) flow/scan_stitch.tcl
 	$(call LAYOUT_RUN,flow/scan_stitch.tcl,3_2_place_scan)
 	@grep -E '^scan:' $(LAYOUT_LOGS)/3_2_place_scan.log
+endif
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_2_place_scan.odb $(LAYOUT_SETTINGS) flow/place.tcl
 	$(call LAYOUT_RUN,flow/place.tcl,3_place,PLACE_STEP=detail)
@@ -44,9 +47,12 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.def scripts/layout_image.tcl flow/setting
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 
 # floorplan and scan targets on the placed design
-$(BUILD)/check_floorplan.log: $(BUILD)/3_place.def $(BUILD)/2_floorplan.txt $(LAYOUT_SETTINGS) scripts/check_floorplan.tcl
+# An ECO configuration checks its final layout against the base's floorplan record.
+FLOORPLAN_CHECK_DEF = $(if $(ECO),$(BUILD)/6_final.def,$(BUILD)/3_place.def)
+FLOORPLAN_RECORD = $(if $(ECO),$(BASE_BUILD),$(BUILD))/2_floorplan.txt
+$(BUILD)/check_floorplan.log: $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_RECORD) $(LAYOUT_SETTINGS) scripts/check_floorplan.tcl
 	@mkdir -p $(LAYOUT_LOGS)
-	$(LAYOUT_ENV) CHECK_DEF=$(BUILD)/3_place.def CHECK_RECORD=$(BUILD)/2_floorplan.txt \
+	$(LAYOUT_ENV) CHECK_DEF=$(FLOORPLAN_CHECK_DEF) CHECK_RECORD=$(FLOORPLAN_RECORD) \
 		$(PNR) scripts/check_floorplan.tcl > $@.tmp 2>&1; \
 		status=$$?; grep -E '^(check|ok|FAIL)' $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 

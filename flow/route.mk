@@ -58,10 +58,14 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS
 route: $(BUILD)/5_route.odb
 
 # setup and hold repair and power recovery on the extracted routes, a routed ECO
+# An ECO configuration makes this database by its own stages instead.
+ifeq ($(ECO),)
 $(BUILD)/5_2_eco.odb $(BUILD)/5_2_eco.spef &: $(BUILD)/5_route.odb $(BUILD)/stamps/repair.sha $(CONSTRAINT_FILES) \
 		$(LAYOUT_SETTINGS) flow/eco.tcl
 	$(call ROUTE_RUN,flow/eco.tcl,5_2_eco,$(REPAIR_ENV))
 	@grep -E '^eco:' $(LAYOUT_LOGS)/5_2_eco.log
+endif
+-include flow/function_eco.mk
 
 # fill, final database, netlist and parasitics
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_2_eco.odb \
@@ -137,7 +141,9 @@ $(BUILD)/reports/clock_%.rpt: $(BUILD)/%.odb $(CONSTRAINT_FILES) $(LAYOUT_SETTIN
 	$(LAYOUT_ENV) CLOCK_STAGE=$* $(PNR) scripts/clock_report.tcl > $@ 2>&1 || { tail -n 30 $@; exit 1; }
 	@grep -E '^clock: clk(_lite)? ' $@
 
-clock-report: $(BUILD)/reports/clock_4_cts.rpt $(BUILD)/reports/clock_6_final.rpt
+# An ECO configuration's tree is the base's up to its new leaves, so it reports its final one.
+CLOCK_REPORTS = $(if $(ECO),,$(BUILD)/reports/clock_4_cts.rpt) $(BUILD)/reports/clock_6_final.rpt
+clock-report: $(CLOCK_REPORTS)
 
 # picture of the routed design
 $(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/layout_image.tcl flow/settings.tcl

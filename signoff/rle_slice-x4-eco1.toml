@@ -1,0 +1,28 @@
+# Four-lane derivative at 800 MHz with the first functional ECO, the stripe length queue, on the
+# released database of rle_slice-x4.
+name = "rle_slice-x4-eco1"
+include = ["signoff/rle_slice-x4-eco1.limits.toml", "signoff/rle_slice.common.toml"]
+design = "design-x4-eco1.json"
+
+[files]
+synth = "build/rle_slice-x4-eco1/1_synth.v"
+def = "build/rle_slice-x4-eco1/6_final.def"
+gds = "build/rle_slice-x4-eco1/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rle_slice.func.sdc"]
+vars = { CLK_PERIOD_PS = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rle_slice.shift.sdc"]
+
+# Patched base runs whose widest gap lies inside one four-value read, which the released bench
+# does not reach at four lanes. It does not count at a release.
+[[extra_bench]]
+top = "rle_slice_x4_tb"
+files = ["variants/x4/rle_slice_x4_tb.sv"]
+inc = ["variants/x4"]
+timescale = "1ns/1ps"
+plusargs = ["+ready=100 +seed=1", "+ready=60 +valid=80 +seed=2"]
