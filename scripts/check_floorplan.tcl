@@ -88,6 +88,9 @@ if {abs($start - $start_utilization) > 0.01} {
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 puts [format "check: placed utilization %.1f%% (%.1f um2 of cells, taps and macros)" [expr {100 * $placed_area / $free_area}] $placed_area]
