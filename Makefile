@@ -217,8 +217,12 @@ $(BUILD)/equiv/place/pass: $(BUILD)/netlists/3_place.v $(BUILD)/stamps/equiv.sha
 equiv-place: $(BUILD)/equiv/place/pass
 
 # sign-off
+# An ECO configuration's function checks in CI are those of its patched sources: lock, design
+# and bench. Its mutants and coverage run in the whole sign-off.
+CI_CHECKS_BASE = lock,design,bench,mutants,coverage
+CI_CHECKS_ECO = lock,design,bench
 signoff-ci: $(RTL_FILES) $(BENCH_FILES)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(NAME).ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS_$(if $(ECO),ECO,BASE)) --out $(SIGNOFF_OUT)/$(NAME).ci
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/$(NAME).early
@@ -270,7 +274,8 @@ TEST_TARGETS = model-check signoff-ci check-cells check-cells-test $(LAYOUT_TEST
 # the 900 MHz grade through placement, with its proof, cell checks and early sign-off
 TEST_TARGETS_900 = check-cells place check-floorplan check-cells-place equiv-place signoff-early
 # the derivative's function checks and the test of its bench's packer check, and its flow
-# through placement as for the 900 MHz grade
+# through placement as for the 900 MHz grade; then the function checks of the three ECO
+# configurations
 TEST_TARGETS_X4 = signoff-ci packer-check-test xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
 
 test:
@@ -286,6 +291,10 @@ test:
 	for target in $(TEST_TARGETS_X4); do \
 		echo "== $$target, LANES=4"; \
 		$(MAKE) --no-print-directory $$target LANES=4 || failed="$$failed $$target(x4)"; \
+	done; \
+	for configuration in "GRADE=800 LANES=2" "GRADE=900 LANES=2" "GRADE=800 LANES=4"; do \
+		echo "== signoff-ci, ECO=eco1 $$configuration"; \
+		$(MAKE) --no-print-directory signoff-ci ECO=eco1 $$configuration || failed="$$failed signoff-ci(eco1 $$configuration)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test: FAIL:$$failed"; exit 1; fi; \
 	echo "test: PASS"

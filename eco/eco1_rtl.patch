@@ -9,7 +9,7 @@
  
    localparam logic [1:0] RESP_OKAY   = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
-@@ -91,10 +93,80 @@
+@@ -91,10 +93,81 @@
      end
    end
  
@@ -32,14 +32,13 @@
 +  logic        lost_event;
 +  logic        lost_hold;
 +
-+  // The upper bits take a carry from the lower six, so that only a six-bit add follows the
-+  // byte count and the increment of the upper bits has the whole cycle.
++  // The upper 26 bits take the carry of a six-bit add by selecting their own increment, which
++  // is kept in a register, so that no long carry follows the byte count or the length.
 +  logic [6:0]  stripe_low;
-+  logic [25:0] stripe_high_next;
++  logic [25:0] stripe_high_plus_one;
 +
-+  assign stripe_low       = {1'b0, stripe_length[5:0]} + {1'b0, stat_bytes};
-+  assign stripe_high_next = stripe_length[31:6] + 26'd1;
-+  assign stripe_total     = {stripe_low[6] ? stripe_high_next : stripe_length[31:6], stripe_low[5:0]};
++  assign stripe_low   = {1'b0, stripe_length[5:0]} + {1'b0, stat_bytes};
++  assign stripe_total = {stripe_low[6] ? stripe_high_plus_one : stripe_length[31:6], stripe_low[5:0]};
 +  assign length_tail   = length_head + length_count[1:0];
 +  assign length_remove = length_remove_lite && !length_remove_seen;
 +  assign length_pop    = length_remove && length_count != 3'd0;
@@ -48,12 +47,14 @@
 +  assign length_oldest = length_count == 3'd0 ? 32'd0 : length_entry[length_head];
 +
 +  always_ff @(posedge clk) begin
-+    if (!core_rst_n) begin
-+      stripe_length <= 32'd0;
-+    end else if (stat_stripe) begin
-+      stripe_length <= 32'd0;
++    if (!core_rst_n || stat_stripe) begin
++      stripe_length        <= 32'd0;
++      stripe_high_plus_one <= 26'd1;
 +    end else begin
 +      stripe_length <= stripe_total;
++      if (stripe_low[6]) begin
++        stripe_high_plus_one <= stripe_high_plus_one + 26'd1;
++      end
 +    end
 +  end
 +
@@ -90,7 +91,7 @@
  
    always_ff @(posedge clk_lite) begin
      if (!lite_rst_n) begin
-@@ -103,12 +175,16 @@
+@@ -103,12 +176,16 @@
        end
        status_busy       <= 1'b0;
        status_core_reset <= 1'b0;
@@ -107,7 +108,7 @@
      end
    end
  
-@@ -138,38 +214,40 @@
+@@ -138,38 +215,40 @@
        s_axil_bresp  <= RESP_OKAY;
      end else if (write_fire) begin
        s_axil_bvalid <= 1'b1;
@@ -157,7 +158,7 @@
        irq        <= |(irq_status & irq_enable);
      end
    end
-@@ -194,9 +272,10 @@
+@@ -194,9 +273,10 @@
      read_data = 32'd0;
      case (read_word)
        WORD_CONTROL:    read_data = {30'd0, ctl_signed, ctl_enable};
@@ -171,7 +172,7 @@
        default: begin
          if (read_word >= WORD_COUNTER && read_word < WORD_IRQ_ENABLE) begin
            read_data = snapshot[3'(read_word - WORD_COUNTER)];
-@@ -213,7 +292,7 @@
+@@ -213,7 +293,7 @@
      end else if (read_fire) begin
        s_axil_rvalid <= 1'b1;
        s_axil_rdata  <= read_data;

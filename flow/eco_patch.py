@@ -2,12 +2,12 @@
 """Netlist patch of a functional ECO, from the changed RTL's full synthesis.
 
 Registers keep their names through synthesis and layout, and gate and net names do not carry
-over. Each register's next state and clock are compared by structure between the base
-synthesis and the reference (the changed RTL's synthesis). A register that is new, or whose
-cone differs, gets its cone from the reference. Inside a copied cone, a net whose structure
-the base synthesis also has, under a name that the routed base still holds, is reused, and
-only the rest is copied. Leaves are register outputs, input ports (taken after their input
-buffer), macros and ties.
+over. Each register's next state is compared by random simulation between the reference (the
+changed RTL's synthesis) and the routed base. A register that is new, whose next state
+differs, or whose reference logic reads a new register gets its cone from the reference.
+Inside a copied cone, a net whose values the routed base also has is reused, and only the
+rest is copied. Leaves are register outputs, input ports (taken after their input buffer),
+macros and ties.
 """
 
 import argparse

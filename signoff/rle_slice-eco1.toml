@@ -18,7 +18,25 @@ vars = { CLK_PERIOD_PS = "1250" }
 name = "shift"
 sdc = ["constraints/rle_slice.shift.sdc"]
 
+# The ECO starts from the released database, which make rebuilds from the frozen RTL and scripts.
+# Its exceptions, in the included file that the patch step generates, are the start cells
+# that the patch removes, whose function is the old read data, response and interrupt logic
+# of the register block, and the new flops and clock buffers, which are new sinks and cells
+# of the clock tree.
 [frozen]
 start = "build/rle_slice/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "the stripe length queue is an ECO on the released database"
+reason = "the stripe length queue is a functional ECO on the released database"
+
+# the ECO's own targets, as the specification plans them
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_removed"
+max = 114
