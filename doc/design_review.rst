@@ -339,3 +339,87 @@ another threshold voltage keeping their wires.
      - Listed in the trials' run record. The checks run in the record and
        release runs.
      - Record and release runs of release 1.3
+
+Stripe length queue
+===================
+
+The plan of the stripe length queue (rle_slice specification, section
+Stripe length queue (ECO configurations)) and its ECO flow were checked
+against the requirements of the change and the released interface. Each
+finding was shown with a failing case, and the plan was changed as stated.
+No requirement was eased. The last column names the testbench run or
+check that covers each case in the sign-off of the three ECO
+configurations. No sign-off run of these configurations is recorded yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - A stripe of 40 bytes followed by an empty stripe. The plan took every
+       output beat to carry 1 to 32 bytes, but the released interface sends
+       an empty stripe as a single ``tlast`` beat of byte count 0. Under the
+       plan the length held after the empty stripe would still read 40.
+     - medium
+     - A length is pushed at the beat and ``clk`` edge at which
+       STRIPES_DONE counts the stripe, whatever its byte count, so an empty
+       stripe pushes 0.
+     - ``lengths`` on protocol (an empty stripe right after a non-empty
+       one, with STRIPES_DONE read beside the lengths held)
+   * - E1-2
+     - Two stripes, each one short repeat in a single beat, end a few
+       ``clk`` cycles apart. With one length register, stripe *N* + 1
+       overwrites the length of stripe *N* before software can read it.
+     - high
+     - A queue of four lengths, read without side effect and removed by a
+       write of STRIPE_BYTES. STATUS[10:8] gives the count, and
+       IRQ_STATUS[2] records a lost length.
+     - ``lengths`` on protocol (six stripes back to back with no removal:
+       the four oldest read in order, IRQ_STATUS[2] and ``irq``), and the
+       read and removal of every length in the other runs of the patched
+       bench
+   * - E1-3
+     - The patch removes start cells whose function it replaces, while the
+       ``[frozen]`` table of the sign-off configuration keeps
+       ``placement``, which fails on any start cell moved or removed.
+     - high
+     - The specification gives the number of start cells removed, and each
+       of them is listed under ``except`` of the frozen table, whose
+       reason names the ECO. The patch step writes the list, and the build compares it
+       with the committed one.
+     - ``signoff run`` frozen check of each ECO configuration with its
+       ``cells_removed`` figure, and ``make check-except``
+   * - E1-4
+     - Stitching every new flop into one chain lengthens that chain alone,
+       and the chains are no longer balanced within one flop.
+     - medium
+     - The new flops are spread over the 16 chains so that the balance
+       within one flop holds, in runs inserted whole ahead of a chain flop.
+     - The chain check of ``make check-floorplan`` and the scan shift
+       simulation (``make scan-shift``) on the final layout of each ECO
+       configuration
+   * - E1-5
+     - Hanging every new flop on the counters' ``clk`` leaves puts the
+       ``clk_lite`` snapshots of the queue, and the other new ``clk_lite``
+       flops, on the wrong clock.
+     - medium
+     - New ``clk`` flops are clocked from the counters' leaves or from new
+       leaves beside them, and new ``clk_lite`` flops from the snapshots'
+       leaves, each by the clock that the reference netlist gives it.
+     - ``signoff run`` equivalence of the final netlist with the patched
+       RTL's synthesis, and ``make clock-report``
+   * - E1-6
+     - New sinks on a leaf slow the clock at its old sinks. A ``clk`` to
+       ``clk_lite`` path that the base's repair left with hold slack near
+       zero at FF then fails hold, although the patch did not touch it.
+     - medium
+     - No leaf is loaded past the tree's cluster size of 24 sinks. After
+       the patch, setup and hold are repaired on the extracted wires
+       wherever they fail, not only on new paths.
+     - ``signoff run`` hold at FF in both modes, and the margin report by
+       class of path (``make path-classes``)

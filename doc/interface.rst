@@ -9,6 +9,13 @@ Every output comes from a flop, except that each ``scan_out`` pin comes
 from the last flop of its chain through one inverter or buffer. The encoding
 itself is specified in the rle_slice specification, section Run rules.
 
+Release 1.3 has three configurations: ``rle_slice`` at 800 MHz,
+``rle_slice-900`` at 900 MHz and the four-lane derivative ``rle_slice-x4``.
+Release 1.4 adds an ECO configuration of each, ``rle_slice-eco1``,
+``rle_slice-900-eco1`` and ``rle_slice-x4-eco1``, which differs from its
+base only in the stripe length queue (see Stripe length queue). The base
+configurations are unchanged. All six have the same ports.
+
 Ports
 =====
 
@@ -279,9 +286,12 @@ until RREADY. One write and one read can be outstanding, and reads and
 writes proceed independently of each other. A new write or read is not
 taken while its response is still waiting.
 
-Offsets 0x00 to 0x28 are mapped and answer OKAY (2'b00). Any other offset
-answers SLVERR (2'b10). Such a write is ignored and such a read returns 0.
-A write to a read-only register is ignored and answers OKAY. A byte lane
+Offsets 0x00 to 0x28 are mapped and answer OKAY (2'b00) in the base
+configurations, and offsets 0x00 to 0x2C in the ECO configurations. Any
+other offset answers SLVERR (2'b10). Such a write is ignored and such a
+read returns 0. A write to a read-only register is ignored and answers
+OKAY. The one exception is STRIPE_BYTES, where a write removes a length
+(see Stripe length queue). A byte lane
 whose strobe is 0 is not written. All fields are in byte 0, so a write with
 ``s_axil_wstrb[0]`` = 0 changes nothing. Bits without a field read 0 and
 are ignored on write.
@@ -306,7 +316,8 @@ Register map
      - STATUS
      - RO
      - [0] busy: the core domain holds values, runs or bytes. [1] core in
-       reset. [6:4] LANES (constant).
+       reset. [6:4] LANES (constant). [10:8] LENGTHS: stripe lengths held,
+       0 to 4 (ECO configurations only).
    * - 0x08
      - RUNS_SHORT_REPEAT
      - RO
@@ -338,11 +349,22 @@ Register map
    * - 0x24
      - IRQ_ENABLE
      - RW
-     - [0] stripe done, [1] protocol error (reset 0)
+     - [0] stripe done, [1] protocol error, [2] length lost (ECO
+       configurations only). Reset 0.
    * - 0x28
      - IRQ_STATUS
      - W1C
-     - [0] stripe done, [1] protocol error (reset 0)
+     - [0] stripe done, [1] protocol error, [2] length lost (ECO
+       configurations only). Reset 0.
+   * - 0x2C
+     - STRIPE_BYTES
+     - RO, write removes
+     - [31:0] oldest stripe length held, in bytes, or 0 when none is held.
+       A write with ``s_axil_wstrb[0]`` = 1 removes it, whatever its data.
+       ECO configurations only.
+
+In the base configurations 0x2C answers SLVERR, STATUS[10:8] and bit 2 of
+IRQ_ENABLE and IRQ_STATUS read 0, and a write of bit 2 is ignored.
 
 Enable is sampled at the ``clk`` edge before the one that takes a stripe's
 first beat, and signed at the edge that takes it. The sampled mode holds for
@@ -355,18 +377,56 @@ The seven counters (0x08 to 0x20) are 32-bit and wrap. They are kept on
 ``clk``, cleared by ``rst_n`` and by CONTROL.clear, and copied into
 ``clk_lite`` snapshots every ``clk_lite`` cycle. A run is counted under the
 sub-encoding that it is written in, so a repeat run of 11 or more values
-counts as a delta run. A read returns the
-counters and STATUS[1:0] as they were at most two ``clk_lite`` cycles before
-its address was taken. A read taken two or more ``clk_lite`` cycles after
-the write that sets CONTROL.clear returns counts from after the clear.
+counts as a delta run. A read returns the counters and STATUS[1:0], and in
+the ECO configurations STATUS[10:8] and STRIPE_BYTES, as they were at most
+two ``clk_lite`` cycles before its address was taken. A read taken two or
+more ``clk_lite`` cycles after the write that sets CONTROL.clear returns
+counts from after the clear.
 
 IRQ_STATUS[0] is set when a ``tlast`` beat is sent on ``m_axis``, and
-IRQ_STATUS[1] when a malformed input beat is taken. Either bit is set,
+IRQ_STATUS[1] when a malformed input beat is taken. In the ECO
+configurations IRQ_STATUS[2] is set when a stripe's length is lost, and the
+event is the transfer of that stripe's ``tlast`` beat. Each bit is set,
 whether or not it is enabled, at the first ``clk_lite`` edge that comes two
 or more ``clk`` edges after the edge of its event, that is two or three
 ``clk`` cycles later. A bit is cleared by writing 1 to it, and writing 0
 leaves it. ``irq`` comes from a flop and equals the OR of IRQ_STATUS AND
 IRQ_ENABLE one ``clk_lite`` cycle earlier.
+
+Stripe length queue
+===================
+
+The ECO configurations keep the byte length of each stripe sent on
+``m_axis`` in a queue of four entries, which software reads at 0x2C. A
+length stays in the queue until software removes it, so it can be read at
+any time after the stripe-done interrupt, while the next stripes are sent.
+
+A stripe's length is the sum of ``m_axis_tuser`` over every beat of the
+stripe that is transferred, the ``tlast`` beat included, modulo
+2\ :sup:`32`. Counting starts after the previous stripe's ``tlast`` beat,
+or after ``rst_n``. An empty stripe, whose single ``tlast`` beat has byte
+count 0, has length 0. The length is pushed at the ``clk`` edge at which
+STRIPES_DONE counts the stripe, the first ``clk`` edge after the one that
+transfers the ``tlast`` beat.
+
+A read of STRIPE_BYTES returns the oldest length held, or 0 when the queue
+is empty, and has no side effect. A write to STRIPE_BYTES with
+``s_axil_wstrb[0]`` = 1 removes the oldest length and answers OKAY,
+whatever its data. A write with ``s_axil_wstrb[0]`` = 0 changes nothing,
+as for every register. STATUS[10:8] gives the number of lengths held,
+0 to 4.
+
+The removal takes effect at the first ``clk`` edge after the handshake edge
+of the removing write. A read whose address is taken two or more
+``clk_lite`` edges after that handshake edge returns the next length and
+the count after the removal. A read issued once BVALID of the removing
+write is seen cannot be taken earlier, so software that waits for each
+response always reads the next length.
+
+When a stripe ends while four lengths are held and no removal takes effect
+at its push edge, its length is lost. The four oldest lengths are kept, the
+new one is dropped and IRQ_STATUS[2] is set. ``irq`` is the OR of
+IRQ_STATUS AND IRQ_ENABLE over all three bits, as for bits 0 and 1.
 
 Requests that meet
 ==================
@@ -383,8 +443,9 @@ Requests that meet
    * - A W1C write of an IRQ_STATUS bit and a new event of that bit in the
        same ``clk_lite`` cycle
      - The bit stays set.
-   * - Two events (stripe done and protocol error) in one cycle
-     - Both bits are set.
+   * - Two or more events (stripe done, protocol error, length lost) in
+       one cycle
+     - Each of their bits is set.
    * - A read and a write of the same register taken at the same
        ``clk_lite`` edge
      - The read returns the value before the write. This holds for every
@@ -416,6 +477,48 @@ Requests that meet
    * - A stream beat taken at the edge at which ``rst_n`` is first sampled
        low
      - Discarded by the reset.
+   * - A removal that takes effect at the ``clk`` edge at which a length is
+       pushed (ECO configurations)
+     - Both take effect. With four lengths held the new length is kept,
+       four stay held and IRQ_STATUS[2] is not set. With none held the
+       removal finds the queue empty and does nothing, and the new length
+       is held.
+   * - A read of STRIPE_BYTES or STATUS after a removing write (ECO
+       configurations)
+     - A read taken at the write's handshake edge or at the next
+       ``clk_lite`` edge returns the removed length and the count before the
+       removal. A read taken two or more ``clk_lite`` edges after the
+       handshake edge returns the next length and the count after it.
+   * - A stripe that ends while four lengths are held, with no removal at
+       its push edge (ECO configurations)
+     - Its length is dropped, the four oldest are kept and IRQ_STATUS[2] is
+       set.
+   * - A write of CONTROL.clear in mid-stripe (ECO configurations)
+     - Only the seven counters are cleared. The queue, its count and the
+       length of the stripe in progress are kept, so that length is pushed
+       whole. STRIPES_DONE and BYTES_OUT count from 0 after the clear, so
+       BYTES_OUT can then read less than that length.
+   * - ``rst_n`` in mid-stripe or during a removing write (ECO
+       configurations)
+     - The queue, its count and the running length are cleared and stay
+       empty while the reset is held, so a removing write in that time
+       removes nothing. The stripe cut by the reset is never pushed, and the
+       first stripe after the reset is counted from its first beat.
+   * - ``s_axil_aresetn`` in mid-stripe or during a register transfer (ECO
+       configurations)
+     - The queue, its count and the running length are kept, and the stripe
+       in progress is pushed whole. IRQ_ENABLE[2] and IRQ_STATUS[2] reset to
+       0, and a lost length sampled while the register domain is in reset
+       is not recorded. STRIPE_BYTES and STATUS[10:8] read 0 from the
+       snapshots in reset and reload in the first cycle after it. A register
+       transfer in progress is dropped, as in the base configurations.
+   * - A removing write taken at the edge at which ``s_axil_aresetn`` is
+       first sampled low (ECO configurations)
+     - The write gets no response, but its length is removed, as a counter
+       clear that such a write carries reaches the counters.
+   * - A removing write while no length is held (ECO configurations)
+     - Nothing changes, and the write answers OKAY. A length pushed later is
+       held.
 
 Resets at the ports
 ===================
@@ -449,9 +552,12 @@ the first at which the reset pin is sampled low.
      - Unchanged.
      - 0 from edge 2
    * - Registers as read
-     - Counters 0, STATUS[1] = 1, others kept
+     - Counters 0, STATUS[1] = 1, others kept. In the ECO configurations the
+       queue is emptied, so STRIPE_BYTES and STATUS[10:8] read 0.
      - CONTROL, IRQ_ENABLE and IRQ_STATUS at reset values. The snapshots
-       reload from the counters in the first cycle after the reset.
+       reload from the counters in the first cycle after the reset. In the
+       ECO configurations the queue keeps its lengths, and STRIPE_BYTES and
+       STATUS[10:8] read 0 until the snapshots reload.
 
 After ``rst_n`` the values and bytes of the interrupted stripe are lost. The
 source starts a new stripe, and the receiver discards the partial stripe.

@@ -201,7 +201,8 @@ registers every ``clk_lite`` cycle. Transfers between the two clocks are
 ordinary synchronous paths timed at one ``clk`` period. Events from ``clk`` are held
 for two ``clk`` cycles, so exactly one ``clk_lite`` edge samples each. The
 counter clear is a ``clk_lite`` level held for one ``clk_lite`` cycle, which
-is two ``clk`` cycles.
+is two ``clk`` cycles. In the ECO configurations the csr also holds the
+stripe length queue (see Stripe length queue (ECO configurations)).
 
 **resets.** Each reset is registered once at its pin and clears only its
 own domain (see Resets).
@@ -910,6 +911,264 @@ pin buffer (run record *Four-lane derivative*). With the flow of release
 figures are listed beside those of the two grades in the README, and the
 run record *Hold, area and power recovery for release 1.3* gives the hold
 buffers and the margins by class.
+
+Stripe length queue (ECO configurations)
+========================================
+
+Release 1.4 adds the stripe length queue as the block's first functional
+ECO. It is built in three ECO configurations, each made on the released
+routed database of its base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - ECO configuration
+     - Base
+     - Build folder, sign-off configuration
+   * - ``rle_slice-eco1``
+     - ``rle_slice``
+     - ``build/rle_slice-eco1``, ``signoff/rle_slice-eco1.toml``
+   * - ``rle_slice-900-eco1``
+     - ``rle_slice-900``
+     - ``build/rle_slice-900-eco1``, ``signoff/rle_slice-900-eco1.toml``
+   * - ``rle_slice-x4-eco1``
+     - ``rle_slice-x4``
+     - ``build/rle_slice-x4-eco1``, ``signoff/rle_slice-x4-eco1.toml``
+
+The base configurations are unchanged, and their RTL and layout scripts
+stay as released so that ``make`` rebuilds their databases. ``make``
+selects an ECO configuration with ``ECO=eco1`` beside ``GRADE`` and
+``LANES``. The RTL change is a patch of the register block
+(``eco/eco1_rtl.patch``) and the bench change a patch of the testbench
+(``eco/eco1_bench.patch``). The build applies both to copies in the
+configuration's build folder, after the lanes patch at four lanes. The
+registers, their timing and their resets are specified in the rle_slice
+interface document, section Stripe length queue.
+
+Reason
+------
+
+BYTES_OUT is a running total, and a read returns it as it was up to two
+``clk_lite`` cycles earlier. Software reads it after the stripe-done
+interrupt, and by then the next stripe's bytes can already be going out
+and counted. There was therefore no race-free way to read the length of one
+stripe. The queue takes each stripe's length at the edge at which
+STRIPES_DONE counts the stripe and holds it until software removes it. Four
+entries cover a burst of short stripes, such as one-beat short repeats a
+few ``clk`` cycles apart, while an interrupt handler runs (design review,
+E1-2).
+
+Register block
+--------------
+
+The queue is part of ``rle_csr``. Its storage on ``clk`` sits beside the
+statistics counters, and its snapshots on ``clk_lite`` beside theirs.
+
+.. list-table:: Storage of the stripe length queue
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Storage
+     - Clock
+     - Bits
+     - Cleared by
+   * - Running length
+     - ``clk``
+     - 32
+     - ``rst_n``, and restarts from 0 at the end of each stripe
+   * - Upper 26 bits of the running length plus one
+     - ``clk``
+     - 26
+     - ``rst_n``, and restarts from 1 at the end of each stripe
+   * - Entries
+     - ``clk``
+     - 4 x 32
+     - none, the count marks them empty
+   * - Head pointer and count
+     - ``clk``
+     - 2 and 3
+     - ``rst_n``
+   * - Removal edge detection
+     - ``clk``
+     - 1
+     - ``rst_n``
+   * - Lost-length event and its hold
+     - ``clk``
+     - 2
+     - ``rst_n``
+   * - Removal request
+     - ``clk_lite``
+     - 1
+     - ``s_axil_aresetn``
+   * - Snapshots of the oldest entry and of the count
+     - ``clk_lite``
+     - 32 and 3
+     - ``s_axil_aresetn``
+   * - IRQ_ENABLE[2] and IRQ_STATUS[2]
+     - ``clk_lite``
+     - 2
+     - ``s_axil_aresetn``
+
+The running length adds the registered byte count of every transferred
+beat, the same count that BYTES_OUT adds. Only its low six bits take the
+add. The upper 26 bits take its carry by selecting their own value plus
+one, which is kept in a register of its own and incremented with each
+carry, so that no long carry chain follows the byte count or the length.
+At the edge at which STRIPES_DONE counts a
+stripe, the running length with that beat's count is written into the entry
+after the newest (head pointer plus count, modulo 4), and the running
+length restarts from 0. CONTROL.clear does not reach the running length or
+the queue.
+
+A removing write sets the removal request for one ``clk_lite`` cycle, from
+its handshake edge. On ``clk`` one flop delays the request, and the request
+high with the delayed copy low gives a removal for one ``clk`` cycle, which
+advances the head pointer at the first ``clk`` edge after the handshake
+edge. A removal with no length held changes nothing. The count changes by
+the push less the removal, so a push and a removal at one edge leave it as
+it was, and a push into a full queue is taken whenever a removal happens at
+the same edge. A push into a full queue without a removal raises the
+lost-length event, which is held for two ``clk`` cycles as the stripe-done
+and protocol-error events are, so that exactly one ``clk_lite`` edge samples
+it into IRQ_STATUS[2].
+
+On ``clk_lite`` the snapshots take the oldest entry (0 when the queue is
+empty) and the count every cycle, as the counters' snapshots do. The read
+data gain a leg for STRIPE_BYTES and STATUS[10:8], the address decode
+answers OKAY up to 0x2C, and IRQ_ENABLE, IRQ_STATUS and ``irq`` gain bit 2.
+
+The paths between the two clocks are synchronous paths timed at one
+``clk`` period (1.25 ns, 1.111 ns in the 900 MHz grade), as those of the
+counters, and carry no timing exception. They are the removal request from
+``clk_lite`` to the head pointer, count and entries, and the oldest entry,
+count and lost-length hold from ``clk`` to ``clk_lite``.
+
+ECO flow
+--------
+
+``make`` builds the base configuration under its own name, as released, and
+the ECO starts from the base's routed database after its repair, before
+fill. The steps are these.
+
+1. **Reference.** The patched RTL is synthesized in full. This netlist is
+   the reference for the patch, and sign-off proves the final netlist equal
+   to it.
+2. **Netlist patch.** Registers keep their names through synthesis and
+   layout, while gates and nets do not. The patch script compares each
+   register's next state, with the enable of its clock gate folded in,
+   between the reference and the netlist of the routed base. Both netlists
+   are simulated over random cycles in which each register output, input
+   port and macro output has the same values in both. The cycles come in
+   segments in which a leaf is 1 with probability 1/2, 1/4, 3/4, 1/8, 7/8,
+   1/16 and 15/16, because two syntheses of one RTL can differ where it
+   leaves a value open, and only rare input patterns show that.
+3. **Cones.** A register that is new, whose next state differs, or whose
+   reference logic reads a new register gets its fan-in cone from the
+   reference. The last condition catches a change that an enable which is
+   seldom on hides in random cycles. Inside a copied cone, a net whose
+   values match those of a base net, other than a constant, reuses that
+   net. A new register that the reference puts behind a clock gate that the
+   base lacks is built without the gate, its enable folded into its next
+   state, so the clock tree gains no gate. A register whose clock would
+   change stops the patch.
+4. **Patch and placement.** New flops become the scan flops of the same
+   drive and threshold voltage. A start net that gains new loads and lies
+   on a path with less than 400 ps of setup slack drives them through a
+   buffer beside its driver, so that its own paths keep their delay. The
+   slack is estimated from placement before the patch and reads about
+   100 ps above the extracted one. The cells that then drive nothing are
+   removed. Only the cones that the patch cut off are followed, and
+   registers, macros and clock cells stay. New cells start at the mean
+   place of the placed cells on their nets and are legalized with every
+   start cell locked.
+5. **Clocks.** New ``clk_lite`` flops hang on the snapshots' leaves, up to
+   the tree's cluster size of 24 sinks. New ``clk`` flops belong on the
+   counters' leaves, but these hold 24 sinks each, so the ``clk`` flops get
+   new leaf buffers of up to 24 sinks on a branch buffer of their own. The
+   branch buffer, of the tree's smaller leaf buffer type, hangs beside the
+   counters' parent buffer of the earliest arrival, on the same net. Each
+   net of the existing tree thus gains at most one small buffer input, and
+   the new leaves are as deep in the tree as the counters' leaves.
+6. **Scan.** The new flops are spread over the 16 chains so that the chains
+   stay balanced within one flop. Runs of new flops on one leaf, in order of
+   place, are inserted whole ahead of a chain flop at the link where they
+   add the least wire, and never after a chain's last flop. A chain that
+   gains an odd count gets an inverter after its run, so it keeps the
+   polarity from ``scan_in`` to ``scan_out`` that it had. The chain list is
+   rewritten by walking each chain from its scan input.
+7. **Repair.** The changed nets are routed incrementally and extracted.
+   Slew and load limits are repaired first, for the new nets of many
+   loads. Setup and hold are then repaired on the extracted wires wherever
+   they fail, and not only on new paths, because new sinks slow the clock
+   at the old sinks of their leaves. Start cells and every clock net and
+   clock cell are held. The margins are those of the base's repair after
+   routing, without power recovery. The changed nets are then routed
+   again.
+8. **Finish.** Fill, the final database and the GDS are made as for the
+   base.
+
+Sign-off
+--------
+
+Each ECO configuration has its own sign-off configuration, with the locked
+limits of its base under the new name. Its synthesis netlist is the
+reference above, and its bench is the patched bench, which adds the run
+``lengths`` and checks every stripe length in the other runs. The cell check
+also covers the patched database before repair.
+
+The sign-off configuration's ``[frozen]`` table starts from the base's final
+DEF and keeps the outline, pins, pin order, ports, placement and clock tree
+(``outline``, ``pins``, ``pin_order``, ``ports``, ``placement``,
+``clock_tree``). Its exceptions are the start cells that the patch removes
+and the new flops and clock buffers, which add cells and sinks to the tree.
+The patch step writes them to a file, which must equal the exceptions file
+committed beside the sign-off configuration (``make check-except``).
+
+The plan below is the ECO's own target. The patch step gives the new flops,
+the cells copied from the reference and the start cells that the patch
+removes, the same on every rebuild of a base. The clock, scan and isolating
+buffers follow from the rules above, and repair after the patch is allowed up
+to about 300 cells. The sign-off configurations hold the targets as goals on
+the frozen check's figures ``cells_added``, ``cells_removed`` and
+``cells_moved``.
+
+.. list-table:: Planned figures of the ECO configurations
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``rle_slice-eco1``
+     - ``rle_slice-900-eco1``
+     - ``rle_slice-x4-eco1``
+   * - New flops, every one a scan flop
+     - 232
+     - 232
+     - 232
+   * - Logic cells copied from the reference
+     - 860
+     - 884
+     - 921
+   * - Clock buffers (one branch and its leaves)
+     - 10
+     - 10
+     - 9
+   * - Inverters in new scan links, isolating buffers
+     - 8, 7
+     - 8, 7
+     - 8, 7
+   * - Target ``cells_added`` (at most)
+     - 1,500
+     - 1,500
+     - 1,500
+   * - Target ``cells_removed`` (at most)
+     - 114
+     - 141
+     - 171
+   * - Target ``cells_moved`` (at most)
+     - 0
+     - 0
+     - 0
 
 Resets
 ======
