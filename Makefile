@@ -229,9 +229,9 @@ signoff-early: $(BUILD)/3_place.def
 
 # the whole sign-off on the final layout, then the project's own checks and margin report on it
 # An ECO configuration checks the cells of its patched database where the base checks its
-# placement, and its frozen exceptions.
+# placement, its frozen exceptions, and that its abstract is the base's.
 OWN_CHECKS_BASE = check-cells-place
-OWN_CHECKS_ECO = $(BUILD)/check_cells.patch.log check-except
+OWN_CHECKS_ECO = $(BUILD)/check_cells.patch.log check-except check-abstract check-abstract-test
 OWN_CHECKS = check-cells $(OWN_CHECKS_$(if $(ECO),ECO,BASE)) $(BUILD)/check_cells.final.log check-floorplan check-keepout \
 	scan-shift xcheck clock-report views check-views path-classes \
 	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test check-views-test \

@@ -9,7 +9,7 @@ ECO_LIBERTY = $(filter-out %SEQ%,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_n
 ECO_ENV = BASE_RESULTS_DIR=$(BASE_BUILD) ECO_PATCH=$(BUILD)/eco/patch.txt ECO_PREFIX=$(ECO_PREFIX)
 
 $(BASE_BUILD)/5_2_eco.odb $(BASE_BUILD)/netlists/5_2_eco.v $(BASE_BUILD)/scan_chains.txt $(BASE_BUILD)/6_final.def \
-		$(BASE_BUILD)/2_floorplan.txt: FORCE
+		$(BASE_BUILD)/2_floorplan.txt $(BASE_BUILD)/views/$(TOP).lef: FORCE
 	@$(MAKE) --no-print-directory $@ ECO=
 
 # the netlist patch, from the changed RTL's synthesis against the routed base
@@ -41,6 +41,27 @@ $(BUILD)/check_except.log: $(BUILD)/5_1_patch.odb signoff/$(NAME).except.toml
 
 check-except: $(BUILD)/check_except.log
 
+# The ECO's abstract must be the base's: same outline, pins and obstructions.
+# $(call ABSTRACT_COMPARE,ECO abstract,base abstract)
+define ABSTRACT_COMPARE
+cmp -s $(1) $(2) || { diff $(1) $(2) | head -n 6; echo "check-abstract: FAIL: $(1) differs from $(2)"; exit 1; }
+endef
+
+$(BUILD)/check_abstract.log: $(VIEWS)/$(TOP).lef $(BASE_BUILD)/views/$(TOP).lef
+	@$(call ABSTRACT_COMPARE,$(VIEWS)/$(TOP).lef,$(BASE_BUILD)/views/$(TOP).lef)
+	@echo "check-abstract: PASS ($(VIEWS)/$(TOP).lef equals the base's)" | tee $@
+
+check-abstract: $(BUILD)/check_abstract.log
+
+# The comparison must fail on a copy of the abstract with one pin moved by one grid step.
+check-abstract-test: $(VIEWS)/$(TOP).lef
+	@mkdir -p $(TESTS)
+	awk '!done && /RECT/ { $$2 = sprintf("%.3f", $$2 + 0.001); done = 1 } { print }' $< > $(TESTS)/abstract_moved.lef
+	@if ( $(call ABSTRACT_COMPARE,$(TESTS)/abstract_moved.lef,$<) ) > $(TESTS)/abstract_moved.log 2>&1; then \
+		echo "check-abstract-test: FAIL: the comparison passed a moved pin"; exit 1; fi
+	@grep -q -F 'check-abstract: FAIL' $(TESTS)/abstract_moved.log || { cat $(TESTS)/abstract_moved.log; exit 1; }
+	@echo "check-abstract-test: PASS (the comparison rejects an abstract with a moved pin as expected)"
+
 # approved cells in the patched database
 $(BUILD)/netlists/5_1_patch.v: $(BUILD)/5_1_patch.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -51,6 +72,6 @@ $(BUILD)/check_cells.patch.log: $(BUILD)/netlists/5_1_patch.v $(CELLS)/approved.
 		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 endif
 
-.PHONY: check-except
+.PHONY: check-except check-abstract check-abstract-test
 
 .PHONY: eco

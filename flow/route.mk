@@ -65,7 +65,6 @@ $(BUILD)/5_2_eco.odb $(BUILD)/5_2_eco.spef &: $(BUILD)/5_route.odb $(BUILD)/stam
 	$(call ROUTE_RUN,flow/eco.tcl,5_2_eco,$(REPAIR_ENV))
 	@grep -E '^eco:' $(LAYOUT_LOGS)/5_2_eco.log
 endif
--include flow/function_eco.mk
 
 # fill, final database, netlist and parasitics
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_2_eco.odb \
@@ -258,3 +257,6 @@ check-views-test: scripts/check_views.py flow/settings.tcl $(sort $(wildcard tes
 	@echo "check-views-test: PASS (the check rejects the bad views, the layout without pin labels and missing or cut sign-off timing as expected)"
 
 .PHONY: check-views check-views-test
+
+# the ECO configurations' own stages and checks
+-include flow/function_eco.mk
