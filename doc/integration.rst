@@ -332,6 +332,33 @@ footprint as for the grades. The pins keep their sides and spread along
 each edge: 262 ``s_axis_`` pins on the west edge, 265 ``m_axis_`` pins on the
 east edge below y = 84.0 um, and 136 on the south edge.
 
+Stripe length queue configurations
+----------------------------------
+
+Release 1.4 delivers each configuration with the stripe length queue, made
+by an ECO on its release 1.3 database: ``rle_slice-eco1``,
+``rle_slice-900-eco1`` and ``rle_slice-x4-eco1``. ``make views ECO=eco1``
+(with ``GRADE=900`` or ``LANES=4``) builds their views into
+``build/rle_slice-eco1/views`` and its siblings, under the same cell and
+file names as the bases', and ``make signoff ECO=eco1`` signs off the same
+database. The chip takes one of the six.
+
+Only the register map changes: STRIPE_BYTES at 0x2C, which holds the byte
+lengths of the last four stripes sent, the count of lengths held in
+STATUS[10:8], and the length-lost interrupt in bit 2 of IRQ_ENABLE and
+IRQ_STATUS (rle_slice interface, section Stripe length queue). An access at
+0x2C answers OKAY where the bases answer SLVERR, and 0x30 and above still
+answer SLVERR. Software that reads a stripe's length reads STRIPE_BYTES,
+then removes the entry by a write to it, once for each stripe-done event.
+
+The ports, pins, pin order, outline and abstract are those of the base.
+Every sign-off run of an ECO configuration checks the outline, pins, pin
+order and ports unchanged from the base's released layout, and the ECO's
+abstract is compared byte for byte with the base's (``make
+check-abstract``). The timing models, netlist, parasitics and GDS are the
+ECO'd block's own. The scan chains stay 16, each 13 to 15 flops longer, and
+their order is the ECO's ``rle_slice_scan_chains.txt``.
+
 Supply pins
 -----------
 
