@@ -799,7 +799,8 @@ if {$eco_step eq "patch"} {
 
 # repair on the extracted wires
 # Start cells keep their size and place, and so does every cell on a clock net. Slew and load
-# limits come first, for the new nets of many loads. Setup and hold are repaired wherever
+# limits come first, for the new nets of many loads, with 10% in hand, since sign-off read a
+# new scan link 3% over the slew limit where the layout read it under. Setup and hold are repaired wherever
 # they fail, since the new sinks slow the old sinks of their leaves too. Hold goes first as
 # well as last, so that setup repair can size the hold buffers that land on start paths.
 set base_cells {}
@@ -834,7 +835,7 @@ foreach object $held {
 set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
 global_route -start_incremental
 set hold_repair_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_args {*}$repair_args
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_args
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_args {*}$repair_args
