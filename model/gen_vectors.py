@@ -590,12 +590,48 @@ def build(case):
             stripe_end = index == len(chunks) - 1
             out_words.append(int.from_bytes(chunk, "little") | (len(chunk) << 256) | (int(stripe_end) << 262))
 
+        if sum(len(chunk) for chunk in chunks) != model.stripe_length(values, signed):
+            raise RuntimeError(f"{case.name}: stripe at beat {first_beat} has output words of another length")
+
         stream_offset += len(stream)
         totals[4] += len(values)
         totals[5] += len(stream)
         totals[6] += 1
 
     return in_words, out_words, run_words, totals
+
+
+def read_hex(path):
+    with open(path) as handle:
+        words = [int(line, 16) for line in handle.read().split()]
+    assert words[0] == len(words) - 1, f"{path}: word count"
+    return words[1:]
+
+
+def stripes_of(in_words):
+    """(values, signed) of every stripe of a case's input words."""
+    stripes = []
+    values = []
+    for word in in_words:
+        lanes = (word >> 256) & 7
+        values += [(word >> (64 * lane)) & model.MASK64 for lane in range(lanes)]
+        if (word >> 259) & 1:
+            stripes.append((values, bool((word >> 260) & 1)))
+            values = []
+    return stripes
+
+
+def stripe_lengths(out_words):
+    """Length of every stripe of a case's output words: the sum of the byte counts
+    up to and including its stripe end, as the testbench takes it."""
+    lengths = []
+    total = 0
+    for word in out_words:
+        total += (word >> 256) & 0x3F
+        if (word >> 262) & 1:
+            lengths.append(total)
+            total = 0
+    return lengths
 
 
 def main():

@@ -363,6 +363,12 @@ def encode_stripe(values, signed):
     return bytes(out), runs
 
 
+def stripe_length(values, signed):
+    """Length of one stripe in bytes as the stripe length queue holds it: the sum
+    of the stripe's encoded bytes modulo 2^32, 0 for an empty stripe."""
+    return len(encode_stripe(values, signed)[0]) & 0xFFFFFFFF
+
+
 # decoder
 
 class BitReader:

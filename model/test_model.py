@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
+import glob
+import os
 import random
 import sys
 import unittest
 
+import gen_vectors
 import rle_model as model
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # examples of the ORC specification, Run Length Encoding version 2 (unsigned)
 SHORT_REPEAT_EXAMPLE = ([10000] * 5, "0a2710")
@@ -39,6 +44,27 @@ def random_stripe(rng, signed):
     return values[:count]
 
 
+def case_length_errors(directory):
+    """Stripes whose length from NAME.out.hex, as the testbench takes it, differs
+    from the model's length of the stripe in NAME.in.hex."""
+    errors = []
+    names = sorted(glob.glob(os.path.join(directory, "*.in.hex")))
+    if not names:
+        errors.append(f"no case in {directory}")
+    for path in names:
+        base = path[:-len(".in.hex")]
+        stripes = gen_vectors.stripes_of(gen_vectors.read_hex(path))
+        lengths = gen_vectors.stripe_lengths(gen_vectors.read_hex(base + ".out.hex"))
+        expected = [model.stripe_length(values, signed) for values, signed in stripes]
+        if len(lengths) != len(expected):
+            errors.append(f"{base}: {len(lengths)} stripe ends, {len(expected)} stripes")
+            continue
+        for index, (got, want) in enumerate(zip(lengths, expected)):
+            if got != want:
+                errors.append(f"{base} stripe {index}: {got} bytes in the output words, model {want}")
+    return errors
+
+
 class ModelTest(unittest.TestCase):
     def test_specification_examples_decode(self):
         for values, text in (SHORT_REPEAT_EXAMPLE, DIRECT_EXAMPLE, PATCHED_BASE_EXAMPLE, DELTA_EXAMPLE):
@@ -71,6 +97,14 @@ class ModelTest(unittest.TestCase):
         top = 1 << 63
         runs = model.encode_stripe([0, top, top + 1, top + 3], False)[1]
         self.assertEqual([r.encoding for r in runs], [model.DIRECT])
+
+    def test_stripe_length(self):
+        self.assertEqual(model.stripe_length([], True), 0)
+        self.assertEqual(model.stripe_length(SHORT_REPEAT_EXAMPLE[0], False), 3)
+        self.assertEqual(model.stripe_length(PATCHED_BASE_EXAMPLE[0], False), 28)
+
+    def test_stripe_lengths_of_vectors(self):
+        self.assertEqual(case_length_errors(CASES), [])
 
     def test_library(self):
         try:
