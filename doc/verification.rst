@@ -233,6 +233,57 @@ At commit 666ea9b, with the bench in the working tree, it printed::
 The argument is reasoned from the RTL and is not a proof. The assertion
 sees only the segments that the bench's stripes produce.
 
+Stripe length queue
+===================
+
+The ECO configurations run a copy of the bench with ``eco/eco1_bench.patch``
+applied, which ``make rtl ECO=eco1`` writes into the configuration's build
+folder. The patched bench keeps every run of the released bench and changes
+a run only where the register map changed. It models the queue: each
+stripe's length, the sum of the byte counts of its beats in the case's
+``out.hex``, is pushed one ``clk`` edge after the stripe's ``tlast``
+transfer, a removal takes effect one edge after the removing write's
+handshake, and a push into a full queue without a removal sets the lost bit.
+Every read of STRIPE_BYTES and STATUS[10:8] in every run is compared with
+the model under the read-age rule, and after every stripe a drain process
+reads the oldest length and removes it. At the end of each run the queue
+must be empty and IRQ_STATUS[2] must match the losses. The released ``csr``
+run now expects OKAY at 0x2C, SLVERR at 0x30 and 0x34, and three bits of
+IRQ_ENABLE.
+
+The twelfth run, ``lengths``, covers the review's cases (rle_slice design
+review, section Stripe length queue): the responses at 0x2C to 0x34, a read
+of the empty queue, a removing write to the empty queue and one with
+``s_axil_wstrb[0]`` = 0, an empty stripe after a non-empty one with
+STRIPES_DONE in step, six stripes back to back with the four oldest read in
+order, IRQ_STATUS[2] and ``irq``, reads at the removal's handshake edge and
+one and two ``clk_lite`` edges later, a removal at every ``clk`` edge from
+three before to five after a push with four, three and no lengths held, the
+W1C race of bit 2, CONTROL.clear in mid-stripe, ``rst_n`` alone in
+mid-stripe with a removing write while it is low, and ``s_axil_aresetn``
+alone in mid-stripe with a removal at its first edge.
+
+Before the record runs, with the bench and RTL that were then committed at
+c1658fb, the sign-off's bench check passed on all three ECO configurations
+in 30 to 31 s, with the throughput and latency of the bases (window 522,
+21,133 cycles, latency 277; four lanes 266, 10,893 and 149). Coverage was
+99.23% of lines and 98.38% of branches, with nothing in ``rle_csr``
+uncovered. The default mutant draw caught 29 of 30 mutants and 20 of 20
+control mutants. The one survivor is the packer's ``lead[0]``, listed
+above, and the only mutant in the new logic was caught. Two more draws
+(seeds 2 and 3) caught every mutant in the new logic and left seven
+survivors elsewhere, which are listed below and were not chased.
+
+The patched bench was run on 24 copies of the patched register block, each
+with one fault in the new logic, outside the repository, and failed on
+every one. Among them were a length one too high, the carry of the lower
+six bits lost, the lost bit never set or set with three held, a push lost
+when a removal meets it, SLVERR at 0x2C, OKAY at 0x30, the queue kept
+through ``rst_n`` or cleared by ``s_axil_aresetn``, a removal one edge
+late, and ``irq`` blind to bit 2. For example, with the length one too high
+it printed ``STRIPE_BYTES read at clk edge 5413 gives 11918, expected 11917
+(oldest length held: case workload stripe 0)``.
+
 Own checks
 ==========
 
@@ -286,6 +337,12 @@ Each of these is seen to fail on a committed or generated bad input by its
        serves, and the sign-off's per-instance power summed by group,
        component and threshold voltage, equal to its totals within
        0.01 mW (run record *Hold buffers and power of release 1.2*).
+   * - ECO exceptions and abstract
+     - ``check-except``, ``check-abstract`` (test ``check-abstract-test``)
+     - In an ECO configuration, the frozen exceptions that the patch step
+       writes equal the committed file, the cells of the patched database
+       before repair are approved (``check_cells.patch.log``), and the
+       abstract equals the base's byte for byte.
    * - Packer segment size, four lanes
      - assertion in the derivative's bench (test ``packer-check-test``)
      - No segment of more than 32 bytes enters the packer (section
@@ -293,6 +350,24 @@ Each of these is seen to fail on a committed or generated bad input by its
 
 Known weaknesses
 ================
+
+* In the ECO configurations the wrap of a stripe length at 2\ :sup:`32`
+  is not simulated, since it needs a stripe of 4 GiB. The read checker of
+  the patched bench accepts any of the four ``clk`` edges that the read-age
+  rule allows, and the exact removal timing is checked in the ``lengths``
+  run alone. The first read after ``s_axil_aresetn`` may return the
+  snapshot's reset value or the reloaded one, and the bench accepts both.
+  The removing write during ``rst_n`` and a length lost during
+  ``s_axil_aresetn`` are placed at one edge each, and ``irq`` for bit 2 is
+  checked after it settles, not at its exact cycle.
+* The patched bench's sign-off check takes 30 to 31 s of its 40 s, and 34 s
+  under load.
+* Extra mutant draws (seeds 2 and 3) on the ECO configuration left seven
+  survivors outside the new logic: the output funnel's busy, the run
+  control's ``beat_q``, the patch builder's ``distance_q``, the packer's
+  ``core_busy``, a counter adder bit, the selector's ``rec_shift`` and the
+  run splitter's ``short_position``. They are not in the default draw and
+  were not chased.
 
 * The model is compared with the library in unsigned mode only up to
   2\ :sup:`24`, because the library writes unsigned streams only for string
