@@ -663,8 +663,6 @@ if {$eco_step eq "patch"} {
         foreach flop $run {
           [$flop findITerm SI] connect $shift_net
           set shift_net [[$flop findITerm QN] getNet]
-          set neighbour [expr {$inst ne "" ? $inst : [lindex $members [expr {$position - [llength $run] - 1}]]}]
-          [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
         }
         if {$odd} {
           set name "${prefix}scan_inverter_$chain"
@@ -684,6 +682,38 @@ if {$eco_step eq "patch"} {
         set run {}
       }
     }
+  }
+
+  # scan enable
+  # Each new flop takes the scan_en net of the nearest start flop whose net still has room
+  # under the fanout limit, so that the tree keeps its limit and its polarity.
+  set enable_nets {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_status [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && ![dict exists $enable_nets [$net getName]]} {
+      set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+      dict set enable_nets [$net getName] [list $net $loads [center $inst]]
+    }
+  }
+  foreach flop $new_flops {
+    set inst [lindex $flop 0]
+    set best ""
+    dict for {name entry} $enable_nets {
+      lassign $entry net loads place
+      if {$loads < $max_fanout && ($best eq "" || [distance $place [center $inst]] < $best_distance)} {
+        set best $name
+        set best_distance [distance $place [center $inst]]
+      }
+    }
+    if {$best eq ""} {
+      error "function eco: no scan_en net has room for [$inst getName]"
+    }
+    lassign [dict get $enable_nets $best] net loads place
+    [$inst findITerm SE] connect $net
+    dict set enable_nets $best [list $net [expr {$loads + 1}] $place]
   }
 
   # the chain list, by walking each chain from its scan input
