@@ -35,6 +35,42 @@ rle_slice-900,synth_cells,49683
 rle_slice-900,timed_endpoints,47570
 rle_slice-900,window_cycles_over_plan,-22
 rle_slice-900,wire_length_um,408922
+rle_slice-900-eco1,bench_cycles,21133
+rle_slice-900-eco1,bench_lanes,2
+rle_slice-900-eco1,bench_latency_cycles,277
+rle_slice-900-eco1,bench_window_cycles,522
+rle_slice-900-eco1,cell_area_um2,8795.11
+rle_slice-900-eco1,core_area_um2,23338.1
+rle_slice-900-eco1,die_area_um2,24021.5
+rle_slice-900-eco1,excepted_endpoints,0
+rle_slice-900-eco1,exceptions,2
+rle_slice-900-eco1,hold_slack_ns,0.013875
+rle_slice-900-eco1,latency_over_cap,-3
+rle_slice-900-eco1,period_ns,1.111
+rle_slice-900-eco1,power_mw,62.1666
+rle_slice-900-eco1,setup_slack_ns,0.027986
+rle_slice-900-eco1,synth_cells,50274
+rle_slice-900-eco1,timed_endpoints,48498
+rle_slice-900-eco1,window_cycles_over_plan,-22
+rle_slice-900-eco1,wire_length_um,431481
+rle_slice-eco1,bench_cycles,21133
+rle_slice-eco1,bench_lanes,2
+rle_slice-eco1,bench_latency_cycles,277
+rle_slice-eco1,bench_window_cycles,522
+rle_slice-eco1,cell_area_um2,8853.25
+rle_slice-eco1,core_area_um2,23338.1
+rle_slice-eco1,die_area_um2,24021.5
+rle_slice-eco1,excepted_endpoints,0
+rle_slice-eco1,exceptions,2
+rle_slice-eco1,hold_slack_ns,0.01439
+rle_slice-eco1,latency_over_cap,-3
+rle_slice-eco1,period_ns,1.25
+rle_slice-eco1,power_mw,57.4517
+rle_slice-eco1,setup_slack_ns,0.060807
+rle_slice-eco1,synth_cells,50434
+rle_slice-eco1,timed_endpoints,48498
+rle_slice-eco1,window_cycles_over_plan,-22
+rle_slice-eco1,wire_length_um,421052
 rle_slice-x4,bench_cycles,10893
 rle_slice-x4,bench_lanes,4
 rle_slice-x4,bench_latency_cycles,149
@@ -53,3 +89,21 @@ rle_slice-x4,synth_cells,56421
 rle_slice-x4,timed_endpoints,52358
 rle_slice-x4,window_cycles_over_plan,-22
 rle_slice-x4,wire_length_um,454141
+rle_slice-x4-eco1,bench_cycles,10893
+rle_slice-x4-eco1,bench_lanes,4
+rle_slice-x4-eco1,bench_latency_cycles,149
+rle_slice-x4-eco1,bench_window_cycles,266
+rle_slice-x4-eco1,cell_area_um2,9945.94
+rle_slice-x4-eco1,core_area_um2,25574.1
+rle_slice-x4-eco1,die_area_um2,26289.2
+rle_slice-x4-eco1,excepted_endpoints,0
+rle_slice-x4-eco1,exceptions,2
+rle_slice-x4-eco1,hold_slack_ns,0.01433
+rle_slice-x4-eco1,latency_over_cap,-3
+rle_slice-x4-eco1,period_ns,1.25
+rle_slice-x4-eco1,power_mw,59.5686
+rle_slice-x4-eco1,setup_slack_ns,0.047984
+rle_slice-x4-eco1,synth_cells,57054
+rle_slice-x4-eco1,timed_endpoints,53286
+rle_slice-x4-eco1,window_cycles_over_plan,-22
+rle_slice-x4-eco1,wire_length_um,470696
