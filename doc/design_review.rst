@@ -349,7 +349,8 @@ against the requirements of the change and the released interface. Each
 finding was shown with a failing case, and the plan was changed as stated.
 No requirement was eased. The last column names the testbench run or
 check that covers each case in the sign-off of the three ECO
-configurations. No sign-off run of these configurations is recorded yet.
+configurations. Each of them passed in the record runs (eb089de) and the
+release runs (1861377).
 
 .. list-table::
    :header-rows: 1

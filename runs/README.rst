@@ -368,6 +368,83 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 62,153
      - 9,774.7
+   * - race
+     - 4d77b10
+     - 2
+     - sign-off of both grades side by side, PASS, own checks PASS
+     - +73.6, +35.3
+     - 0
+     - +14.2, +13.8
+     - 0
+     - 0
+     - 54,795, 55,098
+     - 8,684.9, 8,631.1
+   * - record-1.4
+     - eb089de
+     - 2
+     - ECO, sign-off with record, PASS
+     - +60.8
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 55,988
+     - 8,853.3
+   * - record-1.4-900
+     - eb089de
+     - 2
+     - ECO, sign-off with record, PASS
+     - +28.0
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 56,233
+     - 8,795.1
+   * - record-1.4-x4
+     - eb089de
+     - 4
+     - ECO, sign-off with record, PASS
+     - +48.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 63,406
+     - 9,945.9
+   * - release-1.4
+     - 1861377
+     - 2
+     - ECO, sign-off with release bars, PASS
+     - +60.8
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 55,988
+     - 8,853.3
+   * - release-1.4-900
+     - 1861377
+     - 2
+     - ECO, sign-off with release bars, PASS
+     - +28.0
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 56,233
+     - 8,795.1
+   * - release-1.4-x4
+     - 1861377
+     - 4
+     - ECO, sign-off with release bars, PASS
+     - +48.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 63,406
+     - 9,945.9
 
 Records
 -------
@@ -404,3 +481,7 @@ Records
 * *Hold, area and power recovery for release 1.3* (``recovery_1_3.rst``):
   trials a to d on both grades and the derivative, the record runs and
   the release runs.
+* *Stripe length queue ECO for release 1.4* (``eco1_1_4.rst``): the own
+  checks side by side and the base rebuilds, what failed on the way to the
+  ECO, the setup trials, and the record and release runs of the three ECO
+  configurations.
