@@ -4,7 +4,9 @@ TOP = rle_slice
 # build and the default, or 900 MHz. LANES = 4 picks the four-lane derivative, at 800 MHz.
 # Each configuration has its own sign-off configuration, design file and build folder under
 # its name. ECO = eco1 picks the first functional ECO, the stripe length queue, on the released
-# database of the configuration that GRADE and LANES pick.
+# database of the configuration that GRADE and LANES pick. ECO = eco2 adds spare cells to eco1's
+# database as a base-layer revision, and ECO = eco3 is the metal-only change on eco2's, the
+# queue-not-empty interrupt. Each ECO starts from the final database of the one before.
 GRADE ?= 800
 LANES ?= 2
 GRADES = 800 900
@@ -19,7 +21,7 @@ ifeq ($(BASE_NAME),)
 $(error no configuration with GRADE $(GRADE) and LANES $(LANES): LANES is 2, or 4 at GRADE 800)
 endif
 ECO ?=
-ECOS = eco1
+ECOS = eco1 eco2 eco3
 ifneq ($(ECO),)
 ifeq ($(filter $(ECO),$(ECOS)),)
 $(error ECO must be one of $(ECOS), or empty, not $(ECO))
@@ -30,6 +32,11 @@ NAME = $(BASE_NAME)$(if $(ECO),-$(ECO))
 BUILD_ROOT = build
 BUILD ?= $(BUILD_ROOT)/$(NAME)
 BASE_BUILD = $(BUILD_ROOT)/$(BASE_NAME)
+START_ECO_eco2 = eco1
+START_ECO_eco3 = eco2
+START_ECO = $(START_ECO_$(ECO))
+START_NAME = $(BASE_NAME)$(if $(START_ECO),-$(START_ECO))
+START_BUILD = $(BUILD_ROOT)/$(START_NAME)
 CELLS = $(BUILD_ROOT)/cells
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
 SIGNOFF_CONFIG = signoff/$(NAME).toml
@@ -59,8 +66,12 @@ RTL_SOURCES = rtl/rle_pkg.sv $(filter-out rtl/rle_pkg.sv,$(sort $(wildcard rtl/*
 # and runs a patched copy of the bench.
 RTL_COPY = $(BUILD)/rtl
 RTL_PATCH = variants/x4/lanes.patch
-ECO_RTL_PATCH = eco/$(ECO)_rtl.patch
-ECO_BENCH_PATCH = eco/$(ECO)_bench.patch
+# eco2 changes no function, so it reads eco1's patches
+ECO_PATCHES_eco1 = eco1
+ECO_PATCHES_eco2 = eco1
+ECO_PATCHES_eco3 = eco1 eco3
+ECO_RTL_PATCHES = $(foreach eco,$(ECO_PATCHES_$(ECO)),eco/$(eco)_rtl.patch)
+ECO_BENCH_PATCHES = $(foreach eco,$(ECO_PATCHES_$(ECO)),eco/$(eco)_bench.patch)
 RTL_COPIED = $(if $(ECO),yes,$(filter 4,$(LANES)))
 RTL_FILES = $(if $(RTL_COPIED),$(patsubst rtl/%,$(RTL_COPY)/%,$(RTL_SOURCES)),$(RTL_SOURCES))
 BENCH_FILES = $(if $(ECO),$(BUILD)/tb/rle_slice_tb.sv)
@@ -119,15 +130,21 @@ $(RTL_COPY)/$(TOP).sv: rtl/$(TOP).sv $(RTL_PATCH)
 		{ echo "rtl: FAIL: the patched top does not default to LANES = $(LANES)"; rm -f $@; exit 1; }
 endif
 
-# the ECO's patches of the register block and the bench
-ifneq ($(ECO),)
-$(RTL_COPY)/rle_csr.sv: rtl/rle_csr.sv $(ECO_RTL_PATCH)
-	@mkdir -p $(@D)
-	patch --quiet --output=- rtl/rle_csr.sv $(ECO_RTL_PATCH) > $@.tmp && mv $@.tmp $@
+# the ECO's patches of the register block and the bench, in order
+# $(call APPLY_PATCHES,source,patches)
+define APPLY_PATCHES
+@mkdir -p $(@D)
+cp $(1) $@.tmp
+for file in $(2); do patch --quiet --output=- $@.tmp $$file > $@.next && mv $@.next $@.tmp || exit 1; done
+mv $@.tmp $@
+endef
 
-$(BUILD)/tb/rle_slice_tb.sv: tb/rle_slice_tb.sv $(ECO_BENCH_PATCH)
-	@mkdir -p $(@D)
-	patch --quiet --output=- tb/rle_slice_tb.sv $(ECO_BENCH_PATCH) > $@.tmp && mv $@.tmp $@
+ifneq ($(ECO),)
+$(RTL_COPY)/rle_csr.sv: rtl/rle_csr.sv $(ECO_RTL_PATCHES)
+	$(call APPLY_PATCHES,rtl/rle_csr.sv,$(ECO_RTL_PATCHES))
+
+$(BUILD)/tb/rle_slice_tb.sv: tb/rle_slice_tb.sv $(ECO_BENCH_PATCHES)
+	$(call APPLY_PATCHES,tb/rle_slice_tb.sv,$(ECO_BENCH_PATCHES))
 endif
 
 rtl: $(RTL_FILES) $(BENCH_FILES)

@@ -14,7 +14,11 @@ Release 1.3 has three configurations: ``rle_slice`` at 800 MHz,
 Release 1.4 adds an ECO configuration of each, ``rle_slice-eco1``,
 ``rle_slice-900-eco1`` and ``rle_slice-x4-eco1``, which differs from its
 base only in the stripe length queue (see Stripe length queue). The base
-configurations are unchanged. All six have the same ports.
+configurations are unchanged. Release 1.5 adds two more configurations of the
+800 MHz grade: ``rle_slice-eco2`` is ``rle_slice-eco1`` with spare cells in
+its base layers and the same function, and ``rle_slice-eco3`` is
+``rle_slice-eco2`` with the queue-not-empty interrupt (see Queue-not-empty
+interrupt), made in metal only. All eight have the same ports.
 
 Ports
 =====
@@ -287,8 +291,9 @@ writes proceed independently of each other. A new write or read is not
 taken while its response is still waiting.
 
 Offsets 0x00 to 0x28 are mapped and answer OKAY (2'b00) in the base
-configurations, and offsets 0x00 to 0x2C in the ECO configurations. Any
-other offset answers SLVERR (2'b10). Such a write is ignored and such a
+configurations, offsets 0x00 to 0x2C in the ECO configurations and offsets
+0x00 to 0x30 in ``rle_slice-eco3``. Any other offset answers SLVERR
+(2'b10). Such a write is ignored and such a
 read returns 0. A write to a read-only register is ignored and answers
 OKAY. The one exception is STRIPE_BYTES, where a write removes a length
 (see Stripe length queue). A byte lane
@@ -362,9 +367,16 @@ Register map
      - [31:0] oldest stripe length held, in bytes, or 0 when none is held.
        A write with ``s_axil_wstrb[0]`` = 1 removes it, whatever its data.
        ECO configurations only.
+   * - 0x30
+     - QUEUE_IRQ
+     - RW, bit 1 RO
+     - [0] enable of the queue-not-empty interrupt (reset 0, by
+       ``s_axil_aresetn``). [1] level: 1 while STATUS[10:8] is nonzero,
+       read-only. ``rle_slice-eco3`` only.
 
 In the base configurations 0x2C answers SLVERR, STATUS[10:8] and bit 2 of
-IRQ_ENABLE and IRQ_STATUS read 0, and a write of bit 2 is ignored.
+IRQ_ENABLE and IRQ_STATUS read 0, and a write of bit 2 is ignored. In every
+configuration but ``rle_slice-eco3``, 0x30 answers SLVERR.
 
 Enable is sampled at the ``clk`` edge before the one that takes a stripe's
 first beat, and signed at the edge that takes it. The sampled mode holds for
@@ -391,7 +403,8 @@ whether or not it is enabled, at the first ``clk_lite`` edge that comes two
 or more ``clk`` edges after the edge of its event, that is two or three
 ``clk`` cycles later. A bit is cleared by writing 1 to it, and writing 0
 leaves it. ``irq`` comes from a flop and equals the OR of IRQ_STATUS AND
-IRQ_ENABLE one ``clk_lite`` cycle earlier.
+IRQ_ENABLE one ``clk_lite`` cycle earlier. In ``rle_slice-eco3`` the OR also
+takes QUEUE_IRQ[1] AND QUEUE_IRQ[0] of that cycle.
 
 Stripe length queue
 ===================
@@ -427,6 +440,39 @@ When a stripe ends while four lengths are held and no removal takes effect
 at its push edge, its length is lost. The four oldest lengths are kept, the
 new one is dropped and IRQ_STATUS[2] is set. ``irq`` is the OR of
 IRQ_STATUS AND IRQ_ENABLE over all three bits, as for bits 0 and 1.
+
+Queue-not-empty interrupt
+=========================
+
+``rle_slice-eco3`` adds a level source of ``irq``, so that a handler that
+drains the stripe length queue need not poll STATUS: QUEUE_IRQ[1], the
+level, is 1 while the count snapshot in STATUS[10:8] is nonzero, and with
+QUEUE_IRQ[0], the enable, set to 1, ``irq`` stays high while any length is
+held. The level reads the same snapshot as STATUS, so a read of QUEUE_IRQ
+and a read of STATUS taken at the same ``clk_lite`` edge agree.
+
+QUEUE_IRQ[0] is written from ``s_axil_wdata[0]`` by a write with
+``s_axil_wstrb[0]`` = 1, and is reset to 0 by ``s_axil_aresetn``.
+QUEUE_IRQ[1] ignores writes. The other bits read 0 and ignore writes.
+IRQ_STATUS and IRQ_ENABLE keep their meaning and their three bits: a
+driver of the released interface that writes IRQ_ENABLE with all ones
+leaves QUEUE_IRQ[0] at 0, and its ``irq`` follows IRQ_STATUS[2:0] alone.
+
+The edges, counted as ``clk_lite`` edges from the edge named:
+
+* A push at ``clk`` edge *P* (see Stripe length queue) into an empty queue
+  sets the level at the first ``clk_lite`` edge after *P*, and ``irq``
+  rises at the second, that is three or four ``clk`` edges after *P*.
+* A removing write whose handshake is at ``clk_lite`` edge *W* and which
+  removes the last length held clears the level at edge *W* + 1, and
+  ``irq`` falls at edge *W* + 2, unless an enabled IRQ_STATUS bit holds it.
+* A write of QUEUE_IRQ[0] whose handshake is at edge *W* takes effect at
+  *W*, and ``irq`` follows at *W* + 1.
+* ``rst_n`` alone empties the queue at the second ``clk`` edge that samples
+  it low, the level falls at the first ``clk_lite`` edge after that, and
+  ``irq`` falls at the next ``clk_lite`` edge, ``clk`` edge 5 or 6 of the
+  reset, unless an enabled IRQ_STATUS bit holds it. This differs from the
+  other configurations, in which ``rst_n`` leaves ``irq`` unchanged.
 
 Requests that meet
 ==================
@@ -519,6 +565,35 @@ Requests that meet
    * - A removing write while no length is held (ECO configurations)
      - Nothing changes, and the write answers OKAY. A length pushed later is
        held.
+   * - A push and a removal that take effect at the same ``clk`` edge, with
+       the level enabled (``rle_slice-eco3``)
+     - With one to four lengths held the count is unchanged, so the level
+       and ``irq`` stay high. With none held the removal does nothing, and
+       the push sets the level as any push into an empty queue does.
+   * - IRQ_ENABLE written with all ones while lengths are held and
+       QUEUE_IRQ[0] is 0 (``rle_slice-eco3``)
+     - Only IRQ_ENABLE[2:0] is written. QUEUE_IRQ[0] stays 0, and ``irq``
+       follows IRQ_STATUS[2:0] AND IRQ_ENABLE[2:0] alone, as in the other
+       ECO configurations.
+   * - The removing write of the last length, with the level enabled and
+       no enabled IRQ_STATUS bit set (``rle_slice-eco3``)
+     - ``irq`` falls at the second ``clk_lite`` edge after the write's
+       handshake edge. A read of QUEUE_IRQ taken at the handshake edge or
+       the next one returns the level 1.
+   * - ``rst_n`` alone with lengths held and the level enabled
+       (``rle_slice-eco3``)
+     - The queue is emptied, the level falls and ``irq`` falls at ``clk``
+       edge 5 or 6 of the reset, unless an enabled IRQ_STATUS bit holds it.
+       QUEUE_IRQ[0] stays 1, so the first length pushed after the reset
+       raises ``irq`` again.
+   * - ``s_axil_aresetn`` alone with lengths held and the level enabled
+       (``rle_slice-eco3``)
+     - QUEUE_IRQ[0] resets to 0 and ``irq`` is 0 from ``clk_lite`` edge 2,
+       as for the other sources. The queue keeps its lengths, and the level
+       reads 1 again once the snapshots reload after the reset.
+   * - A write or read of 0x30 (``rle_slice-eco3``), or of 0x34 and above
+     - 0x30 answers OKAY. 0x34 and above answer SLVERR; such a write is
+       ignored and such a read returns 0.
 
 Resets at the ports
 ===================
@@ -549,7 +624,9 @@ the first at which the reset pin is sampled low.
      - 0 from edge 1. A pending response is dropped, and a transfer taken
        at edge 1 gets none.
    * - ``irq``
-     - Unchanged.
+     - Unchanged. In ``rle_slice-eco3`` with QUEUE_IRQ[0] = 1 and a length
+       held, the level falls and ``irq`` falls at edge 5 or 6, unless an
+       enabled IRQ_STATUS bit holds it.
      - 0 from edge 2
    * - Registers as read
      - Counters 0, STATUS[1] = 1, others kept. In the ECO configurations the

@@ -1125,11 +1125,14 @@ and the new flops and clock buffers, which add cells and sinks to the tree.
 The patch step writes them to a file, which must equal the exceptions file
 committed beside the sign-off configuration (``make check-except``).
 
-The plan below is the ECO's own target. The patch step gives the new flops,
-the cells copied from the reference and the start cells that the patch
-removes, the same on every rebuild of a base. The clock, scan and isolating
-buffers follow from the rules above, and repair after the patch is allowed up
-to about 300 cells. The sign-off configurations hold the targets as goals on
+The table below holds the ECO's own targets. Its counts of new flops,
+copied cells, clock, scan and isolating buffers and removed start cells
+are not a plan made ahead of the work: they were read from the first run of
+the patch step and written down after it, and the removal targets equal
+those measured counts exactly. Only the limit of 1,500 added cells, which
+allows about 300 cells of repair after the patch, and the target of no
+moved cell were set before that run. The patch step gives the same counts
+on every rebuild of a base. The sign-off configurations hold the targets as goals on
 the frozen check's figures ``cells_added``, ``cells_removed`` and
 ``cells_moved``.
 
@@ -1169,6 +1172,152 @@ the frozen check's figures ``cells_added``, ``cells_removed`` and
      - 0
      - 0
      - 0
+
+Spare cells and the metal-only ECO (release 1.5)
+================================================
+
+The chip carries eight slices of the 800 MHz grade, so the base layers of
+``rle_slice-eco1`` go to fabrication. A change found after that can be
+made in metal only if the base layers already hold unused cells. Release
+1.5 therefore adds spare cells to ``rle_slice-eco1`` as a base-layer
+revision, ``rle_slice-eco2``, with eco1's function, and makes its first
+metal-only change on them, ``rle_slice-eco3``, which adds the
+queue-not-empty interrupt (rle_slice interface document, section
+Queue-not-empty interrupt). ``make`` selects them with ``ECO=eco2`` and
+``ECO=eco3``, and builds each start as released: ``rle_slice``, then
+``rle_slice-eco1``, then ``rle_slice-eco2``, each in its own folder. The
+900 MHz grade and the four-lane derivative stay as in release 1.4. The
+scripts find every object by query, so they can serve those two unchanged.
+
+Spare clusters
+--------------
+
+A cluster holds 15 cells of the approved list, all RVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``SDFHx1``
+     - 1
+     - D from the cluster's TIELO, clock, SI and SE as below
+   * - ``INVx1``, ``BUFx2``, ``NOR2x1``
+     - 2 each
+     - the cluster's TIELO
+   * - ``NAND2x1``
+     - 2
+     - the cluster's TIEHI
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``
+     - 1 each
+     - the cluster's TIELO, except the AOI22x1 from its TIEHI
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - none
+
+Every spare input is tied through its own cluster's tie cells, never to a
+rail, so a metal change cuts one tie connection and joins the logic, and
+every output is open. The names are ``spare_<cluster>_<cell>``, for
+example ``spare_07_nand2_1``. They are kept from here on, because the
+frozen checks match cells by instance name.
+
+Placement
+---------
+
+Spares go in free sites in place of fill, outside the keep-out, the macros
+and their halos, and no start cell is moved or removed. The reach of a
+cluster is the Manhattan distance from a standard-cell site to the nearest
+cell of the cluster, and the largest reach over every site of the core
+must be at most 25 um. Clusters therefore also go into the lane channels
+between the window memories and between the lane pairs. Around the
+register block and near the AXI4-Lite pins on the south edge the pitch is
+halved, since a change there takes two or three clusters.
+
+Spare flops
+-----------
+
+Each spare flop is clocked and scanned from the start, so that a metal
+change leaves the clock tree and the chains as they are. A ``clk_lite``
+spare goes only in clusters beside the register block's ``clk_lite``
+leaves, at least eight in all, and every other spare flop is on ``clk``.
+Each is stitched into a chain only between two flops of its own clock, and
+takes its clock from their leaf where that leaf has room under the tree's
+cluster size of 24 sinks. The chains stay balanced within one flop. A
+chain that gains an odd count gets one inverter in a new link, so it keeps
+its polarity from ``scan_in`` to ``scan_out``. Scan enable comes from the
+nearest ``scan_en`` net with room under the fanout limit of 32.
+
+A link from a ``clk`` flop to a ``clk_lite`` flop has 48 ps of hold
+uncertainty in shift against about 40 ps of clock-to-output at FF, and
+links across leaves need hold buffers (design review, E2-1). Keeping each
+spare flop between flops of its own clock and leaf keeps these buffers few,
+and hold is repaired at FF in both modes under the planned ceiling.
+
+Setup recovery
+--------------
+
+Release 1.4 missed its setup aim at 800 MHz, +63.6 ps at SS, by 2.8 ps,
+limited by start cells that the ECO held unsized. ``rle_slice-eco2`` may
+size start cells in place: a new master must fit in the cell's own sites
+and the free sites beside it at the same origin, so no neighbour moves,
+and no cell of the clock tree is sized. The frozen check reports the count
+as ``cells_resized``.
+
+Metal-only change
+-----------------
+
+``rle_slice-eco3`` starts from the final database of ``rle_slice-eco2``,
+fill included. The patch is computed from the synthesis of the RTL with
+both patches (eco1, then eco3), as for eco1, and each copied gate is then
+mapped onto the spare cell types and given a spare of the nearest cluster.
+The ECO cuts tie connections and joins spare inputs and outputs to the
+logic in metal and vias. It adds, removes, moves and resizes no cell, and
+fill stays. Timing is repaired only with spare buffers and routing. Only
+the nets whose connections change are routed, and every other net keeps its
+wires.
+
+Planned figures
+---------------
+
+These figures were set before the first run of either ECO, from the
+estimates of the architecture plan, and are the ECOs' own targets. The
+sign-off configurations hold the targets as goals of the frozen check.
+
+.. list-table:: Planned figures of release 1.5
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Plan
+   * - ``rle_slice-eco2``: clusters
+     - 40 to 50
+   * - ``rle_slice-eco2``: spare cells
+     - 15 a cluster, 600 to 750
+   * - ``rle_slice-eco2``: ``clk_lite`` spare flops
+     - at least 8
+   * - ``rle_slice-eco2``: hold buffers on the spare flops' links (ceiling)
+     - 2 a spare flop, at most 100
+   * - ``rle_slice-eco2``: inverters in new scan links
+     - at most 16, one a chain
+   * - ``rle_slice-eco2``: target ``cells_added`` (at most)
+     - 870
+   * - ``rle_slice-eco2``: targets ``cells_removed``, ``cells_moved``
+     - 0, 0
+   * - ``rle_slice-eco3``: spare gates used (at most)
+     - 36, the 12 gates of three clusters
+   * - ``rle_slice-eco3``: spare flops used
+     - 1
+   * - ``rle_slice-eco3``: target ``nets_rerouted`` (at most)
+     - 120
+   * - ``rle_slice-eco3``: targets ``cells_added``, ``cells_removed``,
+       ``cells_moved``, ``cells_resized``
+     - 0 each
+
+The count of rerouted nets allows for one output net and up to two input
+nets a gate, the data inputs of the changed registers, and the tie nets of
+the clusters used.
 
 Resets
 ======

@@ -1,0 +1,45 @@
+# Speed grade 800 MHz with the queue-not-empty interrupt, a metal-only change on the spare
+# cells of rle_slice-eco2.
+name = "rle_slice-eco3"
+include = ["signoff/rle_slice-eco3.limits.toml", "signoff/rle_slice.common.toml"]
+design = "design-eco3.json"
+
+[files]
+synth = "build/rle_slice-eco3/1_synth.v"
+def = "build/rle_slice-eco3/6_final.def"
+gds = "build/rle_slice-eco3/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rle_slice.func.sdc"]
+vars = { CLK_PERIOD_PS = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rle_slice.shift.sdc"]
+
+[frozen]
+start = "build/rle_slice-eco2/6_final.def"
+keep = ["base_layers", "outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
+reason = "the queue-not-empty interrupt is wired from spare cells in metal and vias only"
+
+# the ECO's own targets, as the specification plans them
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120
