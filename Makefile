@@ -254,8 +254,9 @@ OWN_CHECKS = check-cells $(OWN_CHECKS_$(if $(ECO),ECO,BASE)) $(BUILD)/check_cell
 	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test check-views-test \
 	path-classes-test hold-buffers power-breakdown measure-test $(BUILD)/check_cells.eco.log
 
-# An ECO configuration's frozen check compares it with the base's final layout.
-signoff: $(RTL_FILES) $(BENCH_FILES) $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(if $(ECO),$(BASE_BUILD)/6_final.def)
+# An ECO configuration's frozen check compares it with the final layout of its start.
+signoff: $(RTL_FILES) $(BENCH_FILES) $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds \
+		$(if $(ECO),$(START_BUILD)/6_final.def $(START_BUILD)/1_synth.v)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(NAME) || failed=" signoff"; \
 	for target in $(OWN_CHECKS); do \

@@ -1,27 +1,35 @@
-# functional ECO on the base configuration's routed database
-# The base is built by make as released, under its own name, and the ECO starts from its
-# repaired routed database.
+# ECOs on released databases
+# The base and each earlier ECO are built by make as released, each under its own name, and
+# an ECO starts from the database of the one before it.
 ifneq ($(ECO),)
 ECO_PREFIX = $(ECO)_
 ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 ECO_LIBERTY = $(filter-out %SEQ%,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*)))
-ECO_ENV = BASE_RESULTS_DIR=$(BASE_BUILD) ECO_PATCH=$(BUILD)/eco/patch.txt ECO_PREFIX=$(ECO_PREFIX)
+ECO_ENV = BASE_RESULTS_DIR=$(START_BUILD) ECO_PATCH=$(BUILD)/eco/patch.txt ECO_PREFIX=$(ECO_PREFIX)
 
-$(BASE_BUILD)/5_2_eco.odb $(BASE_BUILD)/netlists/5_2_eco.v $(BASE_BUILD)/scan_chains.txt $(BASE_BUILD)/6_final.def \
-		$(BASE_BUILD)/2_floorplan.txt $(BASE_BUILD)/views/$(TOP).lef: FORCE
+$(BASE_BUILD)/2_floorplan.txt $(BASE_BUILD)/views/$(TOP).lef: FORCE
 	@$(MAKE) --no-print-directory $@ ECO=
 
+START_TARGETS = $(addprefix $(START_BUILD)/,5_2_eco.odb netlists/5_2_eco.v scan_chains.txt 1_synth.v \
+	6_final.odb 6_final.def 6_final.v 6_final.spef)
+$(START_TARGETS): FORCE
+	@$(MAKE) --no-print-directory $@ ECO=$(START_ECO)
+endif
+
+# the functional ECO's own stages
+ifeq ($(ECO),eco1)
+
 # the netlist patch, from the changed RTL's synthesis against the routed base
-$(BUILD)/eco/patch.txt: $(BUILD)/1_synth.v $(BASE_BUILD)/netlists/5_2_eco.v flow/eco_patch.py
+$(BUILD)/eco/patch.txt: $(BUILD)/1_synth.v $(START_BUILD)/netlists/5_2_eco.v flow/eco_patch.py
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
-	python3 flow/eco_patch.py --reference $(BUILD)/1_synth.v --base $(BASE_BUILD)/netlists/5_2_eco.v \
+	python3 flow/eco_patch.py --reference $(BUILD)/1_synth.v --base $(START_BUILD)/netlists/5_2_eco.v \
 		--lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX) --out $@.tmp > $(LAYOUT_LOGS)/eco_patch.log 2>&1; \
 		status=$$?; grep '^eco patch' $(LAYOUT_LOGS)/eco_patch.log | cut -c 1-300; test $$status -eq 0 && mv $@.tmp $@
 
 # new cells placed, clocked, stitched and routed, then setup and hold repaired on extracted wires
-$(BUILD)/5_1_patch.odb $(BUILD)/5_1_patch.spef $(BUILD)/scan_chains.txt &: $(BUILD)/eco/patch.txt $(BASE_BUILD)/5_2_eco.odb \
-		$(BASE_BUILD)/scan_chains.txt $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/function_eco.tcl
+$(BUILD)/5_1_patch.odb $(BUILD)/5_1_patch.spef $(BUILD)/scan_chains.txt &: $(BUILD)/eco/patch.txt $(START_BUILD)/5_2_eco.odb \
+		$(START_BUILD)/scan_chains.txt $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) flow/function_eco.tcl
 	$(call ROUTE_RUN,flow/function_eco.tcl,5_1_patch,ECO_STEP=patch $(ECO_ENV))
 	@grep -E '^function eco:' $(LAYOUT_LOGS)/5_1_patch.log
 
@@ -40,6 +48,9 @@ $(BUILD)/check_except.log: $(BUILD)/5_1_patch.odb signoff/$(NAME).except.toml
 	@echo "check-except: PASS ($$(grep -c "^  '" signoff/$(NAME).except.toml) exceptions as committed)" | tee $@
 
 check-except: $(BUILD)/check_except.log
+endif
+
+ifneq ($(ECO),)
 
 # The ECO's abstract must be the base's: same outline, pins and obstructions.
 # $(call ABSTRACT_COMPARE,ECO abstract,base abstract)
@@ -75,3 +86,7 @@ endif
 .PHONY: check-except check-abstract check-abstract-test
 
 .PHONY: eco
+
+# the spare cells and the metal-only change
+-include flow/spare_eco.mk
+-include flow/metal_eco.mk
