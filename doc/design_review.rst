@@ -424,3 +424,89 @@ release runs (1861377).
        wherever they fail, not only on new paths.
      - ``signoff run`` hold at FF in both modes, and the margin report by
        class of path (``make path-classes``)
+
+Spare cells and the metal-only ECO
+==================================
+
+The plan of the spare cells and the metal-only ECO (rle_slice
+specification, section Spare cells and the metal-only ECO (release 1.5))
+was checked against the requirements of the change, the released interface
+and the common sign-off configuration. Each finding was shown with a
+failing case, and the plan was changed as stated. The last column names the
+check or run that covers each case in the sign-off of ``rle_slice-eco2``
+and ``rle_slice-eco3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2-1
+     - A ``clk_lite`` spare flop stitched at its nearest link lands between
+       two ``clk`` counter flops. The new ``clk`` to ``clk_lite`` link has
+       48 ps of hold uncertainty in shift against about 40 ps of
+       clock-to-output at FF, about -13 ps, and -20 ps with OCV. Spare flops
+       on other leaves than their neighbours cross leaves at every link
+       (1,098 hold buffers in eco1 when flops went in one by one, 55 in
+       runs). The plan allowed no added cell but spares.
+     - high
+     - Spare flops are stitched only between flops of their own clock and
+       clocked from their neighbours' leaf where it has room. Hold is
+       repaired at FF in both modes, with hold buffers under a planned
+       ceiling.
+     - ``signoff run`` hold at FF in shift on ``rle_slice-eco2``, the
+       margin report by class (scan links), and the hold buffer count
+       against the ceiling
+   * - E2-2
+     - With the enable at IRQ_ENABLE[3], eco3 reads ``s_axil_wdata[3]``,
+       which the common sign-off file lists as an unread input, so the
+       structure check fails on a listed name that matches nothing. The
+       port also has no input buffer, since it had no load, so a direct
+       connection fails the port buffer rule of the electrical check.
+     - medium
+     - The enable moves to bit 0 of a new register at 0x30 (E2-3), which
+       takes ``s_axil_wdata[0]``, already read and buffered. No unread
+       input changes.
+     - Structure and electrical checks of ``signoff run`` on
+       ``rle_slice-eco3``
+   * - E2-3
+     - The released interface says that bits without a field are ignored
+       on write, and the released bench writes IRQ_ENABLE = 0xFFFFFFFF.
+       Such a driver on eco3 with the enable at IRQ_ENABLE[3] enables the
+       level, never drains the queue, and ``irq`` never falls. A driver
+       that loops while IRQ_STATUS is nonzero never leaves the loop.
+     - medium
+     - The level and its enable go into QUEUE_IRQ at 0x30, which answers
+       SLVERR in release 1.4, so no released driver writes it. IRQ_STATUS
+       and IRQ_ENABLE are unchanged, and SLVERR starts at 0x34.
+     - Patched bench: IRQ_ENABLE written with all ones while lengths are
+       held and QUEUE_IRQ is 0, with ``irq`` following bits 0 to 2 alone,
+       and the 0x30 and 0x34 responses
+   * - E2-4
+     - With the level enabled and two lengths held, ``rst_n`` alone clears
+       the queue, the count snapshot loads 0 and ``irq`` falls at ``clk``
+       edge 5 or 6, against the released reset table, in which ``rst_n``
+       leaves ``irq`` unchanged.
+     - medium
+     - The reset table of the interface states for ``rle_slice-eco3`` that
+       ``rst_n`` clears the level and when ``irq`` falls.
+     - Patched bench: ``rst_n`` alone with lengths held and the level
+       enabled, ``irq`` checked at the stated edge
+   * - E2-5
+     - A grid of 25 um pitch anchored at 12.5 um drops its points inside
+       the window memories and leaves the lowest lane channel about 41 um
+       from a cluster. A spare 25 um away costs about 70 ps at SS, more than
+       the +60.8 ps of the register block's worst ``clk`` path.
+     - low
+     - The largest distance from a site to a cluster is measured and held
+       to 25 um, with clusters in the lane channels, and the pitch is
+       halved around the register block and the AXI4-Lite pins. The
+       specification states the cost of a spare at SS and which paths
+       cannot take one.
+     - The spare reach check (``make check-spare-reach``) on
+       ``rle_slice-eco2`` with its bad-input test, and the placement of
+       the eco3 gates in its run record
