@@ -293,8 +293,8 @@ TEST_TARGETS = model-check signoff-ci check-cells check-cells-test $(LAYOUT_TEST
 # the 900 MHz grade through placement, with its proof, cell checks and early sign-off
 TEST_TARGETS_900 = check-cells place check-floorplan check-cells-place equiv-place signoff-early
 # the derivative's function checks and the test of its bench's packer check, and its flow
-# through placement as for the 900 MHz grade; then the function checks of the three ECO
-# configurations
+# through placement as for the 900 MHz grade; then the function checks of the three
+# configurations of the stripe length queue and of the queue-not-empty interrupt
 TEST_TARGETS_X4 = signoff-ci packer-check-test xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
 
 test:
@@ -315,6 +315,8 @@ test:
 		echo "== signoff-ci, ECO=eco1 $$configuration"; \
 		$(MAKE) --no-print-directory signoff-ci ECO=eco1 $$configuration || failed="$$failed signoff-ci(eco1 $$configuration)"; \
 	done; \
+	echo "== signoff-ci, ECO=eco3"; \
+	$(MAKE) --no-print-directory signoff-ci ECO=eco3 || failed="$$failed signoff-ci(eco3)"; \
 	if [ -n "$$failed" ]; then echo "test: FAIL:$$failed"; exit 1; fi; \
 	echo "test: PASS"
 
