@@ -1228,9 +1228,11 @@ Placement
 
 Spares go in free sites in place of fill, outside the keep-out, the macros
 and their halos, and no start cell is moved or removed. The reach of a
-cluster is the Manhattan distance from a standard-cell site to the nearest
-cell of the cluster, and the largest reach over every site of the core
-must be at most 25 um. Clusters therefore also go into the lane channels
+cluster is the Manhattan distance from a standard-cell site to the centre
+of the cluster's farthest cell, so that every cell of the cluster lies
+within it. The largest distance from a site to its nearest cluster, over
+every site outside the keep-out and the macros with their halos, must be at
+most 25 um (``make check-spare-reach``). Clusters therefore also go into the lane channels
 between the window memories and between the lane pairs. Around the
 register block and near the AXI4-Lite pins on the south edge the pitch is
 halved, since a change there takes two or three clusters.

@@ -90,3 +90,4 @@ endif
 # the spare cells and the metal-only change
 -include flow/spare_eco.mk
 -include flow/metal_eco.mk
+-include flow/spare_reach.mk
