@@ -8,7 +8,7 @@ ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22012
 ECO_LIBERTY = $(filter-out %SEQ%,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*)))
 ECO_ENV = BASE_RESULTS_DIR=$(START_BUILD) ECO_PATCH=$(BUILD)/eco/patch.txt ECO_PREFIX=$(ECO_PREFIX)
 
-$(BASE_BUILD)/2_floorplan.txt $(BASE_BUILD)/views/$(TOP).lef: FORCE
+$(BASE_BUILD)/2_floorplan.txt $(BASE_BUILD)/views/$(TOP).lef $(if $(START_ECO),$(BASE_BUILD)/6_final.odb): FORCE
 	@$(MAKE) --no-print-directory $@ ECO=
 
 START_TARGETS = $(addprefix $(START_BUILD)/,5_2_eco.odb netlists/5_2_eco.v scan_chains.txt 1_synth.v \
@@ -91,3 +91,28 @@ endif
 -include flow/spare_eco.mk
 -include flow/metal_eco.mk
 -include flow/spare_reach.mk
+
+# cost at SS of a spare gate put into a clk path, and the clk endpoints that cannot take one
+ifneq ($(filter eco2 eco3,$(ECO)),)
+$(BUILD)/reports/spare_cost.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) \
+		scripts/spare_cost.tcl
+	@mkdir -p $(@D) $(LAYOUT_LOGS)
+	$(LAYOUT_ENV) SPARE_COST_REPORT=$@.tmp $(PNR) scripts/spare_cost.tcl > $(LAYOUT_LOGS)/spare_cost.log 2>&1 || \
+		{ tail -n 5 $(LAYOUT_LOGS)/spare_cost.log; exit 1; }
+	@mv $@.tmp $@
+	@head -n 2 $@
+
+spare-cost: $(BUILD)/reports/spare_cost.rpt
+
+# The measurement must fail on the base's database, which holds no spare.
+spare-cost-test: $(BASE_BUILD)/6_final.odb scripts/spare_cost.tcl
+	@mkdir -p $(TESTS)
+	@if $(LAYOUT_ENV) RESULTS_DIR=$(BASE_BUILD) SPARE_COST_REPORT=$(TESTS)/spare_cost_start.rpt $(PNR) scripts/spare_cost.tcl \
+		> $(TESTS)/spare_cost_start.log 2>&1; then \
+		echo "spare-cost-test: FAIL: the measurement ran on $(BASE_BUILD), which has no spare"; exit 1; fi
+	@grep -q -F 'spare cost: FAIL: no unused spare NAND2' $(TESTS)/spare_cost_start.log || \
+		{ tail -n 5 $(TESTS)/spare_cost_start.log; exit 1; }
+	@echo "spare-cost-test: PASS (the measurement fails on a database without spares as expected)"
+endif
+
+.PHONY: spare-cost spare-cost-test
