@@ -1271,14 +1271,37 @@ Metal-only change
 -----------------
 
 ``rle_slice-eco3`` starts from the final database of ``rle_slice-eco2``,
-fill included. The patch is computed from the synthesis of the RTL with
-both patches (eco1, then eco3), as for eco1, and each copied gate is then
-mapped onto the spare cell types and given a spare of the nearest cluster.
-The ECO cuts tie connections and joins spare inputs and outputs to the
-logic in metal and vias. It adds, removes, moves and resizes no cell, and
-fill stays. Timing is repaired only with spare buffers and routing. Only
-the nets whose connections change are routed, and every other net keeps its
-wires.
+fill included. The steps are these.
+
+1. **Patch.** The patch script of eco1 compares the synthesis of the RTL
+   with both patches (eco1, then eco3) with the netlist of
+   ``rle_slice-eco2``, and finds the new register and the registers whose
+   next state changed. Copying their cones as eco1 does would take about
+   60 spare gates, so the metal-only ECO builds a correction instead.
+2. **Corrections.** Each changed register keeps its old data net and takes
+   it through one correction, an OR, AND or XOR with a small function of
+   nets that the layout already has. The new register gets its whole next
+   state. The inputs of each function are chosen from nets near the
+   register block whose values, over the random cycles of the patch script,
+   determine it, and each truth table is checked again on further random
+   cycles. Rows that the random cycles never show are left to synthesis, so
+   only the equivalence proof against the reference settles the result.
+3. **Mapping.** Synthesis maps the corrections onto the spare gate types
+   alone, every other cell barred. Each gate then takes a free spare of its
+   type in the nearest cluster, and the new register the nearest free
+   ``clk_lite`` spare flop, whose scan link also feeds the new logic.
+   Constants come from the cluster's own tie cells.
+4. **Metal.** The ECO cuts the tie connections of the spares used and
+   joins their inputs and outputs, and the data pins of the changed
+   registers, to the logic. It adds, removes, moves and resizes no cell,
+   and fill stays.
+5. **Routing.** The router moves neighbouring wires, clock leaves among
+   them, when it routes a few nets in a full layout. The changed nets are
+   therefore routed in a copy of the layout in which every other net is a
+   special net with the same shapes, and their wiring is spliced back into
+   the patched layout, which must hold the start's cells exactly. The
+   result is checked for routing faults and antennas, extracted and timed.
+   Timing would be repaired only with spare buffers and routing.
 
 Planned figures
 ---------------
@@ -1320,6 +1343,11 @@ sign-off configurations hold the targets as goals of the frozen check.
 The count of rerouted nets allows for one output net and up to two input
 nets a gate, the data inputs of the changed registers, and the tie nets of
 the clusters used.
+
+The plan of three clusters for eco3 counted the twelve gates of a cluster
+alike. The mapping takes mostly NAND2, NOR2 and INV gates, of which a
+cluster holds two each, so the gates spread over more clusters than three
+while their count stays within the plan.
 
 Resets
 ======
