@@ -634,7 +634,9 @@ the first at which the reset pin is sampled low.
      - CONTROL, IRQ_ENABLE and IRQ_STATUS at reset values. The snapshots
        reload from the counters in the first cycle after the reset. In the
        ECO configurations the queue keeps its lengths, and STRIPE_BYTES and
-       STATUS[10:8] read 0 until the snapshots reload.
+       STATUS[10:8] read 0 until the snapshots reload. In ``rle_slice-eco3``
+       QUEUE_IRQ[0] is 0, and QUEUE_IRQ[1] reads 0 until the snapshots
+       reload.
 
 After ``rst_n`` the values and bytes of the interrupted stripe are lost. The
 source starts a new stripe, and the receiver discards the partial stripe.
