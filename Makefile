@@ -248,8 +248,12 @@ signoff-early: $(BUILD)/3_place.def
 # An ECO configuration checks the cells of its patched database where the base checks its
 # placement, its frozen exceptions, and that its abstract is the base's.
 OWN_CHECKS_BASE = check-cells-place
-OWN_CHECKS_ECO = $(BUILD)/check_cells.patch.log check-except check-abstract check-abstract-test
-OWN_CHECKS = check-cells $(OWN_CHECKS_$(if $(ECO),ECO,BASE)) $(BUILD)/check_cells.final.log check-floorplan check-keepout \
+# eco2 also checks the reach of its spare clusters and measures what a spare costs, and eco3, whose
+# cells are eco2's, checks the reach again and the splice of its wiring.
+OWN_CHECKS_eco1 = $(BUILD)/check_cells.patch.log check-except check-abstract check-abstract-test
+OWN_CHECKS_eco2 = $(OWN_CHECKS_eco1) check-spare-reach check-spare-reach-test spare-cost spare-cost-test
+OWN_CHECKS_eco3 = check-abstract check-abstract-test check-spare-reach check-spare-reach-test metal-splice-test
+OWN_CHECKS = check-cells $(if $(ECO),$(OWN_CHECKS_$(ECO)),$(OWN_CHECKS_BASE)) $(BUILD)/check_cells.final.log check-floorplan check-keepout \
 	scan-shift xcheck clock-report views check-views path-classes \
 	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test check-views-test \
 	path-classes-test hold-buffers power-breakdown measure-test $(BUILD)/check_cells.eco.log
