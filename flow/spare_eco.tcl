@@ -263,6 +263,30 @@ if {$spare_step eq "place"} {
   puts "spare eco: $moved spare cells moved off their planned sites by the legalizer"
 
   # clocks and scan
+  # A spare flop behind a clock gate would capture only while the gate is enabled, so every
+  # leaf is traced back to the port through the drivers of the tree.
+  proc behind_gate {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return 0
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return 1
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return 0
+      }
+      set net [$input getNet]
+    }
+    return 0
+  }
   # Each spare flop takes the leaf of its link's flops and goes between them: it takes the
   # shift net of the SI pin of the flop that follows, and that pin takes its output, through
   # the chain's inverter where the chain gains an odd count.
@@ -272,6 +296,7 @@ if {$spare_step eq "place"} {
     dict set inverter_of [$flop getName] $inverter
   }
   set spare_flops {}
+  set shared_leaves 0
   foreach link $links {
     lassign $link name chain before after leaf_name
     set flop [find_inst $block $name]
@@ -279,11 +304,20 @@ if {$spare_step eq "place"} {
     if {$leaf eq "NULL"} {
       error "spare eco: no clock net $leaf_name"
     }
+    if {[behind_gate $leaf]} {
+      error "spare eco: leaf $leaf_name of $name is behind a clock gate"
+    }
     set sinks [llength [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
     if {$sinks >= $clock_sink_cluster} {
       error "spare eco: leaf $leaf_name has $sinks sinks, no room for $name"
     }
     [$flop findITerm CLK] connect $leaf
+    foreach neighbour [list $before $after] {
+      if {[[[find_inst $block $neighbour] findITerm CLK] getNet] eq $leaf} {
+        incr shared_leaves
+        break
+      }
+    }
 
     set follower [[find_inst $block $after] findITerm SI]
     set shift_net [$follower getNet]
@@ -426,7 +460,7 @@ if {$spare_step eq "place"} {
       incr lite_flops
     }
   }
-  puts "spare eco: [llength $spare_flops] spare flops, $lite_flops of them on clk_lite"
+  puts "spare eco: [llength $spare_flops] spare flops on ungated leaves, $lite_flops of them on clk_lite, $shared_leaves on a neighbour's leaf"
   puts "spare eco: chains of $lengths flops, [llength $inverters] inverters in new links"
 
   set unconnected 0

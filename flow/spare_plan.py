@@ -189,6 +189,8 @@ def main():
     parser.add_argument("--lite-clock", default="clk_lite")
     parser.add_argument("--min-lite", type=int, default=8)
     parser.add_argument("--cluster-allowance", type=float, default=2.0)
+    parser.add_argument("--leaf-reach", type=float, default=12.0)
+    parser.add_argument("--lite-leaf-reach", type=float, default=16.0)
     parser.add_argument("--start-prefix", default="")
     args = parser.parse_args()
 
@@ -511,6 +513,36 @@ def main():
             net = source
         return None
 
+    # clock leaves
+    # A spare flop takes its clock only from an ungated leaf, one driven by a buffer or inverter
+    # of the tree with no clock gate between it and the port. Behind a gate the flop would
+    # capture only while the gate is enabled, and with D tied its next state would hang on the
+    # enable, which the equivalence check cannot decide.
+    def behind_gate(net):
+        for _ in range(64):
+            if net not in drivers:
+                return False
+            inst = drivers[net][0]
+            if components[inst][0].startswith("ICG"):
+                return True
+            net = pin_net.get((inst, "A")) or pin_net.get((inst, "CLK"))
+            if net is None:
+                return False
+        return False
+
+    def leaf_record(net):
+        driver = drivers.get(net, ("", ""))[0]
+        sinks = [inst for inst, pin in layout["nets"][net]["pins"] if inst != "PIN" and (inst, pin) != drivers.get(net)]
+        gated = behind_gate(net)
+        flops = [inst for inst in sinks if re.match(r"(SDF|DFF)", components[inst][0])]
+        room = sink_limit - len(sinks)
+        # The start's own ECO hung its leaves on a branch of their own, which clocks
+        # late already: one more sink there pushed a port register past the skew limit.
+        if args.start_prefix and driver.startswith(args.start_prefix):
+            room = 0
+        points = [center(inst) for inst in sinks + ([driver] if driver else [])]
+        return {"root": clock_root(net), "room": room, "gated": gated, "flops": len(flops), "points": np.array(points)}
+
     leaves = {}
     flop_leaf = {}
     for chain, names in chains.items():
@@ -520,37 +552,44 @@ def main():
                 fail(f"chain flop {name} has no clock")
             flop_leaf[name] = net
             if net not in leaves:
-                sinks = sum(1 for inst, pin in layout["nets"][net]["pins"] if (inst, pin) != drivers.get(net))
-                driver = drivers.get(net, ("", ""))[0]
-                gated = driver != "" and components[driver][0].startswith("ICG")
-                # a clock gate of the smallest drive slows its other sinks too much for one more
-                weak = driver != "" and re.match(r"ICGx1_", components[driver][0]) is not None
-                leaves[net] = {"root": clock_root(net), "room": 0 if weak else sink_limit - sinks, "gated": gated}
-                # The start's own ECO hung its leaves on a branch of their own, which clocks
-                # late already: one more sink there pushed a port register past the skew limit.
-                if args.start_prefix and driver.startswith(args.start_prefix):
-                    leaves[net]["room"] = 0
+                leaves[net] = leaf_record(net)
+    # ungated nets of the tree that clock gates hang on are leaves for a spare flop too
+    for net, record in layout["nets"].items():
+        if net in leaves or net not in drivers or not record["clock"]:
+            continue
+        master = components[drivers[net][0]][0]
+        if master.startswith("ICG") or not re.match(r"(BUF|INV|CKINV)", master):
+            continue
+        if any(pin == "CLK" and inst in components and components[inst][0].startswith("ICG") for inst, pin in record["pins"]):
+            leaves[net] = leaf_record(net)
     roots = collections.Counter(leaf["root"] for leaf in leaves.values())
     if None in roots:
         fail("a chain flop's clock reaches no port")
+    clocks = sorted(roots)
+    for clock in clocks:
+        open_leaves = [leaf for leaf in leaves.values() if leaf["root"] == clock and not leaf["gated"] and leaf["room"] > 0]
+        print(f"spare plan: {clock}: {len(open_leaves)} ungated leaves with room, "
+              f"{sum(1 for leaf in open_leaves if leaf['flops'])} of them with flops, "
+              f"{sum(leaf['room'] for leaf in open_leaves)} free sinks")
 
     # cost of each cluster's flop at each link of each chain, by clock
-    lite_bonus = 1000.0
+    # A spare flop on another leaf than a neighbour crosses leaves on that link, and one on a
+    # leaf of clock gates alone clocks a gate's delay ahead of flops behind gates. The clk_lite
+    # bonus outweighs the squared cost of the clk flops that it sends to farther chains.
+    lite_bonus = 10000.0
     cross_leaf = 10.0
-    gated_leaf = 8.0
+    gate_level_leaf = 6.0
     flop_place = {}
     for names in chains.values():
         for name in names:
             flop_place[name] = center(name)
-    clocks = sorted(roots)
 
     leaf_names = sorted(leaves)
-    leaf_points = []
-    for net in leaf_names:
-        points = [center(inst) for inst, pin in layout["nets"][net]["pins"] if inst != "PIN" and (inst, pin) != drivers.get(net)]
-        leaf_points.append(np.array(points))
     leaf_index = {net: index for index, net in enumerate(leaf_names)}
-    leaf_gated = np.array([leaves[net]["gated"] for net in leaf_names])
+    leaf_points = [leaves[net]["points"] for net in leaf_names]
+    leaf_open = np.array([not leaves[net]["gated"] for net in leaf_names])
+    leaf_penalty = np.array([0.0 if leaves[net]["flops"] else gate_level_leaf for net in leaf_names])
+    leaf_root = np.array([leaves[net]["root"] for net in leaf_names])
     links = {}
     for chain, names in chains.items():
         places = np.array([flop_place[name] for name in names])
@@ -559,36 +598,65 @@ def main():
         links[chain] = {"a": places[:-1], "b": places[1:], "leaf_a": leaf_of[:-1], "leaf_b": leaf_of[1:],
                         "clock": {clock: (root_of[:-1] == clock) & (root_of[1:] == clock) for clock in clocks}}
 
-    def link_options(point, chain, clock, rooms, used_links):
+    def leaf_distances(point):
+        px, py = point
+        return np.array([float(np.min(np.abs(points[:, 0] - px) + np.abs(points[:, 1] - py))) for points in leaf_points])
+
+    def link_options(point, distances, limit, chain, clock, rooms, used_links):
         """Links of a chain for a flop at point, cheapest first, as (cost, index, leaf)."""
         link = links[chain]
         px, py = point
         near_a = np.abs(link["a"][:, 0] - px) + np.abs(link["a"][:, 1] - py)
         near_b = np.abs(link["b"][:, 0] - px) + np.abs(link["b"][:, 1] - py)
         detour = near_a + near_b - np.abs(link["a"] - link["b"]).sum(axis=1)
-        cross = np.where(link["leaf_a"] != link["leaf_b"], cross_leaf, 0.0)
         valid = link["clock"][clock].copy()
         for chain_used, index in used_links:
             if chain_used == chain:
                 valid[index - 1] = False
+        if clock == args.lite_clock:
+            limit = args.lite_leaf_reach
+        usable = leaf_open & (rooms > 0) & (leaf_root == clock) & (distances <= limit)
+        if not usable.any() or not valid.any():
+            return []
+        leaf_cost = 2 * distances + leaf_penalty
+        nearest = int(np.flatnonzero(usable)[np.argmin(leaf_cost[usable])])
         options = []
-        leaf_near = {}
-        for leaf in np.unique(np.concatenate([link["leaf_a"][valid], link["leaf_b"][valid]])):
-            points = leaf_points[leaf]
-            leaf_near[leaf] = float(np.min(np.abs(points[:, 0] - px) + np.abs(points[:, 1] - py)))
-        for leaf in (link["leaf_a"], link["leaf_b"]):
-            near = np.array([leaf_near.get(index, 1e6) for index in leaf])
+        for leaf in (link["leaf_a"], link["leaf_b"], np.full(len(detour), nearest)):
+            crosses = (leaf != link["leaf_a"]).astype(float) + (leaf != link["leaf_b"]).astype(float)
             # squared, so that no flop is left with a far link while others take near ones
-            cost = (detour + 2 * near + cross + np.where(leaf_gated[leaf], gated_leaf, 0.0)) ** 2 / args.reach
-            ok = valid & (rooms[leaf] > 0)
+            cost = (detour + leaf_cost[leaf] + cross_leaf * crosses) ** 2 / args.reach
+            ok = valid & usable[leaf]
             for index in np.flatnonzero(ok)[np.argsort(cost[ok])[:4]]:
                 options.append((float(cost[index]), int(index) + 1, leaf_names[leaf[index]]))
         options.sort()
         return options
 
     rooms = np.array([leaves[net]["room"] for net in leaf_names])
-    lite_reach = (3 * args.reach) ** 2 / args.reach
-    in_block = [bool(np.all((np.array(cluster["centre"]) >= low) & (np.array(cluster["centre"]) <= high))) for cluster in clusters]
+    lite_reach = (6 * args.reach) ** 2 / args.reach
+    flop_points = []
+    for cluster in clusters:
+        flop_box = cluster["boxes"][0]
+        flop_points.append(((flop_box[0] + flop_box[2]) / 2, (flop_box[1] + flop_box[3]) / 2))
+    cluster_distances = [leaf_distances(point) for point in flop_points]
+    # clk_lite spares only in clusters beside the register block's ungated clk_lite leaves
+    block_lite = np.array([leaves[net]["root"] == args.lite_clock and not leaves[net]["gated"] and leaves[net]["flops"] > 0 and
+                           any(inst.startswith(args.register_block) for inst, _ in layout["nets"][net]["pins"])
+                           for net in leaf_names])
+    in_block = [bool((distances[block_lite] <= args.lite_leaf_reach).any()) for distances in cluster_distances]
+    # Where no ungated leaf lies within the leaf reach, as in the corners and beside the
+    # memories, the flop takes the nearest one with room and those within 2 um more.
+    leaf_limits = []
+    far = []
+    for k, distances in enumerate(cluster_distances):
+        nearest = float(distances[leaf_open & (rooms > 0) & (leaf_root != args.lite_clock)].min())
+        leaf_limits.append(max(args.leaf_reach, nearest + 2.0))
+        if nearest > args.leaf_reach:
+            far.append(f"{k:02d} ({nearest:.1f} um)")
+    main_clocks = " or ".join(clock for clock in clocks if clock != args.lite_clock)
+    print(f"spare plan: clusters {', '.join(far) or 'none'} have no ungated {main_clocks} leaf with room "
+          f"within {args.leaf_reach:.0f} um")
+    print(f"spare plan: {sum(in_block)} clusters within {args.lite_leaf_reach:.0f} um of the register block's "
+          f"{args.lite_clock} leaves")
     total = sum(len(names) for names in chains.values()) + len(clusters)
     chain_ids = sorted(chains)
     base = total // len(chain_ids)
@@ -607,7 +675,7 @@ def main():
                 if (k, chain) in forbidden:
                     continue
                 for clock in clocks:
-                    options = link_options(point, chain, clock, rooms, set())
+                    options = link_options(point, cluster_distances[k], leaf_limits[k], chain, clock, rooms, set())
                     if not options:
                         continue
                     value = options[0][0]
@@ -646,7 +714,7 @@ def main():
             clock = kind[(k, chain)]
             flop_box = clusters[k]["boxes"][0]
             point = ((flop_box[0] + flop_box[2]) / 2, (flop_box[1] + flop_box[3]) / 2)
-            options = link_options(point, chain, clock, trial_rooms, used_links)
+            options = link_options(point, cluster_distances[k], leaf_limits[k], chain, clock, trial_rooms, used_links)
             if not options:
                 broken = (k, chain)
                 break
@@ -666,8 +734,15 @@ def main():
         px, py = (flop_box[0] + flop_box[2]) / 2, (flop_box[1] + flop_box[3]) / 2
         points = leaf_points[leaf_index[leaf]]
         clock_wires.append(float(np.min(np.abs(points[:, 0] - px) + np.abs(points[:, 1] - py))))
-    print(f"spare plan: spare flops {np.mean(clock_wires):.1f} um from a sink of their leaf on average, "
+    print(f"spare plan: spare flops {np.mean(clock_wires):.1f} um from a sink or the driver of their leaf on average, "
           f"{max(clock_wires):.1f} um at most")
+    own_leaf = 0
+    for k, (chain, index, leaf, clock) in assignment.items():
+        if leaves[leaf]["gated"]:
+            fail(f"cluster {k:02d} has a gated leaf {leaf}")
+        own_leaf += leaf in (flop_leaf[chains[chain][index - 1]], flop_leaf[chains[chain][index]])
+    print(f"spare plan: {own_leaf} spare flops on a leaf of a neighbour in the chain, {len(assignment) - own_leaf} on another "
+          f"ungated leaf")
     lite_count = sum(1 for value in assignment.values() if value[3] == args.lite_clock)
     lengths = collections.Counter()
     for chain in chain_ids:
@@ -677,9 +752,9 @@ def main():
     if lite_count < args.min_lite:
         lite_chains = sorted(chain for chain in chain_ids
                              if any(leaves[flop_leaf[name]]["root"] == args.lite_clock for name in chains[chain]))
-        print(f"spare plan: short of {args.min_lite} {args.lite_clock} spare flops: only chains "
-              f"{' '.join(map(str, lite_chains))} hold {args.lite_clock} links, and each can gain at most "
-              f"{max(low_quota[chain] + 1 for chain in lite_chains)} flops while the chains stay balanced")
+        fail(f"{lite_count} {args.lite_clock} spare flops, short of {args.min_lite}: only chains "
+             f"{' '.join(map(str, lite_chains))} hold {args.lite_clock} links, and each can gain at most "
+             f"{max(low_quota[chain] + 1 for chain in lite_chains)} flops while the chains stay balanced")
 
     # one inverter for each chain that gains an odd count, after one of its spare flops
     gains = collections.Counter(value[0] for value in assignment.values())
