@@ -476,6 +476,22 @@ if {$spare_step eq "place"} {
     error "spare eco: $unconnected pins of new cells on no net"
   }
 
+  # The spare flops' scan links are routed at twice the spacing, so that they add little
+  # coupling to the wires beside them. The start ECO's clock branch has about 1 ps of port skew
+  # margin, and a link along its trunk at the normal spacing took all of it.
+  create_ndr -name spare_link -spacing *2
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[regexp "^${spare_prefix}\\d+_flop_scan\$|^${prefix}scan_link_\\d+\$" [$net getName]]} {
+      assign_ndr -ndr spare_link -net [$net getName]
+      incr spaced
+    }
+  }
+  if {$spaced < [llength $spare_flops]} {
+    error "spare eco: $spaced scan links at twice the spacing, fewer than the [llength $spare_flops] spare flops"
+  }
+  puts "spare eco: $spaced scan links at twice the spacing"
+
   route_changed $block $pins_before place
   extract_parasitics -ext_model_file $rc_rules
   write_spef $results_dir/5_1_patch.spef
