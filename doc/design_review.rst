@@ -455,9 +455,9 @@ and ``rle_slice-eco3``.
        runs). The plan allowed no added cell but spares.
      - high
      - Spare flops are stitched only between flops of their own clock and
-       clocked from their neighbours' leaf where it has room. Hold is
-       repaired at FF in both modes, with hold buffers under a planned
-       ceiling.
+       clocked from their neighbours' leaf where it has room, or else from
+       the nearest ungated leaf of their clock. Hold is repaired at FF in
+       both modes, with hold buffers under a planned ceiling.
      - ``signoff run`` hold at FF in shift on ``rle_slice-eco2``, the
        margin report by class (scan links), and the hold buffer count
        against the ceiling

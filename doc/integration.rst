@@ -359,6 +359,43 @@ check-abstract``). The timing models, netlist, parasitics and GDS are the
 ECO'd block's own. The scan chains stay 16, each 13 to 15 flops longer, and
 their order is the ECO's ``rle_slice_scan_chains.txt``.
 
+Spare cells and the queue-not-empty interrupt
+---------------------------------------------
+
+Release 1.5 delivers the 800 MHz grade as ``rle_slice-eco3``: the base
+layers of ``rle_slice-eco2``, which adds spare cells to ``rle_slice-eco1``,
+with the queue-not-empty interrupt made in metal only. ``make views
+ECO=eco3`` builds its views into ``build/rle_slice-eco3/views`` under the
+same cell and file names, and ``make signoff ECO=eco3`` signs off the same
+database. ``rle_slice-900-eco1`` and ``rle_slice-x4-eco1`` stay as in
+release 1.4.
+
+The register map gains QUEUE_IRQ at 0x30 (rle_slice interface, section
+Queue-not-empty interrupt). Offsets up to 0x30 answer OKAY and 0x34 and
+above SLVERR. IRQ_STATUS and IRQ_ENABLE are unchanged, so a driver of
+release 1.4 runs unchanged and never enables the new source. With
+QUEUE_IRQ[0] set, ``irq`` stays high while any stripe length is held, and
+``rst_n`` alone can then take ``irq`` low, which the reset table states.
+
+The base layers hold SPARE_CLUSTERS clusters of 15 spare cells (one
+``SDFHx1``, two each of ``INVx1``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``,
+one each of ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``XOR2x1``, a TIELO and
+a TIEHI), named ``spare_<cluster>_<cell>``. Every standard-cell site lies
+within SPARE_REACH um (Manhattan) of a whole cluster. Spare inputs are tied
+to their cluster's tie cells and outputs are open, except the spare flops,
+which are clocked and in the scan chains from the start. A spare gate put
+into a ``clk`` path costs up to SPARE_COST ps at SS with 25 um of wire on
+each side, so the SPARE_TIGHT ``clk`` endpoints with less setup slack than
+that cannot take one (rle_slice specification, section Spare cells and the
+metal-only ECO (release 1.5)). ``rle_slice-eco3`` uses SPARE_USED of them
+near the register block.
+
+The ports, pins, pin order, outline and abstract are those of the base:
+the sign-off of both configurations checks them unchanged, and their
+abstracts equal the base's byte for byte (``make check-abstract``). The
+scan chains stay 16, each 3 or 4 flops longer than in release 1.4, and
+their order is in ``rle_slice_scan_chains.txt``.
+
 Supply pins
 -----------
 

@@ -1242,14 +1242,25 @@ Spare flops
 
 Each spare flop is clocked and scanned from the start, so that a metal
 change leaves the clock tree and the chains as they are. A ``clk_lite``
-spare goes only in clusters beside the register block's ``clk_lite``
-leaves, at least eight in all, and every other spare flop is on ``clk``.
-Each is stitched into a chain only between two flops of its own clock, and
-takes its clock from their leaf where that leaf has room under the tree's
-cluster size of 24 sinks. The chains stay balanced within one flop. A
-chain that gains an odd count gets one inverter in a new link, so it keeps
-its polarity from ``scan_in`` to ``scan_out``. Scan enable comes from the
-nearest ``scan_en`` net with room under the fanout limit of 32.
+spare goes only in clusters within 16 um of the register block's
+``clk_lite`` leaves, at least eight in all, and every other spare flop is
+on ``clk``. Each is stitched into a chain only between two flops of its own
+clock. It takes its clock from their leaf where that leaf has room under the
+tree's cluster size of 24 sinks, and otherwise from the nearest leaf of its
+clock with room, within 12 um of the cluster for ``clk`` and 16 um for
+``clk_lite`` where the floorplan has one. The leaf must be ungated, with no
+clock gate between it and the clock port. A spare behind a clock gate would
+capture only while the gate is enabled, and its next state, the enable
+choosing between 0 and its own output, is one that the equivalence check
+cannot decide against a netlist without the spare. Leaves of the start's
+own ECO branch take no spare, since its registers have about 1 ps of port
+skew margin left. The chains stay balanced within one flop. A chain that
+gains an odd count gets one inverter in a new link, so it keeps its
+polarity from ``scan_in`` to ``scan_out``. The new scan links are routed
+at twice the normal spacing, because a link that ran beside the trunk of
+the start ECO's clock branch at the normal spacing raised its port skew
+past the limit. Scan enable comes from the nearest ``scan_en`` net with
+room under the fanout limit of 32.
 
 A link from a ``clk`` flop to a ``clk_lite`` flop has 48 ps of hold
 uncertainty in shift against about 40 ps of clock-to-output at FF, and
