@@ -377,18 +377,18 @@ release 1.4 runs unchanged and never enables the new source. With
 QUEUE_IRQ[0] set, ``irq`` stays high while any stripe length is held, and
 ``rst_n`` alone can then take ``irq`` low, which the reset table states.
 
-The base layers hold SPARE_CLUSTERS clusters of 15 spare cells (one
+The base layers hold 49 clusters of 15 spare cells (one
 ``SDFHx1``, two each of ``INVx1``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``,
 one each of ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``XOR2x1``, a TIELO and
 a TIEHI), named ``spare_<cluster>_<cell>``. Every standard-cell site lies
-within SPARE_REACH um (Manhattan) of a whole cluster. Spare inputs are tied
+within 22.41 um (Manhattan) of a whole cluster, against a limit of 25 um. Spare inputs are tied
 to their cluster's tie cells and outputs are open, except the spare flops,
 which are clocked and in the scan chains from the start. A spare gate put
-into a ``clk`` path costs up to SPARE_COST ps at SS with 25 um of wire on
-each side, so the SPARE_TIGHT ``clk`` endpoints with less setup slack than
+into a ``clk`` path costs up to 121 ps at SS with 25 um of wire on
+each side, so the 627 ``clk`` endpoints with less setup slack than
 that cannot take one (rle_slice specification, section Spare cells and the
-metal-only ECO (release 1.5)). ``rle_slice-eco3`` uses SPARE_USED of them
-near the register block.
+metal-only ECO (release 1.5)). ``rle_slice-eco3`` uses 31 spare gates and
+one spare flop of seven clusters near the register block.
 
 The ports, pins, pin order, outline and abstract are those of the base:
 the sign-off of both configurations checks them unchanged, and their

@@ -1360,6 +1360,71 @@ alike. The mapping takes mostly NAND2, NOR2 and INV gates, of which a
 cluster holds two each, so the gates spread over more clusters than three
 while their count stays within the plan.
 
+Measured on the layout
+----------------------
+
+The figures below are from the builds of commit e0b8e46 (record runs
+record-1.5-eco2 and record-1.5-eco3), whose final DEFs the release runs
+rebuilt byte for byte.
+
+.. list-table:: Planned and measured figures of release 1.5
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Plan
+     - Measured
+   * - ``rle_slice-eco2``: clusters, spare cells
+     - 40 to 50; 600 to 750
+     - 49; 735
+   * - ``rle_slice-eco2``: ``clk_lite`` spare flops
+     - at least 8
+     - 9 (three each in chains 0, 1 and 4)
+   * - ``rle_slice-eco2``: hold buffers on the spare flops' links
+     - at most 98 (2 a spare flop)
+     - 37
+   * - ``rle_slice-eco2``: inverters in new scan links
+     - at most 16
+     - 11
+   * - ``rle_slice-eco2``: ``cells_added``, ``cells_removed``,
+       ``cells_moved``
+     - at most 870; 0; 0
+     - 783; 0; 0
+   * - ``rle_slice-eco2``: ``cells_resized`` (setup recovery)
+     - not planned
+     - 16
+   * - ``rle_slice-eco3``: spare gates, spare flops used
+     - at most 36; 1
+     - 31 (9 INVx1, 12 NAND2x1, 10 NOR2x1) in 7 clusters; 1
+   * - ``rle_slice-eco3``: ``nets_rerouted``
+     - at most 120
+     - 63
+   * - ``rle_slice-eco3``: ``cells_added``, ``cells_removed``,
+       ``cells_moved``, ``cells_resized``
+     - 0 each
+     - 0 each
+
+The largest distance from a standard-cell site to the farthest cell of its
+nearest cluster is 22.41 um, at (173.9, 40.4) um in the east of the core
+(``make check-spare-reach``), against the limit of 25 um. Around the
+register block and the AXI4-Lite pins it is 21.6 um, so the halved pitch
+adds clusters there but does not halve the distance. Every spare flop
+sits on an ungated leaf, 6.4 um from a sink or the driver of its leaf on
+average.
+
+A spare costs about as much as the plan feared. ``make spare-cost`` puts
+the farthest spare NAND2 within 25 um in front of the data pin of 24
+``clk`` flops, on wires estimated from placement, which read about 15 ps
+slower than the extracted ones. The delay grew by 76.2 ps on average and
+by 120.9 ps at most at SS. The 627 of 10,595 ``clk`` endpoints whose
+setup slack is below 120.9 ps cannot take a spare in a metal change without
+a closer cluster or a timing fix. Most of them are in the front end's run
+splitter, run queue and fill analyzer, and in the register block the
+counters (25 endpoints) and the length queue's entries (18). A change at
+these registers must use a spare within a few microns, or be made as a
+base-layer ECO. ``clk_lite`` paths have a period of 2.5 ns and take spares
+freely: the eco3 corrections have at least 476 ps of setup slack at SS.
+
 Resets
 ======
 
