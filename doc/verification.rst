@@ -284,6 +284,50 @@ late, and ``irq`` blind to bit 2. For example, with the length one too high
 it printed ``STRIPE_BYTES read at clk edge 5413 gives 11918, expected 11917
 (oldest length held: case workload stripe 0)``.
 
+Queue-not-empty interrupt
+=========================
+
+``rle_slice-eco3`` runs a copy of the bench with ``eco/eco1_bench.patch``
+and then ``eco/eco3_bench.patch`` applied. The twelve runs of the eco1 bench
+stay, changed only where the register map changed: 0x30 answers OKAY and
+0x34 and above SLVERR in the ``csr`` and ``lengths`` runs. A monitor in
+every run derives the queue term of ``irq`` (the level AND the enable, from
+the bench's queue model and a copy of the written registers) at every
+``clk_lite`` edge, one cycle earlier as the interface states. While
+IRQ_ENABLE is 0, ``irq`` must equal it, and otherwise ``irq`` must be high
+whenever it is. Every read of QUEUE_IRQ must answer OKAY with bits 31:2 at
+0, the enable exact and the level equal to the count at one of the four
+``clk`` edges that the read-age rule allows.
+
+The ``lengths`` run then checks, in order: a write with ``s_axil_wstrb[0]``
+= 0 leaves the enable; a push into the empty queue raises ``irq`` at the
+second ``clk_lite`` edge after the push edge, and the level agrees with
+STATUS at one to four lengths held; writes of bit 1, of other strobes, of
+0x34 and of IRQ_STATUS leave level and enable; clearing the enable at edge
+*W* lowers ``irq`` at *W* + 1; IRQ_ENABLE written with all ones while
+lengths are held and QUEUE_IRQ is 0 leaves ``irq`` low until a lost length
+sets IRQ_STATUS[2], and low again once it is cleared; setting the enable at
+*W* raises ``irq`` at *W* + 1; the removing write of the last length at *W*
+reads the level 1 at *W* and lowers ``irq`` at *W* + 2; a push and a
+removal at one ``clk`` edge with none and with one length held; ``rst_n``
+alone, starting on a ``clk_lite`` edge and between two, lowers ``irq`` at
+``clk`` edge 5 and 6 and the next push raises it again; and
+``s_axil_aresetn`` alone clears the enable, holds ``irq`` at 0 from edge 2
+and keeps the lengths. The ``lengths`` run grows by 1,134 ``clk`` cycles
+and the ``csr`` run by 100.
+
+The patched bench was run on 11 copies of the eco3 register block, each
+with one fault, outside the repository, and failed on every one: the enable
+written from bit 1, the level from count bit 0, ``irq`` without the level
+term, the SLVERR bound left at 0x30, the enable reset by ``rst_n``, the
+enable not registered, the level taken before the snapshot, the level not
+gated by the enable, 0x34 answering OKAY, ``s_axil_wstrb[0]`` ignored, and
+``irq`` taken from the count before the snapshot. Mutants and coverage on
+the eco3 RTL, before the record runs: 29 of 30 mutants and 20 of 20 control
+mutants caught, the survivor the packer's ``lead[0]`` as above, and the one
+mutant drawn in the new logic (the enable stuck at 0) caught; 99.23% of
+lines and 98.39% of branches, with nothing uncovered in ``rle_csr``.
+
 Own checks
 ==========
 
@@ -343,6 +387,23 @@ Each of these is seen to fail on a committed or generated bad input by its
        writes equal the committed file, the cells of the patched database
        before repair are approved (``check_cells.patch.log``), and the
        abstract equals the base's byte for byte.
+   * - Spare reach
+     - ``check-spare-reach`` (test ``check-spare-reach-test``)
+     - In ``rle_slice-eco2`` and ``rle_slice-eco3``, every cluster is whole
+       (15 cells of the right types) and every standard-cell site outside
+       the keep-out and the macros with their halos lies within 25 um of
+       the farthest cell of a cluster. The test takes out the cluster
+       whose removal raises the distance most and reads a small bad layout
+       (``tests/cases/spare_reach_bad.def``).
+   * - Spare cost
+     - ``spare-cost`` (test ``spare-cost-test``)
+     - A measurement, not a pass or fail: the delay at SS that a spare
+       gate within 25 um adds to ``clk`` paths, and the ``clk`` endpoints
+       with less slack. It fails on a database without spares.
+   * - Metal-only splice
+     - ``metal-splice-test``
+     - The splice of the routed changed nets into the patched layout
+       refuses a start layout in which one cell has moved by one site.
    * - Packer segment size, four lanes
      - assertion in the derivative's bench (test ``packer-check-test``)
      - No segment of more than 32 bytes enters the packer (section
@@ -368,6 +429,22 @@ Known weaknesses
   ``core_busy``, a counter adder bit, the selector's ``rec_shift`` and the
   run splitter's ``short_position``. They are not in the default draw and
   were not chased.
+
+* In ``rle_slice-eco3`` the ``irq`` monitor is exact only while IRQ_ENABLE
+  is 0, and it is not judged for five ``clk_lite`` cycles around each
+  reset, where only the directed reset checks cover ``irq``. The level is
+  enabled only in the ``lengths`` run, with one seed. A read of QUEUE_IRQ
+  one edge after the removing write of the last length is not checked (the
+  read at the handshake edge and the fall of ``irq`` are). A push and a
+  removal at one edge is checked with the level enabled at none and one
+  length held only, ``rst_n`` only with the stream idle, and a write of
+  QUEUE_IRQ at the first edge of ``s_axil_aresetn`` not at all.
+* The eco3 bench check took 34.7 to 49 s against 34.2 to 45 s for the eco1
+  bench when measured back to back under load on the day, against the
+  bench's 40 s; the release runs give its time on a quieter machine.
+* The metal-only ECO's corrections rest on random simulation; rows of a
+  truth table that no random cycle showed are left to synthesis, and only
+  the sign-off's equivalence proof settles them.
 
 * The model is compared with the library in unsigned mode only up to
   2\ :sup:`24`, because the library writes unsigned streams only for string
