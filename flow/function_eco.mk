@@ -8,13 +8,17 @@ ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22012
 ECO_LIBERTY = $(filter-out %SEQ%,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*)))
 ECO_ENV = BASE_RESULTS_DIR=$(START_BUILD) ECO_PATCH=$(BUILD)/eco/patch.txt ECO_PREFIX=$(ECO_PREFIX)
 
+# Configurations built side by side share the base and the earlier ECOs, so one build at a time
+# makes each of their files, and a build that waited for the lock finds it made.
 $(BASE_BUILD)/2_floorplan.txt $(BASE_BUILD)/views/$(TOP).lef $(if $(START_ECO),$(BASE_BUILD)/6_final.odb): FORCE
-	@$(MAKE) --no-print-directory $@ ECO=
+	@mkdir -p $(BASE_BUILD)
+	@flock $(BASE_BUILD)/make.lock $(MAKE) --no-print-directory $@ ECO=
 
 START_TARGETS = $(addprefix $(START_BUILD)/,5_2_eco.odb netlists/5_2_eco.v scan_chains.txt 1_synth.v \
 	6_final.odb 6_final.def 6_final.v 6_final.spef)
 $(START_TARGETS): FORCE
-	@$(MAKE) --no-print-directory $@ ECO=$(START_ECO)
+	@mkdir -p $(START_BUILD)
+	@flock $(START_BUILD)/make.lock $(MAKE) --no-print-directory $@ ECO=$(START_ECO)
 endif
 
 # the functional ECO's own stages
@@ -52,26 +56,35 @@ endif
 
 ifneq ($(ECO),)
 
-# The ECO's abstract must be the base's: same outline, pins and obstructions.
+# The ECO's abstract must be the base's: same outline, pins and obstructions, line for line
+# with the pin records in name order.
 # $(call ABSTRACT_COMPARE,ECO abstract,base abstract)
 define ABSTRACT_COMPARE
-cmp -s $(1) $(2) || { diff $(1) $(2) | head -n 6; echo "check-abstract: FAIL: $(1) differs from $(2)"; exit 1; }
+mkdir -p $(TESTS) && python3 scripts/abstract_pins_sorted.py $(1) $(TESTS)/abstract_eco.lef && \
+python3 scripts/abstract_pins_sorted.py $(2) $(TESTS)/abstract_base.lef && \
+{ cmp -s $(TESTS)/abstract_eco.lef $(TESTS)/abstract_base.lef || { diff $(TESTS)/abstract_eco.lef $(TESTS)/abstract_base.lef | head -n 6; \
+echo "check-abstract: FAIL: $(1) differs from $(2)"; exit 1; }; }
 endef
 
-$(BUILD)/check_abstract.log: $(VIEWS)/$(TOP).lef $(BASE_BUILD)/views/$(TOP).lef
+$(BUILD)/check_abstract.log: $(VIEWS)/$(TOP).lef $(BASE_BUILD)/views/$(TOP).lef scripts/abstract_pins_sorted.py
 	@$(call ABSTRACT_COMPARE,$(VIEWS)/$(TOP).lef,$(BASE_BUILD)/views/$(TOP).lef)
 	@echo "check-abstract: PASS ($(VIEWS)/$(TOP).lef equals the base's)" | tee $@
 
 check-abstract: $(BUILD)/check_abstract.log
 
-# The comparison must fail on a copy of the abstract with one pin moved by one grid step.
-check-abstract-test: $(VIEWS)/$(TOP).lef
+# The comparison must fail on a copy of the abstract with one pin moved by one grid step, and on
+# one cut off inside a pin record.
+check-abstract-test: $(VIEWS)/$(TOP).lef scripts/abstract_pins_sorted.py
 	@mkdir -p $(TESTS)
 	awk '!done && /RECT/ { $$2 = sprintf("%.3f", $$2 + 0.001); done = 1 } { print }' $< > $(TESTS)/abstract_moved.lef
 	@if ( $(call ABSTRACT_COMPARE,$(TESTS)/abstract_moved.lef,$<) ) > $(TESTS)/abstract_moved.log 2>&1; then \
 		echo "check-abstract-test: FAIL: the comparison passed a moved pin"; exit 1; fi
 	@grep -q -F 'check-abstract: FAIL' $(TESTS)/abstract_moved.log || { cat $(TESTS)/abstract_moved.log; exit 1; }
-	@echo "check-abstract-test: PASS (the comparison rejects an abstract with a moved pin as expected)"
+	awk '/^ *PIN / { pins++ } pins == 2 && /^ *END / { exit } { print }' $< > $(TESTS)/abstract_cut.lef
+	@if ( $(call ABSTRACT_COMPARE,$(TESTS)/abstract_cut.lef,$<) ) > $(TESTS)/abstract_cut.log 2>&1; then \
+		echo "check-abstract-test: FAIL: the comparison passed an abstract cut inside a pin"; exit 1; fi
+	@grep -q -F 'has no END' $(TESTS)/abstract_cut.log || { cat $(TESTS)/abstract_cut.log; exit 1; }
+	@echo "check-abstract-test: PASS (the comparison rejects an abstract with a moved pin and one cut inside a pin as expected)"
 
 # approved cells in the patched database
 $(BUILD)/netlists/5_1_patch.v: $(BUILD)/5_1_patch.odb scripts/write_netlist.tcl
