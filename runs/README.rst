@@ -445,6 +445,61 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 63,406
      - 9,945.9
+   * - eco2-try
+     - working tree before 7b0938a
+     - 2
+     - spare ECO, sign-off frozen and timing, FAIL (port skew 67.1 ps)
+     - +67.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - not read
+     - not read
+   * - eco2-try2
+     - working tree before e0b8e46
+     - 2
+     - spare ECO, sign-off frozen, timing and equivalence, FAIL (port skew 62.504 ps)
+     - +68.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - not read
+     - not read
+   * - eco2-ndr
+     - e0b8e46
+     - 2
+     - spare ECO, sign-off timing, PASS
+     - +65.4
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - not read
+     - not read
+   * - record-1.5-eco2
+     - e0b8e46
+     - 2
+     - spare ECO, sign-off with --record, PASS
+     - +65.4
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 56,771
+     - 8,937.0
+   * - record-1.5-eco3
+     - e0b8e46
+     - 2
+     - metal-only ECO, sign-off with --record, PASS; own check of the abstract FAIL (pin order)
+     - +64.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 56,771
+     - 8,937.0
 
 Records
 -------
@@ -485,3 +540,7 @@ Records
   checks side by side and the base rebuilds, what failed on the way to the
   ECO, the setup trials, and the record and release runs of the three ECO
   configurations.
+* *Spare cells and the metal-only ECO for release 1.5*
+  (``spare_eco_1_5.rst``): the start rebuilt byte for byte, what failed on
+  the way to both ECOs, and the record and release runs of
+  ``rle_slice-eco2`` and ``rle_slice-eco3`` with ``rle_slice-eco1`` again.

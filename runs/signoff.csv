@@ -71,6 +71,42 @@ rle_slice-eco1,synth_cells,50434
 rle_slice-eco1,timed_endpoints,48498
 rle_slice-eco1,window_cycles_over_plan,-22
 rle_slice-eco1,wire_length_um,421052
+rle_slice-eco2,bench_cycles,21133
+rle_slice-eco2,bench_lanes,2
+rle_slice-eco2,bench_latency_cycles,277
+rle_slice-eco2,bench_window_cycles,522
+rle_slice-eco2,cell_area_um2,8936.97
+rle_slice-eco2,core_area_um2,23338.1
+rle_slice-eco2,die_area_um2,24021.5
+rle_slice-eco2,excepted_endpoints,0
+rle_slice-eco2,exceptions,2
+rle_slice-eco2,hold_slack_ns,0.011642
+rle_slice-eco2,latency_over_cap,-3
+rle_slice-eco2,period_ns,1.25
+rle_slice-eco2,power_mw,57.5181
+rle_slice-eco2,setup_slack_ns,0.06538
+rle_slice-eco2,synth_cells,50434
+rle_slice-eco2,timed_endpoints,48596
+rle_slice-eco2,window_cycles_over_plan,-22
+rle_slice-eco2,wire_length_um,423167
+rle_slice-eco3,bench_cycles,21133
+rle_slice-eco3,bench_lanes,2
+rle_slice-eco3,bench_latency_cycles,277
+rle_slice-eco3,bench_window_cycles,522
+rle_slice-eco3,cell_area_um2,8936.97
+rle_slice-eco3,core_area_um2,23338.1
+rle_slice-eco3,die_area_um2,24021.5
+rle_slice-eco3,excepted_endpoints,0
+rle_slice-eco3,exceptions,2
+rle_slice-eco3,hold_slack_ns,0.011192
+rle_slice-eco3,latency_over_cap,-3
+rle_slice-eco3,period_ns,1.25
+rle_slice-eco3,power_mw,57.5199
+rle_slice-eco3,setup_slack_ns,0.064936
+rle_slice-eco3,synth_cells,50272
+rle_slice-eco3,timed_endpoints,48598
+rle_slice-eco3,window_cycles_over_plan,-22
+rle_slice-eco3,wire_length_um,424115
 rle_slice-x4,bench_cycles,10893
 rle_slice-x4,bench_lanes,4
 rle_slice-x4,bench_latency_cycles,149
