@@ -440,8 +440,8 @@ Known weaknesses
   length held only, ``rst_n`` only with the stream idle, and a write of
   QUEUE_IRQ at the first edge of ``s_axil_aresetn`` not at all.
 * The eco3 bench check took 34.7 to 49 s against 34.2 to 45 s for the eco1
-  bench when measured back to back under load on the day, against the
-  bench's 40 s; the release runs give its time on a quieter machine.
+  bench when measured back to back under load, and 33.5 and 35.7 s against
+  34.8 s alone on the machine at 961bdad, within the bench's 40 s.
 * The metal-only ECO's corrections rest on random simulation; rows of a
   truth table that no random cycle showed are left to synthesis, and only
   the sign-off's equivalence proof settles them.

@@ -500,6 +500,39 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 56,771
      - 8,937.0
+   * - release-1.5-eco1
+     - 961bdad
+     - 2
+     - ECO, sign-off with release bars, PASS, own checks PASS
+     - +60.8
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 55,988
+     - 8,853.3
+   * - release-1.5-eco2
+     - 961bdad
+     - 2
+     - spare ECO, sign-off with release bars, PASS, own checks PASS
+     - +65.4
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 56,771
+     - 8,937.0
+   * - release-1.5-eco3
+     - 961bdad
+     - 2
+     - metal-only ECO, sign-off with release bars, PASS, own checks PASS
+     - +64.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 56,771
+     - 8,937.0
 
 Records
 -------
