@@ -1425,6 +1425,257 @@ these registers must use a spare within a few microns, or be made as a
 base-layer ECO. ``clk_lite`` paths have a period of 2.5 ns and take spares
 freely: the eco3 corrections have at least 476 ps of setup slack at SS.
 
+Register-file derivative (rle_slice-rf, release 1.6)
+====================================================
+
+The chip's gap-list memories come from the register-file compiler, and
+``rle_slice-rf`` takes its window store from the same compiler, so the
+slice holds one memory type and the chip tests and characterizes one kind.
+The compiler's 128x64 two-port file ``fakeregfile_128x64`` is 8.36 x
+33.6 um (280.9 um2) against 16.72 x 21.6 um (361.2 um2) for
+``fakeram7_128x64``, which is 642 um2 less macro area a slice. The
+requirements' function holds as written: two 512-value windows in eight
+128x64 macros, one lane a macro, and the gap list in two 64x64 two-port
+macros.
+
+The derivative is a new layout with the function of the 800 MHz product as
+released in 1.5: the RTL with eco1's and then eco3's patch, so its register
+map is ``rle_slice-eco3``'s (rle_slice interface document, section
+Queue-not-empty interrupt). It carries spare cells from placement on,
+rather than as a revision. ``make MEMORY=rf`` selects it, at 800 MHz and
+two lanes, in its own build folder. make assembles its sources in a copy:
+the released RTL with both ECO patches, and the register-file form of the
+window-macro wrapper and its clock gate from ``variants/rf/``. Its bench is
+the locked bench with eco1's and eco3's bench patches and a simulation
+model of the file in ``variants/rf/models/``. Every released configuration
+builds as before.
+
+Window files and their wrapper
+------------------------------
+
+The register-file form of ``rle_window_ram`` keeps the ports and the read
+latency of the single-port form, so the window store and the read datapath
+are unchanged.
+
+.. list-table:: File pins in the wrapper
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pin
+     - Driven by
+   * - ``wclk``
+     - ``clk`` through the write port's clock gate, enabled by the
+       registered write enable
+   * - ``wen_in``, ``waddr_in``, ``wdata_in``
+     - flops of the write enable, write address and write data, loaded
+       every cycle from the window writer's lane
+   * - ``wmask_in``
+     - held at all ones
+   * - ``rclk``
+     - ``clk`` through the read port's clock gate, enabled by the registered
+       read enable
+   * - ``ren_in``, ``raddr_in``
+     - flops of the read enable and read address
+   * - ``rdata_out``
+     - the read register, loaded every cycle
+
+The clock gates are ``ICGx4_ASAP7_75t_R`` cells of the approved list in
+their own wrapper, ``rle_clock_gate``. Each file clock pin draws 1.345 pJ an
+edge in the kit's Liberty, 2.15 mW at 800 MHz, so sixteen ungated pins
+would add about 17 mW over the product, whose single-port macros have one
+clock pin each. A port is therefore clocked only in the cycles that use it.
+The RTL ties the gates' test enables low, and the scan step joins them to
+``scan_en`` with every other clock gate, so that the files are clocked in
+shift.
+
+A request at clk edge *T* is registered at *T*, and the file captures it at
+*T* + 1 on its gated clock. Read data leave the file after *T* + 1 and are
+registered at *T* + 2, as with the single-port macro. A window is written
+only while it is not being read (ping-pong), so a file never sees a write
+and a read in one cycle, and its value for a read of the address being
+written is never used. The wrapper keeps the single-port form's assertion
+that write and read never come together, and the file's simulation model
+asserts that no read and write of one address meet at one clock edge.
+
+Floorplan
+---------
+
+The outline is 1.6:1 and comes from 50% starting utilization at the first
+synthesis of the derivative's RTL: the synthesized standard cells, the
+planned spare clusters and the macros, in the core less the keep-out. The
+keep-out is a quarter of the width by a third of the height, northeast, as
+in the product.
+
+.. list-table:: Outline at the first synthesis
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Synthesized standard cells
+     - 7,497.3 um2 (50,330 instances)
+   * - Planned spare clusters, 70 of 19 cells
+     - 136.8 um2
+   * - Macros, 8 ``fakeregfile_128x64`` and 2 ``fakeregfile_64x64``
+     - 2,715.3 um2
+   * - Core less the keep-out at 50%
+     - 20,698.8 um2
+   * - Die
+     - 192.726 x 120.690 um, 23,260.1 um2
+   * - Keep-out
+     - from (144.504, 80.460) um to the northeast corner
+   * - The same netlist with ``fakeram7_128x64`` in the window store
+     - about 198.5 x 124.1 um, 24,630.7 um2
+
+The files alone take 1,370 um2 off the outline of the same netlist. The
+product, ``rle_slice-eco3``, has the outline frozen for ``rle_slice`` at
+24,021.5 um2, which did not size in eco1's and eco3's logic or the spares,
+so the derivative is 761 um2 (3.2%) smaller than the product on each of
+the chip's eight slices.
+
+Four lane pairs of 33.6 um files do not stack in the core's height (152 um
+against 118.5 um), so the window store is two columns of two lane pairs. A
+pair is a window-0 file mirrored (pins east), a lane channel of 10 um with
+the lane's write-data drivers, address and enable flops, clock gates, read
+mux and read register, and a window-1 file (pins west), 26.72 um in all.
+The columns are 6 um apart, and each is 73.2 um tall with 6 um between its
+pairs, centred in the core's height.
+
+.. list-table:: Bands of the derivative's floorplan
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Band
+     - x (um)
+     - Share of the width
+   * - West band: in_stage, run splitter, run queue, fill analyzers
+     - 0 to 28.9
+     - 0 to 15%
+   * - Window store, two columns
+     - 28.9 to 88.3
+     - 15 to 45.8%
+   * - Centre: reduction pass, histograms, percentile search, patch
+       builder, selector
+     - 88.3 to 144.5
+     - 45.8 to 75%
+   * - East below the keep-out: packer, output funnel, gap-list files
+     - 144.5 to 192.7
+     - 75 to 100%
+
+The store starts at the west band's edge and takes its extra width from
+the centre band, because the west band holds most of the tight ``clk``
+endpoints. The lanes of each column are chosen from the read data's way
+east to the reduction pass and packer (section Window store trials below).
+The gap-list files sit against the keep-out's south edge with their pins
+east, toward the packer, as in the product. Channel taps, macro halos and
+pin sides are the product's. The window files take the gap-list files'
+grid: M5 straps of 0.216 um at 2.16 um onto their M4 supply stripes, and
+M6 straps at 2.7 um that take the current to the core's M7 within a few
+microns, since a file is as narrow as a gap-list file and 5.6 um taller.
+
+File clocks
+-----------
+
+The clock-tree step of the product takes every macro clock pin off the tree
+and hangs each macro on a buffer fed two levels above its nearest register
+leaf, so that the memory clock leads the registers' by 20 to 30 ps and the
+memories' 50 ps of input hold needs few buffers. In the derivative each
+port's clock gate takes that buffer's place. The step takes the gate's
+clock input off the tree, builds the tree, and feeds the gate three levels
+above the file's nearest register leaf, one level higher than the buffer,
+to cover the gate's own delay. The files' pins stay on their gates, so the
+layout has exactly the gates of the RTL and equivalence sees them. The gap
+lists keep their lead buffers. The clock report gives each file port's
+clock arrival against its registers'.
+
+Spare cells from placement
+--------------------------
+
+The spares are placed as fixed clusters at the floorplan, before global
+placement, so the placer, the clock tree and the scan step see them. The
+mix follows what the metal-only changes used, mostly NAND2, NOR2 and
+inverters.
+
+.. list-table:: A cluster of the derivative, all RVT
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``NAND2x1``
+     - 4
+     - the cluster's TIEHI
+   * - ``NOR2x1``
+     - 4
+     - the cluster's TIELO
+   * - ``INVx1``
+     - 3
+     - the cluster's TIELO
+   * - ``BUFx2``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``
+     - 1 each
+     - the cluster's TIELO
+   * - ``AOI22x1``
+     - 1
+     - the cluster's TIEHI
+   * - ``SDFHx1``
+     - 1
+     - D from the cluster's TIELO, SE on ``scan_en``, SI from its chain
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - none
+
+Every output is open. The names follow eco2's, ``spare_<cluster>_<cell>``
+with two-digit cluster numbers in a fixed order, so they are the same from
+build to build. The floorplan script lays the cluster sites on a staggered
+lattice derived from the core, with a pitch that holds the farthest spare
+cell of the nearest cluster within 20 um of every standard-cell site, and
+moves a site that falls on a macro, its halo or the keep-out to the nearest
+free row span. It then adds clusters at the worst sites until the reach
+holds with 1 um to spare. A spare at 20 um adds about 40 um of wire, less
+than at eco2's 25 um, where a spare cost up to 121 ps at SS.
+
+Each spare flop is a sink of its cluster's clock from the first clock-tree
+run: its clock pin is on the root net of ``clk``, or of ``clk_lite`` in the
+clusters nearest the AXI4-Lite pins, beside the register block, so the tree
+puts it on an ungated branch and balances it with the registers. The scan
+step stitches each spare flop into its chain between two flops of its own
+clock, and the chains stay balanced within one flop.
+
+Planned figures
+---------------
+
+These figures were set before the first placement of the derivative.
+
+.. list-table:: Planned figures of rle_slice-rf
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Plan
+   * - Spare clusters
+     - 55 to 75
+   * - Spare cells
+     - 19 a cluster, 1,045 to 1,425
+   * - Spare flops
+     - one a cluster: at least 8 on ``clk_lite``, the rest on ``clk``
+   * - Spare reach
+     - at most 20 um
+   * - ``clk`` endpoints with setup slack below a spare's cost
+     - under 3%
+   * - Hold buffers
+     - about 1,500, at most 1,617 (``rle_slice-eco3``)
+   * - Die area
+     - 23,260.1 um2, below 24,021.5 um2
+   * - Power at TT on the workload
+     - about 52 mW, at most 57.52 mW (``rle_slice-eco3``)
+
+The hold buffers allow for the product's 1,617 less the 40 that eco2 added
+on spare links, plus one a spare flop. The power allows for the files'
+clock pins gated to their ports' duty on the workload, about a quarter for
+writes and half for reads, which saves about 5 mW, and for the file's
+Liberty, which gives it no leakage where the single-port macro has 129 uW.
+
 Resets
 ======
 
