@@ -1,7 +1,7 @@
 foreach {key value} $argv {
     set option($key) $value
 }
-foreach key {top lanes threads slvt out sdc cells sources boxes libdir} {
+foreach key {top lanes threads slvt out sdc cells sources boxes libdir macros} {
     if {![info exists option($key)]} {
         error "synth.tcl: missing $key"
     }
@@ -24,7 +24,9 @@ if {$option(slvt)} {
         lappend libraries {*}[glob [file join $option(libdir) asap7sc7p5t_${family}_SLVT_SS_nldm_*.lib*]]
     }
 }
-lappend libraries [file join $option(libdir) fakeram7_128x64.lib] [file join $option(libdir) fakeregfile_64x64.lib]
+foreach macro $option(macros) {
+    lappend libraries [file join $option(libdir) $macro.lib]
+}
 read_liberty $libraries
 set channel [open [file join $reports liberty.txt] w]
 puts $channel [join $libraries \n]

@@ -12,7 +12,7 @@ SYNTH_SLVT ?= 0
 SYNTH_BOXES ?=
 SYNTH_RUN = $(SYNTH) tools/synth.tcl top $(TOP) lanes $(LANES) threads $(THREADS) slvt $(SYNTH_SLVT) \
 	out $(SYNTH_OUT) sdc $(FLOW_SDC) cells $(CELLS)/dont_use.txt libdir $(LIB_DIR) sources "$(RTL_FILES)" \
-	boxes "$(SYNTH_BOXES)"
+	boxes "$(SYNTH_BOXES)" macros "$(MACROS)"
 SYNTH_TOOL_FILES = tools/tools.mk tools/synth.tcl
 
 # equivalence
