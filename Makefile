@@ -7,6 +7,8 @@ TOP = rle_slice
 # database of the configuration that GRADE and LANES pick. ECO = eco2 adds spare cells to eco1's
 # database as a base-layer revision, and ECO = eco3 is the metal-only change on eco2's, the
 # queue-not-empty interrupt. Each ECO starts from the final database of the one before.
+# MEMORY = rf picks the derivative of the 800 MHz product whose window store is in two-port
+# register files, a new layout with eco1's and eco3's function and spare cells from placement.
 GRADE ?= 800
 LANES ?= 2
 GRADES = 800 900
@@ -19,6 +21,17 @@ NAME_800_4 = $(TOP)-x4
 BASE_NAME = $(NAME_$(GRADE)_$(LANES))
 ifeq ($(BASE_NAME),)
 $(error no configuration with GRADE $(GRADE) and LANES $(LANES): LANES is 2, or 4 at GRADE 800)
+endif
+MEMORY ?= ram
+MEMORIES = ram rf
+ifeq ($(filter $(MEMORY),$(MEMORIES)),)
+$(error MEMORY must be one of $(MEMORIES), not $(MEMORY))
+endif
+ifeq ($(MEMORY),rf)
+ifneq ($(GRADE) $(LANES) $(ECO),800 2 )
+$(error MEMORY=rf is the 800 MHz two-lane derivative, with no ECO)
+endif
+BASE_NAME = $(TOP)-rf
 endif
 ECO ?=
 ECOS = eco1 eco2 eco3
@@ -70,17 +83,26 @@ RTL_PATCH = variants/x4/lanes.patch
 ECO_PATCHES_eco1 = eco1
 ECO_PATCHES_eco2 = eco1
 ECO_PATCHES_eco3 = eco1 eco3
-ECO_RTL_PATCHES = $(foreach eco,$(ECO_PATCHES_$(ECO)),eco/$(eco)_rtl.patch)
-ECO_BENCH_PATCHES = $(foreach eco,$(ECO_PATCHES_$(ECO)),eco/$(eco)_bench.patch)
-RTL_COPIED = $(if $(ECO),yes,$(filter 4,$(LANES)))
-RTL_FILES = $(if $(RTL_COPIED),$(patsubst rtl/%,$(RTL_COPY)/%,$(RTL_SOURCES)),$(RTL_SOURCES))
-BENCH_FILES = $(if $(ECO),$(BUILD)/tb/rle_slice_tb.sv)
+# The register-file derivative takes the product's function, eco1's and then eco3's patches,
+# and replaces the window-macro wrapper with its register-file form and clock gate.
+ECO_PATCHES_rf = eco1 eco3
+FUNCTION_PATCHES = $(ECO_PATCHES_$(if $(ECO),$(ECO),$(filter rf,$(MEMORY))))
+ECO_RTL_PATCHES = $(foreach eco,$(FUNCTION_PATCHES),eco/$(eco)_rtl.patch)
+ECO_BENCH_PATCHES = $(foreach eco,$(FUNCTION_PATCHES),eco/$(eco)_bench.patch)
+RF_SOURCES = variants/rf/rle_window_ram.sv variants/rf/rle_clock_gate.sv
+RTL_COPIED = $(if $(FUNCTION_PATCHES),yes,$(filter 4,$(LANES)))
+RTL_FILES = $(if $(RTL_COPIED),$(patsubst rtl/%,$(RTL_COPY)/%,$(RTL_SOURCES)),$(RTL_SOURCES)) \
+	$(if $(filter rf,$(MEMORY)),$(RTL_COPY)/rle_clock_gate.sv)
+BENCH_FILES = $(if $(FUNCTION_PATCHES),$(BUILD)/tb/rle_slice_tb.sv)
+WINDOW_MACRO = $(if $(filter rf,$(MEMORY)),fakeregfile_128x64,fakeram7_128x64)
+MACROS = $(WINDOW_MACRO) fakeregfile_64x64
 CONSTRAINT_FILES = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_SDC = constraints/$(TOP).flow.sdc
 SYNTH_OUT = $(BUILD)
 
 include tools/tools.mk
 -include flow/layout.mk
+-include variants/rf/rf.mk
 
 # layout targets that CI runs, unless flow/layout.mk names its own
 LAYOUT_TEST_TARGETS ?= place
@@ -139,7 +161,7 @@ for file in $(2); do patch --quiet --output=- $@.tmp $$file > $@.next && mv $@.n
 mv $@.tmp $@
 endef
 
-ifneq ($(ECO),)
+ifneq ($(FUNCTION_PATCHES),)
 $(RTL_COPY)/rle_csr.sv: rtl/rle_csr.sv $(ECO_RTL_PATCHES)
 	$(call APPLY_PATCHES,rtl/rle_csr.sv,$(ECO_RTL_PATCHES))
 
@@ -147,11 +169,17 @@ $(BUILD)/tb/rle_slice_tb.sv: tb/rle_slice_tb.sv $(ECO_BENCH_PATCHES)
 	$(call APPLY_PATCHES,tb/rle_slice_tb.sv,$(ECO_BENCH_PATCHES))
 endif
 
+ifeq ($(MEMORY),rf)
+$(RTL_COPY)/rle_window_ram.sv $(RTL_COPY)/rle_clock_gate.sv: $(RTL_COPY)/%.sv: variants/rf/%.sv
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 rtl: $(RTL_FILES) $(BENCH_FILES)
 
 # synthesis
 $(BUILD)/stamps/synth.sha: STAMP_FILES = $(RTL_FILES) $(CONSTRAINT_FILES) $(SYNTH_TOOL_FILES)
-$(BUILD)/stamps/synth.sha: STAMP_TEXT = top=$(TOP) lanes=$(LANES) period=$(CLK_PERIOD_PS) slvt=$(SYNTH_SLVT) boxes=$(SYNTH_BOXES)
+$(BUILD)/stamps/synth.sha: STAMP_TEXT = top=$(TOP) lanes=$(LANES) period=$(CLK_PERIOD_PS) slvt=$(SYNTH_SLVT) boxes=$(SYNTH_BOXES) macros=$(MACROS)
 
 # the stamps hash the derivative's RTL copy, so it must be made first
 $(BUILD)/stamps/synth.sha $(BUILD)/stamps/equiv.sha: $(RTL_FILES)
@@ -235,11 +263,12 @@ equiv-place: $(BUILD)/equiv/place/pass
 
 # sign-off
 # An ECO configuration's function checks in CI are those of its patched sources: lock, design
-# and bench. Its mutants and coverage run in the whole sign-off.
+# and bench. Its mutants and coverage run in the whole sign-off. So do the register-file
+# derivative's, whose function is eco3's.
 CI_CHECKS_BASE = lock,design,bench,mutants,coverage
 CI_CHECKS_ECO = lock,design,bench
 signoff-ci: $(RTL_FILES) $(BENCH_FILES)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS_$(if $(ECO),ECO,BASE)) --out $(SIGNOFF_OUT)/$(NAME).ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS_$(if $(FUNCTION_PATCHES),ECO,BASE)) --out $(SIGNOFF_OUT)/$(NAME).ci
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/$(NAME).early
@@ -249,11 +278,14 @@ signoff-early: $(BUILD)/3_place.def
 # placement, its frozen exceptions, and that its abstract is the base's.
 OWN_CHECKS_BASE = check-cells-place
 # eco2 also checks the reach of its spare clusters and measures what a spare costs, and eco3, whose
-# cells are eco2's, checks the reach again and the splice of its wiring.
+# cells are eco2's, checks the reach and the cost again, with some spares now in use, and the
+# splice of its wiring.
 OWN_CHECKS_eco1 = $(BUILD)/check_cells.patch.log check-except check-abstract check-abstract-test
 OWN_CHECKS_eco2 = $(OWN_CHECKS_eco1) check-spare-reach check-spare-reach-test spare-cost spare-cost-test
-OWN_CHECKS_eco3 = check-abstract check-abstract-test check-spare-reach check-spare-reach-test metal-splice-test
-OWN_CHECKS = check-cells $(if $(ECO),$(OWN_CHECKS_$(ECO)),$(OWN_CHECKS_BASE)) $(BUILD)/check_cells.final.log check-floorplan check-keepout \
+OWN_CHECKS_eco3 = check-abstract check-abstract-test check-spare-reach check-spare-reach-test metal-splice-test spare-cost
+# The register-file derivative checks its placement as a base does, and its spare clusters.
+OWN_CHECKS_rf = $(OWN_CHECKS_BASE) check-spare-reach check-spare-reach-test spare-cost spare-cost-test
+OWN_CHECKS = check-cells $(if $(ECO),$(OWN_CHECKS_$(ECO)),$(if $(filter rf,$(MEMORY)),$(OWN_CHECKS_rf),$(OWN_CHECKS_BASE))) $(BUILD)/check_cells.final.log check-floorplan check-keepout \
 	scan-shift xcheck clock-report views check-views path-classes \
 	check-cells-test check-floorplan-test check-keepout-test scan-shift-test xcheck-test check-views-test \
 	path-classes-test hold-buffers power-breakdown measure-test $(BUILD)/check_cells.eco.log
@@ -300,6 +332,9 @@ TEST_TARGETS_900 = check-cells place check-floorplan check-cells-place equiv-pla
 # through placement as for the 900 MHz grade; then the function checks of the three
 # configurations of the stripe length queue and of the queue-not-empty interrupt
 TEST_TARGETS_X4 = signoff-ci packer-check-test xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
+# the register-file derivative's function checks, the test of its bench's read and write check,
+# and its flow through placement with the four-state check and scan shift, as for the four lanes
+TEST_TARGETS_RF = signoff-ci rf-collision-test xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
 
 test:
 	@failed=""; \
@@ -314,6 +349,10 @@ test:
 	for target in $(TEST_TARGETS_X4); do \
 		echo "== $$target, LANES=4"; \
 		$(MAKE) --no-print-directory $$target LANES=4 || failed="$$failed $$target(x4)"; \
+	done; \
+	for target in $(TEST_TARGETS_RF); do \
+		echo "== $$target, MEMORY=rf"; \
+		$(MAKE) --no-print-directory $$target MEMORY=rf || failed="$$failed $$target(rf)"; \
 	done; \
 	for configuration in "GRADE=800 LANES=2" "GRADE=900 LANES=2" "GRADE=800 LANES=4"; do \
 		echo "== signoff-ci, ECO=eco1 $$configuration"; \

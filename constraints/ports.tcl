@@ -10,7 +10,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The memory macros come with a typical view only, so their own delays get 10% either way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeregfile_64x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fake*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fake*}]
 
 source /opt/signoff/sdc.tcl

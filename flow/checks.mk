@@ -8,7 +8,9 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECKS = $(BUILD)/checks
 NETLIST_CHECKS = $(CHECKS)/$(basename $(notdir $(SCAN_NETLIST)))
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
+MACRO_MODELS = $(sort $(wildcard tb/models/*.sv)) $(if $(filter rf,$(MEMORY)),$(sort $(wildcard variants/rf/models/*.sv)))
+# The derivative's RTL holds a clock gate cell of the kit, whose model the RTL runs read.
+RTL_CELL_MODELS = $(if $(filter rf,$(MEMORY)),$(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
 # $(call SCAN_SHIFT_RUN,netlist,work folder)
 define SCAN_SHIFT_RUN
@@ -64,7 +66,7 @@ $(CHECKS)/rtl/xcheck.pass: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv $(SI
 	@grep -q -x -F 'module $(TOP) #(parameter int LANES = $(LANES)) (' $(filter %/$(TOP).sv,$(RTL_FILES)) || \
 		{ echo "xcheck: FAIL: the top read does not default to LANES = $(LANES)"; exit 1; }
 	@rm -f $@ && mkdir -p $(@D)
-	@printf '%s\n' $(abspath tb/rle_xcheck_tb.sv $(RTL_FILES) $(MACRO_MODELS)) > $(@D)/xcheck.f
+	@printf '%s\n' $(abspath tb/rle_xcheck_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(RTL_CELL_MODELS)) > $(@D)/xcheck.f
 	$(call XCHECK_RUN,$(@D)/xcheck.f,$(@D)/xcheck.log)
 	@test "$$(cat $(@D)/xcheck.log.status)" = 0 && grep -q '^xcheck: PASS' $(@D)/xcheck.log || \
 		{ echo "xcheck: FAIL on the RTL, see $(@D)/xcheck.log"; exit 1; }
@@ -95,7 +97,7 @@ xcheck-test: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv $(SIM_TOOL_FILES)
 	@cp $(RTL_FILES) $(XCHECK_TEST)/rtl/
 	sed -i "0,/s_axil_bvalid <= 1'b0;/{//d}" $(XCHECK_TEST)/rtl/rle_csr.sv
 	@! cmp -s rtl/rle_csr.sv $(XCHECK_TEST)/rtl/rle_csr.sv || { echo "xcheck-test: FAIL: the patch changed nothing"; exit 1; }
-	@printf '%s\n' $(abspath tb/rle_xcheck_tb.sv $(XCHECK_BROKEN_RTL) $(MACRO_MODELS)) > $(XCHECK_TEST)/rtl.f
+	@printf '%s\n' $(abspath tb/rle_xcheck_tb.sv $(XCHECK_BROKEN_RTL) $(MACRO_MODELS) $(RTL_CELL_MODELS)) > $(XCHECK_TEST)/rtl.f
 	$(call XCHECK_RUN,$(XCHECK_TEST)/rtl.f,$(XCHECK_TEST)/rtl.log)
 	@if [ "$$(cat $(XCHECK_TEST)/rtl.log.status)" = 0 ]; then \
 		echo "xcheck-test: FAIL: the check passed RTL without the bvalid reset"; exit 1; fi

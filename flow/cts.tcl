@@ -26,20 +26,38 @@ detailed_placement
 # macro clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well before the
 # registers, so their pins are cut loose here and hung on the register tree after it.
+# A macro clock pin behind a port's clock gate stays on the gate, and the gate's clock input
+# comes off the tree instead.
 set macro_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[[$iterm getMTerm] getName] in $macro_clock_pins && $net ne "NULL"} {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins || $net eq "NULL"} {
+      continue
+    }
+    set gate NULL
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate ne "NULL"} {
+      dict set macro_gates [$gate getName] [list $gate $iterm]
+      [$gate findITerm CLK] disconnect
+    } else {
       dict lappend macro_pins [$inst getName] $iterm
       $iterm disconnect
     }
   }
 }
 puts "cts: [llength [concat {*}[dict values $macro_pins]]] clock pins of [dict size $macro_pins] macros taken off the clock nets"
+if {[dict size $macro_gates] > 0} {
+  puts "cts: [dict size $macro_gates] port clock gates of macros taken off the clock nets"
+}
 
 # trees for clk and clk_lite
 # CTS_ARGS carries the options that only the make include of the tools knows, such as a
@@ -145,6 +163,44 @@ dict for {macro pins} $macro_pins {
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s from %s, beside %s" $macro [$buffer getName] [$feed getName] [$leaf_driver getName]]
   incr macro_count
+}
+
+# port clock gates in the lead buffers' place
+# A gate is fed one level higher than a lead buffer would be, to cover its own delay, so
+# that the file clock keeps the lead. Only the gate's clock input moves.
+dict for {name entry} $macro_gates {
+  lassign $entry gate pin
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_name
+      set best_distance $distance
+    }
+  }
+  lassign [dict get $leaves $best] leaf_net leaf_x leaf_y leaf_driver
+  set feed [[$leaf_driver findITerm A] getNet]
+  set level 0
+  while {$level < $macro_clock_lead + 1} {
+    set feed_driver NULL
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed_driver [$iterm getInst]
+      }
+    }
+    if {$feed_driver eq "NULL" || ![regexp {^BUF} [[$feed_driver getMaster] getName]]} {
+      break
+    }
+    set feed [[$feed_driver findITerm A] getNet]
+    incr level
+  }
+  [$gate findITerm CLK] connect $feed
+  $gate setLocation [expr {round(($leaf_x + $pin_x) / 2)}] [expr {round(($leaf_y + $pin_y) / 2)}]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s fed from %s, %d levels above %s" $name [$feed getName] $level [$leaf_driver getName]]
 }
 global_connect
 detailed_placement

@@ -33,20 +33,36 @@ foreach inst [$block getInsts] {
 # die size from the starting utilization
 # The usable core is the core less the part of the keep-out inside it, so the width is
 # found by bisection on that area rather than from a closed form.
-set needed_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.001} {
-  set width [expr {($low + $high) / 2.0}]
-  set height [expr {$width / $die_aspect}]
-  set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
-  set keepout [expr {($width * $keepout_width_share - $core_margin) * ($height * $keepout_height_share - $core_margin)}]
-  if {$core - $keepout < $needed_area} {
-    set low $width
-  } else {
-    set high $width
+proc die_width_for {needed_area} {
+  global die_aspect core_margin keepout_width_share keepout_height_share
+  set low 10.0
+  set high 2000.0
+  while {$high - $low > 0.001} {
+    set width [expr {($low + $high) / 2.0}]
+    set height [expr {$width / $die_aspect}]
+    set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
+    set keepout [expr {($width * $keepout_width_share - $core_margin) * ($height * $keepout_height_share - $core_margin)}]
+    if {$core - $keepout < $needed_area} {
+      set low $width
+    } else {
+      set high $width
+    }
   }
+  return $high
 }
+
+# planned spare clusters count as standard cells
+set spare_area 0.0
+if {[info exists spare_cells]} {
+  foreach {role master} $spare_cells {
+    set spare_master [[ord::get_db] findMaster ${master}_ASAP7_75t_$spare_vt]
+    set spare_area [expr {$spare_area + double([$spare_master getWidth]) * [$spare_master getHeight] / $dbu / $dbu}]
+  }
+  set spare_area [expr {$spare_area * $spare_planned_clusters}]
+  puts [format "floorplan: %d planned spare clusters, %.1f um2" $spare_planned_clusters $spare_area]
+}
+set needed_area [expr {($cell_area + $spare_area + $macro_area) / $start_utilization}]
+set high [die_width_for $needed_area]
 set core_width [expr {ceil(($high - 2 * $core_margin) / $site_width) * $site_width}]
 set core_height [expr {ceil(($high / $die_aspect - 2 * $core_margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -54,6 +70,19 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 
 puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, sum %.1f um2" $cell_area $macro_area [expr {$cell_area + $macro_area}]]
 puts [format "floorplan: at %.0f%% the core less the keep-out must hold %.1f um2" [expr {100 * $start_utilization}] $needed_area]
+
+# the same netlist with the single-port window macros, for comparison
+if {$window_macro ne "fakeram7_128x64"} {
+  set lef_file [open $platform_dir/lef/fakeram7_128x64.lef]
+  regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $lef_file] -> ram_width ram_height
+  close $lef_file
+  set window_master [[ord::get_db] findMaster $window_macro]
+  set window_area [expr {double([$window_master getWidth]) * [$window_master getHeight] / $dbu / $dbu}]
+  set area_change [expr {8.0 * ($ram_width * $ram_height - $window_area)}]
+  set single_port_width [die_width_for [expr {$needed_area + $area_change / $start_utilization}]]
+  puts [format "floorplan: with fakeram7_128x64 in the window store the die would be %.3f x %.3f um, %.1f um2" \
+    $single_port_width [expr {$single_port_width / $die_aspect}] [expr {$single_port_width * $single_port_width / $die_aspect}]]
+}
 
 # outline fixed at RTL freeze
 if {[llength $frozen_die] == 2} {
@@ -65,6 +94,9 @@ puts [format "floorplan: die %.3f x %.3f um (aspect %.3f), core margin %.2f um" 
 set record [open $results_dir/2_floorplan.txt w]
 puts $record "synthesized_cell_area_um2 [format %.3f $cell_area]"
 puts $record "macro_area_um2 [format %.3f $macro_area]"
+if {$spare_area > 0} {
+  puts $record "planned_spare_area_um2 [format %.3f $spare_area]"
+}
 puts $record "die_um [format {%.3f %.3f} $die_width $die_height]"
 puts $record "signal_layers $signal_layers"
 puts $record "clock_layers $clock_layers"
@@ -127,10 +159,13 @@ foreach layer $keepout_route_layers {
 }
 
 # floorplan steps
-source $flow_dir/macros.tcl
+source $flow_dir/[dict get {ram macros.tcl rf macros_rf.tcl} $memory]
 source $flow_dir/taps.tcl
 source $flow_dir/pins.tcl
 source $flow_dir/scan_swap.tcl
+if {[info exists spare_cells]} {
+  source $flow_dir/spare_clusters.tcl
+}
 source $flow_dir/pdn.tcl
 
 # checkpoint

@@ -1,10 +1,12 @@
 # layout from the synthesized netlist to placement
 LAYOUT_LOGS = $(BUILD)/logs
-LAYOUT_ENV = RESULTS_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) DONT_USE_FILE=$(CELLS)/dont_use.txt GRADE=$(GRADE) LANES=$(LANES)
-LAYOUT_SETTINGS = flow/settings.tcl $(CELLS)/dont_use.txt $(LAYOUT_SETTINGS_$(LANES))
-# the derivative's own outline and floorplan settings
+LAYOUT_ENV = RESULTS_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) DONT_USE_FILE=$(CELLS)/dont_use.txt GRADE=$(GRADE) LANES=$(LANES) MEMORY=$(MEMORY)
+LAYOUT_SETTINGS = flow/settings.tcl $(CELLS)/dont_use.txt $(LAYOUT_SETTINGS_$(LANES)) $(LAYOUT_SETTINGS_$(MEMORY))
+# the derivatives' own outline and floorplan settings
 LAYOUT_SETTINGS_4 = flow/settings_x4.tcl
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+LAYOUT_SETTINGS_rf = flow/settings_rf.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl $(addprefix flow/,$(if $(filter rf,$(MEMORY)),macros_rf.tcl spare_clusters.tcl,macros.tcl)) flow/taps.tcl \
+	flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 OPENROAD ?= openroad
 
 # $(call LAYOUT_RUN,script,log name,extra environment)

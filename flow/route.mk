@@ -3,10 +3,10 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 KLAYOUT ?= klayout
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The kit has no layout for either memory, so they stay empty cells in the GDS.
-GDS_EMPTY_CELLS = fakeram7_128x64 fakeregfile_64x64
+GDS_EMPTY_CELLS = $(MACROS)
 
 # $(call ROUTE_RUN,script,log name,extra environment)
 # As LAYOUT_RUN, for the steps that load the SS and FF corners together. Two warnings of
@@ -17,7 +17,7 @@ define ROUTE_RUN
 @mkdir -p $(LAYOUT_LOGS)
 $(LAYOUT_ENV) $(3) $(PNR) $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
 @! grep -E '^\[WARNING STA-' $(LAYOUT_LOGS)/$(2).log | \
-	grep -v -E 'STA-1140\] .*/(fakeram7_128x64|fakeregfile_64x64)\.lib|STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_[0-9]+/X(N)?OR2x[12]_ASAP7_75t_R ' || \
+	grep -v -E 'STA-1140\] .*/(fakeram7_128x64|fakeregfile_128x64|fakeregfile_64x64)\.lib|STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_[0-9]+/X(N)?OR2x[12]_ASAP7_75t_R ' || \
 	{ echo "$(2): constraint warnings above"; exit 1; }
 endef
 

@@ -22,13 +22,20 @@ set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 2}]
 if {$lanes != 2 && !($lanes == 4 && $grade == 800)} {
   error "settings: no configuration with $lanes lanes at grade $grade"
 }
+# MEMORY = rf is the derivative whose window store is in two-port register files, at 800 MHz
+# and two lanes, with its own settings after those below.
+set memory [expr {[info exists ::env(MEMORY)] ? $::env(MEMORY) : "ram"}]
+if {$memory ni {ram rf} || ($memory eq "rf" && ($lanes != 2 || $grade != 800))} {
+  error "settings: no configuration with memory $memory, $lanes lanes at grade $grade"
+}
 set vt_libs {R RVT L LVT SL SLVT}
 
 set cell_lefs {}
 foreach vt $layout_vts {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set macro_lefs [list $platform_dir/lef/fakeram7_128x64.lef $platform_dir/lef/fakeregfile_64x64.lef]
+set window_macro [dict get {ram fakeram7_128x64 rf fakeregfile_128x64} $memory]
+set macro_lefs [list $platform_dir/lef/$window_macro.lef $platform_dir/lef/fakeregfile_64x64.lef]
 set slow_libs {}
 foreach vt [lmap vt $layout_vts {dict get $vt_libs $vt}] {
   foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
@@ -36,7 +43,7 @@ foreach vt [lmap vt $layout_vts {dict get $vt_libs $vt}] {
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
   }
 }
-lappend slow_libs $platform_dir/lib/NLDM/fakeram7_128x64.lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+lappend slow_libs $platform_dir/lib/NLDM/$window_macro.lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 
 # approved cell list
 # Only the names of the flavors read are kept. DFFHQx4 has no scan twin, so repair must
@@ -164,7 +171,10 @@ foreach vt $layout_vts {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# the derivative
+# the derivatives
 if {$lanes == 4} {
   source $flow_dir/settings_x4.tcl
+}
+if {$memory eq "rf"} {
+  source $flow_dir/settings_rf.tcl
 }

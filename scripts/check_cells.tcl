@@ -3,7 +3,7 @@ if {[llength $argv] < 2 || [llength $argv] > 4} {
     exit 2
 }
 lassign $argv list_dir netlist_path top slvt_limit
-set macros {fakeram7_128x64 fakeregfile_64x64}
+set macros {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
 
 proc fail {message} {
     puts stderr "check_cells: FAIL: $message"

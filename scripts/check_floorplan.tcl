@@ -78,7 +78,8 @@ if {abs($aspect - $die_aspect) > 0.02} {
   ok $failures [format "die %.3f x %.3f um, aspect %.3f" $die_width $die_height $aspect]
 }
 
-set start [expr {([dict get $record synthesized_cell_area_um2] + [dict get $record macro_area_um2]) / $free_area}]
+set spare_area [expr {[dict exists $record planned_spare_area_um2] ? [dict get $record planned_spare_area_um2] : 0.0}]
+set start [expr {([dict get $record synthesized_cell_area_um2] + $spare_area + [dict get $record macro_area_um2]) / $free_area}]
 if {abs($start - $start_utilization) > 0.01} {
   fail [format "start utilization %.1f%%, not %.0f%%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
 } else {
@@ -217,7 +218,7 @@ set windows [dict create]
 set gap_lists {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "fakeram7_128x64" && [regexp {window_ram_w([01])_l([0-3])} [$inst getName] -> window lane]} {
+  if {$master eq $window_macro && [regexp {window_ram_w([01])_l([0-3])} [$inst getName] -> window lane]} {
     dict set windows $lane $window $inst
   } elseif {$master eq "fakeregfile_64x64"} {
     lappend gap_lists $inst
@@ -239,6 +240,22 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set channel [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
   if {$channel < 5.0 || $channel > 15.0 || [[$west getBBox] yMin] != [[$east getBBox] yMin]} {
     fail [format "lane %d pair is not side by side with a channel of about %.0f um (%.2f um)" $lane $lane_channel $channel]
+  }
+}
+# The derivative's store starts at the west band's edge, in two columns of two lane pairs.
+if {$memory eq "rf" && [dict size $windows] == 4} {
+  set store_left [tcl::mathfunc::min {*}[lmap lane {0 1 2 3} {microns [[[dict get $windows $lane 0] getBBox] xMin]}]]
+  set band_edge [expr {$die_width * $window_band_left}]
+  if {abs($store_left - $band_edge) > 0.5} {
+    fail [format "window store starts at x %.3f um, not at the west band's edge %.3f um" $store_left $band_edge]
+  } else {
+    ok $failures [format "window store starts at x %.3f um, the west band's edge (%.0f%% of the width)" $store_left [expr {100 * $window_band_left}]]
+  }
+  foreach lanes $window_columns {
+    set column_x [lmap lane $lanes {[[dict get $windows $lane 0] getBBox] xMin}]
+    if {[llength [lsort -unique $column_x]] != 1} {
+      fail "lanes $lanes are not in one column"
+    }
   }
 }
 if {[llength $gap_lists] != 2} {

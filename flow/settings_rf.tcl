@@ -1,0 +1,34 @@
+# register-file derivative
+# the outline that 50% starting utilization gave the derivative's first synthesis
+set frozen_die {192.726 120.690}
+
+# window store
+# Two columns of two lane pairs start at the west band's edge, so the west band keeps its
+# width and the centre band gives up what the taller files need. Each column lists its lanes
+# from south to north, the west column first.
+set window_band_left 0.15
+set window_columns {{0 1} {2 3}}
+set window_column_gap 6.0
+
+# spare cells, placed as fixed clusters at the floorplan
+# Roles and masters of a cluster, the tie cells last. The mix follows what the metal-only
+# changes used: most gates were NAND2, NOR2 and inverters.
+set spare_cells {
+  flop SDFHx1
+  inv_0 INVx1 inv_1 INVx1 inv_2 INVx1
+  buf_0 BUFx2
+  nand2_0 NAND2x1 nand2_1 NAND2x1 nand2_2 NAND2x1 nand2_3 NAND2x1
+  nor2_0 NOR2x1 nor2_1 NOR2x1 nor2_2 NOR2x1 nor2_3 NOR2x1
+  aoi22 AOI22x1 oai22 OAI22x1 ao22 AO22x1 xor2 XOR2x1
+  tielo TIELOx1 tiehi TIEHIx1
+}
+set spare_vt R
+set spare_prefix spare_
+# inputs of these cells tie high, all others low
+set spare_high_inputs {NAND2x1 AOI22x1}
+# farthest spare cell of the nearest cluster from any standard-cell site, Manhattan
+set spare_reach 20.0
+# clusters nearest the AXI4-Lite pins take clk_lite flops
+set spare_lite_flops 8
+# the outline allows for this many clusters before the lattice is known
+set spare_planned_clusters 70
