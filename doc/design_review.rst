@@ -510,3 +510,76 @@ and ``rle_slice-eco3``.
      - The spare reach check (``make check-spare-reach``) on
        ``rle_slice-eco2`` with its bad-input test, and the placement of
        the eco3 gates in its run record
+
+Register-file derivative
+========================
+
+The plan of ``rle_slice-rf`` (rle_slice specification, section
+Register-file derivative (rle_slice-rf, release 1.6)) was checked against
+the requirements in the same way before its first layout. The four faults
+found are below, with the fix taken into the plan and the check or run that
+covers each case in the sign-off of ``rle_slice-rf``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - The product's clock-tree step takes every macro clock pin off the
+       tree and hangs it on a lead buffer two levels above the nearest
+       register leaf. With a clock gate per file port in the wrapper, that
+       step cuts the gates off ``wclk`` and ``rclk``: the final netlist
+       clocks the files ungated while the RTL gates them, so equivalence
+       fails, and sixteen ungated pins at 1.345 pJ an edge add about 17 mW
+       (about 74.7 mW against the 57.52 mW aim). Gates left behind the lead
+       buffers would instead lose the 20 to 30 ps lead, and release 1.3's
+       trial with the memory clock 22 ps late needed 1,602 hold buffers on
+       memory inputs.
+     - high
+     - Each port's gate takes the place of the lead buffer, fed one level
+       higher to cover its own delay. The step moves the gate's clock
+       input, never the files' pins, and the gates' test enable is
+       ``scan_en``.
+     - Sign-off equivalence on ``rle_slice-rf``, the clock report of the
+       file ports' arrival against their registers, power at TT against
+       57.52 mW, hold buffers against 1,617
+   * - RF-2
+     - Limits written as rle_slice's with only the macro list and macro area
+       changed keep the product's die-area goal (24,021 to 24,022 um2). A
+       derivative of about 23,300 um2 fails it, and one of 24,021.5 um2
+       misses its own aim of a smaller outline.
+     - high
+     - The limits are rle_slice's without the outline goal, as for the
+       four-lane derivative. The outline is fixed at the first synthesis,
+       as a die-area goal of the configuration, to be locked then.
+     - ``signoff validate`` of the limits, ``signoff lock``, and the goals
+       of ``signoff run`` on ``rle_slice-rf``
+   * - RF-3
+     - 642 um2 less macro area gives about 1,400 um2 less outline only for
+       the same netlist. The derivative also sizes in eco1's and eco3's
+       logic (about 180 um2) and 60 to 80 spare clusters (about 140 um2),
+       so its real saving against the product is about 700 um2.
+     - medium
+     - The specification states both figures: the outline of the same
+       netlist with the single-port wrapper beside the derivative's, and
+       the saving against the product.
+     - The outline derivation from the first synthesis in the
+       specification (floorplan log of ``make floorplan MEMORY=rf``)
+   * - RF-4
+     - Two columns of two lane pairs are about 60 um wide against a band of
+       15 to 40% of the width, about 48 um. Centred on that band as the
+       product's macro script does, the store starts near 23 um and narrows
+       the west band from 29 to about 23 um, where the run splitter, run
+       queue and fill analyzers hold most of the tight ``clk`` endpoints
+       (the four-lane layout gained about 10 ps by keeping that band's
+       width).
+     - medium
+     - The store starts at the west band's edge (15%, 28.9 um) and runs to
+       about 46%, taking the extra width from the centre band.
+     - The floorplan check of the store's west edge and columns, and setup
+       at SS by class in the margin report

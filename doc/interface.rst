@@ -18,7 +18,11 @@ configurations are unchanged. Release 1.5 adds two more configurations of the
 800 MHz grade: ``rle_slice-eco2`` is ``rle_slice-eco1`` with spare cells in
 its base layers and the same function, and ``rle_slice-eco3`` is
 ``rle_slice-eco2`` with the queue-not-empty interrupt (see Queue-not-empty
-interrupt), made in metal only. All eight have the same ports.
+interrupt), made in metal only. Release 1.6 adds ``rle_slice-rf``, a new
+layout of the 800 MHz grade with its window store in two-port register
+files and the function of ``rle_slice-eco3``: its interface is
+``rle_slice-eco3``'s, and every register, interrupt and reset row below that
+names ``rle_slice-eco3`` holds for it too. All nine have the same ports.
 
 Ports
 =====
@@ -292,7 +296,7 @@ taken while its response is still waiting.
 
 Offsets 0x00 to 0x28 are mapped and answer OKAY (2'b00) in the base
 configurations, offsets 0x00 to 0x2C in the ECO configurations and offsets
-0x00 to 0x30 in ``rle_slice-eco3``. Any other offset answers SLVERR
+0x00 to 0x30 in ``rle_slice-eco3`` and ``rle_slice-rf``. Any other offset answers SLVERR
 (2'b10). Such a write is ignored and such a
 read returns 0. A write to a read-only register is ignored and answers
 OKAY. The one exception is STRIPE_BYTES, where a write removes a length
@@ -372,11 +376,11 @@ Register map
      - RW, bit 1 RO
      - [0] enable of the queue-not-empty interrupt (reset 0, by
        ``s_axil_aresetn``). [1] level: 1 while STATUS[10:8] is nonzero,
-       read-only. ``rle_slice-eco3`` only.
+       read-only. ``rle_slice-eco3`` and ``rle_slice-rf`` only.
 
 In the base configurations 0x2C answers SLVERR, STATUS[10:8] and bit 2 of
 IRQ_ENABLE and IRQ_STATUS read 0, and a write of bit 2 is ignored. In every
-configuration but ``rle_slice-eco3``, 0x30 answers SLVERR.
+configuration but ``rle_slice-eco3`` and ``rle_slice-rf``, 0x30 answers SLVERR.
 
 Enable is sampled at the ``clk`` edge before the one that takes a stripe's
 first beat, and signed at the edge that takes it. The sampled mode holds for
@@ -403,7 +407,7 @@ whether or not it is enabled, at the first ``clk_lite`` edge that comes two
 or more ``clk`` edges after the edge of its event, that is two or three
 ``clk`` cycles later. A bit is cleared by writing 1 to it, and writing 0
 leaves it. ``irq`` comes from a flop and equals the OR of IRQ_STATUS AND
-IRQ_ENABLE one ``clk_lite`` cycle earlier. In ``rle_slice-eco3`` the OR also
+IRQ_ENABLE one ``clk_lite`` cycle earlier. In ``rle_slice-eco3`` and ``rle_slice-rf`` the OR also
 takes QUEUE_IRQ[1] AND QUEUE_IRQ[0] of that cycle.
 
 Stripe length queue
@@ -444,7 +448,7 @@ IRQ_STATUS AND IRQ_ENABLE over all three bits, as for bits 0 and 1.
 Queue-not-empty interrupt
 =========================
 
-``rle_slice-eco3`` adds a level source of ``irq``, so that a handler that
+``rle_slice-eco3`` and ``rle_slice-rf`` add a level source of ``irq``, so that a handler that
 drains the stripe length queue need not poll STATUS: QUEUE_IRQ[1], the
 level, is 1 while the count snapshot in STATUS[10:8] is nonzero, and with
 QUEUE_IRQ[0], the enable, set to 1, ``irq`` stays high while any length is
@@ -566,32 +570,32 @@ Requests that meet
      - Nothing changes, and the write answers OKAY. A length pushed later is
        held.
    * - A push and a removal that take effect at the same ``clk`` edge, with
-       the level enabled (``rle_slice-eco3``)
+       the level enabled (``rle_slice-eco3``, ``rle_slice-rf``)
      - With one to four lengths held the count is unchanged, so the level
        and ``irq`` stay high. With none held the removal does nothing, and
        the push sets the level as any push into an empty queue does.
    * - IRQ_ENABLE written with all ones while lengths are held and
-       QUEUE_IRQ[0] is 0 (``rle_slice-eco3``)
+       QUEUE_IRQ[0] is 0 (``rle_slice-eco3``, ``rle_slice-rf``)
      - Only IRQ_ENABLE[2:0] is written. QUEUE_IRQ[0] stays 0, and ``irq``
        follows IRQ_STATUS[2:0] AND IRQ_ENABLE[2:0] alone, as in the other
        ECO configurations.
    * - The removing write of the last length, with the level enabled and
-       no enabled IRQ_STATUS bit set (``rle_slice-eco3``)
+       no enabled IRQ_STATUS bit set (``rle_slice-eco3``, ``rle_slice-rf``)
      - ``irq`` falls at the second ``clk_lite`` edge after the write's
        handshake edge. A read of QUEUE_IRQ taken at the handshake edge or
        the next one returns the level 1.
    * - ``rst_n`` alone with lengths held and the level enabled
-       (``rle_slice-eco3``)
+       (``rle_slice-eco3``, ``rle_slice-rf``)
      - The queue is emptied, the level falls and ``irq`` falls at ``clk``
        edge 5 or 6 of the reset, unless an enabled IRQ_STATUS bit holds it.
        QUEUE_IRQ[0] stays 1, so the first length pushed after the reset
        raises ``irq`` again.
    * - ``s_axil_aresetn`` alone with lengths held and the level enabled
-       (``rle_slice-eco3``)
+       (``rle_slice-eco3``, ``rle_slice-rf``)
      - QUEUE_IRQ[0] resets to 0 and ``irq`` is 0 from ``clk_lite`` edge 2,
        as for the other sources. The queue keeps its lengths, and the level
        reads 1 again once the snapshots reload after the reset.
-   * - A write or read of 0x30 (``rle_slice-eco3``), or of 0x34 and above
+   * - A write or read of 0x30 (``rle_slice-eco3``, ``rle_slice-rf``), or of 0x34 and above
      - 0x30 answers OKAY. 0x34 and above answer SLVERR; such a write is
        ignored and such a read returns 0.
 
@@ -624,7 +628,7 @@ the first at which the reset pin is sampled low.
      - 0 from edge 1. A pending response is dropped, and a transfer taken
        at edge 1 gets none.
    * - ``irq``
-     - Unchanged. In ``rle_slice-eco3`` with QUEUE_IRQ[0] = 1 and a length
+     - Unchanged. In ``rle_slice-eco3`` and ``rle_slice-rf`` with QUEUE_IRQ[0] = 1 and a length
        held, the level falls and ``irq`` falls at edge 5 or 6, unless an
        enabled IRQ_STATUS bit holds it.
      - 0 from edge 2
@@ -634,7 +638,7 @@ the first at which the reset pin is sampled low.
      - CONTROL, IRQ_ENABLE and IRQ_STATUS at reset values. The snapshots
        reload from the counters in the first cycle after the reset. In the
        ECO configurations the queue keeps its lengths, and STRIPE_BYTES and
-       STATUS[10:8] read 0 until the snapshots reload. In ``rle_slice-eco3``
+       STATUS[10:8] read 0 until the snapshots reload. In ``rle_slice-eco3`` and ``rle_slice-rf``
        QUEUE_IRQ[0] is 0, and QUEUE_IRQ[1] reads 0 until the snapshots
        reload.
 
