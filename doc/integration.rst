@@ -396,6 +396,78 @@ abstracts equal the base's byte for byte (``make check-abstract``). The
 scan chains stay 16, each 3 or 4 flops longer than in release 1.4, and
 their order is in ``rle_slice_scan_chains.txt``.
 
+Spare cells
+~~~~~~~~~~~
+
+The map below shows where the spare clusters of ``rle_slice-eco3`` lie and
+which spares the metal-only change uses. ``make spare-map-doc ECO=eco3``
+draws it from the configuration's final DEF with
+``scripts/layout_image.tcl`` (``LAYOUT_SPARES=1``) and scales it to 1200
+pixels. A spare gate counts as in use when its output reaches another pin,
+and a spare flop when its D input has left the tie net, since every spare
+flop is clocked and in a scan chain from the start. A tie cell counts as in
+use when its net reaches a pin outside its cluster.
+
+.. figure:: images/rle_slice-eco3_spares.png
+   :alt: rle_slice-eco3 with its 49 spare clusters marked and the 32 spares in use in seven clusters near the south edge
+
+   The 49 spare clusters of ``rle_slice-eco3`` (cyan squares with their
+   numbers) and the 32 spares in use (magenta dots), drawn from the final
+   DEF of release 1.5 (run release-1.5-eco3, SHA-256 77602b881746da97...).
+
+The map's summary line for that DEF reads ``spare map: 49 clusters, 735
+spares, 32 in use``, with the counts by spare below. The 32 are the spares
+that the metal-only change was assigned, one for one, in clusters 14, 18,
+21, 22, 26, 27 and 30 (Spare cells and the metal-only ECO for release 1.5,
+section Figures).
+
+.. list-table:: Spares in use in rle_slice-eco3, release 1.5
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Spare
+     - Cell
+     - In use
+     - Placed
+   * - ``inv``
+     - ``INVx1``
+     - 9
+     - 98
+   * - ``nand2``
+     - ``NAND2x1``
+     - 12
+     - 98
+   * - ``nor2``
+     - ``NOR2x1``
+     - 10
+     - 98
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+     - 49
+   * - ``buf``
+     - ``BUFx2``
+     - 0
+     - 98
+   * - ``aoi22``, ``oai22``, ``ao22``, ``xor2``
+     - ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``
+     - 0
+     - 49 each
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 0
+     - 49 each
+   * - All
+     -
+     - 32
+     - 735
+
+..
+   Map of rle_slice-rf: make spare-map-doc MEMORY=rf writes
+   images/rle_slice-rf_spares.png from build/rle_slice-rf/6_final.def. Its
+   figure, caption and table of spares in use go here, apart from those of
+   rle_slice-eco3.
+
 Supply pins
 -----------
 

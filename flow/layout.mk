@@ -80,3 +80,4 @@ LAYOUT_TEST_TARGETS = place check-floorplan check-floorplan-test
 .PHONY: floorplan place check-floorplan check-floorplan-test
 -include flow/route.mk
 -include flow/checks.mk
+-include flow/spare_map.mk
