@@ -5,7 +5,10 @@ EQUIV = eqcheck
 THREADS ?= 4
 
 # clock tree builder: bound the skew, which it otherwise spends on timing
-CTS_ARGS = -max_skew 25
+# The register-file derivative's tree is built without the bound: with it the builder
+# balanced the files' port gates into a later tree, and the hold repair took 2,623 buffers
+# against 1,750 without it (tree and repair of the same placement).
+CTS_ARGS = $(if $(filter rf,$(MEMORY)),,-max_skew 25)
 
 # synthesis
 SYNTH_SLVT ?= 0
