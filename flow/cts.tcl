@@ -166,8 +166,9 @@ dict for {macro pins} $macro_pins {
 }
 
 # port clock gates in the lead buffers' place
-# A gate is fed one level higher than a lead buffer would be, to cover its own delay, so
-# that the file clock keeps the lead. Only the gate's clock input moves.
+# A gate is fed at the lead buffer's level. One level higher put all sixteen gates on the
+# root net, which made every register's clock 18 ps later and doubled the hold repair.
+# Only the gate's clock input moves.
 dict for {name entry} $macro_gates {
   lassign $entry gate pin
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -184,7 +185,7 @@ dict for {name entry} $macro_gates {
   lassign [dict get $leaves $best] leaf_net leaf_x leaf_y leaf_driver
   set feed [[$leaf_driver findITerm A] getNet]
   set level 0
-  while {$level < $macro_clock_lead + 1} {
+  while {$level < $macro_clock_lead} {
     set feed_driver NULL
     foreach iterm [$feed getITerms] {
       if {[$iterm isOutputSignal]} {

@@ -106,7 +106,7 @@ endif
 -include flow/spare_reach.mk
 
 # cost at SS of a spare gate put into a clk path, and the clk endpoints that cannot take one
-ifneq ($(filter eco2 eco3,$(ECO)),)
+ifneq ($(filter eco2 eco3,$(ECO))$(filter rf,$(MEMORY)),)
 $(BUILD)/reports/spare_cost.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS) \
 		scripts/spare_cost.tcl
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
@@ -117,12 +117,15 @@ $(BUILD)/reports/spare_cost.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CO
 
 spare-cost: $(BUILD)/reports/spare_cost.rpt
 
-# The measurement must fail on the base's database, which holds no spare.
-spare-cost-test: $(BASE_BUILD)/6_final.odb scripts/spare_cost.tcl
+# The measurement must fail on a database without spares: the base's, or for the derivative,
+# which has no spareless base, its own with the spares looked for under another prefix.
+SPARE_COST_BAD = $(if $(filter rf,$(MEMORY)),$(BUILD),$(BASE_BUILD))
+SPARE_COST_BAD_ENV = $(if $(filter rf,$(MEMORY)),SPARE_COST_PREFIX=absent_)
+spare-cost-test: $(SPARE_COST_BAD)/6_final.odb $(SPARE_COST_BAD)/6_final.spef scripts/spare_cost.tcl
 	@mkdir -p $(TESTS)
-	@if $(LAYOUT_ENV) RESULTS_DIR=$(BASE_BUILD) SPARE_COST_REPORT=$(TESTS)/spare_cost_start.rpt $(PNR) scripts/spare_cost.tcl \
-		> $(TESTS)/spare_cost_start.log 2>&1; then \
-		echo "spare-cost-test: FAIL: the measurement ran on $(BASE_BUILD), which has no spare"; exit 1; fi
+	@if $(LAYOUT_ENV) RESULTS_DIR=$(SPARE_COST_BAD) $(SPARE_COST_BAD_ENV) SPARE_COST_REPORT=$(TESTS)/spare_cost_start.rpt \
+		$(PNR) scripts/spare_cost.tcl > $(TESTS)/spare_cost_start.log 2>&1; then \
+		echo "spare-cost-test: FAIL: the measurement ran on $(SPARE_COST_BAD) without spares"; exit 1; fi
 	@grep -q -F 'spare cost: FAIL: no unused spare NAND2' $(TESTS)/spare_cost_start.log || \
 		{ tail -n 5 $(TESTS)/spare_cost_start.log; exit 1; }
 	@echo "spare-cost-test: PASS (the measurement fails on a database without spares as expected)"

@@ -8,7 +8,13 @@ set frozen_die {192.726 120.690}
 # from south to north, the west column first.
 set window_band_left 0.15
 set window_columns {{0 1} {2 3}}
+# a floorplan trial gives other columns in WINDOW_COLUMNS
+if {[info exists ::env(WINDOW_COLUMNS)]} {
+  set window_columns $::env(WINDOW_COLUMNS)
+}
 set window_column_gap 6.0
+# the 4 um row pieces between the columns are removed
+set row_piece_min_width 5.0
 
 # spare cells, placed as fixed clusters at the floorplan
 # Roles and masters of a cluster, the tie cells last. The mix follows what the metal-only

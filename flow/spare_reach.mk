@@ -1,10 +1,20 @@
 # reach of the spare clusters over the standard-cell sites
-ifneq ($(filter eco2 eco3,$(ECO)),)
-SPARE_REACH_SETTINGS = flow/settings.tcl $(LAYOUT_SETTINGS_$(LANES))
+# The register-file derivative's settings give its own spare mix and limit.
+ifneq ($(filter eco2 eco3,$(ECO))$(filter rf,$(MEMORY)),)
+SPARE_REACH_SETTINGS = flow/settings.tcl $(LAYOUT_SETTINGS_$(LANES)) $(if $(filter rf,$(MEMORY)),flow/settings_rf.tcl)
 SPARE_REACH_LEFS = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(LEF_DIR)/fakeram7_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
+	$(LEF_DIR)/$(WINDOW_MACRO).lef $(LEF_DIR)/fakeregfile_64x64.lef
 SPARE_REACH = python3 scripts/check_spare_reach.py $(foreach file,$(SPARE_REACH_SETTINGS),--settings $(file)) \
 	$(foreach file,$(SPARE_REACH_LEFS),--lef $(file))
+# The committed bad layout has eco2's outline, macros and spare mix, so it is always checked
+# with eco2's settings.
+SPARE_REACH_ECO2 = python3 scripts/check_spare_reach.py --settings flow/settings.tcl \
+	$(foreach file,$(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(LEF_DIR)/fakeram7_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef,--lef $(file))
+SPARE_REACH_BAD = $(if $(filter rf,$(MEMORY)),$(SPARE_REACH_ECO2),$(SPARE_REACH))
+# the limit as the check prints it
+SPARE_REACH_LIMIT = $(if $(filter rf,$(MEMORY)),$(shell awk '$$1 == "set" && $$2 == "spare_reach" { printf "%g", $$3 }' \
+	flow/settings_rf.tcl),25)
 
 $(BUILD)/check_spare_reach.log: $(BUILD)/6_final.def scripts/check_spare_reach.py $(SPARE_REACH_SETTINGS)
 	$(SPARE_REACH) $< > $@.tmp 2>&1; \
@@ -27,17 +37,19 @@ check-spare-reach-test: $(BUILD)/6_final.def scripts/check_spare_reach.py $(SPAR
 		$(SPARE_REACH_TEST)/each.log); \
 	[ -n "$$cluster" ] && [ -n "$$raised" ] || \
 		{ echo "check-spare-reach-test: FAIL: no cluster to take out of $<"; cat $(SPARE_REACH_TEST)/each.log; exit 1; }; \
-	awk -v prefix="spare_$${cluster}_" '$$1 == "COMPONENTS" { $$2 -= 15; inside = 1 } \
+	size=$$(awk -v prefix="spare_$${cluster}_" '$$1 == "COMPONENTS" { inside = 1 } $$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
+		inside && $$1 == "-" && index($$2, prefix) == 1 { count++ } END { print count + 0 }' $<); \
+	awk -v prefix="spare_$${cluster}_" -v size=$$size '$$1 == "COMPONENTS" { $$2 -= size; inside = 1 } \
 		$$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
 		inside && $$1 == "-" && index($$2, prefix) == 1 { next } { print }' $< > $(SPARE_REACH_TEST)/without_$$cluster.def; \
 	if $(SPARE_REACH) $(SPARE_REACH_TEST)/without_$$cluster.def > $(SPARE_REACH_TEST)/without_$$cluster.log 2>&1; then \
 		echo "check-spare-reach-test: FAIL: the check passed $< without cluster $$cluster"; exit 1; fi; \
-	expected="FAIL: reach $$raised um is over the limit of 25 um"; \
+	expected="FAIL: reach $$raised um is over the limit of $(SPARE_REACH_LIMIT) um"; \
 	grep -q -x -F "$$expected" $(SPARE_REACH_TEST)/without_$$cluster.log || \
 		{ echo "check-spare-reach-test: FAIL: no '$$expected'"; cat $(SPARE_REACH_TEST)/without_$$cluster.log; exit 1; }; \
 	rm -f $(SPARE_REACH_TEST)/without_$$cluster.def; \
 	echo "check-spare-reach-test: without cluster $$cluster: $$expected"
-	@if $(SPARE_REACH) tests/cases/spare_reach_bad.def > $(SPARE_REACH_TEST)/bad.log 2>&1; then \
+	@if $(SPARE_REACH_BAD) tests/cases/spare_reach_bad.def > $(SPARE_REACH_TEST)/bad.log 2>&1; then \
 		echo "check-spare-reach-test: FAIL: the check passed tests/cases/spare_reach_bad.def"; exit 1; fi
 	@for expected in \
 		'spare reach: 7200 sites in 4 rows, 1041 under the macros and their 1.000 um halo (macro_row_halo), 864 in the keep-out from (75.000, 20.000) um' \

@@ -1,6 +1,20 @@
 # rows around macros
 cut_rows -endcap_master $tap_master -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
+# Row pieces narrower than row_piece_min_width are removed. In the derivative these are the
+# slivers between the backs of the window columns, which would each need taps and hold a
+# few cells, and which no spare cluster fits in.
+if {[info exists row_piece_min_width]} {
+  set narrow_rows 0
+  foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < round($row_piece_min_width * $dbu)} {
+      odb::dbRow_destroy $row
+      incr narrow_rows
+    }
+  }
+  puts [format "taps: %d row pieces narrower than %.1f um removed" $narrow_rows $row_piece_min_width]
+}
+
 # taps in the open rows
 place_tapcells -master $tap_master -distance $tap_distance
 

@@ -8,7 +8,8 @@ import operator
 import re
 import sys
 
-# spare cells of a cluster by name, with their masters less the threshold voltage suffix
+# spare cells of a cluster by name, with their masters less the threshold voltage suffix,
+# where the settings give no spare_cells
 SPARE_CELLS = {
     "flop": "SDFHx1",
     "inv_0": "INVx1",
@@ -32,7 +33,8 @@ SPARE_LIKE = re.compile(r"spare_\d+_")
 FLAVORED = re.compile(r"(\w+)_ASAP7_75t_(?:R|L|SL)$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
-# the specification's limit on the reach of the spare clusters
+# the specification's limit on the reach of the spare clusters, where the settings give no
+# spare_reach
 REACH_LIMIT_UM = 25.0
 
 STANDARD_CLASSES = {"CORE", "ENDCAP"}
@@ -68,17 +70,43 @@ def arithmetic(text):
     return walk(ast.parse(text, mode="eval").body)
 
 
+def spare_mix(path, text):
+    """Role and master pairs of a Tcl list, one cluster's cells."""
+    words = text.split()
+    if not words or len(words) % 2 or any(re.search(r"[{}\[\]$]", word) for word in words):
+        raise ParseError(f"{path}: cannot read spare_cells")
+    mix = dict(zip(words[0::2], words[1::2]))
+    if len(mix) != len(words) // 2:
+        raise ParseError(f"{path}: spare_cells names a role twice")
+    return mix
+
+
 def read_settings(paths):
     wanted = {"macro_row_halo", "keepout_width_share", "keepout_height_share"}
+    optional = {"spare_cells", "spare_reach"}
     values = {}
     # a later file overrides an earlier one, as the flow sources them
     for path in paths:
         with open(path) as handle:
-            for line in handle:
+            lines = iter(handle)
+            for line in lines:
                 match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-                if not match or match.group(1) not in wanted:
+                if not match or match.group(1) not in wanted | optional:
                     continue
                 value = match.group(2)
+                if match.group(1) == "spare_cells":
+                    # a braced list, possibly over several lines
+                    text = value
+                    while text.count("{") > text.count("}"):
+                        try:
+                            text += " " + next(lines).split("#", 1)[0]
+                        except StopIteration:
+                            raise ParseError(f"{path}: spare_cells has no closing brace")
+                    braced = re.fullmatch(r"\{(.*)\}", text.strip(), re.S)
+                    if not braced:
+                        raise ParseError(f"{path}: cannot read spare_cells")
+                    values["spare_cells"] = spare_mix(path, braced.group(1))
+                    continue
                 expr = re.fullmatch(r"\[expr\s*\{(.+)\}\]", value)
                 try:
                     values[match.group(1)] = arithmetic(expr.group(1)) if expr else float(value)
@@ -145,7 +173,7 @@ def placement(words):
     return None
 
 
-def read_def(path, masters):
+def read_def(path, masters, spare_cells):
     design = {"units": None, "die": None, "rows": [], "macros": [], "spares": {}, "misnamed": [],
               "unknown": {}, "components": 0, "nets": {}, "spare_pins": {}}
     section = None
@@ -181,7 +209,7 @@ def read_def(path, masters):
                     place = placement(words)
                     if kind["class"] not in STANDARD_CLASSES:
                         design["macros"].append((name, master, place))
-                    elif SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) in SPARE_CELLS:
+                    elif SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) in spare_cells:
                         design["spares"][name] = (master, place)
                     elif SPARE_LIKE.match(name):
                         design["misnamed"].append(name)
@@ -359,7 +387,9 @@ def main():
     try:
         settings = read_settings(args.settings)
         sites, masters = read_lefs(args.lef)
-        design = read_def(args.def_file, masters)
+        spare_cells = settings.get("spare_cells", SPARE_CELLS)
+        limit = settings.get("spare_reach", REACH_LIMIT_UM)
+        design = read_def(args.def_file, masters, spare_cells)
     except (OSError, ParseError) as error:
         print(f"FAIL: cannot read the inputs: {error}")
         print("check_spare_reach: FAIL")
@@ -410,7 +440,7 @@ def main():
     for index in sorted(clusters):
         faults = []
         cells = clusters[index]
-        for cell, expected in SPARE_CELLS.items():
+        for cell, expected in spare_cells.items():
             if cell not in cells:
                 faults.append(f"no spare_{index}_{cell}")
                 continue
@@ -500,7 +530,7 @@ def main():
         low_x, low_y = min(box[0] for box in boxes), min(box[1] for box in boxes)
         high_x, high_y = max(box[2] for box in boxes), max(box[3] for box in boxes)
         print(f"spare reach: cluster {index} centre {point((low_x + high_x) / 2, (low_y + high_y) / 2)} um, "
-              f"extent {um(high_x - low_x):.3f} x {um(high_y - low_y):.3f} um, {unused[index]} of 15 unused")
+              f"extent {um(high_x - low_x):.3f} x {um(high_y - low_y):.3f} um, {unused[index]} of {len(spare_cells)} unused")
     spare_count = len(design["spares"])
     used = spare_count - sum(unused.values())
     print(f"spare reach: {sum(unused.values())} spare cells unused, {used} used")
@@ -510,7 +540,7 @@ def main():
     if indices and segments:
         value, worst_x, worst_y = reach(segments, bound_list)
         print(f"spare reach: {len(indices)} clusters, {spare_count} spare cells, reach {rounded(value)} um at "
-              f"{point(worst_x, worst_y)}, limit {REACH_LIMIT_UM:g} um")
+              f"{point(worst_x, worst_y)}, limit {limit:g} um")
         nearest = min(range(len(indices)), key=lambda group: (distance(bound_list[group], worst_x, worst_y), group))
         row = max((key for key in names if key[0] == worst_y and key[1] <= worst_x), default=None)
         print(f"spare reach: worst site in row {names.get(row, '?')} at {point(worst_x, worst_y)} um, "
@@ -518,9 +548,9 @@ def main():
         cells = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for index in indices for box in complete[index]]
         nearest_cell, _, _ = reach(segments, [bounds([cell]) for cell in cells])
         print(f"spare reach: {rounded(nearest_cell)} um to the nearest spare cell of any cluster (information)")
-        if value > dbu(REACH_LIMIT_UM):
+        if value > dbu(limit):
             failures.append(f"reach {rounded(value)} um at {point(worst_x, worst_y)} um is over the limit "
-                            f"of {REACH_LIMIT_UM:g} um")
+                            f"of {limit:g} um")
 
         if args.without_each and len(indices) > 1:
             results = []

@@ -26,7 +26,9 @@ set_propagated_clock [all_clocks]
 # insertion delay and skew by clock and corner
 foreach clock {clk clk_lite} {
   foreach corner {ss ff} {
-    puts [format "clock: %s at %s, mean register arrival %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+    set mean_arrival [mean_clock_arrival $clock $corner]
+    dict set mean_arrivals $clock $corner $mean_arrival
+    puts [format "clock: %s at %s, mean register arrival %.1f ps" $clock $corner $mean_arrival]
     report_clock_latency -clock $clock -corner $corner -digits 1
     report_clock_skew -clock $clock -corner $corner -digits 1
   }
@@ -46,7 +48,8 @@ foreach inst [[ord::get_db_block] getInsts] {
       if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "clock: no arrival of clk at [$inst getName]/$pin at $corner"
       }
-      puts [format "clock: %s/%s at %s, arrival %.1f to %.1f ps" [$inst getName] $pin $corner $early $late]
+      puts [format "clock: %s/%s at %s, arrival %.1f to %.1f ps, %.1f ps ahead of the clk registers' mean" \
+        [$inst getName] $pin $corner $early $late [expr {[dict get $mean_arrivals clk $corner] - $late}]]
     }
   }
 }

@@ -122,7 +122,9 @@ def main():
     # Every flop inverts. Buffers and inverters between the port and the first flop, between
     # flops and before scan_out add theirs. A link that does not trace back to the previous
     # flop is left for the simulation to find.
-    plusargs = [f'+chains={width}']
+    # In shift the register files are clocked with the chains' contents, so a read and a write
+    # of one row can meet, and their models are told to allow it.
+    plusargs = [f'+chains={width}', '+file_collisions_allowed']
     report = []
     for chain, flops in chains.items():
         for name in flops:

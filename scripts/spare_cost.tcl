@@ -6,7 +6,7 @@ proc fail {message} {
 }
 
 set report_file $::env(SPARE_COST_REPORT)
-set reach 25.0
+set reach [expr {[info exists spare_reach] ? $spare_reach : 25.0}]
 set trials 24
 
 define_corners ss ff
@@ -38,9 +38,14 @@ proc distance {a b} {
 }
 
 # unused spare NAND2 gates, by cluster
+# SPARE_COST_PREFIX names other spares, which the test uses to give a database without any.
+set prefix [expr {[info exists spare_prefix] ? $spare_prefix : "spare_"}]
+if {[info exists ::env(SPARE_COST_PREFIX)]} {
+  set prefix $::env(SPARE_COST_PREFIX)
+}
 set spares {}
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_(\d+)_nand2_0$} [$inst getName] -> cluster]} {
+  if {![regexp "^${prefix}(\\d+)_nand2_0\$" [$inst getName] -> cluster]} {
     continue
   }
   if {[[$inst findITerm Y] getNet] ne "NULL"} {
@@ -101,6 +106,14 @@ for {set index 0} {$index < [llength $sorted] / 2 && [llength $costs] < $trials}
   set input [$best findITerm A]
   set tie [$input getNet]
   set before [get_property [get_pins $pin_name] slack_max]
+  # spares held against repair are let go for the trial
+  set held {}
+  foreach object [list $best $tie] {
+    if {[$object isDoNotTouch]} {
+      lappend held $object
+      $object setDoNotTouch 0
+    }
+  }
   $data disconnect
   $input disconnect
   $input connect $net
@@ -115,6 +128,9 @@ for {set index 0} {$index < [llength $sorted] / 2 && [llength $costs] < $trials}
   $input disconnect
   $input connect $tie
   $data connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
   estimate_parasitics -placement
   set cost [expr {$before - $after}]
   lappend costs $cost
@@ -140,8 +156,8 @@ set count [tcl::mathop::+ 0 {*}[dict values $tight]]
 set report [open $report_file w]
 puts $report [format "spare cost: %d trials with the farthest spare within %.0f um, mean %.1f ps, worst %.1f ps at SS" \
   [llength $costs] $reach $mean $worst]
-puts $report [format "spare cost: %d of %d clk endpoints have less setup slack than %.1f ps" \
-  $count [dict size $endpoints] $worst]
+puts $report [format "spare cost: %d of %d clk endpoints (%.2f%%) have less setup slack than %.1f ps" \
+  $count [dict size $endpoints] [expr {100.0 * $count / [dict size $endpoints]}] $worst]
 foreach {group number} [lsort -stride 2 -index 1 -integer -decreasing $tight] {
   puts $report [format "tight %-60s %4d" $group $number]
 }
