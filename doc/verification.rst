@@ -290,14 +290,62 @@ Queue-not-empty interrupt
 ``rle_slice-eco3`` runs a copy of the bench with ``eco/eco1_bench.patch``
 and then ``eco/eco3_bench.patch`` applied. The twelve runs of the eco1 bench
 stay, changed only where the register map changed: 0x30 answers OKAY and
-0x34 and above SLVERR in the ``csr`` and ``lengths`` runs. A monitor in
-every run derives the queue term of ``irq`` (the level AND the enable, from
-the bench's queue model and a copy of the written registers) at every
-``clk_lite`` edge, one cycle earlier as the interface states. While
-IRQ_ENABLE is 0, ``irq`` must equal it, and otherwise ``irq`` must be high
-whenever it is. Every read of QUEUE_IRQ must answer OKAY with bits 31:2 at
-0, the enable exact and the level equal to the count at one of the four
-``clk`` edges that the read-age rule allows.
+0x34 and above SLVERR in the ``csr`` and ``lengths`` runs.
+
+A model of the interrupt registers predicts ``irq`` at every ``clk_lite``
+edge of every run, for any value of IRQ_ENABLE and QUEUE_IRQ[0], and the
+bench fails at each edge where the pin differs. The model follows the
+rle_slice interface document (sections Register map and Queue-not-empty
+interrupt) and sees the design only at its ports:
+
+* IRQ_ENABLE, QUEUE_IRQ[0] and the W1C clears of IRQ_STATUS are taken from
+  the write handshakes with ``s_axil_wstrb[0]`` = 1.
+* Each IRQ_STATUS bit is set at the first ``clk_lite`` edge two or more
+  ``clk`` edges after its event: a ``tlast`` transfer on ``m_axis``, a
+  malformed beat taken on ``s_axis``, or a ``tlast`` transfer whose length
+  the queue model loses. A clear and a set at one edge leave the bit set.
+* The level is the queue model's count at the ``clk`` edge before each
+  ``clk_lite`` edge. The queue model empties at the second ``clk`` edge
+  that samples ``rst_n`` low, so ``irq`` falls at ``clk`` edge 5 or 6 of
+  the reset.
+* The registers and ``irq`` are 0 from the ``clk_lite`` edge after the one
+  that first samples ``s_axil_aresetn`` low.
+* ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE and of the level AND
+  QUEUE_IRQ[0], one ``clk_lite`` cycle earlier.
+
+The comparison runs through both resets. Every read of IRQ_ENABLE,
+IRQ_STATUS and QUEUE_IRQ must answer OKAY with the model's registers as
+they were before the read's handshake edge, which also makes the level in
+QUEUE_IRQ[1] exact. Each run prints the number of edges judged, with those
+at which the queue term was high, and fails if the monitor judged no edge,
+or if a run that enables the level never saw its term high.
+
+The level is enabled in every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Runs
+     - Interrupt registers
+   * - ``workload``, ``latency``, ``edges``
+     - QUEUE_IRQ[0] set after the first reset, IRQ_ENABLE 0. These runs
+       measure the throughput and latency figures, so no other access is
+       added.
+   * - ``basic`` (seeds 1 and 2), both ``stress`` runs, ``modes``
+     - QUEUE_IRQ[0] set after the first reset. Every 48 to 447 ``clk``
+       cycles, outside the mode writes of ``modes``, one access at random:
+       a write of IRQ_ENABLE or QUEUE_IRQ or a W1C write of IRQ_STATUS, with
+       random data and strobes (byte 0 strobed in about seven of eight), or
+       a read of one of the three.
+   * - ``csr``
+     - QUEUE_IRQ[0] set with IRQ_ENABLE 2 for the traffic with malformed
+       beats.
+   * - ``resets`` (both)
+     - QUEUE_IRQ[0] set with IRQ_ENABLE 3 before each of the 24 reset
+       events, and cleared by each ``s_axil_aresetn``.
+   * - ``lengths``
+     - The directed checks below.
 
 The ``lengths`` run then checks, in order: a write with ``s_axil_wstrb[0]``
 = 0 leaves the enable; a push into the empty queue raises ``irq`` at the
@@ -316,17 +364,223 @@ alone, starting on a ``clk_lite`` edge and between two, lowers ``irq`` at
 and keeps the lengths. The ``lengths`` run grows by 1,134 ``clk`` cycles
 and the ``csr`` run by 100.
 
-The patched bench was run on 11 copies of the eco3 register block, each
-with one fault, outside the repository, and failed on every one: the enable
-written from bit 1, the level from count bit 0, ``irq`` without the level
-term, the SLVERR bound left at 0x30, the enable reset by ``rst_n``, the
-enable not registered, the level taken before the snapshot, the level not
-gated by the enable, 0x34 answering OKAY, ``s_axil_wstrb[0]`` ignored, and
-``irq`` taken from the count before the snapshot. Mutants and coverage on
-the eco3 RTL, before the record runs: 29 of 30 mutants and 20 of 20 control
-mutants caught, the survivor the packer's ``lead[0]`` as above, and the one
-mutant drawn in the new logic (the enable stuck at 0) caught; 99.23% of
-lines and 98.39% of branches, with nothing uncovered in ``rle_csr``.
+Before the monitor was made exact, the patched bench was run on 11 copies
+of the eco3 register block, each with one fault, outside the repository,
+and failed on every one: the enable written from bit 1, the level from
+count bit 0, ``irq`` without the level term, the SLVERR bound left at 0x30,
+the enable reset by ``rst_n``, the enable not registered, the level taken
+before the snapshot, the level not gated by the enable, 0x34 answering
+OKAY, ``s_axil_wstrb[0]`` ignored, and ``irq`` taken from the count before
+the snapshot.
+
+Two further faults passed all twelve runs of that bench. With the exact
+monitor, each of the twelve runs was repeated by hand in the simulator on a
+copy of the eco3 RTL with the fault, outside the repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Fault in ``rle_csr``
+     - Runs that fail
+   * - ``irq`` taken from IRQ_STATUS after the update of its own edge, one
+       ``clk_lite`` cycle early
+     - 8 of 12: ``basic`` (both), ``stress`` (both), ``csr``, ``resets``
+       (both), ``lengths``
+   * - ``irq`` taken from the level alone while QUEUE_IRQ[0] is 1,
+       IRQ_STATUS ignored
+     - 7 of 12: ``basic`` (both), ``stress`` (both), ``csr``, ``resets``
+       (both)
+
+With the first fault the ``basic`` run with seed 1 printed ``BENCH FAIL
+cycle 13069: irq is 0 at clk edge 13069, expected 1 from IRQ_STATUS 001,
+IRQ_ENABLE 011 and QUEUE_IRQ 01 before clk edge 13067``. The unchanged RTL
+passed all twelve runs in the same simulator.
+
+The sign-off checks of the function were run at commit 84d10b9, with this
+bench patch in the working tree. Run eco3-bench is ``make signoff-ci
+ECO=eco3``, and run eco3-mut is ``signoff run signoff/rle_slice-eco3.toml
+-j 4 --only coverage,mutants`` on the copies that it made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - Bench, run eco3-bench
+     - 12 of 12 runs pass, 31 s. ``window_cycles`` 522, ``cycles``
+       21,135, worst ``latency_cycles`` 277
+     - 544, none, 280
+   * - Lines, run eco3-mut
+     - 99.23% (1,547 of 1,559)
+     - 90%
+   * - Branches, run eco3-mut
+     - 98.39% (610 of 620)
+     - 90%
+   * - Mutants, all modules, run eco3-mut
+     - 29 of 30 caught, one more proved equivalent
+     - 26 of 30
+   * - Mutants, control logic, run eco3-mut
+     - 20 of 20 caught
+     - 14 of 20
+
+The workload run takes two ``clk`` cycles more than before (21,133), for
+the write of QUEUE_IRQ after the first reset. The survivor is the packer's
+``lead[0]`` stuck at 0, as above. The five mutants drawn in ``rle_csr``
+were caught: the IRQ_STATUS clear condition stuck at 1, QUEUE_IRQ[0] stuck
+at 0, the counters' reset inverted, the reset condition of the write
+response stuck at 0, and the rise of ``s_axil_rvalid`` at a read handshake
+stuck at 0. Nothing in ``rle_csr`` is left uncovered.
+
+The ``csr`` run also holds STATUS busy at 1 while the last beat of a stripe
+waits on ``m_axis`` with ``m_axis_tready`` low and every other stage idle,
+and at 0 once the beat is taken. This answers the output funnel's busy term
+stuck at 0, which survived the extra eco1 draws. With that fault in a copy
+of the RTL, the ``csr`` run fails on this check, and passed without it.
+
+Register-file derivative
+========================
+
+``rle_slice-rf`` runs the bench of ``rle_slice-eco3`` (the locked bench
+with eco1's and eco3's bench patches) on its own RTL copy, in which the
+window-macro wrapper and its clock gate are the register-file forms of
+``variants/rf/``. The bench, coverage, mutant and gate-level runs take the
+window file from its simulation model,
+``variants/rf/models/fakeregfile_128x64.sv``, which the sign-off
+configuration names for the macro. The model writes the masked word at the
+rising edge of ``wclk`` when ``wen_in`` is 1, and loads ``rdata_out`` at the
+rising edge of ``rclk`` when ``ren_in`` is 1. The output holds until the
+next read. The clock gates are the kit's cell, whose model the simulator
+reads from the platform.
+
+The file leaves a read undefined when the same row is written at the same
+edge. The model reports a read and a write of one row at one clock edge
+with ``$error`` (``read and write of row N in one cycle``), whichever of
+the two port edges it sees second, and a run with that report fails. The
+wrapper also keeps the single-port form's assertion that the window store
+never asks one file for a write and a read in one cycle.
+
+``make rf-collision-test MEMORY=rf`` holds the model's report to a bad
+input. It builds a wrapper from ``tests/cases/rf_collision.patch`` in which
+every write also reads the row it writes (the registered read enable and
+read address follow the write), and runs the bench's ``basic`` test on the
+``protocol`` case with seed 1 (379 ``clk`` cycles), once with that wrapper
+and once with the released one. It passes only if the first run reports
+the read and write of one row and ends in error, and the second reports
+none and ends with ``BENCH PASS``. It fails if either simulation does not
+run. At commit 84d10b9, with the test in the working tree, the faulty run
+reported 104 collisions, the first ``fakeregfile_128x64
+rle_slice_tb.dut.u_front_end.u_window_store.u_window_ram_w0_l0.u_macro:
+read and write of row 0 in one cycle``, and the test printed
+``rf-collision-test: PASS``. With a copy of the model that lacks the check
+it printed ``rf-collision-test: FAIL: no read and write of one row reported
+with the faulty wrapper``, and with a simulator command that does nothing
+``rf-collision-test: FAIL: the faulty simulation did not run``.
+
+The bench's own checks pass with the faulty wrapper: the extra reads change
+no output byte, so only the model's check sees this fault. The same wrapper
+was also built by hand into the bench as sign-off builds it, outside the
+repository, and that run stopped at its first collision with the same
+message.
+
+The sign-off checks of the function were run at commit 84d10b9, with the
+bench patch of the previous section in the working tree. Run rf-bench is
+``make signoff-ci MEMORY=rf``, and run rf-mut is ``signoff run
+signoff/rle_slice-rf.toml -j 4 --only coverage,mutants`` on the copies that
+it made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - Bench, run rf-bench
+     - 12 of 12 runs pass, 37 s. ``window_cycles`` 522, ``cycles``
+       21,135, worst ``latency_cycles`` 277
+     - 544, none, 280
+   * - Lines, run rf-mut
+     - 99.23% (1,548 of 1,560)
+     - 90%
+   * - Branches, run rf-mut
+     - 98.38% (608 of 618)
+     - 90%
+   * - Mutants, all modules, run rf-mut
+     - 29 of 30 caught, one more proved equivalent
+     - 26 of 30
+   * - Mutants, control logic, run rf-mut
+     - 20 of 20 caught
+     - 14 of 20
+
+The survivor is the packer's ``lead[0]`` stuck at 0, as in the product.
+The default draw puts two of its mutants in the new sources, and both
+were caught: the read enable stuck at 0 in the logic of the registered
+read enable of one wrapper, and the clock input of one read port's gate
+stuck at 1. Every line and branch of the wrapper is covered.
+
+Two more draws on the derivative, runs rf-seed2 and rf-seed3 (``--only
+mutants --seed 2`` and ``--seed 3``, at the same commit and bench), each
+put two mutants in the wrapper and its clock gate. Three of the four were
+caught: a bit of the registered read address stuck at 1, in each draw, and
+the clock input of a write port's gate stuck at 1. The fourth survived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Survivor
+     - Reason it is not caught
+   * - rf-seed2
+     - ``rle_clock_gate``, the enable of a read port's gate stuck at 1
+     - The file's ``ren_in`` still gates the read, so only power changes
+       (see the weaknesses below).
+   * - rf-seed2
+     - ``rle_run_control``, the clear of ``beat_q`` at the decision stuck at
+       0
+     - Not chased, as in the eco1 draws.
+   * - rf-seed2
+     - ``rle_patch_builder``, the update of ``distance_q`` with
+       ``code_valid`` stuck at 1 (control draw)
+     - Not chased, as in the eco1 draws.
+   * - rf-seed3
+     - ``rle_slice``, the packer's term of ``core_busy`` stuck at 0
+     - The packer holds a segment alone, with the front end, back end and
+       output funnel idle, only for a few cycles while the segment moves
+       on, and no read of STATUS is placed there.
+   * - rf-seed3
+     - ``rle_csr``, bit 20 of the counter adder stuck at 0
+     - No counter passes 2\ :sup:`20` within the bench's time.
+   * - rf-seed3
+     - ``rle_selector``, ``rec_shift`` loaded with ``d2_valid`` stuck at 1
+       (control draw)
+     - Not chased, as in the eco1 draws.
+   * - rf-seed3
+     - ``rle_run_splitter``, ``short_position`` with ``!short_seen`` stuck at
+       0 (control draw)
+     - Not chased, as in the eco1 draws.
+
+Run rf-seed2 caught 28 of 30 and 19 of 20 control mutants (one more proved
+equivalent in each), and rf-seed3 28 of 30 and 18 of 20. In rf-seed2 the
+output funnel's busy term stuck at 0, a survivor of the eco1 draws, was
+caught by the check of STATUS busy in the ``csr`` run (section
+Queue-not-empty interrupt).
+
+Weaknesses of the derivative's verification:
+
+* The clock gates' enables only save power. The file pins ``wen_in`` and
+  ``ren_in`` come from the same registered enables, so a gate held open
+  changes no output and no run can see it.
+* The model compares rows only at one simulation time, which holds because
+  both port clocks come from ``clk``. Which of its two comparisons fires
+  depends on the order in which the simulator runs the two edges. In both
+  simulators the read edge came second, so only the comparison made at the
+  read edge has been seen to fire. A wrapper whose writes follow its reads
+  (tried by hand) also fired that one.
+* ``rf-collision-test`` has one fault, reads that follow the writes.
+* The bench's weaknesses are those of ``rle_slice-eco3`` (section Known
+  weaknesses).
 
 Own checks
 ==========
@@ -408,6 +662,11 @@ Each of these is seen to fail on a committed or generated bad input by its
      - assertion in the derivative's bench (test ``packer-check-test``)
      - No segment of more than 32 bytes enters the packer (section
        Segments of 33 bytes).
+   * - Window file read and write, ``rle_slice-rf``
+     - assertion in the file's simulation model (test
+       ``rf-collision-test``)
+     - No read and write of one row of a window file at one clock edge
+       (section Register-file derivative).
 
 Known weaknesses
 ================
@@ -419,8 +678,9 @@ Known weaknesses
   run alone. The first read after ``s_axil_aresetn`` may return the
   snapshot's reset value or the reloaded one, and the bench accepts both.
   The removing write during ``rst_n`` and a length lost during
-  ``s_axil_aresetn`` are placed at one edge each, and ``irq`` for bit 2 is
-  checked after it settles, not at its exact cycle.
+  ``s_axil_aresetn`` are placed at one edge each. In the eco1 and eco2
+  configurations ``irq`` for bit 2 is checked after it settles, not at its
+  exact cycle.
 * The patched bench's sign-off check takes 30 to 31 s of its 40 s, and 34 s
   under load.
 * Extra mutant draws (seeds 2 and 3) on the ECO configuration left seven
@@ -428,20 +688,26 @@ Known weaknesses
   control's ``beat_q``, the patch builder's ``distance_q``, the packer's
   ``core_busy``, a counter adder bit, the selector's ``rec_shift`` and the
   run splitter's ``short_position``. They are not in the default draw and
-  were not chased.
+  were not chased, except the output funnel's busy, which the ``csr`` run of
+  ``rle_slice-eco3`` and ``rle_slice-rf`` now catches.
 
-* In ``rle_slice-eco3`` the ``irq`` monitor is exact only while IRQ_ENABLE
-  is 0, and it is not judged for five ``clk_lite`` cycles around each
-  reset, where only the directed reset checks cover ``irq``. The level is
-  enabled only in the ``lengths`` run, with one seed. A read of QUEUE_IRQ
-  one edge after the removing write of the last length is not checked (the
-  read at the handshake edge and the fall of ``irq`` are). A push and a
-  removal at one edge is checked with the level enabled at none and one
-  length held only, ``rst_n`` only with the stream idle, and a write of
-  QUEUE_IRQ at the first edge of ``s_axil_aresetn`` not at all.
+* In ``rle_slice-eco3`` and ``rle_slice-rf`` the interrupt model drops an
+  event when ``rst_n`` is sampled low at a ``clk`` edge from the one before
+  the event up to the one before the ``clk_lite`` edge that would set its
+  bit. The interface does not state this case, and the rule is taken from
+  the design. The random register accesses run in five of the twelve runs,
+  not in those that measure figures. A read of QUEUE_IRQ one edge after the
+  removing write of the last length, a push and a removal at one edge with
+  two or more lengths held and the level enabled, and a write of QUEUE_IRQ
+  at the first edge of ``s_axil_aresetn`` are not placed on purpose, and
+  are checked only where random traffic meets them.
 * The eco3 bench check took 34.7 to 49 s against 34.2 to 45 s for the eco1
   bench when measured back to back under load, and 33.5 and 35.7 s against
-  34.8 s alone on the machine at 961bdad, within the bench's 40 s.
+  34.8 s alone on the machine at 961bdad, within the bench's 40 s. With the
+  exact monitor it took 31 s in run eco3-bench, and 37 s in run rf-bench
+  and 45 to 47 s in three later runs of it under more load. The twelve runs
+  take 5.7 s of simulation together (5.5 s with the previous monitor), and
+  the rest is the bench's build.
 * The metal-only ECO's corrections rest on random simulation; rows of a
   truth table that no random cycle showed are left to synthesis, and only
   the sign-off's equivalence proof settles them.

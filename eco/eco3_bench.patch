@@ -75,106 +75,242 @@
    // CONTROL as the bench last wrote it
    logic [31:0] control_shadow = 32'h2;
    logic [31:0] control_request = 32'h2;
-@@ -977,6 +1038,87 @@
+@@ -920,6 +981,7 @@
+   longint      lost_clear_edge = 0;
+   int          length_reads = 0;
+   int          count_reads = 0;
++  logic [2:0]  event_history [HISTORY];
+ 
+   function automatic void length_ended(logic [31:0] length);
+     stripe_label.push_back($sformatf("case %s stripe %0d", case_name, sink_stripe));
+@@ -944,7 +1006,8 @@
+     if (!aresetn_history[0]) begin
+       lost_clear_edge = now;
+     end
+-    if (!rst_n_history[0]) begin
++    // rst_n empties the queue at the second clk edge that samples it low
++    if (!rst_n_history[1]) begin
+       model_dropped += model_length.size() + ended_edge.size();
+       model_length.delete();
+       model_stripe.delete();
+@@ -963,6 +1026,7 @@
+           model_stripe.push_back(ended_stripe[0]);
+         end else begin
+           model_lost++;
++          event_history[int'(ended_edge[0] % HISTORY)][2] = 1'b1;
+           if (aresetn_history[0]) begin
+             lost_edge = now;
+           end
+@@ -977,6 +1041,189 @@
      count_history[slot] = 3'(model_length.size());
    end
  
-+  // queue-not-empty term of irq
-+  // irq sampled at clk_lite edge L was set at L - 2 from the registers after L - 4 and the count after clk
-+  // edge L - 5
-+  bit         queue_enable_shadow = 1'b0;
-+  logic [2:0] irq_enable_shadow = '0;
-+  bit         queue_enable_history [HISTORY];
-+  bit         irq_enable_zero_history [HISTORY];
-+  longint     core_reset_seen = -1000;
-+  longint     lite_reset_seen = -1000;
-+  int         queue_term_checks = 0;
-+  int         queue_term_high = 0;
-+  int         queue_irq_reads = 0;
-+
-+  function automatic bit queue_term(longint at);
-+    return count_history[int'((at - 1) % HISTORY)] != 3'd0 && queue_enable_history[int'(at % HISTORY)];
-+  endfunction
++  // interrupt model
++  // The interrupt registers are kept from the ports and the queue model by the interface's rules. An event
++  // at clk edge E sets its IRQ_STATUS bit at the first clk_lite edge from E + 2, unless rst_n is sampled low
++  // at a clk edge from E - 1 up to the one before that edge. irq sampled at clk_lite edge L was set at L - 2.
++  bit          core_run_history [HISTORY];
++  logic [2:0]  model_irq_enable = 3'b000;
++  logic [2:0]  model_irq_status = 3'b000;
++  bit          model_queue_enable = 1'b0;
++  bit          model_level = 1'b0;
++  bit          model_lite_run = 1'b0;
++  logic        model_irq = 1'b0;
++  bit          model_queue_term = 1'b0;
++  logic [2:0]  irq_enable_history [HISTORY];
++  logic [2:0]  irq_status_history [HISTORY];
++  bit          queue_enable_history [HISTORY];
++  bit          level_history [HISTORY];
++  bit          level_wanted = 1'b0;
++  int          irq_edges = 0;
++  int          irq_high_edges = 0;
++  int          queue_term_edges = 0;
++  int          irq_register_reads = 0;
++  int          queue_irq_reads = 0;
 +
 +  always @(posedge clk) begin
-+    if (!rst_n) begin
-+      core_reset_seen = cycle;
-+    end
-+  end
-+
-+  // irq is not judged within five clk_lite cycles of either reset, where the queue model and the shadows run
-+  // an edge early
-+  always @(posedge clk_lite) begin
-+    longint past;
-+    bit term;
-+    past = cycle - 4;
-+    if (checks_on && cycle - lite_reset_seen >= 10 && cycle - core_reset_seen >= 10) begin
-+      term = queue_term(past);
-+      if (term && irq !== 1'b1) begin
-+        fail($sformatf("irq is %b at clk edge %0d with QUEUE_IRQ[0] set and %0d lengths held two clk_lite cycles before",
-+                       irq, cycle, count_history[int'((past - 1) % HISTORY)]));
-+      end else if (irq_enable_zero_history[int'(past % HISTORY)] && irq !== term) begin
-+        fail($sformatf("irq is %b at clk edge %0d with IRQ_ENABLE 0, QUEUE_IRQ[0] %b and %0d lengths held two clk_lite cycles before",
-+                       irq, cycle, queue_enable_history[int'(past % HISTORY)], count_history[int'((past - 1) % HISTORY)]));
-+      end
-+      queue_term_checks++;
-+      queue_term_high += int'(term);
-+    end
-+    if (!s_axil_aresetn) begin
-+      lite_reset_seen = cycle;
-+      queue_enable_shadow = 1'b0;
-+      irq_enable_shadow = 3'b000;
-+    end else if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1
-+                 && s_axil_wstrb[0]) begin
-+      if (s_axil_awaddr[7:2] == QUEUE_IRQ[7:2]) begin
-+        queue_enable_shadow = s_axil_wdata[0];
-+      end
-+      if (s_axil_awaddr[7:2] == IRQ_ENABLE[7:2]) begin
-+        irq_enable_shadow = s_axil_wdata[2:0];
-+      end
-+    end
-+    queue_enable_history[int'(cycle % HISTORY)] = queue_enable_shadow;
-+    irq_enable_zero_history[int'(cycle % HISTORY)] = irq_enable_shadow == 3'b000;
-+  end
-+
-+  // enable as written before the handshake edge, level of any of the four clk edges before it
-+  function automatic void check_queue_irq_read(longint taken, logic [31:0] data, logic [1:0] response);
-+    bit fits;
 +    int slot;
-+    queue_irq_reads++;
-+    if (response !== OKAY || data[31:2] !== 30'h0) begin
-+      fail($sformatf("read of QUEUE_IRQ: rresp %b data 0x%08h, expected OKAY and bits 31:2 at 0", response, data));
++    slot = int'(cycle % HISTORY);
++    event_history[slot] = {1'b0,
++                           s_axis_tvalid && s_axis_tready === 1'b1
++                           && (s_axis_tuser > 3'd4 || (s_axis_tuser == 3'd0 && !s_axis_tlast)),
++                           m_axis_tvalid === 1'b1 && m_axis_tready && m_axis_tlast === 1'b1};
++    core_run_history[slot] = rst_n;
++  end
++
++  function automatic logic [2:0] status_sets(longint at);
++    logic [2:0] sets;
++    bit kept;
++    sets = 3'b000;
++    for (longint event_edge = at - 3; event_edge <= at - 2; event_edge++) begin
++      kept = 1'b1;
++      for (longint sample = event_edge - 1; sample <= at - 2; sample++) begin
++        kept = kept && core_run_history[int'(sample % HISTORY)];
++      end
++      if (kept) begin
++        sets = sets | event_history[int'(event_edge % HISTORY)];
++      end
 +    end
-+    if (data[0] !== queue_enable_history[int'((taken - 2) % HISTORY)]) begin
-+      fail($sformatf("QUEUE_IRQ[0] read at clk edge %0d gives %b, written %b", taken, data[0],
-+                     queue_enable_history[int'((taken - 2) % HISTORY)]));
++    return sets;
++  endfunction
++
++  always @(posedge clk_lite) begin
++    int slot;
++    int previous;
++    logic [2:0] clear;
++    slot = int'(cycle % HISTORY);
++    previous = int'((cycle + HISTORY - 2) % HISTORY);
++
++    // registers before this edge, as a read taken at it returns them
++    irq_enable_history[slot] = model_irq_enable;
++    irq_status_history[slot] = model_irq_status;
++    queue_enable_history[slot] = model_queue_enable;
++    level_history[slot] = model_level;
++
++    if (checks_on) begin
++      if (irq !== model_irq) begin
++        fail($sformatf("irq is %b at clk edge %0d, expected %b from IRQ_STATUS %b, IRQ_ENABLE %b and QUEUE_IRQ %b%b before clk edge %0d",
++                       irq, cycle, model_irq, irq_status_history[previous], irq_enable_history[previous],
++                       level_history[previous], queue_enable_history[previous], cycle - 2));
++      end
++      irq_edges++;
++      irq_high_edges += int'(model_irq);
++      queue_term_edges += int'(model_queue_term);
 +    end
-+    fits = 1'b0;
-+    for (longint at = taken - 4; at < taken; at++) begin
-+      slot = int'(at % HISTORY);
-+      fits = fits || (lite_reset_history[slot] && data[1] == 1'b0) || data[1] == (count_history[slot] != 3'd0);
++
++    // reset, writes, events and the count snapshot
++    if (!model_lite_run) begin
++      model_irq = 1'b0;
++      model_queue_term = 1'b0;
++      model_irq_enable = 3'b000;
++      model_irq_status = 3'b000;
++      model_queue_enable = 1'b0;
++      model_level = 1'b0;
++    end else begin
++      model_queue_term = model_level && model_queue_enable;
++      model_irq = |(model_irq_status & model_irq_enable) || model_queue_term;
++      clear = 3'b000;
++      if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1 && s_axil_wstrb[0]) begin
++        case (s_axil_awaddr[7:2])
++          IRQ_ENABLE[7:2]: model_irq_enable = s_axil_wdata[2:0];
++          IRQ_STATUS[7:2]: clear = s_axil_wdata[2:0];
++          QUEUE_IRQ[7:2]: model_queue_enable = s_axil_wdata[0];
++          default: ;
++        endcase
++      end
++      model_irq_status = (model_irq_status & ~clear) | (cycle >= 8 ? status_sets(cycle) : 3'b000);
++      model_level = count_history[int'((cycle - 1) % HISTORY)] != 3'd0;
 +    end
-+    if (!fits) begin
-+      fail($sformatf("QUEUE_IRQ[1] read at clk edge %0d gives %b with %0d lengths held", taken, data[1],
-+                     count_history[int'((taken - 1) % HISTORY)]));
++    model_lite_run = s_axil_aresetn;
++  end
++
++  // a read returns the registers as they were before its handshake edge
++  function automatic void check_irq_read(logic [7:0] address, longint taken, logic [31:0] data, logic [1:0] response);
++    int slot;
++    logic [31:0] expected;
++    slot = int'(taken % HISTORY);
++    case (address[7:2])
++      IRQ_ENABLE[7:2]: expected = {29'd0, irq_enable_history[slot]};
++      IRQ_STATUS[7:2]: expected = {29'd0, irq_status_history[slot]};
++      default: begin
++        expected = {30'd0, level_history[slot], queue_enable_history[slot]};
++        queue_irq_reads++;
++      end
++    endcase
++    irq_register_reads++;
++    if (response !== OKAY || data !== expected) begin
++      fail($sformatf("read of 0x%02h taken at clk edge %0d: rresp %b data 0x%08h, expected OKAY and 0x%08h", address,
++                     taken, response, data, expected));
 +    end
 +  endfunction
++
++  function automatic void irq_summary();
++    $display("irq: judged at %0d clk_lite edges, expected high at %0d, queue-not-empty term high at %0d; %0d reads of IRQ_ENABLE, IRQ_STATUS and QUEUE_IRQ checked",
++             irq_edges, irq_high_edges, queue_term_edges, irq_register_reads);
++    if (irq_edges == 0) begin
++      fail("irq never judged");
++    end
++    if (level_wanted && queue_term_edges == 0) begin
++      fail("irq never judged with the queue-not-empty level enabled and a length held");
++    end
++  endfunction
++
++  // interrupt sources: the queue level enabled, and in the traffic runs that measure no figure, accesses to
++  // IRQ_ENABLE, QUEUE_IRQ and IRQ_STATUS at random times
++  bit          irq_accesses_on = 1'b0;
++  int unsigned irq_access_state = 1;
++  int          irq_accesses = 0;
++
++  function automatic int unsigned irq_access_next();
++    irq_access_state = irq_access_state ^ (irq_access_state << 13);
++    irq_access_state = irq_access_state ^ (irq_access_state >> 17);
++    irq_access_state = irq_access_state ^ (irq_access_state << 5);
++    return irq_access_state;
++  endfunction
++
++  initial begin
++    longint next_write;
++    int unsigned pick;
++    logic [3:0] strobe;
++    next_write = 0;
++    forever begin
++      @(negedge clk);
++      if (irq_accesses_on && cycle >= next_write && access_plan.size() == 0 && !hammer_busy) begin
++        pick = irq_access_next();
++        strobe = 4'(irq_access_next());
++        if (pick[5:4] != 2'b00) begin
++          strobe[0] = 1'b1;
++        end
++        case (pick % 6)
++          0: plan_write(IRQ_ENABLE, irq_access_next(), strobe, OKAY);
++          1: plan_write(QUEUE_IRQ, irq_access_next(), strobe, OKAY);
++          2, 3: plan_write(IRQ_STATUS, irq_access_next(), strobe, OKAY);
++          default: plan_read(pick[8] ? IRQ_STATUS : pick[9] ? IRQ_ENABLE : QUEUE_IRQ, 32'h0, 32'h0, "");
++        endcase
++        irq_accesses++;
++        next_write = cycle + 48 + longint'(irq_access_next() % 400);
++      end
++    end
++  end
++
++  function automatic void irq_sources_start(bit random_accesses);
++    level_wanted = 1'b1;
++    plan_write(QUEUE_IRQ, 32'h1, 4'h1, OKAY);
++    irq_access_state = 32'h2545_F491 * (seed + 1) + 32'(test_name.len());
++    irq_accesses_on = random_accesses;
++  endfunction
++
++  task automatic irq_sources_stop();
++    irq_accesses_on = 1'b0;
++    run_plan();
++    if (irq_accesses > 0) begin
++      $display("%0d interrupt register accesses at random times", irq_accesses);
++    end
++  endtask
 +
    // read age: any of the four clk edges before the handshake, or 0 from a snapshot in s_axil_aresetn
    function automatic void check_queue_read(logic [7:0] address, longint taken, logic [31:0] data, logic [1:0] response);
      bit fits;
-@@ -985,6 +1127,10 @@
+@@ -985,6 +1232,10 @@
      logic [31:0] expected;
      int slot;
      int stripe;
-+    if (address[7:2] == QUEUE_IRQ[7:2]) begin
-+      check_queue_irq_read(taken, data, response);
++    if (address[7:2] == IRQ_ENABLE[7:2] || address[7:2] == IRQ_STATUS[7:2] || address[7:2] == QUEUE_IRQ[7:2]) begin
++      check_irq_read(address, taken, data, response);
 +      return;
 +    end
      count = address[7:2] == STATUS[7:2];
      if (!count && address[7:2] != STRIPE_BYTES[7:2]) begin
        return;
-@@ -1640,7 +1786,7 @@
+@@ -1438,6 +1689,7 @@
+   endfunction
+ 
+   task automatic finish_run();
++    irq_summary();
+     $display("%0d clk cycles", cycle);
+     if (errors == 0) begin
+       $display("BENCH PASS");
+@@ -1640,7 +1892,7 @@
      logic [1:0] response;
      bit done;
      logic [7:0] unmapped [7];
@@ -183,7 +319,7 @@
  
      // reset values
      read_register(STATUS, status_value);
-@@ -1654,6 +1800,8 @@
+@@ -1654,6 +1906,8 @@
      end
      read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
      read_expect(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
@@ -192,7 +328,7 @@
      if (irq !== 1'b0) begin
        fail("irq high after reset");
      end
-@@ -1684,6 +1832,8 @@
+@@ -1684,6 +1938,8 @@
      end
      read_expect(CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after unmapped and read-only writes");
      read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after unmapped and read-only writes");
@@ -201,7 +337,7 @@
  
      // CONTROL and byte strobes
      write_expect(CONTROL, 32'h0, 4'hF, OKAY);
-@@ -1698,6 +1848,15 @@
+@@ -1698,6 +1954,15 @@
      read_expect(CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL written 2");
      write_expect(IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF, OKAY);
      read_expect(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE written all ones");
@@ -217,7 +353,76 @@
      write_expect(IRQ_ENABLE, 32'h0, 4'hE, OKAY);
      read_expect(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE with byte 0 not strobed");
      write_expect(IRQ_ENABLE, 32'h2, 4'h1, OKAY);
-@@ -2634,7 +2793,7 @@
+@@ -1909,6 +2174,42 @@
+     write_expect(IRQ_STATUS, 32'h3, 4'hF, OKAY);
+   endtask
+ 
++  // STATUS busy while the last beat of a stripe waits on m_axis alone, its bytes held in the output
++  task automatic busy_with_last_beat();
++    int last_beat;
++    longint start;
++    load_case(case_list);
++    build_drive(1'b0);
++    last_beat = 0;
++    while (!drive_words[last_beat][259]) begin
++      last_beat++;
++    end
++    if (expected_ends[0] == 0) begin
++      fail({"case ", case_list, " starts with an empty stripe"});
++    end
++    @(negedge clk);
++    ready_mode = 2;
++    ready_pulse_cycle = -1;
++    start_traffic(0, last_beat + 1, 1);
++    start = cycle;
++    while (!(m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1) && cycle - start < 4000) begin
++      @(negedge clk);
++      if (m_axis_tvalid === 1'b1 && m_axis_tlast !== 1'b1 && ready_pulse_cycle < cycle) begin
++        ready_pulse_cycle = cycle + 2;
++      end
++    end
++    if (!(m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1)) begin
++      fail("last beat of a stripe not offered on m_axis");
++    end
++    idle_cycles(64);
++    read_expect(STATUS, 32'h1, 32'h1, "STATUS busy with the last beat of a stripe waiting on m_axis");
++    @(negedge clk);
++    ready_mode = 0;
++    wait_traffic_done("last beat waiting on m_axis");
++    idle_cycles(24);
++    read_expect(STATUS, 32'h0, 32'h1, "STATUS busy after the last beat was taken");
++  endtask
++
+   task automatic csr_test();
+     int malformed_count;
+     int pause_at;
+@@ -1917,6 +2218,7 @@
+     register_checks();
+     control_hold = 1'b0;
+     irq_checks();
++    busy_with_last_beat();
+ 
+     // counter clear, twice
+     clear_counters();
+@@ -1945,6 +2247,8 @@
+     end
+     write_expect(IRQ_STATUS, 32'h3, 4'hF, OKAY);
+     write_expect(IRQ_ENABLE, 32'h2, 4'hF, OKAY);
++    irq_sources_start(1'b0);
++    run_plan();
+     @(negedge clk);
+     drain_on = 1'b1;
+     pause_length = 400;
+@@ -2228,6 +2532,8 @@
+     reset_name = core && lite ? "rst_n and s_axil_aresetn" : core ? "rst_n" : "s_axil_aresetn";
+ 
+     write_expect(IRQ_ENABLE, 32'h3, 4'hF, OKAY);
++    irq_sources_start(1'b0);
++    run_plan();
+     read_register(IRQ_STATUS, status_before);
+     @(negedge clk);
+     ready_mode = 1;
+@@ -2634,7 +2940,7 @@
        end
      end
      write_expect(STRIPE_BYTES, 32'hFFFF_FFFF, 4'hF, OKAY);
@@ -226,7 +431,7 @@
      foreach (addresses[i]) begin
        lite_read(addresses[i], data, response, done);
        if (!done || response !== SLVERR || data !== 32'h0) begin
-@@ -2643,6 +2802,12 @@
+@@ -2643,6 +2949,12 @@
        write_expect(addresses[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
      end
      read_expect(STATUS, 32'h0, 32'h700, "STATUS[10:8] after a removing write with no length held");
@@ -239,7 +444,7 @@
  
      // the removal on the empty queue leaves the next length
      chosen.push_back(distinct[0]);
-@@ -3054,6 +3219,271 @@
+@@ -3054,6 +3366,268 @@
      expect_lengths(kept, "the four lengths held through s_axil_aresetn");
    endtask
  
@@ -403,6 +608,7 @@
 +    logic [1:0] read_response;
 +    longint read_handshake;
 +    longint write_handshake;
++    level_wanted = 1'b1;
 +    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
 +    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
 +    plan_read(STATUS, 32'h0, 32'h700, "no length held before the queue-not-empty interrupt checks");
@@ -490,11 +696,7 @@
 +    queue_resets();
 +    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
 +    run_plan();
-+    $display("queue-not-empty interrupt: irq judged at %0d clk_lite edges, %0d with the level enabled and a length held; %0d reads of QUEUE_IRQ checked",
-+             queue_term_checks, queue_term_high, queue_irq_reads);
-+    if (queue_term_high == 0) begin
-+      fail("irq never judged with the level enabled and a length held");
-+    end
++    $display("queue-not-empty interrupt: %0d reads of QUEUE_IRQ checked", queue_irq_reads);
 +  endtask
 +
 +  // the lengths test hands these checks to a process of their own and waits for it, so that the simulator
@@ -511,12 +713,34 @@
    task automatic lengths_test();
      logic [31:0] data;
      logic [1:0] response;
-@@ -3084,6 +3514,8 @@
+@@ -3084,6 +3658,8 @@
      core_reset_in_stripe();
      lite_reset_in_stripe();
      lost_in_lite_reset();
 +    queue_irq_start = 1'b1;
 +    wait (queue_irq_done);
      drain_finish("lengths");
+   endtask
+ 
+@@ -3101,11 +3677,13 @@
+     end
+     reset_both_at_start(1'b0);
+     drain_on = 1'b1;
++    irq_sources_start(!measure_latency);
+     read_register(STATUS, data);
+     take_lanes(data);
+     if (data[1:0] !== 2'b00) begin
+       fail($sformatf("STATUS after reset reads 0x%08h", data));
+     end
++    run_plan();
+     foreach (names[i]) begin
+       load_case(names[i]);
+       build_drive(with_malformed);
+@@ -3144,6 +3722,7 @@
+       $display("worst latency counted from the deciding beat alone: %0d cycles", worst_plain_latency);
+       $display("FIGURE latency_cycles %0d", worst_latency);
+     end
++    irq_sources_stop();
+     drain_finish(test_name);
    endtask
  

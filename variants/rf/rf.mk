@@ -1,0 +1,38 @@
+# read and write of one row in one cycle
+RF_COLLISION_TEST = $(TESTS)/rf_collision
+RF_COLLISION_PATCH = tests/cases/rf_collision.patch
+RF_COLLISION_RUN = +test=basic +case=protocol +seed=1
+RF_COLLISION_MESSAGE = fakeregfile_128x64 .*: read and write of row [0-9]+ in one cycle
+RF_COLLISION_FILES = $(filter-out %/rle_window_ram.sv,$(RTL_FILES)) $(MACRO_MODELS) $(RTL_CELL_MODELS)
+
+# $(call RF_COLLISION_SIM,case,wrapper)
+define RF_COLLISION_SIM
+@printf '%s\n' $(RF_COLLISION_RUN) $(abspath $(BENCH_FILES) $(2) $(RF_COLLISION_FILES)) > $(RF_COLLISION_TEST)/$(1).f
+$(call SIM_RUN,$(RF_COLLISION_TEST)/$(1).f,rle_slice_tb,$(RF_COLLISION_TEST)/$(1).log); echo $$? > $(RF_COLLISION_TEST)/$(1).status; \
+	grep -E -m 3 'read and write of row|BENCH' $(RF_COLLISION_TEST)/$(1).log || tail -n 20 $(RF_COLLISION_TEST)/$(1).log
+@grep -q -x -F 'test basic, cases protocol, seed 1, clk period 1.250 ns' $(RF_COLLISION_TEST)/$(1).log || \
+	{ echo "rf-collision-test: FAIL: the $(1) simulation did not run, see $(RF_COLLISION_TEST)/$(1).log"; exit 1; }
+endef
+
+# The file model must report a wrapper that also reads the row it writes, built from the
+# committed patch, and must stay silent on the released wrapper in the same short run, which
+# must pass.
+rf-collision-test: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(RF_COLLISION_PATCH) variants/rf/rle_window_ram.sv $(SIM_TOOL_FILES)
+	@test "$(MEMORY)" = rf || { echo "rf-collision-test: FAIL: the register-file bench needs MEMORY=rf"; exit 1; }
+	@test -n '$(SIM_RUN)' -a -n '$(RTL_CELL_MODELS)' || { echo "rf-collision-test: FAIL: no simulator command or cell models"; exit 1; }
+	@rm -rf $(RF_COLLISION_TEST) && mkdir -p $(RF_COLLISION_TEST)
+	patch --quiet --output=- variants/rf/rle_window_ram.sv $(RF_COLLISION_PATCH) > $(RF_COLLISION_TEST)/rle_window_ram.sv
+	@! cmp -s variants/rf/rle_window_ram.sv $(RF_COLLISION_TEST)/rle_window_ram.sv || \
+		{ echo "rf-collision-test: FAIL: the patch changed nothing"; exit 1; }
+	$(call RF_COLLISION_SIM,faulty,$(RF_COLLISION_TEST)/rle_window_ram.sv)
+	@if [ "$$(cat $(RF_COLLISION_TEST)/faulty.status)" = 0 ] || \
+		! grep -q -E '$(RF_COLLISION_MESSAGE)' $(RF_COLLISION_TEST)/faulty.log; then \
+		echo "rf-collision-test: FAIL: no read and write of one row reported with the faulty wrapper"; exit 1; fi
+	$(call RF_COLLISION_SIM,clean,$(RTL_COPY)/rle_window_ram.sv)
+	@if grep -q -E '$(RF_COLLISION_MESSAGE)' $(RF_COLLISION_TEST)/clean.log; then \
+		echo "rf-collision-test: FAIL: read and write of one row reported with the released wrapper"; exit 1; fi
+	@test "$$(cat $(RF_COLLISION_TEST)/clean.status)" = 0 && test "$$(tail -n 1 $(RF_COLLISION_TEST)/clean.log)" = 'BENCH PASS' || \
+		{ echo "rf-collision-test: FAIL: the run with the released wrapper did not pass, see $(RF_COLLISION_TEST)/clean.log"; exit 1; }
+	@echo "rf-collision-test: PASS (the model reports the faulty wrapper's read and write of one row, and the released wrapper runs without one)"
+
+.PHONY: rf-collision-test
