@@ -165,43 +165,48 @@ dict for {macro pins} $macro_pins {
   incr macro_count
 }
 
-# port clock gates in the lead buffers' place
-# A gate is fed at the lead buffer's level. One level higher put all sixteen gates on the
-# root net, which made every register's clock 18 ps later and doubled the hold repair.
-# Only the gate's clock input moves.
-dict for {name entry} $macro_gates {
-  lassign $entry gate pin
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  dict for {leaf_name leaf} $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf_name
-      set best_distance $distance
-    }
-  }
-  lassign [dict get $leaves $best] leaf_net leaf_x leaf_y leaf_driver
-  set feed [[$leaf_driver findITerm A] getNet]
-  set level 0
-  while {$level < $macro_clock_lead} {
-    set feed_driver NULL
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set feed_driver [$iterm getInst]
+# port clock gates on a trunk buffer of their own
+# The gates take one buffer fed from the clk pin's net, ahead of the tree's root buffer, at the
+# centre of the gates, so that the file clocks lead the registers by about a tree level and
+# the files' 50 ps input hold needs few buffers. Gates hung lower in the tree needed 1,047
+# hold buffers at the file pins, and gates on the root net itself made every register's clock
+# 18 ps later. Only the gates' clock inputs move.
+if {[dict size $macro_gates] > 0} {
+  set feed [[$block findBTerm clk] getNet]
+  set sum_x 0
+  set sum_y 0
+  dict for {name entry} $macro_gates {
+    lassign $entry gate pin
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    dict for {leaf_name leaf} $leaves {
+      lassign $leaf net x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf_name
+        set best_distance $distance
       }
     }
-    if {$feed_driver eq "NULL" || ![regexp {^BUF} [[$feed_driver getMaster] getName]]} {
-      break
-    }
-    set feed [[$feed_driver findITerm A] getNet]
-    incr level
+    lassign [dict get $leaves $best] leaf_net leaf_x leaf_y leaf_driver
+    $gate setLocation [expr {round(($leaf_x + $pin_x) / 2)}] [expr {round(($leaf_y + $pin_y) / 2)}]
+    $gate setPlacementStatus PLACED
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  [$gate findITerm CLK] connect $feed
-  $gate setLocation [expr {round(($leaf_x + $pin_x) / 2)}] [expr {round(($leaf_y + $pin_y) / 2)}]
-  $gate setPlacementStatus PLACED
-  puts [format "cts: %s fed from %s, %d levels above %s" $name [$feed getName] $level [$leaf_driver getName]]
+  set trunk [odb::dbInst_create $block $buffer_master clkbuf_file_trunk]
+  set trunk_net [odb::dbNet_create $block clknet_file_trunk]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $feed
+  [$trunk findITerm Y] connect $trunk_net
+  $trunk setLocation [expr {$sum_x / [dict size $macro_gates]}] [expr {$sum_y / [dict size $macro_gates]}]
+  $trunk setPlacementStatus PLACED
+  dict for {name entry} $macro_gates {
+    [[lindex $entry 0] findITerm CLK] connect $trunk_net
+  }
+  puts [format "cts: %d port clock gates on %s from %s at (%.3f, %.3f)" [dict size $macro_gates] [$trunk getName] \
+    [$feed getName] {*}[lmap value [$trunk getLocation] {expr {double($value) / $dbu}}]]
 }
 global_connect
 detailed_placement

@@ -37,9 +37,13 @@ set stack_y [snap [expr {$core_margin + ($core_height - $column_height) / 2}] $c
 puts [format "macros: two columns of lane pairs %.2f um wide, %.2f um apart, from x %.3f; columns %.2f um tall from y %.3f" \
   $pair_width $window_column_gap $store_x $column_height $stack_y]
 
+# The east column starts a whole number of column steps east of the west one, so that the
+# files of both columns meet the M5 tracks alike. Off that step the router could reach the
+# pins of the east column's window-1 files only across their supply stripes.
+set column_offset [expr {ceil(($pair_width + $window_column_gap) / $window_column_step - 1e-9) * $window_column_step}]
 set lane_places {}
 foreach lanes $window_columns column {0 1} {
-  set pair_x [snap [expr {$store_x + $column * ($pair_width + $window_column_gap)}] $core_margin $site_width]
+  set pair_x [expr {$store_x + $column * $column_offset}]
   foreach lane $lanes position {0 1} {
     set y [snap [expr {$stack_y + $position * ($file_height + $lane_pair_gap)}] $core_margin $row_height]
     dict set lane_places $lane [list $pair_x $y]
@@ -54,9 +58,9 @@ foreach macro $window_macros {
     place_macro -macro_name $name -location [list [expr {$pair_x + $file_width + $lane_channel}] $y] -orientation R0
   }
 }
-puts [format "macros: store from x %.3f to %.3f, %.1f%% to %.1f%% of the width" $store_x \
-  [expr {$store_x + 2 * $pair_width + $window_column_gap}] [expr {100 * $store_x / $die_width}] \
-  [expr {100 * ($store_x + 2 * $pair_width + $window_column_gap) / $die_width}]]
+puts [format "macros: store from x %.3f to %.3f, %.1f%% to %.1f%% of the width, columns %.3f um apart" $store_x \
+  [expr {$store_x + $column_offset + $pair_width}] [expr {100 * $store_x / $die_width}] \
+  [expr {100 * ($store_x + $column_offset + $pair_width) / $die_width}] [expr {$column_offset - $pair_width}]]
 
 # gap lists under the keep-out
 # Both are mirrored so that their pins face east, toward the packer, and the first has a

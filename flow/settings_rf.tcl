@@ -13,6 +13,9 @@ if {[info exists ::env(WINDOW_COLUMNS)]} {
   set window_columns $::env(WINDOW_COLUMNS)
 }
 set window_column_gap 6.0
+# the columns' offset is a multiple of the site width and the M5 track pitch (8 x 0.054 um,
+# 9 x 0.048 um)
+set window_column_step 0.432
 # the 4 um row pieces between the columns are removed
 set row_piece_min_width 5.0
 
