@@ -1538,8 +1538,13 @@ against 118.5 um), so the window store is two columns of two lane pairs. A
 pair is a window-0 file mirrored (pins east), a lane channel of 10 um with
 the lane's write-data drivers, address and enable flops, clock gates, read
 mux and read register, and a window-1 file (pins west), 26.72 um in all.
-The columns are 6 um apart, and each is 73.2 um tall with 6 um between its
-pairs, centred in the core's height.
+The columns are 6.112 um apart, and each is 73.2 um tall with 6 um between
+its pairs, centred in the core's height. The east column starts 32.832 um
+east of the west one, a multiple of the site width and the M5 track pitch
+(76 x 0.432 um), so that the files of both columns meet the M5 tracks
+alike. At 32.724 um, 6 um apart on the site grid alone, the router reached
+the pins of the east column's window-1 files only across their M4 supply
+stripes and ended with 684 violations at their edge.
 
 .. list-table:: Bands of the derivative's floorplan
    :header-rows: 1
@@ -1552,12 +1557,12 @@ pairs, centred in the core's height.
      - 0 to 28.9
      - 0 to 15%
    * - Window store, two columns
-     - 28.9 to 88.3
-     - 15 to 45.8%
+     - 28.9 to 88.4
+     - 15 to 45.9%
    * - Centre: reduction pass, histograms, percentile search, patch
        builder, selector
-     - 88.3 to 144.5
-     - 45.8 to 75%
+     - 88.4 to 144.5
+     - 45.9 to 75%
    * - East below the keep-out: packer, output funnel, gap-list files
      - 144.5 to 192.7
      - 75 to 100%
@@ -1573,6 +1578,53 @@ grid: M5 straps of 0.216 um at 2.16 um onto their M4 supply stripes, and
 M6 straps at 2.7 um that take the current to the core's M7 within a few
 microns, since a file is as narrow as a gap-list file and 5.6 um taller.
 
+Window store trials
+-------------------
+
+Read data leave each file at its lane channel, are registered there, and
+go east to the read datapath. The lanes of the two columns were chosen by
+placing both ways from the same synthesis, floorplan settings and spare
+clusters, with the column order given to the floorplan in
+``WINDOW_COLUMNS``. Each placement was measured for the wire of the read
+path (``scripts/read_path_wire.tcl``, half-perimeter of the nets from the
+files to the read registers and from these to their loads), globally
+routed as placed (``scripts/place_congestion.tcl``), and drawn.
+
+.. list-table:: Store trials at placement, columns 6 um apart, the floorplan and placement scripts of 84d10b9
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Lanes 0, 1 west, 2, 3 east
+     - Lanes 0, 2 west, 1, 3 east
+   * - Read path, file to register
+     - 8,571 um
+     - 11,901 um
+   * - Read path, register to loads
+     - 4,513 um
+     - 5,830 um
+   * - Global placement wire
+     - 311,024 um
+     - 319,821 um
+   * - Setup WNS after placement repair, ideal clocks
+     - +105.8 ps
+     - +61.9 ps
+   * - Global route wire
+     - 519,332 um
+     - 529,290 um
+   * - Die above 100% of routable tracks
+     - 0.9%
+     - 1.6%
+   * - Overflow after the router's passes
+     - none
+     - 2 tracks
+
+The west column's read registers sit farther from their files in both
+trials, because their loads lie east of the store. With lanes 0 and 1 west,
+every figure is better, so the floorplan keeps that order. The tightest
+routing lies over the west column's upper files in both trials (117% and
+118% at one gcell), where wires to the west band cross the store.
+
 File clocks
 -----------
 
@@ -1581,12 +1633,22 @@ and hangs each macro on a buffer fed two levels above its nearest register
 leaf, so that the memory clock leads the registers' by 20 to 30 ps and the
 memories' 50 ps of input hold needs few buffers. In the derivative each
 port's clock gate takes that buffer's place. The step takes the gate's
-clock input off the tree, builds the tree, and feeds the gate three levels
-above the file's nearest register leaf, one level higher than the buffer,
-to cover the gate's own delay. The files' pins stay on their gates, so the
-layout has exactly the gates of the RTL and equivalence sees them. The gap
-lists keep their lead buffers. The clock report gives each file port's
-clock arrival against its registers'.
+clock input off the tree, builds the tree, and feeds the gate from the net
+two levels above the file's nearest register leaf, as it would the buffer.
+The files' pins stay on their gates, so the layout has exactly the gates of
+the RTL and equivalence sees them. The gap lists keep their lead buffers.
+The clock report gives each file port's clock arrival against the mean of
+the ``clk`` registers.
+
+The plan fed each gate one level higher, to cover the gate's own delay. In
+the store that level is the root net of ``clk``, and sixteen gates on it
+made every register's clock 18 ps later at SS and nearly tripled the hold
+violations before repair. At the buffer's level the file clocks lead the
+registers by 3 to 25 ps at FF rather than 20 to 30 ps, and the files' input
+hold at FF still has 15 ps after repair. The derivative's tree is also
+built without the skew bound of the product: on the same placement the
+bound gave a tree whose hold repair took 2,623 buffers, against 1,750
+without it.
 
 Spare cells from placement
 --------------------------
@@ -1632,7 +1694,11 @@ lattice derived from the core, with a pitch that holds the farthest spare
 cell of the nearest cluster within 20 um of every standard-cell site, and
 moves a site that falls on a macro, its halo or the keep-out to the nearest
 free row span. It then adds clusters at the worst sites until the reach
-holds with 1 um to spare. A spare at 20 um adds about 40 um of wire, less
+holds with 0.5 um to spare, and drops every cluster that the rest make
+redundant. The 4 um row pieces between the two store columns are removed
+at the floorplan: they face the files' pinless sides, would need taps of
+their own, and no cluster fits in them, so a site there could only be
+reached from outside the store at about 19.5 um. A spare at 20 um adds about 40 um of wire, less
 than at eco2's 25 um, where a spare cost up to 121 ps at SS.
 
 Each spare flop is a sink of its cluster's clock from the first clock-tree
@@ -1640,7 +1706,9 @@ run: its clock pin is on the root net of ``clk``, or of ``clk_lite`` in the
 clusters nearest the AXI4-Lite pins, beside the register block, so the tree
 puts it on an ungated branch and balances it with the registers. The scan
 step stitches each spare flop into its chain between two flops of its own
-clock, and the chains stay balanced within one flop.
+clock, and the chains stay balanced within one flop. A spare flop whose
+region's chain has no link of its clock moves to the chain with the nearest
+such link, and a flop of that chain comes back in exchange.
 
 Planned figures
 ---------------
