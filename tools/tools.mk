@@ -5,9 +5,9 @@ EQUIV = eqcheck
 THREADS ?= 4
 
 # clock tree builder: bound the skew, which it otherwise spends on timing
-# The register-file derivative's tree is built without the bound: with it the builder
-# balanced the files' port gates into a later tree, and the hold repair took 2,623 buffers
-# against 1,750 without it (tree and repair of the same placement).
+# The register-file derivative's tree is built without the bound: on the same placement the
+# bound made its clk tree 34 ps later at SS, and the hold repair took 1,245 buffers against
+# 1,005 without it.
 CTS_ARGS = $(if $(filter rf,$(MEMORY)),,-max_skew 25)
 
 # synthesis
