@@ -1631,24 +1631,51 @@ File clocks
 The clock-tree step of the product takes every macro clock pin off the tree
 and hangs each macro on a buffer fed two levels above its nearest register
 leaf, so that the memory clock leads the registers' by 20 to 30 ps and the
-memories' 50 ps of input hold needs few buffers. In the derivative each
-port's clock gate takes that buffer's place. The step takes the gate's
-clock input off the tree, builds the tree, and feeds the gate from the net
-two levels above the file's nearest register leaf, as it would the buffer.
-The files' pins stay on their gates, so the layout has exactly the gates of
-the RTL and equivalence sees them. The gap lists keep their lead buffers.
-The clock report gives each file port's clock arrival against the mean of
-the ``clk`` registers.
+memories' 50 ps of input hold needs few buffers. In the derivative the
+sixteen port clock gates take the lead buffers' place. The step takes the
+gates' clock inputs off the tree, builds the tree, and hangs the gates on
+one trunk buffer (``clkbuf_file_trunk``, ``BUFx12f_ASAP7_75t_L``) at their
+centre, fed from the ``clk`` pin's net ahead of the tree's root buffer. The
+file clocks then lead the registers by about one tree level, which covers
+the gates' own delay and the files' 50 ps input hold. The files' pins stay
+on their gates, so the layout has exactly the gates of the RTL and
+equivalence sees them. The gap lists keep their lead buffers. The clock
+report gives each file port's clock arrival against the mean of the ``clk``
+registers.
 
-The plan fed each gate one level higher, to cover the gate's own delay. In
-the store that level is the root net of ``clk``, and sixteen gates on it
-made every register's clock 18 ps later at SS and nearly tripled the hold
-violations before repair. At the buffer's level the file clocks lead the
-registers by 3 to 25 ps at FF rather than 20 to 30 ps, and the files' input
-hold at FF still has 15 ps after repair. The derivative's tree is also
-built without the skew bound of the product: on the same placement the
-bound gave a tree whose hold repair took 2,623 buffers, against 1,750
-without it.
+The feed was chosen at the clock tree of one placement, by the hold buffers
+that the repair after the tree inserted. The tree is built without the
+product's skew bound: with the trunk buffer the bound made the ``clk``
+tree 34 ps later at SS (258.9 ps), and the repair took 1,245 buffers.
+
+.. list-table:: Port clock gate feeds, clock tree and its repair on one placement
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Feed of the gates
+     - Hold buffers
+     - At file pins
+     - ``clk`` mean arrival at SS
+   * - Two levels above the nearest register leaf, as a lead buffer
+     - 2,365
+     - 1,047
+     - 220.1 ps
+   * - Three levels above, the root net itself
+     - 1,835
+     - 283
+     - 243.6 ps
+   * - One trunk buffer on the root net
+     - 1,747
+     - 781
+     - 223.5 ps
+   * - One trunk buffer on the ``clk`` pin's net
+     - 1,005
+     - 60
+     - 225.2 ps
+
+Sixteen gates with their wire on the root net made every register's clock
+about 23 ps later. One buffer on the pin's net is a single load ahead of
+the root buffer and leaves the tree as it was.
 
 Spare cells from placement
 --------------------------
