@@ -35,8 +35,25 @@ module fakeregfile_128x64 (
   // off, because the read registers shift then and never take the file's data.
   bit collision_check = !$test$plusargs("file_collisions_allowed");
 
+  // The check starts in the block's first reset. Before it the wrapper's flops hold their
+  // power-up state, and the bench's runs that start without a reset drive the block freely for
+  // a while. rst_n reaches the wrapper's enable flops through one synchronizing flop, so from
+  // the third clk edge of a reset the port gates are closed. The model is only used inside
+  // rle_slice, so its clk and rst_n are found there.
+  bit armed = 1'b0;
+  int reset_edges = 0;
+
+  always @(negedge rle_slice.clk) begin
+    if (rle_slice.rst_n === 1'b0) begin
+      reset_edges++;
+    end
+    if (reset_edges >= 3) begin
+      armed = 1'b1;
+    end
+  end
+
   always @(posedge wclk) begin
-    if (wen_in && collision_check) begin
+    if (wen_in && collision_check && armed) begin
       if (read_time == $time && read_address == waddr_in) begin
         $error("fakeregfile_128x64 %m: read and write of row %0d in one cycle", waddr_in);
       end
@@ -46,7 +63,7 @@ module fakeregfile_128x64 (
   end
 
   always @(posedge rclk) begin
-    if (ren_in && collision_check) begin
+    if (ren_in && collision_check && armed) begin
       if (write_time == $time && write_address == raddr_in) begin
         $error("fakeregfile_128x64 %m: read and write of row %0d in one cycle", raddr_in);
       end
