@@ -60,10 +60,11 @@ $(BUILD)/check_floorplan.log: $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_RECORD) $(LAYOU
 
 check-floorplan: $(BUILD)/check_floorplan.log
 
-# The check must reject the committed bad floorplan, for each of its faults.
+# The check must reject the committed bad floorplan, for each of its faults. The floorplan has
+# the single-port window macros, so the register-file derivative checks it as the product.
 check-floorplan-test: $(LAYOUT_SETTINGS) scripts/check_floorplan.tcl tests/cases/floorplan_bad.def tests/cases/floorplan_bad.txt
 	@mkdir -p $(TESTS)
-	@if $(LAYOUT_ENV) CHECK_DEF=tests/cases/floorplan_bad.def CHECK_RECORD=tests/cases/floorplan_bad.txt \
+	@if $(LAYOUT_ENV) $(if $(filter rf,$(MEMORY)),MEMORY=ram) CHECK_DEF=tests/cases/floorplan_bad.def CHECK_RECORD=tests/cases/floorplan_bad.txt \
 		$(PNR) scripts/check_floorplan.tcl > $(TESTS)/floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-test: FAIL: the check passed tests/cases/floorplan_bad.def"; exit 1; fi
 	@for expected in 'FAIL: start utilization' 'FAIL: die aspect' 'FAIL: keep-out has no hard placement blockage' \

@@ -182,7 +182,7 @@ VIEW_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(B
 VIEW_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 VIEW_SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/$(NAME)/timing
 # the configuration's own settings file follows the common one, as in the flow
-VIEW_SETTINGS = flow/settings.tcl $(LAYOUT_SETTINGS_$(LANES))
+VIEW_SETTINGS = flow/settings.tcl $(LAYOUT_SETTINGS_$(LANES)) $(if $(filter rf,$(MEMORY)),flow/settings_rf.tcl)
 VIEW_SIGNOFF_PORTS = func:m_axis_tvalid func:m_axis_tdata[0] func:s_axis_tready func:s_axil_rdata[0] func:irq \
 	shift:scan_out[0]
 
