@@ -18,14 +18,14 @@ module rle_window_ram (
   logic        read_clk;
   logic [63:0] macro_data;
 
-  // file pins from flops
+  // file pins from flops, writes take the file when both ask
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable_q <= 1'b0;
       read_enable_q <= 1'b0;
     end else begin
       write_enable_q <= write_enable;
-      read_enable_q <= read_enable;
+      read_enable_q <= read_enable && !write_enable;
     end
   end
 

@@ -35,25 +35,17 @@ module fakeregfile_128x64 (
   // off, because the read registers shift then and never take the file's data.
   bit collision_check = !$test$plusargs("file_collisions_allowed");
 
-  // The check starts in the block's first reset. Before it the wrapper's flops hold their
-  // power-up state, and the bench's runs that start without a reset drive the block freely for
-  // a while. rst_n reaches the wrapper's enable flops through one synchronizing flop, so from
-  // the third clk edge of a reset the port gates are closed. The model is only used inside
-  // rle_slice, so its clk and rst_n are found there.
-  bit armed = 1'b0;
-  int reset_edges = 0;
-
-  always @(negedge rle_slice.clk) begin
-    if (rle_slice.rst_n === 1'b0) begin
-      reset_edges++;
-    end
-    if (reset_edges >= 3) begin
-      armed = 1'b1;
-    end
-  end
+  // The first edge is not checked: it clocks the files with the power-up state of the
+  // wrapper's flops, which gate-level runs set to all ones.
+  bit   edge_seen = 1'b0;
+  time  first_edge;
 
   always @(posedge wclk) begin
-    if (wen_in && collision_check && armed) begin
+    if (!edge_seen) begin
+      edge_seen = 1'b1;
+      first_edge = $time;
+    end
+    if (wen_in && collision_check && $time != first_edge) begin
       if (read_time == $time && read_address == waddr_in) begin
         $error("fakeregfile_128x64 %m: read and write of row %0d in one cycle", waddr_in);
       end
@@ -63,7 +55,11 @@ module fakeregfile_128x64 (
   end
 
   always @(posedge rclk) begin
-    if (ren_in && collision_check && armed) begin
+    if (!edge_seen) begin
+      edge_seen = 1'b1;
+      first_edge = $time;
+    end
+    if (ren_in && collision_check && $time != first_edge) begin
       if (write_time == $time && write_address == raddr_in) begin
         $error("fakeregfile_128x64 %m: read and write of row %0d in one cycle", raddr_in);
       end
