@@ -89,7 +89,7 @@ rle_slice-eco2,synth_cells,50434
 rle_slice-eco2,timed_endpoints,48596
 rle_slice-eco2,window_cycles_over_plan,-22
 rle_slice-eco2,wire_length_um,423167
-rle_slice-eco3,bench_cycles,21133
+rle_slice-eco3,bench_cycles,21135
 rle_slice-eco3,bench_lanes,2
 rle_slice-eco3,bench_latency_cycles,277
 rle_slice-eco3,bench_window_cycles,522
@@ -101,12 +101,30 @@ rle_slice-eco3,exceptions,2
 rle_slice-eco3,hold_slack_ns,0.011192
 rle_slice-eco3,latency_over_cap,-3
 rle_slice-eco3,period_ns,1.25
-rle_slice-eco3,power_mw,57.5199
+rle_slice-eco3,power_mw,57.5196
 rle_slice-eco3,setup_slack_ns,0.064936
 rle_slice-eco3,synth_cells,50272
 rle_slice-eco3,timed_endpoints,48598
 rle_slice-eco3,window_cycles_over_plan,-22
 rle_slice-eco3,wire_length_um,424115
+rle_slice-rf,bench_cycles,21135
+rle_slice-rf,bench_lanes,2
+rle_slice-rf,bench_latency_cycles,277
+rle_slice-rf,bench_window_cycles,522
+rle_slice-rf,cell_area_um2,9052.79
+rle_slice-rf,core_area_um2,22587.8
+rle_slice-rf,die_area_um2,23260.1
+rle_slice-rf,excepted_endpoints,0
+rle_slice-rf,exceptions,2
+rle_slice-rf,hold_slack_ns,0.012236
+rle_slice-rf,latency_over_cap,-3
+rle_slice-rf,period_ns,1.25
+rle_slice-rf,power_mw,46.2754
+rle_slice-rf,setup_slack_ns,0.051711
+rle_slice-rf,synth_cells,50887
+rle_slice-rf,timed_endpoints,49032
+rle_slice-rf,window_cycles_over_plan,-22
+rle_slice-rf,wire_length_um,406713
 rle_slice-x4,bench_cycles,10893
 rle_slice-x4,bench_lanes,4
 rle_slice-x4,bench_latency_cycles,149
