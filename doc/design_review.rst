@@ -541,13 +541,16 @@ covers each case in the sign-off of ``rle_slice-rf``.
        trial with the memory clock 22 ps late needed 1,602 hold buffers on
        memory inputs.
      - high
-     - Each port's gate takes the place of the lead buffer, fed one level
-       higher to cover its own delay. The step moves the gate's clock
+     - Each port's gate takes the place of the lead buffer, fed higher in
+       the tree to cover its own delay. The step moves the gate's clock
        input, never the files' pins, and the gates' test enable is
-       ``scan_en``.
+       ``scan_en``. One level higher was the root net itself, so the layout
+       hangs the sixteen gates on one trunk buffer fed from the ``clk``
+       pin's net (specification, section File clocks).
      - Sign-off equivalence on ``rle_slice-rf``, the clock report of the
-       file ports' arrival against their registers, power at TT against
-       57.52 mW, hold buffers against 1,617
+       file ports' arrival against their registers (24 to 32 ps ahead at
+       FF), power at TT against 57.52 mW (46.275 mW), hold buffers against
+       1,617 (1,536), all in run record-1.6-rf
    * - RF-2
      - Limits written as rle_slice's with only the macro list and macro area
        changed keep the product's die-area goal (24,021 to 24,022 um2). A

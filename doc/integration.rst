@@ -383,12 +383,13 @@ one each of ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``XOR2x1``, a TIELO and
 a TIEHI), named ``spare_<cluster>_<cell>``. Every standard-cell site lies
 within 22.41 um (Manhattan) of a whole cluster, against a limit of 25 um. Spare inputs are tied
 to their cluster's tie cells and outputs are open, except the spare flops,
-which are clocked and in the scan chains from the start. A spare gate put
-into a ``clk`` path costs up to 121 ps at SS with 25 um of wire on
-each side, so the 627 ``clk`` endpoints with less setup slack than
-that cannot take one (rle_slice specification, section Spare cells and the
-metal-only ECO (release 1.5)). ``rle_slice-eco3`` uses 31 spare gates and
-one spare flop of seven clusters near the register block.
+which are clocked and in the scan chains from the start. ``rle_slice-eco3`` uses 31 spare gates and
+one spare flop of seven clusters near the register block. A spare gate
+put into a ``clk`` path of ``rle_slice-eco3`` with the farthest unused
+spare within 25 um costs up to 123.2 ps at SS (23 trials, mean 83.7 ps),
+so 660 of its 10,595 ``clk`` endpoints (6.23%) cannot take one (``make
+spare-cost ECO=eco3``, run record-1.6-eco3; rle_slice specification,
+section Spare cells and the metal-only ECO (release 1.5)).
 
 The ports, pins, pin order, outline and abstract are those of the base:
 the sign-off of both configurations checks them unchanged, and their
@@ -462,11 +463,52 @@ section Figures).
      - 32
      - 735
 
-..
-   Map of rle_slice-rf: make spare-map-doc MEMORY=rf writes
-   images/rle_slice-rf_spares.png from build/rle_slice-rf/6_final.def. Its
-   figure, caption and table of spares in use go here, apart from those of
-   rle_slice-eco3.
+Register-file derivative
+------------------------
+
+``rle_slice-rf`` is the 800 MHz product's function, ``rle_slice-eco3``'s,
+in a layout of its own whose window store is eight ``fakeregfile_128x64``
+two-port files from the register-file compiler (rle_slice specification,
+section Register-file derivative (rle_slice-rf, release 1.6)). ``make views
+MEMORY=rf`` builds its views into ``build/rle_slice-rf/views`` under the
+same cell and file names as the grades', and ``make signoff MEMORY=rf``
+signs off the same database. Its ports, port budgets, clocks, resets, pin
+layers, scan chains (16) and register map are those of ``rle_slice-eco3``,
+QUEUE_IRQ at 0x30 included, so a driver of the product runs unchanged.
+The GDS holds the eight window files and the two gap-list files as empty
+cells named ``fakeregfile_128x64`` and ``fakeregfile_64x64``.
+
+The outline is 192.726 x 120.690 um, 23,260.1 um2, 761 um2 less than the
+product's. The keep-out runs from (144.504, 80.460) um to the northeast
+corner, 48.222 x 40.230 um, on the same site and row grid, and the
+abstract opens it and gives the OVERLAP footprint as for the grades. The
+pins keep their sides and spread along each edge: 262 ``s_axis_`` pins on
+the west edge, 265 ``m_axis_`` pins on the east edge below y = 79.0 um,
+and 136 on the south edge.
+
+The layout holds 71 clusters of 19 spare cells from placement on, all RVT:
+four ``NAND2x1`` and one ``AOI22x1`` with inputs on the cluster's TIEHI,
+four ``NOR2x1``, three ``INVx1``, one each of ``BUFx2``, ``OAI22x1``,
+``AO22x1`` and ``XOR2x1`` with inputs on its TIELO, one ``SDFHx1`` with D
+on the TIELO, a TIELO and a TIEHI. They are named ``spare_<cluster>_<cell>``
+with the cell's index, for example ``spare_07_nand2_3``. Every
+standard-cell site lies within 19.23 um (Manhattan) of a whole cluster,
+against a limit of 20 um (``make check-spare-reach MEMORY=rf``). Each spare
+flop is a sink of the clock tree on an ungated branch, 63 of ``clk`` and 8
+of ``clk_lite`` in the clusters nearest the AXI4-Lite pins, and is in its
+scan chain between two flops of its own clock. A spare gate put into a
+``clk`` path with the farthest spare within 20 um costs up to 101.5 ps at
+SS (24 trials, mean 73.3 ps), so 302 of the 10,651 ``clk`` endpoints
+(2.84%) cannot take one (``make spare-cost MEMORY=rf``, run
+record-1.6-rf). Most of them are in the run queue, the fill
+analyzers and the run splitter, in the west band.
+
+.. figure:: images/rle_slice-rf_spares.png
+   :alt: rle_slice-rf with its 71 spare clusters marked, none in use
+
+   The 71 spare clusters of ``rle_slice-rf`` (cyan squares with their
+   numbers), none in use, drawn by ``make spare-map-doc MEMORY=rf`` from
+   the final DEF of run record-1.6-rf.
 
 Supply pins
 -----------

@@ -1491,11 +1491,14 @@ shift.
 A request at clk edge *T* is registered at *T*, and the file captures it at
 *T* + 1 on its gated clock. Read data leave the file after *T* + 1 and are
 registered at *T* + 2, as with the single-port macro. A window is written
-only while it is not being read (ping-pong), so a file never sees a write
-and a read in one cycle, and its value for a read of the address being
-written is never used. The wrapper keeps the single-port form's assertion
-that write and read never come together, and the file's simulation model
-asserts that no read and write of one address meet at one clock edge.
+only while it is not being read (ping-pong), so the lane never asks for a
+write and a read in one cycle. The read enable flop nevertheless takes a
+read only when no write is asked, as the single-port form gives the port
+to the write, so that a file never sees a write and a read in one cycle,
+even from the flops' state before the first reset. The wrapper keeps the
+single-port form's assertion that write and read are never asked
+together, and the file's simulation model reports a read and a write of
+one row at one clock edge after its first edge.
 
 Floorplan
 ---------
@@ -1742,34 +1745,50 @@ Planned figures
 
 These figures were set before the first placement of the derivative.
 
-.. list-table:: Planned figures of rle_slice-rf
+.. list-table:: Planned figures of rle_slice-rf and the figures of run record-1.6-rf at d8917a6
    :header-rows: 1
-   :widths: 55 45
+   :widths: 40 30 30
 
    * - Figure
      - Plan
+     - Run record-1.6-rf
    * - Spare clusters
      - 55 to 75
+     - 71
    * - Spare cells
      - 19 a cluster, 1,045 to 1,425
+     - 1,349
    * - Spare flops
      - one a cluster: at least 8 on ``clk_lite``, the rest on ``clk``
+     - 8 on ``clk_lite``, 63 on ``clk``
    * - Spare reach
      - at most 20 um
+     - 19.23 um
    * - ``clk`` endpoints with setup slack below a spare's cost
      - under 3%
+     - 302 of 10,651 (2.84%) below 101.5 ps
    * - Hold buffers
      - about 1,500, at most 1,617 (``rle_slice-eco3``)
+     - 1,536
    * - Die area
      - 23,260.1 um2, below 24,021.5 um2
+     - 23,260.1 um2
    * - Power at TT on the workload
      - about 52 mW, at most 57.52 mW (``rle_slice-eco3``)
+     - 46.275 mW (estimate, 34.193 mW of it the files')
 
 The hold buffers allow for the product's 1,617 less the 40 that eco2 added
 on spare links, plus one a spare flop. The power allows for the files'
 clock pins gated to their ports' duty on the workload, about a quarter for
 writes and half for reads, which saves about 5 mW, and for the file's
 Liberty, which gives it no leakage where the single-port macro has 129 uW.
+
+The power came out 6 mW under the plan. Of the files' 34.193 mW, 18.0 mW
+is the power that the sign-off limits assume for the files beside their
+Liberty (2.0 mW a window file, 1.0 mW a gap-list file), so the figure is
+an estimate like the product's. The setup aim beside the product, +63.6
+ps, is missed: the worst path at SS is an ``s_axis`` input into the input
+stage at +51.7 ps, and the worst register path has +68.0 ps.
 
 Resets
 ======

@@ -458,8 +458,15 @@ The file leaves a read undefined when the same row is written at the same
 edge. The model reports a read and a write of one row at one clock edge
 with ``$error`` (``read and write of row N in one cycle``), whichever of
 the two port edges it sees second, and a run with that report fails. The
-wrapper also keeps the single-port form's assertion that the window store
-never asks one file for a write and a read in one cycle.
+first edge of a run is not checked, since it clocks the files with the
+power-up state of the wrapper's flops, which gate-level runs set to all
+ones. The scan-shift bench turns the check off with the plusarg
+``+file_collisions_allowed``, because shift clocks the files with the
+chains' contents and the read registers shift then. The wrapper keeps the
+single-port form's assertion that the window store never asks one file for
+a write and a read in one cycle, and its read enable flop takes a read only
+when no write is asked, so the files see no collision even in the runs
+that drive the block for 48 cycles before its first reset.
 
 ``make rf-collision-test MEMORY=rf`` holds the model's report to a bad
 input. It builds a wrapper from ``tests/cases/rf_collision.patch`` in which
@@ -477,6 +484,9 @@ read and write of row 0 in one cycle``, and the test printed
 it printed ``rf-collision-test: FAIL: no read and write of one row reported
 with the faulty wrapper``, and with a simulator command that does nothing
 ``rf-collision-test: FAIL: the faulty simulation did not run``.
+
+At commit d8917a6, with the wrapper's read enable as above and the patch
+changed to match, the test passed again.
 
 The bench's own checks pass with the faulty wrapper: the extra reads change
 no output byte, so only the model's check sees this fault. The same wrapper
@@ -512,6 +522,11 @@ it made.
    * - Mutants, control logic, run rf-mut
      - 20 of 20 caught
      - 14 of 20
+
+The sign-off run record-1.6-rf at d8917a6 gave the same figures on the
+final RTL: lines 99.23%, branches 98.38%, 29 of 30 mutants and 20 of 20
+of control logic, and 24 of 24 gate-level runs on the synthesized and
+final netlists.
 
 The survivor is the packer's ``lead[0]`` stuck at 0, as in the product.
 The default draw puts two of its mutants in the new sources, and both
@@ -579,6 +594,13 @@ Weaknesses of the derivative's verification:
   read edge has been seen to fire. A wrapper whose writes follow its reads
   (tried by hand) also fired that one.
 * ``rf-collision-test`` has one fault, reads that follow the writes.
+* The write's priority in the wrapper's read enable (``read_enable &&
+  !write_enable``) is never exercised, because the lane never asks for a
+  read and a write of one file in one cycle. A mutant that drops it would
+  survive every run of the bench. This is reasoned from the RTL, and no
+  draw has placed that mutant yet.
+* The model's first edge is not checked, so a collision at the very first
+  edge of a run would pass unreported.
 * The bench's weaknesses are those of ``rle_slice-eco3`` (section Known
   weaknesses).
 
