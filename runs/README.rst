@@ -533,6 +533,51 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 56,771
      - 8,937.0
+   * - record-1.6-eco3
+     - d8917a6 (layout rebuilt at e6cf3df)
+     - 2
+     - metal-only ECO, sign-off record, PASS, own checks PASS
+     - +64.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 56,771
+     - 8,937.0
+   * - record-1.6-rf
+     - d8917a6
+     - 2
+     - register-file derivative, sign-off record, PASS, own checks PASS
+     - +51.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 58,513
+     - 9,052.8
+   * - release-1.6-eco3
+     - af45bcf
+     - 2
+     - metal-only ECO, sign-off with release bars, PASS, own checks PASS
+     - +64.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 56,771
+     - 8,937.0
+   * - release-1.6-rf
+     - af45bcf
+     - 2
+     - register-file derivative, sign-off with release bars, PASS, own
+       checks PASS
+     - +51.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 58,513
+     - 9,052.8
 
 Records
 -------
@@ -577,3 +622,7 @@ Records
   (``spare_eco_1_5.rst``): the start rebuilt byte for byte, what failed on
   the way to both ECOs, and the record and release runs of
   ``rle_slice-eco2`` and ``rle_slice-eco3`` with ``rle_slice-eco1`` again.
+* *The register-file derivative and release 1.6* (``rf_1_6.rst``): the
+  released layouts rebuilt byte for byte, the window store trials, what
+  failed on the way to ``rle_slice-rf``, and the record and release runs of
+  ``rle_slice-rf`` and ``rle_slice-eco3``.
