@@ -23,10 +23,3 @@ sdc = ["constraints/rle_slice.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["variants/rf/models/fakeregfile_128x64.sv"]
 
-# Outline, fixed at the first synthesis: 192.726 x 120.690 um (1.6:1), from 50% starting
-# utilization of the standard cells, the planned spare clusters and the macros in the core
-# less the keep-out.
-[[goal]]
-figure = "die_area_um2"
-min = 23260
-max = 23261
