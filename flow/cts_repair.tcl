@@ -30,7 +30,7 @@ foreach corner {ss ff} {
 # setup, then hold from the approved buffers
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold_on_branches -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -46,6 +46,10 @@ foreach corner {ss ff} {
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   puts [format "cts: after repair at %s, hold WNS %.1f ps from registers and functional inputs" $corner \
     [tcl::mathfunc::min {*}[lmap path [find_timing_paths -corner $corner -path_delay min -from $functional_starts] {get_property $path slack}]]]
+  set stream_inputs [get_ports s_axis_*]
+  puts [format "cts: after repair at %s, setup WNS %.1f ps and hold WNS %.1f ps from the s_axis inputs" $corner \
+    [tcl::mathfunc::min {*}[lmap path [find_timing_paths -corner $corner -path_delay max -from $stream_inputs] {get_property $path slack}]] \
+    [tcl::mathfunc::min {*}[lmap path [find_timing_paths -corner $corner -path_delay min -from $stream_inputs] {get_property $path slack}]]]
   report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $results_dir/reports/4_cts_setup_$corner.rpt
   report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded \

@@ -118,7 +118,13 @@ repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_args
 # Cells on paths with setup slack above the margin get a smaller size or a higher threshold
 # voltage. Hold is repaired after it, because both make paths slower.
 repair_timing -recover_power $eco_recover_percent -setup_margin $eco_recover_margin {*}$eco_repair_args
-repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_args {*}$eco_repair_args
+if {$eco_hold_setup_floor eq ""} {
+  repair_hold_on_branches -hold_margin $eco_hold_margin {*}$hold_repair_args {*}$eco_repair_args
+} else {
+  repair_hold_on_branches -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_floor {*}$hold_repair_args \
+    {*}$eco_repair_args
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_args
+}
 
 # Repair can shift unchanged cells by a site or two to make room for its buffers. They go
 # back to where they were, and the legalizer places the new and resized cells around them,

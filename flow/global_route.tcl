@@ -42,7 +42,7 @@ set hold_repair_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args -max_buffer_percent $hold_buffer_percent
+repair_hold_on_branches -hold_margin $hold_margin {*}$hold_repair_args -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/reports/5_1_congestion_repair.rpt
 check_placement -verbose

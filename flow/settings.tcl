@@ -146,6 +146,28 @@ set hold_margin 10
 set cts_setup_margin 10
 set hold_buffer_percent 40
 
+# hold delay at input ports
+# With port_hold_on_branches set, every hold repair leaves the net from an input port to its
+# input buffer as it is, so hold delay goes after the buffer, on the branches of the flops
+# that need it, and never ahead of a branch that has less setup slack than the delay.
+set port_hold_on_branches 0
+
+proc hold_port_nets {} {
+  get_nets -of_objects [get_ports -filter "direction == input" {s_axis_* s_axil_* m_axis_* rst_n scan_*}]
+}
+
+proc repair_hold_on_branches {args} {
+  global port_hold_on_branches
+  if {!$port_hold_on_branches} {
+    repair_timing -hold {*}$args
+    return
+  }
+  set port_nets [hold_port_nets]
+  set_dont_touch $port_nets
+  repair_timing -hold {*}$args
+  unset_dont_touch $port_nets
+}
+
 # routing
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.1 M7 0.15}
 set route_bottom_layer M2
@@ -163,6 +185,9 @@ set eco_recover_percent 100
 # Recovery times the routes a little worse than extraction does, and takes its whole result
 # back when the worst slack ends under its margin, so it aims 5 ps higher.
 set eco_recover_margin [expr {$eco_setup_margin + 5}]
+# With eco_hold_setup_floor set, hold repair keeps every path at or above that setup slack and
+# a setup pass follows it. The released configurations leave it empty.
+set eco_hold_setup_floor ""
 
 # finishing
 # fillers of each flavor read, since the placer fills a gap with its neighbours' implant

@@ -41,3 +41,14 @@ set spare_reach 20.0
 set spare_lite_flops 8
 # the outline allows for this many clusters before the lattice is known
 set spare_planned_clusters 70
+
+# repair
+# The input stage's head comparator shares each s_axis input buffer with flops that take the
+# beat directly. Hold delay put ahead of that buffer lands on the comparator's setup path, so
+# it goes on the branches of the flops that need it.
+set port_hold_on_branches 1
+# The repair after routing keeps the product's setup aim of +63.6 ps: setup is repaired to it,
+# power recovery stays above it, and hold repair takes no path below it.
+set eco_setup_margin 64
+set eco_recover_margin [expr {$eco_setup_margin + 5}]
+set eco_hold_setup_floor $eco_setup_margin

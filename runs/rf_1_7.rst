@@ -1,0 +1,86 @@
+The register-file derivative at its setup aim, and release 1.7
+==============================================================
+
+Release 1.7 lays out ``rle_slice-rf`` again to meet the product's setup aim
+of +63.6 ps at SS, which release 1.6 missed at +51.7 ps, and adds
+``rle_slice-rf-eco4``, a metal-only change on its spare cells (rle_slice
+specification, section Release 1.7). Figures named "flow" are the
+layout's own timing (``cts:``, ``grt:`` and ``eco:`` lines); sign-off
+figures are the worst func SS setup and the worst hold over modes and
+corners of a sign-off run.
+
+Lane order
+----------
+
+Both lane orders of the window store were placed again from the released
+synthesis with the present column step (east column 32.832 um east of the
+west one), with the column order given in ``WINDOW_COLUMNS``, and measured
+with ``scripts/read_path_wire.tcl`` and ``scripts/place_congestion.tcl``.
+The placement with lanes 0 and 1 west is byte for byte the one released in
+1.6.
+
+.. list-table:: Store trials at placement, column step 0.432 um, the scripts of 8f716a3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Lanes 0, 1 west, 2, 3 east
+     - Lanes 0, 2 west, 1, 3 east
+   * - Read path, file to register
+     - 7,344 um
+     - 11,440 um
+   * - Read path, register to loads
+     - 6,877 um
+     - 5,315 um
+   * - Read path, both
+     - 14,221 um
+     - 16,755 um
+   * - Setup WNS after placement repair, ideal clocks
+     - +61.5 ps
+     - +70.6 ps
+   * - Global route wire
+     - 525,819 um
+     - 526,895 um
+   * - Die above 100% of routable tracks
+     - 2.2%
+     - 1.7%
+   * - Overflow after the router's passes
+     - none
+     - 2 tracks (M6)
+   * - Tightest gcell
+     - 118% at (30.8, 44.5) um
+     - 118% at (30.8, 70.7) um
+
+With lanes 0 and 1 west the read path is 2,534 um shorter and the global
+route ends without overflow, so the floorplan keeps that order. The other
+order places with 9.1 ps more setup slack before the clock tree, on paths
+that the tree and the repairs decide, and leaves two tracks of overflow.
+In both the tightest routing lies over the west column, where wires to the
+west band cross the store.
+
+Setup attempts
+--------------
+
+Each attempt was planned here, with its expected figures, before its run.
+
+Attempt 1, the branch rule and the repair's floor (planned at this commit)
+    Every hold repair of the derivative (after the clock tree, on the
+    global routes and after routing) leaves the nets from the input ports to
+    their input buffers as they are (``port_hold_on_branches`` in
+    ``flow/settings_rf.tcl``), so hold delay goes after the input buffer on
+    the branches of the flops that need it. The repair after routing repairs
+    setup to +64 ps, recovers power above +69 ps, repairs hold with a setup
+    floor of +64 ps and repairs setup again after it. The RTL, floorplan,
+    placement and clock tree are those of release 1.6.
+
+    Expected: at the clock tree, the ``s_axis`` comparator path near
+    +150 ps in the flow's timing, with about as many hold buffers as in
+    1.6 (941 after the tree) and FF hold at least +10 ps. The rule was
+    first tried on the clock-tree database of release 1.6 while it was
+    written: 949 hold buffers against 941, 130 of them behind other cells
+    against 481, and the flow's setup WNS after the tree's repair +47.0 ps
+    against +4.9 ps, its worst path now a register path in the run splitter.
+    After the repair that follows routing, sign-off setup at SS at or
+    above +63.6 ps, limited by register paths (the worst was +68.0 ps in
+    1.6), hold at FF at least +10 ps in every class and at most 1,617 hold
+    buffers.
