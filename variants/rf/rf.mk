@@ -36,3 +36,47 @@ rf-collision-test: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(RF_COLLISION_PA
 	@echo "rf-collision-test: PASS (the model reports the faulty wrapper's read and write of one row, and the released wrapper runs without one)"
 
 .PHONY: rf-collision-test
+
+# write priority before the first reset
+RF_PRIORITY_TEST = $(TESTS)/rf_priority
+RF_PRIORITY_PATCH = tests/cases/rf_priority.patch
+RF_PRIORITY_BENCH = variants/rf/rle_window_ram_tb.sv
+RF_PRIORITY_START = rf-priority: 4 writes with a read of the same row and 4 with a read of another row, before reset
+RF_PRIORITY_PASS = rf-priority: PASS, writes asked with reads before reset take the file alone and land
+RF_PRIORITY_MESSAGE = rf-priority: FAIL cycle [0-9]+: file read and written in one cycle
+RF_PRIORITY_FILES = variants/rf/rle_clock_gate.sv $(MACRO_MODELS) $(RTL_CELL_MODELS)
+
+# $(call RF_PRIORITY_SIM,run,wrapper)
+define RF_PRIORITY_SIM
+@printf '%s\n' $(abspath $(RF_PRIORITY_BENCH) $(2) $(RF_PRIORITY_FILES)) > $(RF_PRIORITY_TEST)/$(1).f
+$(call SIM_RUN,$(RF_PRIORITY_TEST)/$(1).f,rle_window_ram_tb,$(RF_PRIORITY_TEST)/$(1).log); echo $$? > $(RF_PRIORITY_TEST)/$(1).status; \
+	{ grep -m 1 -F 'FAIL cycle' $(RF_PRIORITY_TEST)/$(1).log; grep -E '^rf-priority: ([0-9]+ cycles|PASS|FAIL),' $(RF_PRIORITY_TEST)/$(1).log; } || \
+	tail -n 20 $(RF_PRIORITY_TEST)/$(1).log
+@grep -q -x -F '$(RF_PRIORITY_START)' $(RF_PRIORITY_TEST)/$(1).log || \
+	{ echo "rf-priority-test: FAIL: the $(1) simulation did not run, see $(RF_PRIORITY_TEST)/$(1).log"; exit 1; }
+endef
+
+# A write and a read asked of the wrapper in one cycle before its first reset must clock only
+# the file's write port, and the write must read back after the reset. The bench must report
+# the read and write in one cycle of a wrapper built from the committed patch without the
+# priority, and must pass the released wrapper.
+rf-priority-test: SIM_TIME_LIMIT = 300
+rf-priority-test: $(RF_PRIORITY_BENCH) $(RF_PRIORITY_PATCH) $(RF_SOURCES) $(MACRO_MODELS) $(SIM_TOOL_FILES)
+	@test "$(MEMORY)" = rf || { echo "rf-priority-test: FAIL: the register-file bench needs MEMORY=rf"; exit 1; }
+	@test -n '$(SIM_RUN)' -a -n '$(RTL_CELL_MODELS)' || { echo "rf-priority-test: FAIL: no simulator command or cell models"; exit 1; }
+	@rm -rf $(RF_PRIORITY_TEST) && mkdir -p $(RF_PRIORITY_TEST)
+	patch --quiet --output=- variants/rf/rle_window_ram.sv $(RF_PRIORITY_PATCH) > $(RF_PRIORITY_TEST)/rle_window_ram.sv
+	@! cmp -s variants/rf/rle_window_ram.sv $(RF_PRIORITY_TEST)/rle_window_ram.sv || \
+		{ echo "rf-priority-test: FAIL: the patch changed nothing"; exit 1; }
+	$(call RF_PRIORITY_SIM,faulty,$(RF_PRIORITY_TEST)/rle_window_ram.sv)
+	@if [ "$$(cat $(RF_PRIORITY_TEST)/faulty.status)" = 0 ] || \
+		! grep -q -E '$(RF_PRIORITY_MESSAGE)' $(RF_PRIORITY_TEST)/faulty.log; then \
+		echo "rf-priority-test: FAIL: no read and write in one cycle reported with the faulty wrapper"; exit 1; fi
+	$(call RF_PRIORITY_SIM,clean,variants/rf/rle_window_ram.sv)
+	@if grep -q -E '$(RF_PRIORITY_MESSAGE)' $(RF_PRIORITY_TEST)/clean.log; then \
+		echo "rf-priority-test: FAIL: read and write in one cycle reported with the released wrapper"; exit 1; fi
+	@test "$$(cat $(RF_PRIORITY_TEST)/clean.status)" = 0 && test "$$(tail -n 1 $(RF_PRIORITY_TEST)/clean.log)" = '$(RF_PRIORITY_PASS)' || \
+		{ echo "rf-priority-test: FAIL: the run with the released wrapper did not pass, see $(RF_PRIORITY_TEST)/clean.log"; exit 1; }
+	@echo "rf-priority-test: PASS (the bench reports the faulty wrapper's read and write in one cycle before reset, and the released wrapper's writes take the file alone and land)"
+
+.PHONY: rf-priority-test
