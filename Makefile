@@ -9,6 +9,8 @@ TOP = rle_slice
 # queue-not-empty interrupt. Each ECO starts from the final database of the one before.
 # MEMORY = rf picks the derivative of the 800 MHz product whose window store is in two-port
 # register files, a new layout with eco1's and eco3's function and spare cells from placement.
+# ECO = eco4 with MEMORY = rf is the derivative's metal-only change on its spare cells, the
+# queue-full interrupt, on the derivative's final database.
 GRADE ?= 800
 LANES ?= 2
 GRADES = 800 900
@@ -27,14 +29,16 @@ MEMORIES = ram rf
 ifeq ($(filter $(MEMORY),$(MEMORIES)),)
 $(error MEMORY must be one of $(MEMORIES), not $(MEMORY))
 endif
+ECO ?=
 ifeq ($(MEMORY),rf)
-ifneq ($(GRADE) $(LANES) $(ECO),800 2 )
-$(error MEMORY=rf is the 800 MHz two-lane derivative, with no ECO)
+ifneq ($(filter-out 800 2 eco4,$(GRADE) $(LANES) $(ECO)),)
+$(error MEMORY=rf is the 800 MHz two-lane derivative, with no ECO or with ECO=eco4)
 endif
 BASE_NAME = $(TOP)-rf
+else ifeq ($(ECO),eco4)
+$(error ECO=eco4 is the register-file derivative's, with MEMORY=rf)
 endif
-ECO ?=
-ECOS = eco1 eco2 eco3
+ECOS = eco1 eco2 eco3 eco4
 ifneq ($(ECO),)
 ifeq ($(filter $(ECO),$(ECOS)),)
 $(error ECO must be one of $(ECOS), or empty, not $(ECO))
@@ -83,6 +87,7 @@ RTL_PATCH = variants/x4/lanes.patch
 ECO_PATCHES_eco1 = eco1
 ECO_PATCHES_eco2 = eco1
 ECO_PATCHES_eco3 = eco1 eco3
+ECO_PATCHES_eco4 = eco1 eco3 eco4
 # The register-file derivative takes the product's function, eco1's and then eco3's patches,
 # and replaces the window-macro wrapper with its register-file form and clock gate.
 ECO_PATCHES_rf = eco1 eco3
@@ -283,6 +288,7 @@ OWN_CHECKS_BASE = check-cells-place
 OWN_CHECKS_eco1 = $(BUILD)/check_cells.patch.log check-except check-abstract check-abstract-test
 OWN_CHECKS_eco2 = $(OWN_CHECKS_eco1) check-spare-reach check-spare-reach-test spare-cost spare-cost-test
 OWN_CHECKS_eco3 = check-abstract check-abstract-test check-spare-reach check-spare-reach-test metal-splice-test spare-cost
+OWN_CHECKS_eco4 = $(OWN_CHECKS_eco3)
 # The register-file derivative checks its placement as a base does, and its spare clusters.
 OWN_CHECKS_rf = $(OWN_CHECKS_BASE) check-spare-reach check-spare-reach-test spare-cost spare-cost-test
 OWN_CHECKS = check-cells $(if $(ECO),$(OWN_CHECKS_$(ECO)),$(if $(filter rf,$(MEMORY)),$(OWN_CHECKS_rf),$(OWN_CHECKS_BASE))) $(BUILD)/check_cells.final.log check-floorplan check-keepout \
@@ -333,8 +339,9 @@ TEST_TARGETS_900 = check-cells place check-floorplan check-cells-place equiv-pla
 # configurations of the stripe length queue and of the queue-not-empty interrupt
 TEST_TARGETS_X4 = signoff-ci packer-check-test xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
 # the register-file derivative's function checks, the test of its bench's read and write check,
-# and its flow through placement with the four-state check and scan shift, as for the four lanes
-TEST_TARGETS_RF = signoff-ci rf-collision-test xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
+# the wrapper's write priority, and its flow through placement with the four-state check and
+# scan shift, as for the four lanes
+TEST_TARGETS_RF = signoff-ci rf-collision-test rf-priority-test xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
 
 test:
 	@failed=""; \

@@ -296,7 +296,8 @@ taken while its response is still waiting.
 
 Offsets 0x00 to 0x28 are mapped and answer OKAY (2'b00) in the base
 configurations, offsets 0x00 to 0x2C in the ECO configurations and offsets
-0x00 to 0x30 in ``rle_slice-eco3`` and ``rle_slice-rf``. Any other offset answers SLVERR
+0x00 to 0x30 in ``rle_slice-eco3`` and ``rle_slice-rf``, and offsets 0x00 to
+0x34 in ``rle_slice-rf-eco4``. Any other offset answers SLVERR
 (2'b10). Such a write is ignored and such a
 read returns 0. A write to a read-only register is ignored and answers
 OKAY. The one exception is STRIPE_BYTES, where a write removes a length
@@ -376,11 +377,20 @@ Register map
      - RW, bit 1 RO
      - [0] enable of the queue-not-empty interrupt (reset 0, by
        ``s_axil_aresetn``). [1] level: 1 while STATUS[10:8] is nonzero,
-       read-only. ``rle_slice-eco3`` and ``rle_slice-rf`` only.
+       read-only. ``rle_slice-eco3``, ``rle_slice-rf`` and
+       ``rle_slice-rf-eco4`` only.
+   * - 0x34
+     - QUEUE_FULL_IRQ
+     - RW, bit 1 RO
+     - [0] enable of the queue-full interrupt (reset 0, by
+       ``s_axil_aresetn``). [1] level: 1 while STATUS[10:8] is 4,
+       read-only. ``rle_slice-rf-eco4`` only.
 
 In the base configurations 0x2C answers SLVERR, STATUS[10:8] and bit 2 of
 IRQ_ENABLE and IRQ_STATUS read 0, and a write of bit 2 is ignored. In every
-configuration but ``rle_slice-eco3`` and ``rle_slice-rf``, 0x30 answers SLVERR.
+configuration but ``rle_slice-eco3``, ``rle_slice-rf`` and ``rle_slice-rf-eco4``,
+0x30 answers SLVERR, and in every configuration but ``rle_slice-rf-eco4``,
+0x34 answers SLVERR.
 
 Enable is sampled at the ``clk`` edge before the one that takes a stripe's
 first beat, and signed at the edge that takes it. The sampled mode holds for
@@ -407,8 +417,10 @@ whether or not it is enabled, at the first ``clk_lite`` edge that comes two
 or more ``clk`` edges after the edge of its event, that is two or three
 ``clk`` cycles later. A bit is cleared by writing 1 to it, and writing 0
 leaves it. ``irq`` comes from a flop and equals the OR of IRQ_STATUS AND
-IRQ_ENABLE one ``clk_lite`` cycle earlier. In ``rle_slice-eco3`` and ``rle_slice-rf`` the OR also
-takes QUEUE_IRQ[1] AND QUEUE_IRQ[0] of that cycle.
+IRQ_ENABLE one ``clk_lite`` cycle earlier. In ``rle_slice-eco3``,
+``rle_slice-rf`` and ``rle_slice-rf-eco4`` the OR also takes QUEUE_IRQ[1] AND
+QUEUE_IRQ[0] of that cycle, and in ``rle_slice-rf-eco4`` also
+QUEUE_FULL_IRQ[1] AND QUEUE_FULL_IRQ[0].
 
 Stripe length queue
 ===================
@@ -448,8 +460,8 @@ IRQ_STATUS AND IRQ_ENABLE over all three bits, as for bits 0 and 1.
 Queue-not-empty interrupt
 =========================
 
-``rle_slice-eco3`` and ``rle_slice-rf`` add a level source of ``irq``, so that a handler that
-drains the stripe length queue need not poll STATUS: QUEUE_IRQ[1], the
+``rle_slice-eco3``, ``rle_slice-rf`` and ``rle_slice-rf-eco4`` add a level
+source of ``irq``, so that a handler that drains the stripe length queue need not poll STATUS: QUEUE_IRQ[1], the
 level, is 1 while the count snapshot in STATUS[10:8] is nonzero, and with
 QUEUE_IRQ[0], the enable, set to 1, ``irq`` stays high while any length is
 held. The level reads the same snapshot as STATUS, so a read of QUEUE_IRQ
@@ -477,6 +489,42 @@ The edges, counted as ``clk_lite`` edges from the edge named:
   ``irq`` falls at the next ``clk_lite`` edge, ``clk`` edge 5 or 6 of the
   reset, unless an enabled IRQ_STATUS bit holds it. This differs from the
   other configurations, in which ``rst_n`` leaves ``irq`` unchanged.
+
+Queue-full interrupt
+====================
+
+``rle_slice-rf-eco4`` adds a second level source, for a handler that drains
+the stripe length queue in batches and wants ``irq`` only before a length
+can be lost: QUEUE_FULL_IRQ[1], the level, is 1 while the count snapshot in
+STATUS[10:8] is 4, and with QUEUE_FULL_IRQ[0], the enable, set to 1, ``irq``
+stays high while the queue is full. The level reads the same snapshot as
+STATUS and QUEUE_IRQ, so reads of the three taken at the same ``clk_lite``
+edge agree.
+
+QUEUE_FULL_IRQ[0] is written from ``s_axil_wdata[0]`` by a write with
+``s_axil_wstrb[0]`` = 1, and is reset to 0 by ``s_axil_aresetn``.
+QUEUE_FULL_IRQ[1] ignores writes. The other bits read 0 and ignore writes.
+QUEUE_IRQ keeps its two bits, and its other bits still read 0 and ignore
+writes, so a driver that writes QUEUE_IRQ with all ones enables only the
+queue-not-empty level. The three sources are independent: ``irq`` is high
+while any enabled source holds it.
+
+The edges, counted as ``clk_lite`` edges from the edge named, are those of
+the queue-not-empty level with four lengths in place of one:
+
+* A push at ``clk`` edge *P* that makes four lengths held sets the level at
+  the first ``clk_lite`` edge after *P*, and ``irq`` rises at the second.
+* A removing write whose handshake is at ``clk_lite`` edge *W* and which
+  leaves three lengths held clears the level at edge *W* + 1, and ``irq``
+  falls at edge *W* + 2, unless another enabled source holds it.
+* A write of QUEUE_FULL_IRQ[0] whose handshake is at edge *W* takes effect
+  at *W*, and ``irq`` follows at *W* + 1.
+* ``rst_n`` alone empties the queue, and the level falls at the same
+  ``clk_lite`` edge as QUEUE_IRQ[1], ``clk`` edge 5 or 6 of the reset for
+  ``irq``, unless an enabled IRQ_STATUS bit holds it.
+* A stripe that ends while four lengths are held, with no removal at its
+  push edge, loses its length. The count stays 4, the level stays 1, and
+  IRQ_STATUS[2] is set as in the other ECO configurations.
 
 Requests that meet
 ==================
@@ -570,34 +618,65 @@ Requests that meet
      - Nothing changes, and the write answers OKAY. A length pushed later is
        held.
    * - A push and a removal that take effect at the same ``clk`` edge, with
-       the level enabled (``rle_slice-eco3``, ``rle_slice-rf``)
+       the level enabled (``rle_slice-eco3``, ``rle_slice-rf``, ``rle_slice-rf-eco4``)
      - With one to four lengths held the count is unchanged, so the level
        and ``irq`` stay high. With none held the removal does nothing, and
        the push sets the level as any push into an empty queue does.
    * - IRQ_ENABLE written with all ones while lengths are held and
-       QUEUE_IRQ[0] is 0 (``rle_slice-eco3``, ``rle_slice-rf``)
+       QUEUE_IRQ[0] is 0 (``rle_slice-eco3``, ``rle_slice-rf``, ``rle_slice-rf-eco4``)
      - Only IRQ_ENABLE[2:0] is written. QUEUE_IRQ[0] stays 0, and ``irq``
        follows IRQ_STATUS[2:0] AND IRQ_ENABLE[2:0] alone, as in the other
        ECO configurations.
    * - The removing write of the last length, with the level enabled and
-       no enabled IRQ_STATUS bit set (``rle_slice-eco3``, ``rle_slice-rf``)
+       no enabled IRQ_STATUS bit set (``rle_slice-eco3``, ``rle_slice-rf``, ``rle_slice-rf-eco4``)
      - ``irq`` falls at the second ``clk_lite`` edge after the write's
        handshake edge. A read of QUEUE_IRQ taken at the handshake edge or
        the next one returns the level 1.
    * - ``rst_n`` alone with lengths held and the level enabled
-       (``rle_slice-eco3``, ``rle_slice-rf``)
+       (``rle_slice-eco3``, ``rle_slice-rf``, ``rle_slice-rf-eco4``)
      - The queue is emptied, the level falls and ``irq`` falls at ``clk``
        edge 5 or 6 of the reset, unless an enabled IRQ_STATUS bit holds it.
        QUEUE_IRQ[0] stays 1, so the first length pushed after the reset
        raises ``irq`` again.
    * - ``s_axil_aresetn`` alone with lengths held and the level enabled
-       (``rle_slice-eco3``, ``rle_slice-rf``)
+       (``rle_slice-eco3``, ``rle_slice-rf``, ``rle_slice-rf-eco4``)
      - QUEUE_IRQ[0] resets to 0 and ``irq`` is 0 from ``clk_lite`` edge 2,
        as for the other sources. The queue keeps its lengths, and the level
        reads 1 again once the snapshots reload after the reset.
    * - A write or read of 0x30 (``rle_slice-eco3``, ``rle_slice-rf``), or of 0x34 and above
-     - 0x30 answers OKAY. 0x34 and above answer SLVERR; such a write is
+     - 0x30 answers OKAY. 0x34 and above answer SLVERR. Such a write is
        ignored and such a read returns 0.
+   * - A write or read of 0x30 or 0x34 (``rle_slice-rf-eco4``), or of 0x38
+       and above
+     - 0x30 and 0x34 answer OKAY. 0x38 and above answer SLVERR. Such a
+       write is ignored and such a read returns 0.
+   * - A push and a removal that take effect at the same ``clk`` edge with
+       four lengths held and the full level enabled (``rle_slice-rf-eco4``)
+     - The count stays 4, so the level and ``irq`` stay high and no length
+       is lost.
+   * - QUEUE_IRQ written with all ones while four lengths are held and
+       QUEUE_FULL_IRQ[0] is 0 (``rle_slice-rf-eco4``)
+     - Only QUEUE_IRQ[0] is written. QUEUE_FULL_IRQ[0] stays 0, and
+       ``irq`` follows the queue-not-empty level and IRQ_STATUS alone.
+   * - The removing write that leaves three lengths held, with the full
+       level enabled and no other enabled source set (``rle_slice-rf-eco4``)
+     - ``irq`` falls at the second ``clk_lite`` edge after the write's
+       handshake edge. A read of QUEUE_FULL_IRQ taken at the handshake edge
+       or the next one returns the level 1.
+   * - ``rst_n`` alone with four lengths held and the full level enabled
+       (``rle_slice-rf-eco4``)
+     - The queue is emptied, both levels fall and ``irq`` falls at ``clk``
+       edge 5 or 6 of the reset, unless an enabled IRQ_STATUS bit holds it.
+       QUEUE_FULL_IRQ[0] stays 1.
+   * - ``s_axil_aresetn`` alone with four lengths held and the full level
+       enabled (``rle_slice-rf-eco4``)
+     - QUEUE_FULL_IRQ[0] resets to 0 and ``irq`` is 0 from ``clk_lite``
+       edge 2. The queue keeps its lengths, and the level reads 1 again once
+       the snapshots reload after the reset.
+   * - A stripe that ends while four lengths are held, with the full level
+       enabled and no removal at its push edge (``rle_slice-rf-eco4``)
+     - Its length is dropped and IRQ_STATUS[2] is set. The level and
+       ``irq`` stay high.
 
 Resets at the ports
 ===================
@@ -628,9 +707,11 @@ the first at which the reset pin is sampled low.
      - 0 from edge 1. A pending response is dropped, and a transfer taken
        at edge 1 gets none.
    * - ``irq``
-     - Unchanged. In ``rle_slice-eco3`` and ``rle_slice-rf`` with QUEUE_IRQ[0] = 1 and a length
-       held, the level falls and ``irq`` falls at edge 5 or 6, unless an
-       enabled IRQ_STATUS bit holds it.
+     - Unchanged. In ``rle_slice-eco3``, ``rle_slice-rf`` and
+       ``rle_slice-rf-eco4`` with QUEUE_IRQ[0] = 1 and a length held, or in
+       ``rle_slice-rf-eco4`` with QUEUE_FULL_IRQ[0] = 1 and four held, the
+       level falls and ``irq`` falls at edge 5 or 6, unless an enabled
+       IRQ_STATUS bit holds it.
      - 0 from edge 2
    * - Registers as read
      - Counters 0, STATUS[1] = 1, others kept. In the ECO configurations the
@@ -638,9 +719,10 @@ the first at which the reset pin is sampled low.
      - CONTROL, IRQ_ENABLE and IRQ_STATUS at reset values. The snapshots
        reload from the counters in the first cycle after the reset. In the
        ECO configurations the queue keeps its lengths, and STRIPE_BYTES and
-       STATUS[10:8] read 0 until the snapshots reload. In ``rle_slice-eco3`` and ``rle_slice-rf``
-       QUEUE_IRQ[0] is 0, and QUEUE_IRQ[1] reads 0 until the snapshots
-       reload.
+       STATUS[10:8] read 0 until the snapshots reload. In ``rle_slice-eco3``,
+       ``rle_slice-rf`` and ``rle_slice-rf-eco4`` QUEUE_IRQ[0] is 0, and
+       QUEUE_IRQ[1] reads 0 until the snapshots reload. In
+       ``rle_slice-rf-eco4`` the same holds for QUEUE_FULL_IRQ.
 
 After ``rst_n`` the values and bytes of the interrupted stripe are lost. The
 source starts a new stripe, and the receiver discards the partial stripe.

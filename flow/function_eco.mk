@@ -4,7 +4,7 @@
 ifneq ($(ECO),)
 ECO_PREFIX = $(ECO)_
 ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 ECO_LIBERTY = $(filter-out %SEQ%,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*)))
 ECO_ENV = BASE_RESULTS_DIR=$(START_BUILD) ECO_PATCH=$(BUILD)/eco/patch.txt ECO_PREFIX=$(ECO_PREFIX)
 

@@ -1,5 +1,5 @@
 # the metal-only ECO's own stages
-ifeq ($(ECO),eco3)
+ifneq ($(filter eco3 eco4,$(ECO)),)
 include tools/spare_map.mk
 
 SPARE_CELLS = $(foreach gate,INVx1 BUFx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1,$(gate)_ASAP7_75t_R)
