@@ -87,6 +87,25 @@ foreach inst [$block getInsts] {
     lappend held_insts $inst
   }
 }
+# A resized input buffer sends its port's net back to the router, whose new route can be
+# faster than the extracted one that hold repair timed. With hold delay kept off the port
+# nets, the nets and their input buffers are therefore held too.
+if {$port_hold_on_branches} {
+  foreach port_net [hold_port_nets] {
+    set net [$block findNet [get_full_name $port_net]]
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    lappend held_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        lappend held_insts $inst
+      }
+    }
+  }
+  puts "eco: [llength [hold_port_nets]] input port nets and their input buffers held"
+}
 set held_insts [lsort -unique $held_insts]
 foreach object [concat $held_nets $held_insts] {
   $object setDoNotTouch 1
@@ -121,7 +140,7 @@ repair_timing -recover_power $eco_recover_percent -setup_margin $eco_recover_mar
 if {$eco_hold_setup_floor eq ""} {
   repair_hold_on_branches -hold_margin $eco_hold_margin {*}$hold_repair_args {*}$eco_repair_args
 } else {
-  repair_hold_on_branches -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_floor {*}$hold_repair_args \
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_floor {*}$hold_repair_args \
     {*}$eco_repair_args
   repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_args
 }

@@ -84,3 +84,33 @@ Attempt 1, the branch rule and the repair's floor (planned at this commit)
     above +63.6 ps, limited by register paths (the worst was +68.0 ps in
     1.6), hold at FF at least +10 ps in every class and at most 1,617 hold
     buffers.
+
+    Measured (working build at 66b6ce4, sign-off ``--only
+    slack,electrical``): at the clock tree, the flow's setup WNS from the
+    ``s_axis`` inputs +65.2 ps at SS and their FF hold +10.0 ps, the
+    block's worst setup a run-splitter register path at +47.0 ps. After
+    the repair that follows routing, sign-off setup at SS +76.2 ps, a
+    register path from the input stage's lane select into the run
+    splitter; the worst ``s_axis`` setup path, into ``head_equal_q[2]``,
+    has +89.8 ps in the flow's timing. Hold at FF +6.6 ps at
+    ``scan_in[10]`` into ``u_back_end.u_selector.rec_bytes[17]``, then
+    +12.1 ps at ``s_axis_tdata[29]``; 1,572 hold buffers.
+
+    The ``scan_in[10]`` path has no hold buffer. It had +14.3 ps in the
+    flow's timing before the repair after routing. Power recovery sized its
+    input buffer from ``BUFx3`` to ``BUFx2``, which sent the port's net back
+    to the router, and the new route took 5.2 ps off the port's delay after
+    hold repair had timed the old one, leaving +8.4 ps. The setup aim is
+    met; the hold aim of +10 ps in the scan-in class is not.
+
+Attempt 2, input buffers held after routing (planned at this commit)
+    Attempt 1, with the nets from the input ports to their input buffers and
+    the buffers themselves held through the whole repair after routing, as
+    the clock nets are, so that no port net is routed again after hold
+    repair has timed it. Only the repair after routing runs again, from the
+    routed database of attempt 1.
+
+    Expected: setup at SS within a few picoseconds of +76.2 ps, since the
+    held buffers lie off the worst paths; hold at FF at least +10 ps in
+    every class, ``scan_in[10]`` near +16 ps with a hold buffer after its
+    input buffer; about 1,575 hold buffers.
