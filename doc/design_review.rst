@@ -586,3 +586,86 @@ covers each case in the sign-off of ``rle_slice-rf``.
        about 46%, taking the extra width from the centre band.
      - The floorplan check of the store's west edge and columns, and setup
        at SS by class in the margin report
+
+Derivative closure and its metal-only ECO
+=========================================
+
+The plan of release 1.7 (rle_slice specification, section Release 1.7:
+the derivative at its setup aim and its metal-only ECO) was checked in the
+same way, against the requirements, the interface's register, queue,
+interrupt, requests and reset sections, the register block and eco3's
+patch, the register-file wrapper, the constraints and flow settings, the
+repair stage after routing, the input stage and the ten worst setup paths
+at SS of the derivative's release 1.6 sign-off. No requirement or aim was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF7-1
+     - An attempt judged only at placement and clock tree can lose its
+       margin after routing. In release 1.6 the repair after routing
+       repaired setup to +57 ps, recovered power above +62 ps and then
+       repaired hold at FF with no setup floor, and the flow's setup fell
+       from +53.3 to +36.6 ps while about 500 of the 1,536 hold buffers
+       went in. Those margins lie below the +63.6 ps aim, so even the
+       +68.0 ps register path was unprotected.
+     - high
+     - The port-input rule for hold delay holds in the repair after
+       routing too. The derivative's own settings set that repair's setup
+       and recovery margins at or above +63.6 ps, keep hold repair from
+       taking a path below it, and add a setup pass after it. Each attempt
+       is also judged on the figures after that repair. The released
+       configurations' settings are unchanged.
+     - Setup at SS of the sign-off of ``rle_slice-rf``; the attempt table
+       of the run record; hold buffers against 1,617; the final DEFs of
+       the released configurations, byte for byte
+   * - RF7-2
+     - A later leaf for the input stage also delays the launch of its
+       ungated head flops (``head_equal_q``, ``head_valid_q``,
+       ``head_count_q``, ``head_last_q``) into the run splitter by the same
+       46 ps. A launch path under +109.6 ps would fall below the aim, and
+       one under +147.5 ps would join the spare-cost count, which had 17
+       endpoints of room (302 of 10,651 against 319 at 3%).
+     - medium
+     - The first attempt is the port-input rule alone, which takes the
+       99.7 ps of hold buffers off the comparator path. A leaf is moved
+       only if that falls short, and is then judged on the head flops'
+       launch paths and the spare-cost count as well.
+     - The run record's attempts; ``make spare-cost MEMORY=rf`` against
+       3%; setup at SS by class in the margin report
+   * - RF7-3
+     - With the full enable and level in QUEUE_IRQ bits 2 and 3, which
+       read 0 and ignore writes in ``rle_slice-rf``, a driver that enabled
+       QUEUE_IRQ by writing all ones and later masks it by
+       read-modify-write reads bit 2 back as 1, writes 0x4 and keeps the
+       full enable set. With four lengths held ``irq`` then rises with
+       QUEUE_IRQ[0] at 0 and no enabled IRQ_STATUS bit, a cause that the
+       handler does not know and cannot clear until the queue drains.
+     - high
+     - A register of its own, QUEUE_FULL_IRQ at 0x34 (bit 0 enable, bit 1
+       level), where ``rle_slice-rf`` answers SLVERR, so no driver can hold
+       a bit there. OKAY up to 0x34 and SLVERR from 0x38. The gates are
+       planned again at about eco3's 31, in three to five clusters.
+     - The eco4 bench patch's runs on the 0x34 and 0x38 responses, the full
+       level's edges and ``irq`` with only it enabled; the eco3 bench
+       unchanged on ``rle_slice-rf``; sign-off equivalence of
+       ``rle_slice-rf-eco4``
+   * - RF7-4
+     - The plan asked to bring the derivative's bench under 40 s by shorter
+       runs or a faster file model. The 40 s is the runs' simulation time
+       together, 5.7 s, and the rest of the check's 37 to 47 s is the
+       bench's build, so shorter runs would save seconds at most and would
+       cut the workload run that gives the window cycles and the power
+       activity.
+     - low
+     - The runs' simulation time is held against 40 s and the build time
+       is stated apart. No run is shortened for it.
+     - The timing of the bench check in the verification notes and the
+       README, simulation and build apart

@@ -1790,6 +1790,165 @@ an estimate like the product's. The setup aim beside the product, +63.6
 ps, is missed: the worst path at SS is an ``s_axis`` input into the input
 stage at +51.7 ps, and the worst register path has +68.0 ps.
 
+Release 1.7: the derivative at its setup aim and its metal-only ECO
+===================================================================
+
+Release 1.6 signed off ``rle_slice-rf`` with setup at SS of +51.7 ps,
+against the product's aim of +63.6 ps. Release 1.7 lays it out again, from
+the same RTL, floorplan, placement and clock tree, with the two repair
+rules below, and then makes its first metal-only change on its spare
+cells, ``rle_slice-rf-eco4``. The other released configurations are built
+as in release 1.6, and the rules are taken only where the derivative's
+settings (``flow/settings_rf.tcl``) ask for them.
+
+Hold delay at the input ports
+-----------------------------
+
+Each ``s_axis`` input has one input buffer beside its pin, which drives the
+flops that take the beat directly and the input stage's head comparator
+(XOR, AO221, OR5, OR4, OR5, INV, OA222, about 440 ps at SS into
+``u_in_stage.head_equal_q``). Hold repair pads a path at its first driver
+that has the slack, and for a port that is the port itself, whose only
+load is the input buffer. In release 1.6 the hold delay of the
+direct-capture flops therefore went onto the port's net, ahead of the
+branch, and landed on the comparator's setup path: three buffers, 99.7 ps,
+on the worst path at SS.
+
+In the derivative every hold repair (after the clock tree, on the global
+routes and after routing) leaves the nets from the input ports to their
+input buffers as they are, so hold delay goes after the buffer, on the
+branches of the flops that need it. A branch with less setup slack than
+the delay that it would take is never padded, which the repair checks for
+each branch. The repair after routing also holds the input buffers, since
+a resized buffer sends its port's net back to the router after hold repair
+has timed it.
+
+Repair after routing
+--------------------
+
+In release 1.6 the repair after routing repaired setup to +57 ps, recovered
+power above +62 ps and then repaired hold at FF with no setup floor, and
+the flow's setup fell from +53.3 to +36.6 ps. The derivative's settings set
+both margins at or above the aim: setup is repaired to +64 ps, power
+recovery keeps paths above +69 ps, hold repair may take no path below
++64 ps, and a setup pass to +64 ps follows it.
+
+Setup attempts
+--------------
+
+Each attempt was written in the run record with its expected figures
+before it ran (run record, The register-file derivative at its setup aim,
+section Setup attempts). The RTL, floorplan, lane order and clock tree are
+release 1.6's in every attempt.
+
+.. list-table:: Setup attempts on rle_slice-rf, sign-off figures of the working build
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Attempt
+     - Change
+     - Expected
+     - Measured
+   * - 1 (66b6ce4)
+     - Port nets held in every hold repair; margins of +64 ps after
+       routing
+     - setup at SS at least +63.6 ps, limited by register paths; FF hold
+       at least +10 ps
+     - setup +76.2 ps (a register path into the run splitter); FF hold
+       +6.6 ps at ``scan_in[10]``, the other classes +12.1 ps and above
+   * - 2 (1fa2c66)
+     - Attempt 1, with the port nets and input buffers held through the
+       repair after routing
+     - setup within a few ps of +76.2 ps; FF hold at least +10 ps in
+       every class
+     - setup +81.3 ps (a register path into the run queue); FF hold
+       +12.2 ps at ``s_axis_tdata[29]``; 1,570 hold buffers
+
+Queue-full interrupt (rle_slice-rf-eco4)
+----------------------------------------
+
+The queue-not-empty level makes ``irq`` follow every held length. A driver
+that drains the length queue in batches wants ``irq`` only while the queue
+is full, before a length is lost. ``rle_slice-rf-eco4`` adds QUEUE_FULL_IRQ
+at 0x34 (rle_slice interface document, section Queue-full interrupt):
+bit 0 the enable, bit 1 the level, 1 while the count snapshot is 4. 0x34
+answers SLVERR in ``rle_slice-rf``, so no driver of its interface can have
+set a bit there, and QUEUE_IRQ keeps its unused bits, since a driver that
+wrote them as ones and later clears bit 0 by read-modify-write would set a
+new enable there.
+
+The change is ``eco/eco4_rtl.patch``, applied to the register block after
+eco1's and eco3's, all in the ``clk_lite`` domain: one flop for the enable
+with its write decode at word 0x0d and its synchronous reset by
+``s_axil_aresetn``, bit 2 of the count snapshot as the level (the snapshot
+holds 0 to 4, as an assertion holds), the read leg at 0x34, the SLVERR
+bound of both responses moved from above 0x30 to above 0x34, and the term
+into ``irq``. The bench patch ``eco/eco4_bench.patch`` keeps every run of
+eco3's and adds the new register's cases.
+
+Metal-only change of rle_slice-rf-eco4
+--------------------------------------
+
+``make MEMORY=rf ECO=eco4`` builds ``rle_slice-rf`` as released in 1.7 and
+starts from its final database, fill included. The steps are those of
+``rle_slice-eco3`` (section Metal-only change): the patch script compares
+the synthesis of the derivative's RTL with the three patches with the
+netlist of ``rle_slice-rf``, corrections are built for the changed
+registers and the new register takes its whole next state, synthesis maps
+them onto the spare gate types alone, and each gate takes a free spare of
+its type in the nearest cluster. The new register takes the nearest free
+``clk_lite`` spare flop, which is already a sink of the tree and in its
+chain, so only its D pin moves from the tie net to the logic. The changed
+nets are routed in a copy of the layout in which every other net is held,
+and spliced into the patched layout. No cell is added, removed, moved or
+resized, and fill stays.
+
+The scripts of release 1.5 serve as they are, since they find the spares,
+the changed registers and the clocks by query. Two make settings changed:
+the metal-only stages are taken for ``eco4`` as for ``eco3``, and the patch
+scripts read the LEF of the configuration's own window macro, which for the
+derivative is ``fakeregfile_128x64``.
+
+Planned figures of rle_slice-rf-eco4
+------------------------------------
+
+These figures were set before the ECO's first run. The eight ``clk_lite``
+spare flops of ``rle_slice-rf`` are in clusters 02, 03, 06, 09, 10, 14, 18
+and 23, nearest the AXI4-Lite pins. The register block's cells lie about
+(146, 9) um on average, and the clusters nearest it are 11 (12 um from
+that centre), 03 (19 um), 04 (29 um), 19 (32 um) and 10 (33 um).
+
+.. list-table:: Planned figures of rle_slice-rf-eco4
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Plan
+   * - Spare flops used
+     - 1, on ``clk_lite``, the nearest free one (cluster 03 or 10)
+   * - Spare gates used (at most)
+     - 40, about eco3's 31
+   * - Clusters used
+     - three to five of 11, 03, 04, 19 and 10, beside the register block
+   * - Target ``nets_rerouted`` (at most)
+     - 120, as for eco3, which rerouted 63
+   * - Targets ``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized``
+     - 0 each
+   * - Spare cost, before and after
+     - under 3% of ``clk`` endpoints below a spare's cost on both; the
+       clusters used are beside the ``clk_lite`` register block, so the
+       ``clk`` endpoints' count moves by a few at most
+   * - Power at TT
+     - within 0.1 mW of ``rle_slice-rf``'s
+   * - Setup at SS, hold at FF
+     - ``rle_slice-rf``'s within 1 ps, since the new paths are
+       ``clk_lite`` paths with over 400 ps to spare
+
+The count of rerouted nets allows for one output net and up to two input
+nets a gate, the D pin of the spare flop, the data pins of the changed
+registers, and the tie nets of the clusters used.
+
 Resets
 ======
 

@@ -114,3 +114,14 @@ Attempt 2, input buffers held after routing (planned at this commit)
     held buffers lie off the worst paths; hold at FF at least +10 ps in
     every class, ``scan_in[10]`` near +16 ps with a hold buffer after its
     input buffer; about 1,575 hold buffers.
+
+    Measured (working build at 1fa2c66, sign-off ``--only
+    slack,electrical``): setup at SS +81.3 ps, a register path from the run
+    splitter into the run queue; hold at FF +12.2 ps at
+    ``s_axis_tdata[29]`` into the input stage, the worst of every class;
+    1,570 hold buffers. With the port nets held, power recovery kept its
+    result this time: it resized 3,173 cells (2,649 to a smaller size, 425
+    to another threshold voltage) above +69 ps and the repair sent 6,794
+    nets to the router, against 1,457 in attempt 1, with no routing
+    violation. The aims of setup and hold are met, so no third attempt was
+    made and no leaf of the input stage was moved.

@@ -1,0 +1,493 @@
+--- a/tb/rle_slice_tb.sv
++++ b/tb/rle_slice_tb.sv
+@@ -12,6 +12,7 @@
+   localparam logic [7:0] IRQ_STATUS        = 8'h28;
+   localparam logic [7:0] STRIPE_BYTES      = 8'h2C;
+   localparam logic [7:0] QUEUE_IRQ         = 8'h30;
++  localparam logic [7:0] QUEUE_FULL_IRQ    = 8'h34;
+   localparam logic [1:0] OKAY   = 2'b00;
+   localparam logic [1:0] SLVERR = 2'b10;
+ 
+@@ -1053,16 +1054,24 @@
+   bit          model_lite_run = 1'b0;
+   logic        model_irq = 1'b0;
+   bit          model_queue_term = 1'b0;
++  bit          model_full_enable = 1'b0;
++  bit          model_full_level = 1'b0;
++  bit          model_full_term = 1'b0;
+   logic [2:0]  irq_enable_history [HISTORY];
+   logic [2:0]  irq_status_history [HISTORY];
+   bit          queue_enable_history [HISTORY];
+   bit          level_history [HISTORY];
++  bit          full_enable_history [HISTORY];
++  bit          full_level_history [HISTORY];
+   bit          level_wanted = 1'b0;
++  bit          full_wanted = 1'b0;
+   int          irq_edges = 0;
+   int          irq_high_edges = 0;
+   int          queue_term_edges = 0;
+   int          irq_register_reads = 0;
+   int          queue_irq_reads = 0;
++  int          full_term_edges = 0;
++  int          full_irq_reads = 0;
+ 
+   always @(posedge clk) begin
+     int slot;
+@@ -1102,16 +1111,20 @@
+     irq_status_history[slot] = model_irq_status;
+     queue_enable_history[slot] = model_queue_enable;
+     level_history[slot] = model_level;
++    full_enable_history[slot] = model_full_enable;
++    full_level_history[slot] = model_full_level;
+ 
+     if (checks_on) begin
+       if (irq !== model_irq) begin
+-        fail($sformatf("irq is %b at clk edge %0d, expected %b from IRQ_STATUS %b, IRQ_ENABLE %b and QUEUE_IRQ %b%b before clk edge %0d",
++        fail($sformatf("irq is %b at clk edge %0d, expected %b from IRQ_STATUS %b, IRQ_ENABLE %b, QUEUE_IRQ %b%b and QUEUE_FULL_IRQ %b%b before clk edge %0d",
+                        irq, cycle, model_irq, irq_status_history[previous], irq_enable_history[previous],
+-                       level_history[previous], queue_enable_history[previous], cycle - 2));
++                       level_history[previous], queue_enable_history[previous], full_level_history[previous],
++                       full_enable_history[previous], cycle - 2));
+       end
+       irq_edges++;
+       irq_high_edges += int'(model_irq);
+       queue_term_edges += int'(model_queue_term);
++      full_term_edges += int'(model_full_term);
+     end
+ 
+     // reset, writes, events and the count snapshot
+@@ -1122,20 +1135,26 @@
+       model_irq_status = 3'b000;
+       model_queue_enable = 1'b0;
+       model_level = 1'b0;
++      model_full_term = 1'b0;
++      model_full_enable = 1'b0;
++      model_full_level = 1'b0;
+     end else begin
+       model_queue_term = model_level && model_queue_enable;
+-      model_irq = |(model_irq_status & model_irq_enable) || model_queue_term;
++      model_full_term = model_full_level && model_full_enable;
++      model_irq = |(model_irq_status & model_irq_enable) || model_queue_term || model_full_term;
+       clear = 3'b000;
+       if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1 && s_axil_wstrb[0]) begin
+         case (s_axil_awaddr[7:2])
+           IRQ_ENABLE[7:2]: model_irq_enable = s_axil_wdata[2:0];
+           IRQ_STATUS[7:2]: clear = s_axil_wdata[2:0];
+           QUEUE_IRQ[7:2]: model_queue_enable = s_axil_wdata[0];
++          QUEUE_FULL_IRQ[7:2]: model_full_enable = s_axil_wdata[0];
+           default: ;
+         endcase
+       end
+       model_irq_status = (model_irq_status & ~clear) | (cycle >= 8 ? status_sets(cycle) : 3'b000);
+       model_level = count_history[int'((cycle - 1) % HISTORY)] != 3'd0;
++      model_full_level = count_history[int'((cycle - 1) % HISTORY)] == 3'(QUEUE_DEPTH);
+     end
+     model_lite_run = s_axil_aresetn;
+   end
+@@ -1148,6 +1167,10 @@
+     case (address[7:2])
+       IRQ_ENABLE[7:2]: expected = {29'd0, irq_enable_history[slot]};
+       IRQ_STATUS[7:2]: expected = {29'd0, irq_status_history[slot]};
++      QUEUE_FULL_IRQ[7:2]: begin
++        expected = {30'd0, full_level_history[slot], full_enable_history[slot]};
++        full_irq_reads++;
++      end
+       default: begin
+         expected = {30'd0, level_history[slot], queue_enable_history[slot]};
+         queue_irq_reads++;
+@@ -1169,6 +1192,11 @@
+     if (level_wanted && queue_term_edges == 0) begin
+       fail("irq never judged with the queue-not-empty level enabled and a length held");
+     end
++    $display("irq: queue-full term high at %0d clk_lite edges; %0d reads of QUEUE_FULL_IRQ checked", full_term_edges,
++             full_irq_reads);
++    if (full_wanted && full_term_edges == 0) begin
++      fail("irq never judged with the queue-full level enabled and four lengths held");
++    end
+   endfunction
+ 
+   // interrupt sources: the queue level enabled, and in the traffic runs that measure no figure, accesses to
+@@ -1232,7 +1260,8 @@
+     logic [31:0] expected;
+     int slot;
+     int stripe;
+-    if (address[7:2] == IRQ_ENABLE[7:2] || address[7:2] == IRQ_STATUS[7:2] || address[7:2] == QUEUE_IRQ[7:2]) begin
++    if (address[7:2] == IRQ_ENABLE[7:2] || address[7:2] == IRQ_STATUS[7:2] || address[7:2] == QUEUE_IRQ[7:2]
++        || address[7:2] == QUEUE_FULL_IRQ[7:2]) begin
+       check_irq_read(address, taken, data, response);
+       return;
+     end
+@@ -1892,7 +1921,7 @@
+     logic [1:0] response;
+     bit done;
+     logic [7:0] unmapped [7];
+-    unmapped = '{8'h34, 8'h37, 8'h3C, 8'h40, 8'h80, 8'hC0, 8'hFC};
++    unmapped = '{8'h38, 8'h3B, 8'h3C, 8'h40, 8'h80, 8'hC0, 8'hFC};
+ 
+     // reset values
+     read_register(STATUS, status_value);
+@@ -1907,6 +1936,7 @@
+     read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
+     read_expect(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
+     plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ reset value");
++    plan_read(QUEUE_FULL_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ reset value");
+     run_plan();
+     if (irq !== 1'b0) begin
+       fail("irq high after reset");
+@@ -1939,6 +1969,7 @@
+     read_expect(CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after unmapped and read-only writes");
+     read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after unmapped and read-only writes");
+     plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ after unmapped and read-only writes");
++    plan_read(QUEUE_FULL_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ after unmapped and read-only writes");
+     run_plan();
+ 
+     // CONTROL and byte strobes
+@@ -1960,8 +1991,18 @@
+     plan_write(QUEUE_IRQ, 32'hFFFF_FFFF, 4'h1, OKAY);
+     plan_read(QUEUE_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_IRQ written all ones with no length held");
+     plan_read(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE after QUEUE_IRQ written all ones");
++    plan_read(QUEUE_FULL_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ after QUEUE_IRQ written all ones");
++    plan_write(QUEUE_FULL_IRQ, 32'hFFFF_FFFF, 4'hE, OKAY);
++    plan_read(QUEUE_FULL_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ with byte 0 not strobed");
++    plan_write(QUEUE_FULL_IRQ, 32'hFFFF_FFFF, 4'h1, OKAY);
++    plan_read(QUEUE_FULL_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ written all ones with no length held");
++    plan_read(QUEUE_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_IRQ after QUEUE_FULL_IRQ written all ones");
+     plan_write(8'h33, 32'hFFFF_FFFE, 4'h1, OKAY);
+     plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ written 0 at 0x33");
++    plan_read(QUEUE_FULL_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ after QUEUE_IRQ written 0");
++    plan_write(8'h37, 32'hFFFF_FFFE, 4'h1, OKAY);
++    plan_read(8'h36, 32'h0, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ read at 0x36 after a write of 0 at 0x37");
++    plan_read(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE after QUEUE_FULL_IRQ written");
+     run_plan();
+     write_expect(IRQ_ENABLE, 32'h0, 4'hE, OKAY);
+     read_expect(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE with byte 0 not strobed");
+@@ -2940,7 +2981,7 @@
+       end
+     end
+     write_expect(STRIPE_BYTES, 32'hFFFF_FFFF, 4'hF, OKAY);
+-    addresses = '{8'h34, 8'h37, 8'h38};
++    addresses = '{8'h38, 8'h3B, 8'h3C};
+     foreach (addresses[i]) begin
+       lite_read(addresses[i], data, response, done);
+       if (!done || response !== SLVERR || data !== 32'h0) begin
+@@ -2949,11 +2990,17 @@
+       write_expect(addresses[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+     end
+     read_expect(STATUS, 32'h0, 32'h700, "STATUS[10:8] after a removing write with no length held");
+-    plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ after writes of 0x34 and above");
++    plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ after writes of 0x38 and above");
++    plan_read(QUEUE_FULL_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ after writes of 0x38 and above");
+     plan_write(8'h33, 32'h1, 4'h1, OKAY);
+     plan_read(8'h31, 32'h1, 32'hFFFF_FFFF, "QUEUE_IRQ read at 0x31 after a write of 1 at 0x33");
+     plan_write(QUEUE_IRQ, 32'h0, 4'h1, OKAY);
+     plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ after a write of 0");
++    plan_write(8'h37, 32'h1, 4'h1, OKAY);
++    plan_read(8'h35, 32'h1, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ read at 0x35 after a write of 1 at 0x37");
++    plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ after a write of 1 to QUEUE_FULL_IRQ");
++    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'h1, OKAY);
++    plan_read(QUEUE_FULL_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ after a write of 0");
+     run_plan();
+ 
+     // the removal on the empty queue leaves the next length
+@@ -3553,7 +3600,7 @@
+     // writes that leave the level and the enable
+     plan_write(QUEUE_IRQ, 32'h0, 4'hE, OKAY);
+     plan_write(QUEUE_IRQ, 32'h1, 4'h1, OKAY);
+-    plan_write(8'h34, 32'h0, 4'hF, SLVERR);
++    plan_write(8'h38, 32'h0, 4'hF, SLVERR);
+     plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
+     plan_read(QUEUE_IRQ, 32'h3, 32'hFFFF_FFFF, "QUEUE_IRQ after writes that leave it");
+     run_plan();
+@@ -3628,6 +3675,283 @@
+     queue_irq_done = 1'b1;
+   end
+ 
++  // queue-full interrupt
++  // a write whose handshake is at clk_lite edge W changes irq at W + 1
++  task automatic enable_edge(logic [7:0] address, logic [31:0] value, logic was, logic becomes, string what);
++    longint handshake;
++    logic [1:0] response;
++    timed_write(address, value, 4'hF, lite_edge_from(cycle + 4), handshake, response);
++    if (handshake < 0 || response !== OKAY) begin
++      fail({what, ": write not taken with OKAY"});
++      return;
++    end
++    expect_irq_edge(handshake - 4, handshake + 2, was, becomes, 8, what);
++  endtask
++
++  // empty stripes up to four lengths held; with only the full level enabled, irq rises at the last push
++  task automatic fill_to_full(string what);
++    int held;
++    longint from;
++    held = model_length.size();
++    if (held >= QUEUE_DEPTH) begin
++      return;
++    end
++    if (held < QUEUE_DEPTH - 1) begin
++      push_empty_stripes(QUEUE_DEPTH - 1 - held);
++    end
++    from = cycle;
++    push_empty_stripes(1);
++    expect_irq_edge(from, queue_rise_edge(tlast_cycle + PUSH_DELAY), 1'b0, 1'b1, 8, what);
++  endtask
++
++  // a removal that takes effect at the push edge of an empty stripe, four lengths held
++  task automatic full_race();
++    longint at;
++    longint handshake;
++    logic [1:0] response;
++    bit placed;
++    string what;
++    what = "push and removal at one clk edge, four held, QUEUE_FULL_IRQ[0] set";
++    placed = 1'b0;
++    for (int attempt = 0; attempt < 6 && !placed; attempt++) begin
++      fill_to_full({what, ": four lengths held again"});
++      plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++      run_plan();
++      load_single_beat(1'b0);
++      at = lite_edge_from(cycle + 60);
++      @(negedge clk);
++      ready_mode = 2;
++      ready_pulse_cycle = at;
++      start_traffic(0, 1, 1);
++      while (m_axis_tvalid !== 1'b1 && cycle < at - 4) begin
++        @(posedge clk);
++      end
++      if (m_axis_tvalid !== 1'b1) begin
++        @(negedge clk);
++        ready_mode = 0;
++      end
++      timed_write(STRIPE_BYTES, random_next(3), 4'hF, at - 2, handshake, response);
++      wait_traffic_done(what);
++      placed = tlast_cycle == at && handshake == at && response === OKAY;
++      @(negedge clk);
++      ready_mode = 0;
++      idle_cycles(16);
++    end
++    if (!placed) begin
++      fail({what, ": could not place the removal at the push edge"});
++      return;
++    end
++    plan_read(STATUS, 32'h400, 32'h700, {what, ": lengths held"});
++    plan_read(QUEUE_FULL_IRQ, 32'h3, 32'hFFFF_FFFF, what);
++    plan_read(IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, {what, ": no length lost"});
++    run_plan();
++    expect_irq_level(at - 4, at + 24, 1'b1, what);
++  endtask
++
++  // four lengths held and only the full level enabled, then rst_n alone from a clk_lite edge (kind 0) or from
++  // between two (kind 1), or s_axil_aresetn alone (kind 2)
++  task automatic full_resets();
++    longint first;
++    longint fall;
++    string what;
++    for (int kind = 0; kind < 3; kind++) begin
++      fill_to_full("push that makes four lengths held before a reset");
++      @(negedge clk);
++      control_hold = 1'b1;
++      while (control_busy) begin
++        @(negedge clk);
++      end
++      first = lite_edge_from(cycle + 8) + (kind == 1);
++      what = $sformatf("%s alone from clk edge %0d with four lengths held and QUEUE_FULL_IRQ[0] set",
++                       kind < 2 ? "rst_n" : "s_axil_aresetn", first);
++      at_negedge_before(first);
++      if (kind < 2) begin
++        rst_n = 1'b0;
++      end else begin
++        s_axil_aresetn = 1'b0;
++      end
++      at_negedge_before(first + 4);
++      rst_n = 1'b1;
++      s_axil_aresetn = 1'b1;
++      if (kind == 2) begin
++        control_shadow = 32'h2;
++      end
++
++      // both levels fall at edge 5 or 6 of rst_n; irq is 0 from clk_lite edge 2 of s_axil_aresetn
++      fall = kind == 0 ? first + 4 : kind == 1 ? first + 5 : first + 2;
++      expect_irq_level(first - 4, kind < 2 ? fall : first, 1'b1, what);
++      expect_irq_level(fall + 1, fall + 24, 1'b0, what);
++      plan_read(QUEUE_FULL_IRQ, kind < 2 ? 32'h1 : 32'h2, 32'hFFFF_FFFF, {what, ": QUEUE_FULL_IRQ after it"});
++      plan_read(QUEUE_IRQ, kind < 2 ? 32'h0 : 32'h2, 32'hFFFF_FFFF, {what, ": QUEUE_IRQ after it"});
++      plan_read(STATUS, kind < 2 ? 32'h0 : 32'h400, 32'h700, {what, ": lengths held after it"});
++      run_plan();
++      @(negedge clk);
++      control_hold = 1'b0;
++    end
++  endtask
++
++  // pushes, removals, reads and writes of the interrupt registers at random times, every irq edge judged by
++  // the model
++  task automatic full_random_mix();
++    int unsigned pick;
++    logic [3:0] strobe;
++    logic [7:0] targets [4];
++    targets = '{IRQ_ENABLE, QUEUE_IRQ, QUEUE_FULL_IRQ, IRQ_STATUS};
++    for (int i = 0; i < 40; i++) begin
++      @(negedge clk);
++      pick = random_next(3);
++      strobe = 4'(random_next(3));
++      if (pick[5:4] != 2'b00) begin
++        strobe[0] = 1'b1;
++      end
++      case (pick % 8)
++        0, 1, 2: empty_stripes_wanted++;
++        3, 4: plan_removals(1);
++        5: plan_read(targets[pick[9:8]], 32'h0, 32'h0, "");
++        default: plan_write(targets[pick[9:8]], random_next(3), strobe, OKAY);
++      endcase
++      idle_cycles(8 + int'(random_next(3) % 48));
++    end
++    while (empty_stripes_wanted > 0) begin
++      @(negedge clk);
++    end
++    run_plan();
++    idle_cycles(16);
++  endtask
++
++  task automatic queue_full_checks();
++    logic [31:0] data;
++    logic [1:0] response;
++    logic [1:0] read_response;
++    longint read_handshake;
++    longint write_handshake;
++    longint handshake;
++    longint from;
++    full_wanted = 1'b1;
++    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
++    plan_read(STATUS, 32'h0, 32'h700, "no length held before the queue-full interrupt checks");
++
++    // enable written through byte 0 alone, apart from QUEUE_IRQ
++    plan_write(QUEUE_FULL_IRQ, 32'h1, 4'hE, OKAY);
++    plan_read(QUEUE_FULL_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ written 1 with wstrb[0] = 0");
++    plan_write(QUEUE_FULL_IRQ, 32'hFFFF_FFFF, 4'h1, OKAY);
++    plan_read(QUEUE_FULL_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ written all ones with no length held");
++    plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ after QUEUE_FULL_IRQ written all ones");
++    run_plan();
++
++    // level and irq from the fourth length alone
++    for (int held = 1; held <= QUEUE_DEPTH; held++) begin
++      from = cycle;
++      push_empty_stripes(1);
++      if (held < QUEUE_DEPTH) begin
++        expect_irq_level(from, cycle, 1'b0, $sformatf("%0d lengths held and only QUEUE_FULL_IRQ[0] set", held));
++      end else begin
++        expect_irq_edge(from, queue_rise_edge(tlast_cycle + PUSH_DELAY), 1'b0, 1'b1, 8,
++                        "push that makes four lengths held");
++      end
++      plan_read(STATUS, 32'(held) << 8, 32'h700, $sformatf("%0d lengths held with QUEUE_FULL_IRQ[0] set", held));
++      plan_read(QUEUE_FULL_IRQ, held == QUEUE_DEPTH ? 32'h3 : 32'h1, 32'hFFFF_FFFF,
++                $sformatf("QUEUE_FULL_IRQ with %0d lengths held", held));
++      plan_read(QUEUE_IRQ, 32'h2, 32'hFFFF_FFFF, $sformatf("QUEUE_IRQ with %0d lengths held", held));
++      run_plan();
++    end
++
++    // the removal that leaves three held, handshake at W, read at W, W + 1 and W + 2: irq falls at W + 2
++    for (int after = 0; after <= 4; after += 2) begin
++      fill_to_full("push that makes four lengths held again");
++      handshake = lite_edge_from(cycle + 8);
++      fork
++        timed_write(STRIPE_BYTES, random_next(3), 4'hF, handshake - 2, write_handshake, response);
++        timed_read(QUEUE_FULL_IRQ, handshake + after - 2, read_handshake, data, read_response);
++      join
++      if (write_handshake != handshake || read_handshake != handshake + after || response !== OKAY
++          || read_response !== OKAY) begin
++        fail("removing write and QUEUE_FULL_IRQ read not taken at their planned edges with OKAY");
++      end else if (data !== (after < 4 ? 32'h3 : 32'h1)) begin
++        fail($sformatf("QUEUE_FULL_IRQ read %0d clk edges after the handshake of the removal that leaves three lengths held gives 0x%08h, expected 0x%08h",
++                       after, data, after < 4 ? 32'h3 : 32'h1));
++      end
++      expect_irq_edge(handshake - 4, handshake + 4, 1'b1, 1'b0, 8, "removal that leaves three lengths held");
++      plan_read(STATUS, 32'h300, 32'h700, "lengths held after a removal from four");
++      plan_read(QUEUE_FULL_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ with three lengths held after a removal");
++      run_plan();
++    end
++
++    // enable cleared at edge W with four held: a read at W returns it set and irq falls at W + 1
++    fill_to_full("push that makes four lengths held before QUEUE_FULL_IRQ[0] is cleared");
++    timed_access(1'b1, QUEUE_FULL_IRQ, 32'h0, 4'hF, 1'b1, QUEUE_FULL_IRQ, lite_edge_from(cycle + 4), write_handshake,
++                 read_handshake, response, read_response, data);
++    if (write_handshake < 0 || write_handshake != read_handshake || response !== OKAY || read_response !== OKAY) begin
++      fail("QUEUE_FULL_IRQ write and read not taken at one clk_lite edge with OKAY");
++    end else if (data !== 32'h3) begin
++      fail($sformatf("QUEUE_FULL_IRQ read at the handshake edge of its write gives 0x%08h, expected 0x00000003", data));
++    end
++    expect_irq_edge(write_handshake - 4, write_handshake + 2, 1'b1, 1'b0, 8,
++                    "QUEUE_FULL_IRQ[0] cleared with four lengths held");
++
++    // QUEUE_IRQ all ones with four held: only the queue-not-empty level is enabled
++    enable_edge(QUEUE_IRQ, 32'hFFFF_FFFF, 1'b0, 1'b1, "QUEUE_IRQ written all ones with four lengths held");
++    plan_read(QUEUE_FULL_IRQ, 32'h2, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ after QUEUE_IRQ written all ones with four lengths held");
++    plan_read(QUEUE_IRQ, 32'h3, 32'hFFFF_FFFF, "QUEUE_IRQ written all ones with four lengths held");
++    run_plan();
++    enable_edge(QUEUE_IRQ, 32'h0, 1'b1, 1'b0, "QUEUE_IRQ[0] cleared with four lengths held and QUEUE_FULL_IRQ[0] 0");
++
++    // enable set at edge W: irq rises at W + 1
++    enable_edge(QUEUE_FULL_IRQ, 32'h1, 1'b0, 1'b1, "QUEUE_FULL_IRQ[0] set with four lengths held");
++    full_race();
++    full_resets();
++
++    // a stripe lost with four held and the full level enabled: the level and irq stay high
++    enable_edge(QUEUE_FULL_IRQ, 32'h1, 1'b0, 1'b1, "QUEUE_FULL_IRQ[0] set after s_axil_aresetn with four lengths held");
++    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++    run_plan();
++    from = cycle;
++    push_empty_stripes(1);
++    expect_irq_level(from, cycle, 1'b1, "stripe lost with four lengths held and QUEUE_FULL_IRQ[0] set");
++    plan_read(IRQ_STATUS, 32'h5, 32'hFFFF_FFFF, "IRQ_STATUS after a stripe lost with QUEUE_FULL_IRQ[0] set");
++    plan_read(STATUS, 32'h400, 32'h700, "lengths held after a stripe lost with QUEUE_FULL_IRQ[0] set");
++    plan_read(QUEUE_FULL_IRQ, 32'h3, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ after a stripe lost");
++
++    // IRQ_STATUS[2] enabled too: it holds irq through the removal, and the full level through its W1C
++    plan_write(IRQ_ENABLE, 32'h4, 4'hF, OKAY);
++    run_plan();
++    from = cycle;
++    plan_removals(1);
++    plan_read(QUEUE_FULL_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ after a removal with IRQ_STATUS[2] set");
++    run_plan();
++    expect_irq_level(from, cycle + 8, 1'b1, "removal from four lengths with IRQ_STATUS[2] and IRQ_ENABLE[2] set");
++    enable_edge(IRQ_STATUS, 32'h4, 1'b1, 1'b0, "W1C of IRQ_STATUS[2] with three lengths held");
++    fill_to_full("push that makes four lengths held with IRQ_ENABLE[2] set");
++    from = cycle;
++    push_empty_stripes(1);
++    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++    plan_read(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after a W1C with four lengths held");
++    run_plan();
++    expect_irq_level(from, cycle + 8, 1'b1, "stripe lost and IRQ_STATUS cleared with QUEUE_FULL_IRQ[0] set");
++    enable_edge(QUEUE_FULL_IRQ, 32'h0, 1'b1, 1'b0, "QUEUE_FULL_IRQ[0] cleared with IRQ_STATUS cleared");
++
++    full_random_mix();
++    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
++    plan_removals(model_length.size());
++    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++    plan_read(QUEUE_FULL_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ after the queue-full interrupt checks");
++    run_plan();
++    $display("queue-full interrupt: %0d reads of QUEUE_FULL_IRQ checked", full_irq_reads);
++  endtask
++
++  bit queue_full_start = 1'b0;
++  bit queue_full_done = 1'b0;
++
++  initial begin
++    wait (queue_full_start);
++    queue_full_checks();
++    queue_full_done = 1'b1;
++  end
++
+   task automatic lengths_test();
+     logic [31:0] data;
+     logic [1:0] response;
+@@ -3660,6 +3984,8 @@
+     lost_in_lite_reset();
+     queue_irq_start = 1'b1;
+     wait (queue_irq_done);
++    queue_full_start = 1'b1;
++    wait (queue_full_done);
+     drain_finish("lengths");
+   endtask
+ 
