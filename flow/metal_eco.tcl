@@ -58,6 +58,13 @@ if {$metal_step eq "patch"} {
         if {$iterm eq "NULL" || $net eq "NULL"} {
           error "metal eco: cannot read the patch line '$line'"
         }
+        # Spares placed at the floorplan are held against repair, with their tie nets, and a
+        # held pin cannot be cut. The layout is written as DEF, which keeps no hold.
+        foreach object [list $inst $net [$iterm getNet]] {
+          if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+          }
+        }
         if {[$iterm getNet] ne "NULL"} {
           dict set changed [[$iterm getNet] getName] 1
           $iterm disconnect
