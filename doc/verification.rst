@@ -595,14 +595,135 @@ Weaknesses of the derivative's verification:
   (tried by hand) also fired that one.
 * ``rf-collision-test`` has one fault, reads that follow the writes.
 * The write's priority in the wrapper's read enable (``read_enable &&
-  !write_enable``) is never exercised, because the lane never asks for a
-  read and a write of one file in one cycle. A mutant that drops it would
-  survive every run of the bench. This is reasoned from the RTL, and no
-  draw has placed that mutant yet.
+  !write_enable``) is never exercised by the slice bench, because the lane
+  never asks for a read and a write of one file in one cycle once reset has
+  run. The wrapper's own bench reaches it (section Write priority of the
+  register-file wrapper), and no draw of the slice bench has placed that
+  mutant.
+* The wrapper's assertion that a write and a read are never asked together
+  is armed whenever ``rst_n`` is high, which includes the cycles before the
+  first reset if ``rst_n`` starts high. The wrapper's bench turns it off
+  until its reset.
 * The model's first edge is not checked, so a collision at the very first
   edge of a run would pass unreported.
 * The bench's weaknesses are those of ``rle_slice-eco3`` (section Known
   weaknesses).
+
+Write priority of the register-file wrapper
+-------------------------------------------
+
+The bench of the register-file window wrapper (``rle_window_ram_tb`` in
+``variants/rf/``) holds the reset high from power-up and asks for a write
+and a read in the same cycle for eight cycles before the first reset, four
+of them on the same row and four on different rows. It records every
+rising edge of the file's write and read clocks with the port enabled and
+fails any cycle in which both ports are clocked. After the reset it reads
+back each of the eight rows and compares it with the data written. This
+reaches the write priority of the wrapper's enable flops, which no run of
+the slice bench reaches.
+
+``make rf-priority-test MEMORY=rf`` runs the bench on a copy of the wrapper
+without the priority, built from ``tests/cases/rf_priority.patch``, and on
+the released wrapper. It passes only if the first run reports a read and a
+write in one cycle and fails, and the second reports none and ends with
+its PASS line. It fails if either simulation does not print its opening
+line. From the working tree at 66b6ce4 the faulty copy failed in all eight
+cycles (``rf-priority: FAIL, 8 errors``) and the released wrapper passed
+with eight writes and no read clocked with a write, in 0.07 s for both
+runs. The target also failed, as it should, with the bench replaced by a
+file without its top, with a simulator command that does nothing, with an
+empty patch and without ``MEMORY=rf``. A copy of the wrapper that drops
+the write when both are asked, built by hand, failed on its eight writes,
+each row reading back unknown. The target runs in CI.
+
+Queue-full interrupt (rle_slice-rf-eco4)
+========================================
+
+``rle_slice-rf-eco4`` runs a copy of the bench with eco1's, eco3's and then
+``eco/eco4_bench.patch`` applied. The twelve runs of eco3's patched bench
+stay, and only the ``csr`` and ``lengths`` runs change: every other run
+takes the same ``clk`` cycles as under eco3's bench.
+
+The bench adds QUEUE_FULL_IRQ at offset 0x34 to its register checks. It
+checks the reset value, byte-strobe masking, address aliasing within the
+word and the OKAY response, and moves the first unmapped offset to 0x38,
+which answers SLVERR for reads and writes. A write of QUEUE_IRQ leaves the
+queue-full enable unchanged, and a write of QUEUE_FULL_IRQ leaves the
+queue-not-empty enable unchanged. The interrupt model keeps the queue-full
+enable and level from the register port and the model of the stripe length
+queue. It predicts ``irq`` at every ``clk_lite`` edge from all three
+sources, for every value of every enable, and checks every read of
+QUEUE_FULL_IRQ against the register as it was before the read's handshake
+edge. The ``lengths`` run checks the rise of the full level at the fourth
+length and its fall at the removal that leaves three, with reads at the
+handshake edge and the two edges after it, and ``irq`` with only the full
+level enabled. It also covers a push and a removal at one ``clk`` edge
+with four lengths held, ``rst_n`` alone and ``s_axil_aresetn`` alone with
+four held, a length lost with the full level enabled, and a phase of
+random pushes, removals and register writes. Each run reports how many
+``clk_lite`` edges had the queue-full term high, and the ``lengths`` run
+fails if that count is zero.
+
+The bench was seen to fail on copies of the patched register block, one
+fault each, outside the repository. With the full-level term dropped from
+``irq`` the ``lengths`` run stopped with ``irq is 0 at clk edge 23219,
+expected 1``, and with the SLVERR bound left above 0x30 the ``csr`` run
+stopped with ``read of 0x34 ... rresp 10 ... expected OKAY``. Thirteen
+further single-line faults in the new logic (the level stuck at 0 or 1 or
+set at other counts, the strobe ignored, the enable from another data bit
+or without its reset, the read bits swapped or taken from the other level,
+``irq`` from the enable or the level alone, a QUEUE_IRQ write setting the
+full enable, and the bound above 0x38) each failed the ``lengths`` run.
+
+The sign-off checks of the function were run on the working tree with the
+bench patch as committed at 72a77d3: run eco4-bench is ``signoff run
+signoff/rle_slice-rf-eco4.toml -j 4 --only lock,design,bench``, and run
+eco4-mut is the same with ``--only mutants,coverage``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - Bench, run eco4-bench
+     - 12 of 12 runs pass, 6.2 s of simulation together, 39 s for the
+       check with the bench's build
+     - 40 s of simulation
+   * - Lines, run eco4-mut
+     - 99.23% (1,555 of 1,567)
+     - 90%
+   * - Branches, run eco4-mut
+     - 98.40% (613 of 623)
+     - 90%
+   * - Mutants, all modules, run eco4-mut
+     - 29 of 30 caught, one more proved equivalent
+     - 26 of 30
+   * - Mutants, control logic, run eco4-mut
+     - 20 of 20 caught
+     - 14 of 20
+
+The survivor is the packer's ``lead[0]`` stuck at 0 (``rle_packer.sv``
+line 112), the survivor of ``rle_slice-rf``'s draw (section Coverage and
+mutants).
+
+Weaknesses of the eco4 bench:
+
+* The check that the queue-full term was judged high applies to the
+  ``lengths`` run alone, since the traffic, reset and ``csr`` runs never
+  hold four lengths with the full enable set.
+* The random register accesses of the traffic runs never touch
+  QUEUE_FULL_IRQ, so that those runs stay exactly as under eco3's bench.
+  Random writes of all three enables and of IRQ_STATUS, mixed with pushes
+  and removals, run only in a 40-step phase of the ``lengths`` run with one
+  seed.
+* Both resets together with the full level enabled are not placed, nor a
+  reset inside the random phase.
+* The full level is predicted from the same queue model as the
+  queue-not-empty level, so an error in that model would affect both. The
+  explicit edge checks do not depend on it.
+* The ``csr`` run alone misses five of the thirteen faults above, which
+  only the ``lengths`` run catches.
 
 Own checks
 ==========
@@ -689,6 +810,11 @@ Each of these is seen to fail on a committed or generated bad input by its
        ``rf-collision-test``)
      - No read and write of one row of a window file at one clock edge
        (section Register-file derivative).
+   * - Write priority of the window wrapper, ``rle_slice-rf``
+     - the wrapper's own bench (test ``rf-priority-test``)
+     - A write and a read asked together before the first reset clock the
+       file's write port alone, and the write lands (section Write
+       priority of the register-file wrapper).
 
 Known weaknesses
 ================
@@ -703,8 +829,12 @@ Known weaknesses
   ``s_axil_aresetn`` are placed at one edge each. In the eco1 and eco2
   configurations ``irq`` for bit 2 is checked after it settles, not at its
   exact cycle.
-* The patched bench's sign-off check takes 30 to 31 s of its 40 s, and 34 s
-  under load.
+* The bench's 40 s is the simulation time of its runs together, which
+  sign-off reports as ``rtl_simulation_s``: 5.7 s for ``rle_slice-rf`` in
+  run rf-bench and 6.2 s for ``rle_slice-rf-eco4`` in run eco4-bench. The
+  sign-off check's own time, 30 to 49 s in the runs below, is mostly the
+  bench's build, which is not held against the 40 s, and no run is
+  shortened for it.
 * Extra mutant draws (seeds 2 and 3) on the ECO configuration left seven
   survivors outside the new logic: the output funnel's busy, the run
   control's ``beat_q``, the patch builder's ``distance_q``, the packer's
@@ -727,9 +857,9 @@ Known weaknesses
   bench when measured back to back under load, and 33.5 and 35.7 s against
   34.8 s alone on the machine at 961bdad, within the bench's 40 s. With the
   exact monitor it took 31 s in run eco3-bench, and 37 s in run rf-bench
-  and 45 to 47 s in three later runs of it under more load. The twelve runs
-  take 5.7 s of simulation together (5.5 s with the previous monitor), and
-  the rest is the bench's build.
+  and 45 to 47 s in three later runs of it under more load. These are the
+  check's times with the bench's build. The twelve runs take 5.7 s of
+  simulation together (5.5 s with the previous monitor).
 * The metal-only ECO's corrections rest on random simulation; rows of a
   truth table that no random cycle showed are left to synthesis, and only
   the sign-off's equivalence proof settles them.
