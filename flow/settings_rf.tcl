@@ -50,5 +50,8 @@ set port_hold_on_branches 1
 # The repair after routing keeps the product's setup aim of +63.6 ps: setup is repaired to it,
 # power recovery stays above it, and hold repair takes no path below it.
 set eco_setup_margin 64
-set eco_recover_margin [expr {$eco_setup_margin + 5}]
+# Power recovery leaves every path under 120 ps as it is. A spare gate costs up to about 111 ps
+# at SS in this layout, and recovery down to +69 ps sized 2,649 cells down for 0.02 mW while
+# 366 clk endpoints (3.44%) fell below that cost.
+set eco_recover_margin 120
 set eco_hold_setup_floor $eco_setup_margin

@@ -125,3 +125,25 @@ Attempt 2, input buffers held after routing (planned at this commit)
     nets to the router, against 1,457 in attempt 1, with no routing
     violation. The aims of setup and hold are met, so no third attempt was
     made and no leaf of the input stage was moved.
+
+    The record run of attempt 2 (record-1.7-rf-a at 68dae3b) then gave
+    SIGNOFF PASS with 46.256 mW at TT, but ``make spare-cost`` found 366 of
+    10,651 ``clk`` endpoints (3.44%) with less setup slack than a spare's
+    cost of 110.9 ps (24 trials, mean 74.9 ps), against under 3%: release
+    1.6 had 302 below 101.5 ps. The power recovery that attempt 1 had taken
+    back kept its result in attempt 2, and its downsizing spent the slack
+    between +69 ps and about +110 ps on many ``clk`` paths of the west band
+    (the run queue's ``head_q``, the run splitter's ``previous_q`` and the
+    fill analyzer's ``max_q`` lead the list) for 0.02 mW.
+
+Attempt 3, power recovery above a spare's cost (planned at this commit)
+    Attempt 2, with the derivative's power recovery after routing kept to
+    paths above +120 ps, over the worst spare cost measured (110.9 ps), so
+    that it takes no ``clk`` path below what a spare costs. The layout is
+    built again from the floorplan, which gives the same database up to the
+    repair after routing.
+
+    Expected: setup at SS near +81 ps and FF hold at least +10 ps in every
+    class, as in attempt 2; about 1,570 hold buffers; fewer than 3% of
+    ``clk`` endpoints below a spare's cost, near release 1.6's 302; power
+    at TT within 0.1 mW of 46.26 mW.
