@@ -47,11 +47,12 @@ set spare_planned_clusters 70
 # beat directly. Hold delay put ahead of that buffer lands on the comparator's setup path, so
 # it goes on the branches of the flops that need it.
 set port_hold_on_branches 1
-# The repair after routing keeps the product's setup aim of +63.6 ps: setup is repaired to it,
-# power recovery stays above it, and hold repair takes no path below it.
-set eco_setup_margin 64
-# Power recovery leaves every path under 120 ps as it is. A spare gate costs up to about 111 ps
-# at SS in this layout, and recovery down to +69 ps sized 2,649 cells down for 0.02 mW while
-# 366 clk endpoints (3.44%) fell below that cost.
-set eco_recover_margin 120
-set eco_hold_setup_floor $eco_setup_margin
+# Setup is repaired to +120 ps after the tree, on the global routes and after routing, over the
+# 111 to 113 ps that a spare gate costs at SS in this layout, so that a metal-only change can
+# reach the clk paths of the west band: with repair to +10 and +64 ps, 366 to 729 of them (3.4
+# to 6.8%) lay below that cost. Power recovery leaves every path under 125 ps as it is, and
+# hold repair takes no path below the product's setup aim of +63.6 ps.
+set cts_setup_margin 120
+set eco_setup_margin 120
+set eco_recover_margin 125
+set eco_hold_setup_floor 64

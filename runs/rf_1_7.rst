@@ -147,3 +147,29 @@ Attempt 3, power recovery above a spare's cost (planned at this commit)
     class, as in attempt 2; about 1,570 hold buffers; fewer than 3% of
     ``clk`` endpoints below a spare's cost, near release 1.6's 302; power
     at TT within 0.1 mW of 46.26 mW.
+
+    Measured (working build at 14697f9, sign-off ``--only
+    slack,electrical``): power recovery took its result back, as in
+    attempt 1, so the layout is attempt 1's with the repair of attempt 2:
+    setup at SS +76.2 ps, hold at FF +12.9 ps, 1,573 hold buffers. ``make
+    spare-cost MEMORY=rf`` found 729 of 10,651 ``clk`` endpoints (6.84%)
+    below 112.8 ps (mean 71.8 ps). The recovery of attempt 2 had sized 99
+    cells up as well as 2,649 down, and its setup was 5.1 ps better. The
+    count below a spare's cost is therefore set by the many ``clk`` paths
+    of the west band whose slack lies between about +76 and +113 ps
+    (``u_run_splitter.pending_value_q``, ``u_run_queue.analysis_q``,
+    ``u_run_splitter.pending_delta_q`` and ``rec_deltas`` lead), not by
+    recovery.
+
+Attempt 4, setup repaired above a spare's cost (planned at this commit)
+    The setup aim was met in attempt 1 and the hold aim in attempt 2;
+    attempts 3 and 4 are for the spare cost, the last planned. Attempt 3,
+    with every setup repair of the derivative (after the tree, on the
+    global routes and after routing) aimed at +120 ps, over the 111 to
+    113 ps that a spare costs, power recovery above +125 ps and the hold
+    repair's setup floor at +64 ps.
+
+    Expected: fewer than 3% of ``clk`` endpoints below a spare's cost;
+    setup at SS at or above +81 ps; FF hold at least +10 ps in every class;
+    at most 1,617 hold buffers; power at TT up by 0.5 to 2 mW from
+    46.26 mW, well under 57.52 mW.
