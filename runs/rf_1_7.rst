@@ -173,3 +173,66 @@ Attempt 4, setup repaired above a spare's cost (planned at this commit)
     setup at SS at or above +81 ps; FF hold at least +10 ps in every class;
     at most 1,617 hold buffers; power at TT up by 0.5 to 2 mW from
     46.26 mW, well under 57.52 mW.
+
+    Measured (working build at 384b5d9, sign-off ``--only
+    slack,electrical,power``): the repair met +120 ps at every stage with
+    room to spare. The flow's setup WNS at SS was +154.9 ps after the
+    tree's repair, +134.5 ps on the global routes and +149.0 ps after the
+    repair that follows routing. Sign-off setup at SS +163.2 ps, a register
+    path from the run splitter into the run queue's ``head_q``; hold at FF
+    +12.7 ps at ``s_axis_tdata[40]`` into the input stage; 1,596 hold
+    buffers; power at TT 46.275 mW. ``make spare-cost MEMORY=rf`` found
+    no ``clk`` endpoint below a spare's cost of 104.1 ps (24 trials, mean
+    67.5 ps). Every aim is met, and the released layout is this one.
+
+The flow could have repaired setup this far from the start: the margins of
++10 ps at the tree and on the global routes, taken over from the product,
+left the west band's paths where the placement put them. The product's
+settings are unchanged, so that its layout rebuilds byte for byte.
+
+.. list-table:: Attempts on rle_slice-rf, sign-off figures
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Attempt
+     - Setup SS
+     - Hold FF
+     - Hold buffers
+     - Power TT
+     - ``clk`` endpoints below a spare's cost
+     - Commit
+   * - release 1.6
+     - +51.7 ps
+     - +12.2 ps
+     - 1,536
+     - 46.275 mW
+     - 302 (2.84%) below 101.5 ps
+     - d8917a6
+   * - 1
+     - +76.2 ps
+     - +6.6 ps
+     - 1,572
+     - not run
+     - not run
+     - 66b6ce4
+   * - 2
+     - +81.3 ps
+     - +12.2 ps
+     - 1,570
+     - 46.256 mW
+     - 366 (3.44%) below 110.9 ps
+     - 1fa2c66
+   * - 3
+     - +76.2 ps
+     - +12.9 ps
+     - 1,573
+     - not run
+     - 729 (6.84%) below 112.8 ps
+     - 14697f9
+   * - 4
+     - +163.2 ps
+     - +12.7 ps
+     - 1,596
+     - 46.275 mW
+     - 0 below 104.1 ps
+     - 384b5d9
