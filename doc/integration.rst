@@ -497,18 +497,72 @@ against a limit of 20 um (``make check-spare-reach MEMORY=rf``). Each spare
 flop is a sink of the clock tree on an ungated branch, 63 of ``clk`` and 8
 of ``clk_lite`` in the clusters nearest the AXI4-Lite pins, and is in its
 scan chain between two flops of its own clock. A spare gate put into a
-``clk`` path with the farthest spare within 20 um costs up to 101.5 ps at
-SS (24 trials, mean 73.3 ps), so 302 of the 10,651 ``clk`` endpoints
-(2.84%) cannot take one (``make spare-cost MEMORY=rf``, run
-record-1.6-rf). Most of them are in the run queue, the fill
-analyzers and the run splitter, in the west band.
+``clk`` path with the farthest spare within 20 um costs up to 104.1 ps at
+SS (24 trials, mean 67.5 ps), and none of the 10,651 ``clk`` endpoints
+has less setup slack than that (``make spare-cost MEMORY=rf``, run
+record-1.7-rf), since the layout of release 1.7 repairs setup to +120 ps.
+In release 1.6, 302 of them (2.84%) had less than 101.5 ps, most of them
+in the run queue, the fill analyzers and the run splitter, in the west
+band.
 
 .. figure:: images/rle_slice-rf_spares.png
    :alt: rle_slice-rf with its 71 spare clusters marked, none in use
 
    The 71 spare clusters of ``rle_slice-rf`` (cyan squares with their
    numbers), none in use, drawn by ``make spare-map-doc MEMORY=rf`` from
-   the final DEF of run record-1.6-rf.
+   the final DEF of run record-1.7-rf.
+
+Queue-full interrupt (rle_slice-rf-eco4)
+----------------------------------------
+
+``rle_slice-rf-eco4`` is ``rle_slice-rf`` of release 1.7 with the
+queue-full interrupt made in metal only on its spare cells. ``make views
+MEMORY=rf ECO=eco4`` builds its views into ``build/rle_slice-rf-eco4/views``
+under the same cell and file names, and ``make signoff MEMORY=rf ECO=eco4``
+signs off the same database. The change adds, removes, moves and resizes no
+cell, and changes no pin, port or abstract: the sign-off's frozen check
+finds the base layers, outline, pins, pin order, ports, placement and clock
+tree of ``rle_slice-rf`` unchanged, and the abstract equals the
+derivative's byte for byte (``make check-abstract MEMORY=rf ECO=eco4``).
+The scan chains are the derivative's, in the same order.
+
+The register map gains QUEUE_FULL_IRQ at 0x34 (rle_slice interface,
+section Queue-full interrupt). Offsets up to 0x34 answer OKAY and 0x38 and
+above SLVERR. QUEUE_IRQ, IRQ_STATUS and IRQ_ENABLE keep their bits, so a
+driver of ``rle_slice-rf`` runs unchanged and never enables the new source.
+A driver that drains the length queue in batches sets QUEUE_FULL_IRQ[0]
+and leaves QUEUE_IRQ[0] at 0. ``irq`` then rises when the fourth length is
+held, before a fifth stripe can be lost, and falls two ``clk_lite`` edges
+after the handshake of the removing write that leaves three, unless an
+enabled IRQ_STATUS bit holds it. The handler reads STRIPE_BYTES and
+removes lengths until STATUS[10:8] or QUEUE_FULL_IRQ[1] shows what it
+wants, and needs no W1C write for this source, since the level follows the
+count. ``rst_n`` alone empties the queue and takes the level and ``irq``
+low, as for QUEUE_IRQ.
+
+The change uses 29 spare gates (9 ``INVx1``, 11 ``NAND2x1`` and 9
+``NOR2x1``) and the ``clk_lite`` spare flop of cluster 03, in clusters 03,
+06, 10 and 19 beside the register block, and reroutes 52 nets. Beside the
+register block, cluster 11 and the clusters on the south edge (02, 04, 09)
+are untouched, clusters 06 and 19 keep 13 and 18 of their 19 spares, and
+seven ``clk_lite`` spare flops are left (clusters 02, 06, 09, 10, 14, 18
+and 23). A spare gate put into a ``clk`` path with the farthest unused
+spare within 20 um costs up to 104.9 ps at SS (24 trials, mean 66.3 ps),
+and no ``clk`` endpoint of the 10,651 has less setup slack than that, as
+before the change (104.1 ps, mean 67.5 ps; ``make spare-cost MEMORY=rf
+ECO=eco4``, run record-1.7-rf-eco4).
+
+.. figure:: images/rle_slice-rf-eco4_spares.png
+   :alt: rle_slice-rf-eco4 with its 71 spare clusters marked and the 30 spares in use in clusters 03, 06, 10 and 19 near the south edge
+
+   The 71 spare clusters of ``rle_slice-rf-eco4`` (cyan squares with their
+   numbers) and the 30 spares in use (magenta dots), drawn by ``make
+   spare-map-doc MEMORY=rf ECO=eco4`` from the final DEF of run
+   record-1.7-rf-eco4.
+
+The map's summary line reads ``spare map: 71 clusters, 1349 spares, 30 in
+use``: 1 of 71 flops, 9 of 213 INV, 11 of 284 NAND2 and 9 of 284 NOR2, and
+no BUF, AOI22, OAI22, AO22, XOR2 or tie cell.
 
 Supply pins
 -----------

@@ -1823,15 +1823,23 @@ each branch. The repair after routing also holds the input buffers, since
 a resized buffer sends its port's net back to the router after hold repair
 has timed it.
 
-Repair after routing
+Setup repair margins
 --------------------
 
 In release 1.6 the repair after routing repaired setup to +57 ps, recovered
 power above +62 ps and then repaired hold at FF with no setup floor, and
-the flow's setup fell from +53.3 to +36.6 ps. The derivative's settings set
-both margins at or above the aim: setup is repaired to +64 ps, power
-recovery keeps paths above +69 ps, hold repair may take no path below
-+64 ps, and a setup pass to +64 ps follows it.
+the flow's setup fell from +53.3 to +36.6 ps. The derivative's settings
+now keep every margin above the aim and above a spare's cost. A spare gate
+within 20 um costs 104 to 113 ps at SS in this layout (section Spare cells
+from placement), so every setup repair, after the tree, on the global
+routes and after routing, aims at +120 ps. Power recovery after routing
+leaves every path under +125 ps as it is. Hold repair after routing may
+take no path below +64 ps, and a setup pass to +120 ps follows it. With the
+product's margins of +10 ps before routing, 366 to 729 of the derivative's
+``clk`` endpoints, in the run splitter, run queue and fill analyzer of the
+west band, kept between about +76 and +113 ps, below a spare's cost. With
++120 ps the flow's worst setup slack was +149.0 ps after routing, and no
+``clk`` endpoint lies below a spare's cost.
 
 Setup attempts
 --------------
@@ -1839,7 +1847,9 @@ Setup attempts
 Each attempt was written in the run record with its expected figures
 before it ran (run record, The register-file derivative at its setup aim,
 section Setup attempts). The RTL, floorplan, lane order and clock tree are
-release 1.6's in every attempt.
+release 1.6's in every attempt. Attempt 1 met the setup aim and attempt 2
+the hold aim. Attempts 3 and 4 were made for the spare cost, which
+attempt 2 missed.
 
 .. list-table:: Setup attempts on rle_slice-rf, sign-off figures of the working build
    :header-rows: 1
@@ -1862,7 +1872,19 @@ release 1.6's in every attempt.
      - setup within a few ps of +76.2 ps; FF hold at least +10 ps in
        every class
      - setup +81.3 ps (a register path into the run queue); FF hold
-       +12.2 ps at ``s_axis_tdata[29]``; 1,570 hold buffers
+       +12.2 ps at ``s_axis_tdata[29]``; 1,570 hold buffers; 366 ``clk``
+       endpoints (3.44%) below a spare's cost of 110.9 ps
+   * - 3 (14697f9)
+     - Attempt 2, with power recovery after routing above +120 ps
+     - under 3% of ``clk`` endpoints below a spare's cost
+     - 729 (6.84%) below 112.8 ps; setup +76.2 ps, FF hold +12.9 ps
+   * - 4 (384b5d9)
+     - Attempt 3, with every setup repair aimed at +120 ps and power
+       recovery above +125 ps
+     - under 3% below a spare's cost; setup at least +81 ps; FF hold at
+       least +10 ps
+     - none below 104.1 ps; setup +163.2 ps; FF hold +12.7 ps at
+       ``s_axis_tdata[40]``; 1,596 hold buffers; 46.275 mW
 
 Queue-full interrupt (rle_slice-rf-eco4)
 ----------------------------------------
@@ -1948,6 +1970,43 @@ that centre), 03 (19 um), 04 (29 um), 19 (32 um) and 10 (33 um).
 The count of rerouted nets allows for one output net and up to two input
 nets a gate, the D pin of the spare flop, the data pins of the changed
 registers, and the tie nets of the clusters used.
+
+.. list-table:: Planned figures of rle_slice-rf-eco4 and the figures of runs record-1.7-rf and record-1.7-rf-eco4 at 384b5d9
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Plan
+     - Measured
+   * - Spare flops used
+     - 1, on ``clk_lite`` (cluster 03 or 10)
+     - 1, ``spare_03_flop``
+   * - Spare gates used
+     - at most 40
+     - 29 (9 ``INVx1``, 11 ``NAND2x1``, 9 ``NOR2x1``)
+   * - Clusters used
+     - three to five of 11, 03, 04, 19 and 10
+     - 03, 06, 10 and 19
+   * - ``nets_rerouted``
+     - at most 120
+     - 52
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized``
+     - 0 each
+     - 0 each
+   * - ``clk`` endpoints below a spare's cost, before and after
+     - under 3% on both
+     - none below 104.1 ps before, none below 104.9 ps after
+   * - Power at TT
+     - within 0.1 mW of ``rle_slice-rf``'s
+     - 46.276 mW against 46.275 mW
+   * - Setup at SS, hold at FF
+     - ``rle_slice-rf``'s within 1 ps
+     - +163.2 ps and +12.7 ps, as ``rle_slice-rf``'s
+
+The assignment gives each gate the nearest free spare of its type to the
+pins that it joins, which put six gates in cluster 06, outside the planned
+list, and none in cluster 11. Every other figure is within the plan.
 
 Resets
 ======

@@ -707,6 +707,13 @@ The survivor is the packer's ``lead[0]`` stuck at 0 (``rle_packer.sv``
 line 112), the survivor of ``rle_slice-rf``'s draw (section Coverage and
 mutants).
 
+The sign-off run record-1.7-rf-eco4 at 384b5d9 gave the same figures on
+the final RTL: lines 99.23%, branches 98.40%, 29 of 30 mutants and 20 of
+20 of control logic, 12 of 12 bench runs with 7.2 s of simulation, and 24
+of 24 gate-level runs on the synthesized and final netlists. Run
+record-1.7-rf gave those of release 1.6 for ``rle_slice-rf``, with 8.8 s
+of simulation.
+
 Weaknesses of the eco4 bench:
 
 * The check that the queue-full term was judged high applies to the

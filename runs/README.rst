@@ -578,6 +578,83 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 58,513
      - 9,052.8
+   * - rf-attempt-1
+     - 66b6ce4
+     - 2
+     - register-file derivative, sign-off slack and electrical only
+     - +76.2
+     - 0
+     - +6.6
+     - not read
+     - not run
+     - not read
+     - not read
+   * - rf-attempt-2
+     - 1fa2c66
+     - 2
+     - register-file derivative, sign-off slack and electrical only
+     - +81.3
+     - 0
+     - +12.2
+     - not read
+     - not run
+     - not read
+     - not read
+   * - record-1.7-rf-a
+     - 68dae3b
+     - 2
+     - register-file derivative, sign-off record, PASS; own checks FAIL (spare cost 3.44%, power breakdown on a rebuilt layout); rows not kept
+     - +81.3
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - not read
+     - 8,985.8
+   * - rf-attempt-3
+     - 14697f9
+     - 2
+     - register-file derivative, sign-off slack and electrical only
+     - +76.2
+     - 0
+     - +12.9
+     - not read
+     - not run
+     - not read
+     - not read
+   * - rf-attempt-4
+     - 384b5d9
+     - 2
+     - register-file derivative, sign-off slack, electrical and power only
+     - +163.2
+     - 0
+     - +12.7
+     - not read
+     - not run
+     - not read
+     - not read
+   * - record-1.7-rf
+     - 384b5d9
+     - 2
+     - register-file derivative, sign-off record, PASS, own checks PASS
+     - +163.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 58,506
+     - 9,028.9
+   * - record-1.7-rf-eco4
+     - 384b5d9
+     - 2
+     - metal-only ECO of the derivative, sign-off record, PASS, own checks PASS
+     - +163.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 58,506
+     - 9,028.9
 
 Records
 -------
@@ -626,3 +703,8 @@ Records
   released layouts rebuilt byte for byte, the window store trials, what
   failed on the way to ``rle_slice-rf``, and the record and release runs of
   ``rle_slice-rf`` and ``rle_slice-eco3``.
+* *The register-file derivative at its setup aim, and release 1.7*
+  (``rf_1_7.rst``): the released layouts rebuilt byte for byte, the lane
+  order at the present column step, four attempts on ``rle_slice-rf``, the
+  metal-only ECO ``rle_slice-rf-eco4`` against its plan, and the record
+  and release runs.

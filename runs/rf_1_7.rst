@@ -9,6 +9,29 @@ layout's own timing (``cts:``, ``grt:`` and ``eco:`` lines); sign-off
 figures are the worst func SS setup and the worst hold over modes and
 corners of a sign-off run.
 
+Released layouts rebuilt
+------------------------
+
+The release changes flow scripts that the released configurations also run
+(the hold and setup repairs, the repair after routing and the metal-only
+stages). Each change is taken only where the derivative's settings ask for
+it, or where a held spare is found. Rebuilt from synthesis at 68dae3b in an
+empty build folder (``make ECO=eco3``, and ``make`` for the base's final
+database), the final DEFs are byte for byte those of release 1.5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Configuration
+     - Final DEF, SHA-256
+   * - ``rle_slice``
+     - e2d5ca44254009ef9b13ddb8c038bc1e18037172d08a4584f5b775c2086cae53
+   * - ``rle_slice-eco1``
+     - 4a6bf63a1ea68b424818d993630329d373084cf5b63bc5979048929876e0276f
+   * - ``rle_slice-eco3``
+     - 77602b881746da9770ccd4b5989ebd701434a163100968342b6d059be176fe53
+
 Lane order
 ----------
 
@@ -236,3 +259,114 @@ settings are unchanged, so that its layout rebuilds byte for byte.
      - 46.275 mW
      - 0 below 104.1 ps
      - 384b5d9
+
+What failed on the way
+----------------------
+
+* Attempt 1 left ``scan_in[10]`` at +6.6 ps of hold at FF, as above, since
+  recovery resized an input buffer after hold repair had timed its port's
+  net. Attempt 2 holds the input buffers through the repair after routing.
+* The first run of the metal-only stages stopped at the patch step with
+  ``ODB-0370`` (a pin of a held instance cannot be disconnected): the
+  derivative's spares and tie nets are held against repair from the
+  floorplan on, which eco2's were not. The patch step now releases a held
+  spare or net before it cuts its pin, and writes the layout as DEF, which
+  keeps no hold. The released eco3 has no held spare and is built as
+  before.
+* A record run of attempt 2 (record-1.7-rf-a at 68dae3b) passed sign-off,
+  and its own checks found the spare cost above, which led to attempts 3
+  and 4. Its rows were not kept. The derivative's settings were changed
+  while its own checks ran, and one of them rebuilt the layout in the
+  middle, so its later own checks read attempt 3's layout: the power
+  breakdown then failed, finding fill cells that the sign-off's power
+  report did not have. A record run and setting changes are no longer made
+  in one build at the same time.
+* The first ``rle_slice-rf-eco4`` layout was built at four threads, on the
+  layout of attempt 2. It was rebuilt at eight threads, the count of every
+  other stage, and again on the layout of attempt 4.
+
+The ECO
+-------
+
+``make MEMORY=rf ECO=eco4`` took 1 min 17 s from the derivative's final
+database to the ECO's GDS at eight threads. The patch found five changed
+registers and one new one (``u_csr.queue_full_irq_enable``), with 16
+inputs. Synthesis mapped the corrections onto 29 spare gates (9
+``INVx1``, 11 ``NAND2x1``, 9 ``NOR2x1``), and the new register took
+``spare_03_flop``, the ``clk_lite`` spare flop nearest the register block.
+The gates went to clusters 03, 06, 10 and 19, and 52 nets were rerouted
+with no router violation, wiring fault or antenna violation. Into the six
+patched data pins the setup slack is +766.6 ps at SS and the hold slack
++31.7 ps at FF in the flow's timing.
+
+.. list-table:: rle_slice-rf-eco4 against its start, runs record-1.7-rf and record-1.7-rf-eco4 at 384b5d9
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Plan
+     - ``rle_slice-rf``
+     - ``rle_slice-rf-eco4``
+   * - Spare gates and flops in use
+     - at most 40; 1
+     - 0; 0
+     - 29; 1
+   * - Clusters used
+     - three to five of 11, 03, 04, 19, 10
+     - none
+     - 03, 06, 10, 19
+   * - ``nets_rerouted``
+     - at most 120
+     - 
+     - 52
+   * - ``cells_added``, ``removed``, ``moved``, ``resized``
+     - 0 each
+     - 
+     - 0 each
+   * - Setup at SS
+     - the start's within 1 ps
+     - +163.2 ps
+     - +163.2 ps
+   * - Hold at FF
+     - the start's within 1 ps
+     - +12.7 ps
+     - +12.7 ps
+   * - Power at TT
+     - within 0.1 mW
+     - 46.275 mW
+     - 46.276 mW
+   * - ``clk`` endpoints below a spare's cost
+     - under 3%
+     - none below 104.1 ps
+     - none below 104.9 ps
+   * - Spare reach
+     - at most 20 um
+     - 19.23 um
+     - 19.23 um
+
+Record runs
+-----------
+
+Run record-1.7-rf is ``make signoff MEMORY=rf SIGNOFF_ARGS=--record
+THREADS=8`` and run record-1.7-rf-eco4 ``make signoff MEMORY=rf ECO=eco4
+SIGNOFF_ARGS=--record THREADS=8``, both at 384b5d9 in the working build,
+side by side. Both gave SIGNOFF PASS, and every own check passed. The
+last lines of the two reports::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: ... power_mw=46.275 period_ns=1.25 setup_slack_ns=0.16322 hold_slack_ns=0.012711 ...
+    SIGNOFF PASS rle_slice-rf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  frozen       7 of 7 items passed, 243 s
+    PASS  goals        12 of 12 items passed, 0 s
+    figures: ... power_mw=46.276 period_ns=1.25 setup_slack_ns=0.16322 hold_slack_ns=0.012668 ...
+    SIGNOFF PASS rle_slice-rf-eco4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals of the ECO read ``cells_added 0``, ``cells_removed 0``,
+``cells_moved 0``, ``cells_resized 0`` and ``nets_rerouted 52 (at most
+120)``, and equivalence proved 11,167 registers' next states and 307
+outputs equal to the synthesis of the RTL with the three patches. The
+margin report of the derivative gives hold at FF by class from +12.7 ps
+(``s_axis`` inputs) and +14.6 ps (scan inputs and links) up, every class
+at least +10 ps, with 1,596 hold buffers (1,185 on data, 358 on scan
+links, 40 at the files' inputs).

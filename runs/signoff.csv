@@ -111,20 +111,38 @@ rle_slice-rf,bench_cycles,21135
 rle_slice-rf,bench_lanes,2
 rle_slice-rf,bench_latency_cycles,277
 rle_slice-rf,bench_window_cycles,522
-rle_slice-rf,cell_area_um2,9052.79
+rle_slice-rf,cell_area_um2,9028.87
 rle_slice-rf,core_area_um2,22587.8
 rle_slice-rf,die_area_um2,23260.1
 rle_slice-rf,excepted_endpoints,0
 rle_slice-rf,exceptions,2
-rle_slice-rf,hold_slack_ns,0.012236
+rle_slice-rf,hold_slack_ns,0.012711
 rle_slice-rf,latency_over_cap,-3
 rle_slice-rf,period_ns,1.25
 rle_slice-rf,power_mw,46.2754
-rle_slice-rf,setup_slack_ns,0.051711
+rle_slice-rf,setup_slack_ns,0.163217
 rle_slice-rf,synth_cells,50887
 rle_slice-rf,timed_endpoints,49032
 rle_slice-rf,window_cycles_over_plan,-22
-rle_slice-rf,wire_length_um,406713
+rle_slice-rf,wire_length_um,407688
+rle_slice-rf-eco4,bench_cycles,21135
+rle_slice-rf-eco4,bench_lanes,2
+rle_slice-rf-eco4,bench_latency_cycles,277
+rle_slice-rf-eco4,bench_window_cycles,522
+rle_slice-rf-eco4,cell_area_um2,9028.87
+rle_slice-rf-eco4,core_area_um2,22587.8
+rle_slice-rf-eco4,die_area_um2,23260.1
+rle_slice-rf-eco4,excepted_endpoints,0
+rle_slice-rf-eco4,exceptions,2
+rle_slice-rf-eco4,hold_slack_ns,0.012668
+rle_slice-rf-eco4,latency_over_cap,-3
+rle_slice-rf-eco4,period_ns,1.25
+rle_slice-rf-eco4,power_mw,46.2757
+rle_slice-rf-eco4,setup_slack_ns,0.163217
+rle_slice-rf-eco4,synth_cells,50208
+rle_slice-rf-eco4,timed_endpoints,49034
+rle_slice-rf-eco4,window_cycles_over_plan,-22
+rle_slice-rf-eco4,wire_length_um,408456
 rle_slice-x4,bench_cycles,10893
 rle_slice-x4,bench_lanes,4
 rle_slice-x4,bench_latency_cycles,149
