@@ -655,6 +655,28 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 58,506
      - 9,028.9
+   * - release-1.7-rf
+     - ee5683b
+     - 2
+     - register-file derivative, sign-off with release bars, PASS, own checks PASS
+     - +163.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 58,506
+     - 9,028.9
+   * - release-1.7-rf-eco4
+     - ee5683b
+     - 2
+     - metal-only ECO of the derivative, sign-off with release bars, PASS, own checks PASS
+     - +163.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 58,506
+     - 9,028.9
 
 Records
 -------

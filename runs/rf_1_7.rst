@@ -370,3 +370,39 @@ margin report of the derivative gives hold at FF by class from +12.7 ps
 (``s_axis`` inputs) and +14.6 ps (scan inputs and links) up, every class
 at least +10 ps, with 1,596 hold buffers (1,185 on data, 358 on scan
 links, 40 at the files' inputs).
+
+Release runs
+------------
+
+Runs release-1.7-rf and release-1.7-rf-eco4 are ``make signoff MEMORY=rf
+SIGNOFF_ARGS=--release THREADS=8`` and ``make signoff MEMORY=rf ECO=eco4
+SIGNOFF_ARGS=--release THREADS=8``, from one clean checkout of ee5683b with
+an empty build folder and the locked copy beside it. The ECO's run was
+started when the derivative's final database was built, because the
+derivative's own make does not take the lock under which the ECO builds
+its start; a first start of both at once was stopped while the approved
+cell list was being written. The final DEFs equal those of the record
+builds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Configuration
+     - Final DEF, SHA-256
+   * - ``rle_slice-rf``
+     - 37e7536625011d00d523da93325cc9402f2fcc8537c7c8faa073b53d754fab3d
+   * - ``rle_slice-rf-eco4``
+     - daa48504658556db646cd9e9294571c0c0a9756a2a992bcf6813d863a798db6e
+
+The last lines of the two reports::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rle_slice-rf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  frozen       7 of 7 items passed, 208 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rle_slice-rf-eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
