@@ -1925,11 +1925,13 @@ nets are routed in a copy of the layout in which every other net is held,
 and spliced into the patched layout. No cell is added, removed, moved or
 resized, and fill stays.
 
-The scripts of release 1.5 serve as they are, since they find the spares,
-the changed registers and the clocks by query. Two make settings changed:
-the metal-only stages are taken for ``eco4`` as for ``eco3``, and the patch
-scripts read the LEF of the configuration's own window macro, which for the
-derivative is ``fakeregfile_128x64``.
+The scripts of release 1.5 serve, since they find the spares, the changed
+registers and the clocks by query. Three things changed. The metal-only
+stages are taken for ``eco4`` as for ``eco3``, and the patch scripts read
+the LEF of the configuration's own window macro, which for the derivative
+is ``fakeregfile_128x64``. The patch step also releases a spare or tie net
+that is held before it cuts a pin, because the derivative's spares are held
+against repair from the floorplan on, where eco2's were not.
 
 Planned figures of rle_slice-rf-eco4
 ------------------------------------
