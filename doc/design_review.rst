@@ -667,5 +667,6 @@ eased.
      - low
      - The runs' simulation time is held against 40 s and the build time
        is stated apart. No run is shortened for it.
-     - The timing of the bench check in the verification notes and the
-       README, simulation and build apart
+     - The timing of the bench check, simulation and build apart, in the
+       verification notes and in rle_slice release notes, section Release
+       1.7

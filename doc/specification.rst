@@ -908,9 +908,9 @@ The derivative was first signed off at commit 37538bd in run x4-record,
 with the floorplan above, the chains ordered by clock gate and the ``clk``
 pin buffer (run record *Four-lane derivative*). With the flow of release
 1.3 it was signed off again in run release-1.3-x4 at commit 05a8e7b. Its
-figures are listed beside those of the two grades in the README, and the
-run record *Hold, area and power recovery for release 1.3* gives the hold
-buffers and the margins by class.
+figures are listed beside those of the two grades in rle_slice release
+notes, section Release 1.3, and the run record *Hold, area and power
+recovery for release 1.3* gives the hold buffers and the margins by class.
 
 Stripe length queue (ECO configurations)
 ========================================

@@ -40,8 +40,9 @@ The 800 MHz grade's final DEF, netlist and SPEF are byte for byte those of
 run release-1.0, so the record check compared the figures of release 1.0
 and the record is unchanged. The 900 MHz grade's final DEF and netlist are
 those of run closure-900, whose rows of the record it matched. The figures
-of both runs are those of the README's target table and of the run records
-*Release 1.0* and *900 MHz grade*.
+of both runs are those of the target table in rle_slice release notes,
+section Release 1.1, and of the run records *Release 1.0* and *900 MHz
+grade*.
 
 The views of both grades come from the same scripts and carry the two
 fixes of this release, which the views check proved on each: the abstract
@@ -98,8 +99,9 @@ Liberty entry from the equivalence job of ``make test``, which had stopped
 the 800 MHz proof after placement in CI and which no sign-off step reads,
 so both runs were made again at af22dec.
 
-What stays open is listed in the README: the hold margins at FF on scan
-links, the OVERLAP layer that the kit's technology LEF leaves undefined and
-the layout tool's legalizer, the thin tolerance of the arc comparison at
-800 MHz, latency 277 of 280 cycles, one unreachable mutant, and the figures
-that rest on the memories' typical-only views and assumed power.
+What stays open is listed in rle_slice release notes, section Release 1.1:
+the hold margins at FF on scan links, the OVERLAP layer that the kit's
+technology LEF leaves undefined and the layout tool's legalizer, the thin
+tolerance of the arc comparison at 800 MHz, latency 277 of 280 cycles, one
+unreachable mutant, and the figures that rest on the memories' typical-only
+views and assumed power.
