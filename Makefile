@@ -337,7 +337,8 @@ TEST_TARGETS_900 = check-cells place check-floorplan check-cells-place equiv-pla
 # the derivative's function checks and the test of its bench's packer check, and its flow
 # through placement as for the 900 MHz grade; then the function checks of the three
 # configurations of the stripe length queue, of the queue-not-empty interrupt and of the
-# register-file derivative's queue-full interrupt
+# register-file derivative's queue-full interrupt, with the test of that bench's checks of both resets
+# together and of the random register accesses
 TEST_TARGETS_X4 = signoff-ci packer-check-test xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
 # the register-file derivative's function checks, the test of its bench's read and write check,
 # the wrapper's write priority, and its flow through placement with the four-state check and
@@ -370,6 +371,8 @@ test:
 	$(MAKE) --no-print-directory signoff-ci ECO=eco3 || failed="$$failed signoff-ci(eco3)"; \
 	echo "== signoff-ci, MEMORY=rf ECO=eco4"; \
 	$(MAKE) --no-print-directory signoff-ci MEMORY=rf ECO=eco4 || failed="$$failed signoff-ci(rf eco4)"; \
+	echo "== eco4-bench-test, MEMORY=rf ECO=eco4"; \
+	$(MAKE) --no-print-directory eco4-bench-test MEMORY=rf ECO=eco4 || failed="$$failed eco4-bench-test(rf eco4)"; \
 	if [ -n "$$failed" ]; then echo "test: FAIL:$$failed"; exit 1; fi; \
 	echo "test: PASS"
 

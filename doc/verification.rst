@@ -641,8 +641,9 @@ Queue-full interrupt (rle_slice-rf-eco4)
 
 ``rle_slice-rf-eco4`` runs a copy of the bench with eco1's, eco3's and then
 ``eco/eco4_bench.patch`` applied. The twelve runs of eco3's patched bench
-stay, and only the ``csr`` and ``lengths`` runs change: every other run
-takes the same ``clk`` cycles as under eco3's bench.
+stay. The three runs that measure figures (``workload``, ``latency`` and
+``edges``) make no random accesses and take the same ``clk`` cycles as
+under eco3's bench.
 
 The bench adds QUEUE_FULL_IRQ at offset 0x34 to its register checks. It
 checks the reset value, byte-strobe masking, address aliasing within the
@@ -661,8 +662,8 @@ level enabled. It also covers a push and a removal at one ``clk`` edge
 with four lengths held, ``rst_n`` alone and ``s_axil_aresetn`` alone with
 four held, a length lost with the full level enabled, and a phase of
 random pushes, removals and register writes. Each run reports how many
-``clk_lite`` edges had the queue-full term high, and the ``lengths`` run
-fails if that count is zero.
+``clk_lite`` edges had the queue-full term high, and the ``lengths`` and
+``resets`` runs fail if that count is zero.
 
 The bench was seen to fail on copies of the patched register block, one
 fault each, outside the repository. With the full-level term dropped from
@@ -714,23 +715,246 @@ of 24 gate-level runs on the synthesized and final netlists. Run
 record-1.7-rf gave those of release 1.6 for ``rle_slice-rf``, with 8.8 s
 of simulation.
 
-Weaknesses of the eco4 bench:
+The random register accesses of the traffic runs (section Queue-not-empty
+interrupt) now include QUEUE_FULL_IRQ. Each access is a write of
+IRQ_ENABLE, QUEUE_IRQ or QUEUE_FULL_IRQ, one in eight each, a W1C write of
+IRQ_STATUS, two in eight, or a read of one of the four registers, three in
+eight, with random data and strobes as before. Every read of
+QUEUE_FULL_IRQ is compared with the interrupt model's register, and a run
+with random accesses fails if it checked no read of QUEUE_FULL_IRQ. These
+runs have seeds 1, 2, 3 and 7, and the sign-off configuration's seeds are
+unchanged. In run eco4-bench-2 (below) they made these accesses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Accesses
+     - Writes of QUEUE_FULL_IRQ
+     - Reads of QUEUE_FULL_IRQ checked
+   * - ``basic``, seed 1
+     - 63
+     - 5
+     - 7
+   * - ``basic``, seed 2
+     - 67
+     - 12
+     - 5
+   * - ``stress``, seed 3
+     - 288
+     - 35
+     - 28
+   * - ``stress``, seed 7
+     - 90
+     - 15
+     - 7
+   * - ``modes``, seed 1
+     - 13
+     - 0
+     - 1
+
+The ``resets`` runs (seeds 1 and 2), after their last traffic, and the
+``lengths`` run, after its random phase, each place both resets together
+twice, once from a ``clk_lite`` edge and once from between two. Before
+each, empty stripes fill the queue to four lengths, with one more that is
+lost in about half the cases. IRQ_ENABLE, QUEUE_IRQ, IRQ_STATUS and CONTROL
+are written with random data and QUEUE_FULL_IRQ with bit 0 set, and
+QUEUE_FULL_IRQ must read 3. ``rst_n`` and ``s_axil_aresetn`` then fall at
+one falling ``clk`` edge and rise four ``clk`` cycles later, which is the
+specification's minimum for each, 4 ``clk`` cycles and 2 ``clk_lite``
+cycles (rle_slice specification, section Resets). A write of 1 to
+QUEUE_FULL_IRQ and a read of it wait in the first cycle after the resets.
+The checks follow the rle_slice interface, sections Resets at the ports and
+Queue-full interrupt:
+
+* The write and the read are taken at the second ``clk_lite`` edge that
+  samples ``s_axil_aresetn`` high, with their readies high from the first,
+  and the read returns 0, the enable's reset value with the level of the
+  emptied queue.
+* ``irq`` is 1 up to ``clk_lite`` edge 2 of the resets and 0 from there
+  for 13 ``clk_lite`` edges.
+* After the write, QUEUE_FULL_IRQ reads 1, QUEUE_IRQ, IRQ_ENABLE,
+  IRQ_STATUS, STRIPE_BYTES and the seven counters read 0, CONTROL reads 2,
+  and STATUS reads 0 in busy, core in reset and lengths held.
+* Four empty stripes then raise ``irq`` at the fourth push, with only the
+  queue-full level enabled.
+
+Against the bench as released, in the simulator, the ``resets`` runs grow
+by 1,028 and 1,052 ``clk`` cycles and the ``lengths`` run by 798. The new
+mix of random accesses changes the ``basic`` run with seed 1, the
+``stress`` run with seed 3 and the ``modes`` run by -6, -12 and -20
+cycles.
+
+Each new check was seen to fail on a copy of the register block built from
+a faulty replacement of ``eco/eco4_rtl.patch`` in ``tests/cases/``. Both
+faults passed all twelve runs of the bench as released, each run ending
+with ``BENCH PASS`` in the simulator, so only the new checks catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Faulty patch
+     - Fault
+     - Runs that fail, and the new check's message
+   * - ``eco4_reset_together.patch``
+     - QUEUE_FULL_IRQ[0] is not reset while ``rst_n`` holds the core
+       domain in reset, as if the enable were kept through ``rst_n``.
+     - ``resets`` (both) and ``lengths``, in the case from a ``clk_lite``
+       edge: ``rst_n and s_axil_aresetn together from clk edge 25633, four
+       lengths held and QUEUE_FULL_IRQ[0] set, QUEUE_FULL_IRQ read in the
+       first cycle after them: rresp 00 rdata 0x00000001, expected OKAY and
+       0x00000000``
+   * - ``eco4_random_access.patch``
+     - A write of QUEUE_FULL_IRQ is ignored while STATUS busy is 1, as if
+       the enable were a mode taken only between stripes.
+     - ``basic`` (both) and ``stress`` (both): ``read of 0x34 taken at clk
+       edge 7891: rresp 00 data 0x00000000, expected OKAY and 0x00000001``
+
+From a ``clk_lite`` edge, the second edge of the register domain's reset
+still finds the core domain in reset, so the first fault keeps the enable.
+From between two edges that edge comes after the core domain has left
+reset, and that case passes. In the ``csr``, ``lengths`` and ``resets``
+runs only one write of QUEUE_FULL_IRQ, in the random phase of the
+``lengths`` run, came while the core was busy, and the second fault
+changed no read and no ``irq`` edge there. In the traffic runs every
+random write of QUEUE_FULL_IRQ came while the core was busy. The ``modes``
+run, which made no random write of QUEUE_FULL_IRQ, passes.
+
+``make eco4-bench-test MEMORY=rf ECO=eco4`` holds the two checks to these
+faults. For each faulty patch it builds the register block from eco1's,
+eco3's and the faulty patch into the configuration's test folder, fails if
+the block equals the released one, and runs one of the sign-off's runs:
+``lengths`` with seed 1 for the resets and ``basic`` with seed 1 for the
+random accesses. It passes only if the run with the faulty block ends with
+``BENCH FAIL`` and reports the check's message, and the same run with the
+released block reports none, exits with status 0 and ends with ``BENCH
+PASS``. It fails if a simulation does not print its opening line. On
+6e2d2f2 with this bench it printed ``eco4-bench-test: PASS`` after its four
+runs, in 3.3 s. It also failed, as it should, with the released patch in
+place of a faulty one, with a simulator command that does nothing, without
+``ECO=eco4``, and with the bench as released, which passed the faulty reset
+block. The target runs in CI.
+
+The sign-off checks of the function were run again on 6e2d2f2 with this
+bench: run eco4-bench-2 is ``signoff run signoff/rle_slice-rf-eco4.toml -j
+4 --only lock,design,bench``, and run eco4-mut-2 is the same with ``--only
+coverage,mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - Bench, run eco4-bench-2
+     - 12 of 12 runs pass, 6.7 s of simulation together, 58 s for the
+       check with the bench's build. ``window_cycles`` 522, ``cycles``
+       21,135, worst ``latency_cycles`` 277
+     - 40 s of simulation
+   * - Lines, run eco4-mut-2
+     - 99.23% (1,555 of 1,567)
+     - 90%
+   * - Branches, run eco4-mut-2
+     - 98.40% (613 of 623)
+     - 90%
+   * - Mutants, all modules, run eco4-mut-2
+     - 29 of 30 caught, one more proved equivalent
+     - 26 of 30
+   * - Mutants, control logic, run eco4-mut-2
+     - 20 of 20 caught
+     - 14 of 20
+
+The simulation time of each run in eco4-bench-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk`` cycles
+     - Simulation
+   * - ``workload``
+     - 21,175
+     - 0.47 s
+   * - ``latency``
+     - 9,989
+     - 0.22 s
+   * - ``basic``, seed 1
+     - 16,173
+     - 0.36 s
+   * - ``basic``, seed 2
+     - 16,321
+     - 0.37 s
+   * - ``edges``, seed 1
+     - 30,523
+     - 0.74 s
+   * - ``stress``, seed 3
+     - 76,479
+     - 1.75 s
+   * - ``stress``, seed 7
+     - 23,769
+     - 0.54 s
+   * - ``modes``, seed 1
+     - 3,631
+     - 0.15 s
+   * - ``csr``, seed 1
+     - 15,405
+     - 0.30 s
+   * - ``resets``, seed 1
+     - 8,393
+     - 0.31 s
+   * - ``resets``, seed 2
+     - 42,105
+     - 0.95 s
+   * - ``lengths``, seed 1
+     - 26,485
+     - 0.54 s
+
+The coverage and mutant figures equal those of run eco4-mut. The survivor
+is again the packer's ``lead[0]`` stuck at 0, and no line or branch of
+``rle_csr`` is left uncovered. The draw's mutant in the reset of the
+queue-full enable (``rle_csr.sv`` line 251) was caught, first by the
+``resets`` run with seed 1. The figures ``bench_cycles``,
+``bench_min_cycles`` and ``bench_max_cycles`` are all 21,135, since only
+the ``workload`` run prints ``cycles`` and it does not change. The run
+record's row of ``rle_slice-rf-eco4`` holds the same ``bench_cycles`` and
+no minimum or maximum.
+
+Weaknesses of the eco4 bench, and what it still does not cover:
 
 * The check that the queue-full term was judged high applies to the
-  ``lengths`` run alone, since the traffic, reset and ``csr`` runs never
-  hold four lengths with the full enable set.
-* The random register accesses of the traffic runs never touch
-  QUEUE_FULL_IRQ, so that those runs stay exactly as under eco3's bench.
-  Random writes of all three enables and of IRQ_STATUS, mixed with pushes
-  and removals, run only in a 40-step phase of the ``lengths`` run with one
-  seed.
-* Both resets together with the full level enabled are not placed, nor a
-  reset inside the random phase.
+  ``lengths`` and ``resets`` runs. The traffic runs hold four lengths with
+  the full enable set only by chance, for 16 ``clk_lite`` edges in the
+  ``stress`` run with seed 3 and in no other.
+* Every random read of QUEUE_FULL_IRQ in the traffic runs found the queue
+  empty, because the drain removes each length soon after its push. These
+  reads see the level only at 0. The level at 1 is read in the ``lengths``
+  and ``resets`` runs, and in the traffic runs only ``irq`` shows it. The
+  ``modes`` run made no random write of QUEUE_FULL_IRQ.
+* Both resets together are placed with the two pins falling and rising at
+  the same edges, and with empty stripes only, so STRIPE_BYTES reads 0
+  after them whether or not the queue was emptied. STATUS[10:8] makes that
+  check. Resets that overlap only in part with the full enable set, a
+  reset inside the random phase, and a register access taken at the first
+  edge of both resets with four lengths held are not placed.
+* The unmapped offsets read and written in the ``csr`` and ``lengths`` runs
+  (0x38, 0x3B, 0x3C, 0x40, 0x80, 0xC0 and 0xFC) include none of 0x74, 0xB4
+  and 0xF4, so a decode of 0x34 that ignored address bits 7 and 6 would
+  pass.
 * The full level is predicted from the same queue model as the
   queue-not-empty level, so an error in that model would affect both. The
   explicit edge checks do not depend on it.
 * The ``csr`` run alone misses five of the thirteen faults above, which
   only the ``lengths`` run catches.
+* ``eco4-bench-test`` holds each new check to one fault. The fault of the
+  resets shows only in the case from a ``clk_lite`` edge.
+* In the simulator, the register block's assertion that the count snapshot
+  is at most 4 fails at every ``clk_lite`` edge of the 48 cycles before the
+  first reset of both ``resets`` runs, where the snapshot is still
+  unknown, so these runs exit with status 1 although they end with ``BENCH
+  PASS``. The sign-off's bench simulates two states and does not see it.
+  For this reason ``eco4-bench-test`` takes the ``lengths`` run for the
+  resets.
 
 Own checks
 ==========
@@ -822,6 +1046,12 @@ Each of these is seen to fail on a committed or generated bad input by its
      - A write and a read asked together before the first reset clock the
        file's write port alone, and the write lands (section Write
        priority of the register-file wrapper).
+   * - Both resets together and random accesses of QUEUE_FULL_IRQ,
+       ``rle_slice-rf-eco4``
+     - checks in the configuration's bench (test ``eco4-bench-test``)
+     - After both resets together QUEUE_FULL_IRQ and ``irq`` take their
+       reset values, and every random read of QUEUE_FULL_IRQ returns the
+       model's value (section Queue-full interrupt).
 
 Known weaknesses
 ================
@@ -838,10 +1068,11 @@ Known weaknesses
   exact cycle.
 * The bench's 40 s is the simulation time of its runs together, which
   sign-off reports as ``rtl_simulation_s``: 5.7 s for ``rle_slice-rf`` in
-  run rf-bench and 6.2 s for ``rle_slice-rf-eco4`` in run eco4-bench. The
-  sign-off check's own time, 30 to 49 s in the runs below, is mostly the
-  bench's build, which is not held against the 40 s, and no run is
-  shortened for it.
+  run rf-bench, and 6.2 s for ``rle_slice-rf-eco4`` in run eco4-bench and
+  6.7 s in run eco4-bench-2, with the checks of both resets together and
+  the random accesses of QUEUE_FULL_IRQ. The sign-off check's own time, 30
+  to 58 s in the runs of this document, is mostly the bench's build, which
+  is not held against the 40 s, and no run is shortened for it.
 * Extra mutant draws (seeds 2 and 3) on the ECO configuration left seven
   survivors outside the new logic: the output funnel's busy, the run
   control's ``beat_q``, the patch builder's ``distance_q``, the packer's

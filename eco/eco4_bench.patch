@@ -95,7 +95,7 @@
        default: begin
          expected = {30'd0, level_history[slot], queue_enable_history[slot]};
          queue_irq_reads++;
-@@ -1169,6 +1192,11 @@
+@@ -1169,13 +1192,19 @@
      if (level_wanted && queue_term_edges == 0) begin
        fail("irq never judged with the queue-not-empty level enabled and a length held");
      end
@@ -107,7 +107,57 @@
    endfunction
  
    // interrupt sources: the queue level enabled, and in the traffic runs that measure no figure, accesses to
-@@ -1232,7 +1260,8 @@
+-  // IRQ_ENABLE, QUEUE_IRQ and IRQ_STATUS at random times
++  // IRQ_ENABLE, QUEUE_IRQ, QUEUE_FULL_IRQ and IRQ_STATUS at random times
+   bit          irq_accesses_on = 1'b0;
+   int unsigned irq_access_state = 1;
+   int          irq_accesses = 0;
++  int          full_writes = 0;
+ 
+   function automatic int unsigned irq_access_next();
+     irq_access_state = irq_access_state ^ (irq_access_state << 13);
+@@ -1188,6 +1217,8 @@
+     longint next_write;
+     int unsigned pick;
+     logic [3:0] strobe;
++    logic [7:0] targets [4];
++    targets = '{IRQ_ENABLE, IRQ_STATUS, QUEUE_IRQ, QUEUE_FULL_IRQ};
+     next_write = 0;
+     forever begin
+       @(negedge clk);
+@@ -1197,11 +1228,15 @@
+         if (pick[5:4] != 2'b00) begin
+           strobe[0] = 1'b1;
+         end
+-        case (pick % 6)
++        case (pick % 8)
+           0: plan_write(IRQ_ENABLE, irq_access_next(), strobe, OKAY);
+           1: plan_write(QUEUE_IRQ, irq_access_next(), strobe, OKAY);
+-          2, 3: plan_write(IRQ_STATUS, irq_access_next(), strobe, OKAY);
+-          default: plan_read(pick[8] ? IRQ_STATUS : pick[9] ? IRQ_ENABLE : QUEUE_IRQ, 32'h0, 32'h0, "");
++          2: begin
++            plan_write(QUEUE_FULL_IRQ, irq_access_next(), strobe, OKAY);
++            full_writes++;
++          end
++          3, 4: plan_write(IRQ_STATUS, irq_access_next(), strobe, OKAY);
++          default: plan_read(targets[pick[9:8]], 32'h0, 32'h0, "");
+         endcase
+         irq_accesses++;
+         next_write = cycle + 48 + longint'(irq_access_next() % 400);
+@@ -1220,7 +1255,11 @@
+     irq_accesses_on = 1'b0;
+     run_plan();
+     if (irq_accesses > 0) begin
+-      $display("%0d interrupt register accesses at random times", irq_accesses);
++      $display("%0d interrupt register accesses at random times, %0d of them writes of QUEUE_FULL_IRQ", irq_accesses,
++               full_writes);
++      if (full_irq_reads == 0) begin
++        fail("no read of QUEUE_FULL_IRQ checked among the random register accesses");
++      end
+     end
+   endtask
+ 
+@@ -1232,7 +1271,8 @@
      logic [31:0] expected;
      int slot;
      int stripe;
@@ -117,7 +167,7 @@
        check_irq_read(address, taken, data, response);
        return;
      end
-@@ -1892,7 +1921,7 @@
+@@ -1892,7 +1932,7 @@
      logic [1:0] response;
      bit done;
      logic [7:0] unmapped [7];
@@ -126,7 +176,7 @@
  
      // reset values
      read_register(STATUS, status_value);
-@@ -1907,6 +1936,7 @@
+@@ -1907,6 +1947,7 @@
      read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
      read_expect(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
      plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ reset value");
@@ -134,7 +184,7 @@
      run_plan();
      if (irq !== 1'b0) begin
        fail("irq high after reset");
-@@ -1939,6 +1969,7 @@
+@@ -1939,6 +1980,7 @@
      read_expect(CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after unmapped and read-only writes");
      read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after unmapped and read-only writes");
      plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ after unmapped and read-only writes");
@@ -142,7 +192,7 @@
      run_plan();
  
      // CONTROL and byte strobes
-@@ -1960,8 +1991,18 @@
+@@ -1960,8 +2002,18 @@
      plan_write(QUEUE_IRQ, 32'hFFFF_FFFF, 4'h1, OKAY);
      plan_read(QUEUE_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_IRQ written all ones with no length held");
      plan_read(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE after QUEUE_IRQ written all ones");
@@ -161,7 +211,17 @@
      run_plan();
      write_expect(IRQ_ENABLE, 32'h0, 4'hE, OKAY);
      read_expect(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE with byte 0 not strobed");
-@@ -2940,7 +2981,7 @@
+@@ -2751,6 +2803,9 @@
+     clear_counters();
+     run_whole_case("after resets");
+     check_stats("after resets");
++    for (int phase = 0; phase < 2; phase++) begin
++      full_both_resets(phase);
++    end
+     drain_finish("resets");
+   endtask
+ 
+@@ -2940,7 +2995,7 @@
        end
      end
      write_expect(STRIPE_BYTES, 32'hFFFF_FFFF, 4'hF, OKAY);
@@ -170,7 +230,7 @@
      foreach (addresses[i]) begin
        lite_read(addresses[i], data, response, done);
        if (!done || response !== SLVERR || data !== 32'h0) begin
-@@ -2949,11 +2990,17 @@
+@@ -2949,11 +3004,17 @@
        write_expect(addresses[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
      end
      read_expect(STATUS, 32'h0, 32'h700, "STATUS[10:8] after a removing write with no length held");
@@ -189,7 +249,7 @@
      run_plan();
  
      // the removal on the empty queue leaves the next length
-@@ -3553,7 +3600,7 @@
+@@ -3553,7 +3614,7 @@
      // writes that leave the level and the enable
      plan_write(QUEUE_IRQ, 32'h0, 4'hE, OKAY);
      plan_write(QUEUE_IRQ, 32'h1, 4'h1, OKAY);
@@ -198,7 +258,7 @@
      plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
      plan_read(QUEUE_IRQ, 32'h3, 32'hFFFF_FFFF, "QUEUE_IRQ after writes that leave it");
      run_plan();
-@@ -3628,6 +3675,283 @@
+@@ -3628,6 +3689,367 @@
      queue_irq_done = 1'b1;
    end
  
@@ -315,6 +375,87 @@
 +      @(negedge clk);
 +      control_hold = 1'b0;
 +    end
++  endtask
++
++  // both resets together, each for its minimum length, from a clk_lite edge (phase 0) or from between two
++  // (phase 1), with four lengths held, QUEUE_FULL_IRQ[0] set and the other registers at random; a write and a
++  // read of QUEUE_FULL_IRQ wait in the first cycle after the resets
++  task automatic full_both_resets(int phase);
++    bit was_held;
++    int pushes;
++    longint first;
++    longint lite_first;
++    longint present;
++    longint write_handshake;
++    longint read_handshake;
++    string what;
++    full_wanted = 1'b1;
++    was_held = drain_hold;
++    drain_hold = 1'b1;
++    while (drain_busy) begin
++      @(negedge clk);
++    end
++    pushes = QUEUE_DEPTH - model_length.size() + int'(random_next(2) % 2);
++    push_empty_stripes(pushes > 0 ? pushes : 0);
++    plan_write(IRQ_ENABLE, random_next(2), 4'hF, OKAY);
++    plan_write(QUEUE_IRQ, random_next(2), 4'hF, OKAY);
++    plan_write(IRQ_STATUS, random_next(2), 4'hF, OKAY);
++    plan_write(QUEUE_FULL_IRQ, random_next(2) | 32'h1, 4'hF, OKAY);
++    plan_read(STATUS, 32'h400, 32'h700, "four lengths held before both resets");
++    plan_read(QUEUE_FULL_IRQ, 32'h3, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ before both resets");
++    run_plan();
++    @(negedge clk);
++    control_hold = 1'b1;
++    while (control_busy) begin
++      @(negedge clk);
++    end
++    write_control(random_next(2) & 32'h3);
++
++    first = lite_edge_from(cycle + 8) + phase;
++    lite_first = lite_edge_from(first);
++    present = lite_first + 4;
++    what = $sformatf("rst_n and s_axil_aresetn together from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
++                     first);
++    fork
++      begin
++        at_negedge_before(first);
++        rst_n = 1'b0;
++        s_axil_aresetn = 1'b0;
++        at_negedge_before(first + 4);
++        rst_n = 1'b1;
++        s_axil_aresetn = 1'b1;
++        control_shadow = 32'h2;
++      end
++      present_request(1'b1, QUEUE_FULL_IRQ, 32'h1, present, write_handshake);
++      present_request(1'b0, QUEUE_FULL_IRQ, 32'h0, present, read_handshake);
++    join
++
++    // irq held by the full level up to clk_lite edge 2 of the resets, 0 from there with every enable reset
++    check_request({what, ", QUEUE_FULL_IRQ write in the first cycle after them"}, 1'b1, present, present - 2, 1'b1,
++                  "clk_lite edge ", 32'h0);
++    check_request({what, ", QUEUE_FULL_IRQ read in the first cycle after them"}, 1'b0, present, present - 2, 1'b1,
++                  "clk_lite edge ", 32'h0);
++    expect_irq_level(first - 8, lite_first + 2, 1'b1, what);
++    expect_irq_level(lite_first + 3, present + 24, 1'b0, what);
++    plan_read(QUEUE_FULL_IRQ, 32'h1, 32'hFFFF_FFFF, {what, ": QUEUE_FULL_IRQ after its write in the first cycle"});
++    plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, {what, ": QUEUE_IRQ after them"});
++    plan_read(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_ENABLE after them"});
++    plan_read(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_STATUS after them"});
++    plan_read(CONTROL, 32'h2, 32'hFFFF_FFFF, {what, ": CONTROL after them"});
++    plan_read(STATUS, 32'h0, 32'h703, {what, ": STATUS busy, core in reset and lengths held after them"});
++    plan_read(STRIPE_BYTES, 32'h0, 32'hFFFF_FFFF, {what, ": STRIPE_BYTES after them"});
++    for (int i = 0; i < 7; i++) begin
++      plan_read(RUNS_SHORT_REPEAT + 8'(4 * i), 32'h0, 32'hFFFF_FFFF, {what, ": counter after them"});
++    end
++    run_plan();
++
++    // the enable written in the first cycle raises irq again at the fourth length
++    @(negedge clk);
++    control_hold = 1'b0;
++    fill_to_full("push that makes four lengths held after both resets together");
++    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
++    run_plan();
++    drain_hold = was_held;
 +  endtask
 +
 +  // pushes, removals, reads and writes of the interrupt registers at random times, every irq edge judged by
@@ -460,6 +601,9 @@
 +    enable_edge(QUEUE_FULL_IRQ, 32'h0, 1'b1, 1'b0, "QUEUE_FULL_IRQ[0] cleared with IRQ_STATUS cleared");
 +
 +    full_random_mix();
++    for (int phase = 0; phase < 2; phase++) begin
++      full_both_resets(phase);
++    end
 +    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
 +    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
 +    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
@@ -482,7 +626,7 @@
    task automatic lengths_test();
      logic [31:0] data;
      logic [1:0] response;
-@@ -3660,6 +3984,8 @@
+@@ -3660,6 +4082,8 @@
      lost_in_lite_reset();
      queue_irq_start = 1'b1;
      wait (queue_irq_done);

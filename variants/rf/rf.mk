@@ -80,3 +80,57 @@ rf-priority-test: $(RF_PRIORITY_BENCH) $(RF_PRIORITY_PATCH) $(RF_SOURCES) $(MACR
 	@echo "rf-priority-test: PASS (the bench reports the faulty wrapper's read and write in one cycle before reset, and the released wrapper's writes take the file alone and land)"
 
 .PHONY: rf-priority-test
+
+# the queue-full interrupt bench's checks of both resets together and of QUEUE_FULL_IRQ among the random accesses
+ECO4_BENCH_TEST = $(TESTS)/eco4_bench
+ECO4_BENCH_CASES = eco4_reset_together eco4_random_access
+ECO4_BENCH_START_PATCHES = $(filter-out eco/eco4_rtl.patch,$(ECO_RTL_PATCHES))
+ECO4_BENCH_FILES = $(filter-out %/rle_csr.sv,$(RTL_FILES)) $(MACRO_MODELS) $(RTL_CELL_MODELS)
+ECO4_BENCH_RUN_eco4_reset_together = +test=lengths +case=protocol +seed=1
+ECO4_BENCH_START_eco4_reset_together = test lengths, cases protocol, seed 1, clk period 1.250 ns
+ECO4_BENCH_MESSAGE_eco4_reset_together = ^BENCH FAIL cycle [0-9]+: rst_n and s_axil_aresetn together from clk edge [0-9]+, four lengths held and QUEUE_FULL_IRQ\[0\] set, QUEUE_FULL_IRQ read in the first cycle after them: rresp 00 rdata 0x00000001, expected OKAY and 0x00000000$$
+ECO4_BENCH_RUN_eco4_random_access = +test=basic +case=basic +seed=1
+ECO4_BENCH_START_eco4_random_access = test basic, cases basic, seed 1, clk period 1.250 ns
+ECO4_BENCH_MESSAGE_eco4_random_access = ^BENCH FAIL cycle [0-9]+: read of 0x34 taken at clk edge [0-9]+: rresp 00 data 0x0000000[0-3], expected OKAY and 0x0000000[0-3]$$
+
+# $(call ECO4_BENCH_SIM,case,run,register block)
+define ECO4_BENCH_SIM
+@printf '%s\n' $(ECO4_BENCH_RUN_$(1)) $(abspath $(BENCH_FILES) $(3) $(ECO4_BENCH_FILES)) > $(ECO4_BENCH_TEST)/$(1)/$(2).f
+$(call SIM_RUN,$(ECO4_BENCH_TEST)/$(1)/$(2).f,rle_slice_tb,$(ECO4_BENCH_TEST)/$(1)/$(2).log); echo $$? > $(ECO4_BENCH_TEST)/$(1)/$(2).status; \
+	grep -E -m 3 '^BENCH FAIL cycle' $(ECO4_BENCH_TEST)/$(1)/$(2).log; tail -n 1 $(ECO4_BENCH_TEST)/$(1)/$(2).log
+@grep -q -x -F '$(ECO4_BENCH_START_$(1))' $(ECO4_BENCH_TEST)/$(1)/$(2).log || \
+	{ echo "eco4-bench-test: FAIL: the $(1) $(2) simulation did not run, see $(ECO4_BENCH_TEST)/$(1)/$(2).log"; exit 1; }
+endef
+
+# $(call ECO4_BENCH_CASE,case)
+define ECO4_BENCH_CASE
+@mkdir -p $(ECO4_BENCH_TEST)/$(1)
+cp rtl/rle_csr.sv $(ECO4_BENCH_TEST)/$(1)/rle_csr.sv
+for file in $(ECO4_BENCH_START_PATCHES) tests/cases/$(1).patch; do \
+	patch --quiet --output=- $(ECO4_BENCH_TEST)/$(1)/rle_csr.sv $$file > $(ECO4_BENCH_TEST)/$(1)/rle_csr.next && \
+	mv $(ECO4_BENCH_TEST)/$(1)/rle_csr.next $(ECO4_BENCH_TEST)/$(1)/rle_csr.sv || exit 1; done
+@! cmp -s $(RTL_COPY)/rle_csr.sv $(ECO4_BENCH_TEST)/$(1)/rle_csr.sv || \
+	{ echo "eco4-bench-test: FAIL: tests/cases/$(1).patch gives the released register block"; exit 1; }
+$(call ECO4_BENCH_SIM,$(1),faulty,$(ECO4_BENCH_TEST)/$(1)/rle_csr.sv)
+@if [ "$$(tail -n 1 $(ECO4_BENCH_TEST)/$(1)/faulty.log | cut -d : -f 1)" != 'BENCH FAIL' ] || \
+	! grep -q -E '$(ECO4_BENCH_MESSAGE_$(1))' $(ECO4_BENCH_TEST)/$(1)/faulty.log; then \
+	echo "eco4-bench-test: FAIL: the bench did not report the fault of tests/cases/$(1).patch with its check's message"; exit 1; fi
+$(call ECO4_BENCH_SIM,$(1),clean,$(RTL_COPY)/rle_csr.sv)
+@if grep -q -E '$(ECO4_BENCH_MESSAGE_$(1))' $(ECO4_BENCH_TEST)/$(1)/clean.log; then \
+	echo "eco4-bench-test: FAIL: the $(1) check failed on the released register block"; exit 1; fi
+@test "$$(cat $(ECO4_BENCH_TEST)/$(1)/clean.status)" = 0 && test "$$(tail -n 1 $(ECO4_BENCH_TEST)/$(1)/clean.log)" = 'BENCH PASS' || \
+	{ echo "eco4-bench-test: FAIL: the $(1) run with the released register block did not pass, see $(ECO4_BENCH_TEST)/$(1)/clean.log"; exit 1; }
+endef
+
+# Each check that the queue-full interrupt's bench gained must report a register block built from its
+# committed faulty patch, in a short run of the sign-off's, and the same run must pass the released block.
+eco4-bench-test: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) rtl/rle_csr.sv $(ECO_RTL_PATCHES) \
+		$(foreach case,$(ECO4_BENCH_CASES),tests/cases/$(case).patch) $(SIM_TOOL_FILES)
+	@test "$(MEMORY) $(ECO)" = "rf eco4" || { echo "eco4-bench-test: FAIL: the queue-full interrupt's bench needs MEMORY=rf ECO=eco4"; exit 1; }
+	@test -n '$(SIM_RUN)' -a -n '$(RTL_CELL_MODELS)' || { echo "eco4-bench-test: FAIL: no simulator command or cell models"; exit 1; }
+	@rm -rf $(ECO4_BENCH_TEST) && mkdir -p $(ECO4_BENCH_TEST)
+	$(call ECO4_BENCH_CASE,eco4_reset_together)
+	$(call ECO4_BENCH_CASE,eco4_random_access)
+	@echo "eco4-bench-test: PASS (the bench reports the enable kept through both resets together and a write of QUEUE_FULL_IRQ lost while the core is busy, and passes the released register block in the same runs)"
+
+.PHONY: eco4-bench-test
