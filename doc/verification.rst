@@ -695,7 +695,7 @@ eco4-mut is the same with ``--only mutants,coverage``.
      - 99.23% (1,555 of 1,567)
      - 90%
    * - Branches, run eco4-mut
-     - 98.40% (613 of 623)
+     - 98.39% (613 of 623)
      - 90%
    * - Mutants, all modules, run eco4-mut
      - 29 of 30 caught, one more proved equivalent
@@ -708,12 +708,12 @@ The survivor is the packer's ``lead[0]`` stuck at 0 (``rle_packer.sv``
 line 112), the survivor of ``rle_slice-rf``'s draw (section Coverage and
 mutants).
 
-The sign-off run record-1.7-rf-eco4 at 384b5d9 gave the same figures on
-the final RTL: lines 99.23%, branches 98.40%, 29 of 30 mutants and 20 of
-20 of control logic, 12 of 12 bench runs with 7.2 s of simulation, and 24
-of 24 gate-level runs on the synthesized and final netlists. Run
-record-1.7-rf gave those of release 1.6 for ``rle_slice-rf``, with 8.8 s
-of simulation.
+The sign-off run record-1.7-rf-eco4 at 384b5d9 gave the same figures on the
+final RTL: lines 99.23%, branches 98.39% (given as 98.40% in release 1.7),
+29 of 30 mutants and 20 of 20 of control logic, 12 of 12 bench runs with
+7.2 s of simulation, and 24 of 24 gate-level runs on the synthesized and
+final netlists. Run record-1.7-rf gave those of release 1.6 for
+``rle_slice-rf``, with 8.8 s of simulation.
 
 The random register accesses of the traffic runs (section Queue-not-empty
 interrupt) now include QUEUE_FULL_IRQ. Each access is a write of
@@ -856,7 +856,7 @@ coverage,mutants``.
      - 99.23% (1,555 of 1,567)
      - 90%
    * - Branches, run eco4-mut-2
-     - 98.40% (613 of 623)
+     - 98.39% (613 of 623)
      - 90%
    * - Mutants, all modules, run eco4-mut-2
      - 29 of 30 caught, one more proved equivalent
@@ -918,7 +918,10 @@ queue-full enable (``rle_csr.sv`` line 251) was caught, first by the
 ``bench_min_cycles`` and ``bench_max_cycles`` are all 21,135, since only
 the ``workload`` run prints ``cycles`` and it does not change. The run
 record's row of ``rle_slice-rf-eco4`` holds the same ``bench_cycles`` and
-no minimum or maximum.
+no minimum or maximum. Run release-1.8-rf-eco4, from a clean checkout of
+7764c8a, gave the same coverage and mutant figures on the final RTL, 12 of
+12 bench runs with 6.6 s of simulation, and 24 of 24 gate-level runs on the
+synthesized and final netlists.
 
 Weaknesses of the eco4 bench, and what it still does not cover:
 

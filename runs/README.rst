@@ -677,6 +677,17 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 58,506
      - 9,028.9
+   * - release-1.8-rf-eco4
+     - 7764c8a
+     - 2
+     - metal-only ECO of the derivative with the release 1.8 bench, sign-off with release bars, PASS, own checks PASS
+     - +163.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 58,506
+     - 9,028.9
 
 Records
 -------
@@ -730,3 +741,6 @@ Records
   order at the present column step, four attempts on ``rle_slice-rf``, the
   metal-only ECO ``rle_slice-rf-eco4`` against its plan, and the record
   and release runs.
+* *Release 1.8* (``release_1_8.rst``): the function checks of the
+  ``rle_slice-rf-eco4`` bench with both resets together and the random
+  accesses of QUEUE_FULL_IRQ, and the release run of ``rle_slice-rf-eco4``.
