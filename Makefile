@@ -113,7 +113,7 @@ include tools/tools.mk
 LAYOUT_TEST_TARGETS ?= place
 
 .PHONY: model-check all cells rtl synth check-cells check-cells-place check-cells-test packer-check-test equiv equiv-place \
-	signoff-early signoff-ci signoff test clean FORCE
+	signoff-early signoff-ci signoff test test-name clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth check-cells equiv
@@ -345,34 +345,47 @@ TEST_TARGETS_X4 = signoff-ci packer-check-test xcheck check-cells place check-fl
 # scan shift, as for the four lanes
 TEST_TARGETS_RF = signoff-ci rf-collision-test rf-priority-test xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
 
+# The test command runs the chains below, each a list of steps (scripts/test_chain.sh), and
+# prints each target's elapsed time. TEST_LANES orders them: chains joined by commas run one
+# after another in a lane, and lanes run side by side. Each chain's output goes to its log and is
+# printed whole when the chain ends. A failed step fails its chain and the test command, which
+# names the chain and the step.
+TEST_CHAINS = base 900 x4 rf eco
+TEST_STEPS_base = $(TEST_TARGETS)
+TEST_STEPS_900 = $(addsuffix :GRADE=900,$(TEST_TARGETS_900))
+TEST_STEPS_x4 = $(addsuffix :LANES=4,$(TEST_TARGETS_X4))
+TEST_STEPS_rf = $(addsuffix :MEMORY=rf,$(TEST_TARGETS_RF))
+TEST_STEPS_eco = signoff-ci:ECO=eco1 signoff-ci:ECO=eco1:GRADE=900 signoff-ci:ECO=eco1:LANES=4 \
+	signoff-ci:ECO=eco3 signoff-ci:MEMORY=rf:ECO=eco4 eco4-bench-test:MEMORY=rf:ECO=eco4
+TEST_LANES ?= base,900,x4,rf,eco
+TEST_LOGS = $(BUILD_ROOT)/test
+
+# the name of the configuration that the variables select
+test-name:
+	@echo $(NAME)
+
+test-chain-%: FORCE
+	@test -n '$(TEST_STEPS_$*)' || { echo "test: no chain $*"; exit 1; }
+	@mkdir -p $(TEST_LOGS)
+	@sh scripts/test_chain.sh $* $(TEST_STEPS_$*) > $(TEST_LOGS)/$*.log 2>&1; echo $$? > $(TEST_LOGS)/$*.status; \
+		flock $(TEST_LOGS)/print.lock cat $(TEST_LOGS)/$*.log
+
 test:
-	@failed=""; \
-	for target in $(TEST_TARGETS); do \
-		echo "== $$target"; \
-		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
+	@echo "test: lanes $(TEST_LANES), THREADS=$(THREADS)"
+	@start=$$(date +%s); \
+	for lane in $(TEST_LANES); do \
+		( for chain in $$(echo $$lane | tr , ' '); do \
+			$(MAKE) --no-print-directory test-chain-$$chain; done ) & \
 	done; \
-	for target in $(TEST_TARGETS_900); do \
-		echo "== $$target, GRADE=900"; \
-		$(MAKE) --no-print-directory $$target GRADE=900 || failed="$$failed $$target(900)"; \
+	wait; \
+	failed=""; \
+	for chain in $(TEST_CHAINS); do \
+		case ",$$(echo $(TEST_LANES) | tr ' ' ,)," in *",$$chain,"*) ;; *) failed="$$failed $$chain(not in TEST_LANES)"; continue;; esac; \
+		test "$$(cat $(TEST_LOGS)/$$chain.status 2>/dev/null)" = 0 && tail -n 1 $(TEST_LOGS)/$$chain.log | grep -q -x "chain $$chain: PASS" || \
+			failed="$$failed $$chain($$(tail -n 1 $(TEST_LOGS)/$$chain.log 2>/dev/null | sed -n 's/^chain [^:]*: FAIL: //p'))"; \
 	done; \
-	for target in $(TEST_TARGETS_X4); do \
-		echo "== $$target, LANES=4"; \
-		$(MAKE) --no-print-directory $$target LANES=4 || failed="$$failed $$target(x4)"; \
-	done; \
-	for target in $(TEST_TARGETS_RF); do \
-		echo "== $$target, MEMORY=rf"; \
-		$(MAKE) --no-print-directory $$target MEMORY=rf || failed="$$failed $$target(rf)"; \
-	done; \
-	for configuration in "GRADE=800 LANES=2" "GRADE=900 LANES=2" "GRADE=800 LANES=4"; do \
-		echo "== signoff-ci, ECO=eco1 $$configuration"; \
-		$(MAKE) --no-print-directory signoff-ci ECO=eco1 $$configuration || failed="$$failed signoff-ci(eco1 $$configuration)"; \
-	done; \
-	echo "== signoff-ci, ECO=eco3"; \
-	$(MAKE) --no-print-directory signoff-ci ECO=eco3 || failed="$$failed signoff-ci(eco3)"; \
-	echo "== signoff-ci, MEMORY=rf ECO=eco4"; \
-	$(MAKE) --no-print-directory signoff-ci MEMORY=rf ECO=eco4 || failed="$$failed signoff-ci(rf eco4)"; \
-	echo "== eco4-bench-test, MEMORY=rf ECO=eco4"; \
-	$(MAKE) --no-print-directory eco4-bench-test MEMORY=rf ECO=eco4 || failed="$$failed eco4-bench-test(rf eco4)"; \
+	echo "time: test $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "test: FAIL:$$failed"; exit 1; fi; \
 	echo "test: PASS"
 
