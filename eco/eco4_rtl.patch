@@ -17,18 +17,23 @@
      end else if (s_axil_bready) begin
        s_axil_bvalid <= 1'b0;
      end
-@@ -232,6 +233,18 @@
+@@ -232,6 +233,23 @@
  
    assign queue_level = count_snapshot != 3'd0;
  
 +  // queue-full interrupt: the snapshot holds 0 to 4, so bit 2 alone means full
 +  logic       queue_full_irq_enable;
 +  logic       queue_full_level;
++  logic       snapshot_check_armed;
 +
 +  assign queue_full_level = count_snapshot[2];
 +
++  // The check is armed by the first reset. Until then a simulation that starts with the
++  // resets released holds an unknown snapshot, which the check would take as a failure.
 +  always_ff @(posedge clk_lite) begin
-+    if (lite_rst_n) begin
++    if (!lite_rst_n) begin
++      snapshot_check_armed <= 1'b1;
++    end else if (snapshot_check_armed) begin
 +      assert (count_snapshot <= 3'd4);
 +    end
 +  end
@@ -36,7 +41,7 @@
    assign irq_clear = (write_fire && write_low && write_word == WORD_IRQ_STATUS) ? s_axil_wdata[2:0] : 3'b000;
  
    always_ff @(posedge clk_lite) begin
-@@ -242,6 +255,7 @@
+@@ -242,6 +260,7 @@
        irq_enable <= 3'b000;
        irq_status <= 3'b000;
        queue_irq_enable <= 1'b0;
@@ -44,7 +49,7 @@
        irq        <= 1'b0;
        length_remove_lite <= 1'b0;
      end else begin
-@@ -258,8 +272,12 @@
+@@ -258,8 +277,12 @@
        if (write_fire && write_low && write_word == WORD_QUEUE_IRQ) begin
          queue_irq_enable <= s_axil_wdata[0];
        end
@@ -58,7 +63,7 @@
      end
    end
  
-@@ -288,6 +306,7 @@
+@@ -288,6 +311,7 @@
        WORD_IRQ_STATUS: read_data = {29'd0, irq_status};
        WORD_STRIPE_BYTES: read_data = length_snapshot;
        WORD_QUEUE_IRQ:  read_data = {30'd0, queue_level, queue_irq_enable};
@@ -66,7 +71,7 @@
        default: begin
          if (read_word >= WORD_COUNTER && read_word < WORD_IRQ_ENABLE) begin
            read_data = snapshot[3'(read_word - WORD_COUNTER)];
-@@ -304,7 +323,7 @@
+@@ -304,7 +328,7 @@
      end else if (read_fire) begin
        s_axil_rvalid <= 1'b1;
        s_axil_rdata  <= read_data;

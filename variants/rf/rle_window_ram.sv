@@ -69,8 +69,14 @@ module rle_window_ram (
     read_data <= macro_data;
   end
 
+  // The check is armed by the first reset, since the requests before it can be anything and
+  // the write then takes the file alone.
+  logic request_check_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      request_check_armed <= 1'b1;
+    end else if (request_check_armed) begin
       assert (!(write_enable && read_enable));
     end
   end
