@@ -991,7 +991,9 @@ Each of these is seen to fail on a committed or generated bad input by its
      - ``xcheck``
      - In a four-state simulation from an unknown start, every control
        output is 0 or 1 in every cycle after both resets, on the RTL and on
-       the netlist.
+       the netlist. A second run starts with both resets released, takes
+       random register and stream requests before resets of minimum length,
+       and fails on any assertion. ``xcheck-rtl`` runs the RTL alone.
    * - Hand-off views
      - ``check-views``
      - The views of both modes agree on pins and directions, the LEF

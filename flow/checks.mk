@@ -81,18 +81,56 @@ $(NETLIST_CHECKS)/xcheck/netlist.pass: $(SCAN_NETLIST) tb/rle_xcheck_tb.sv scrip
 		{ echo "xcheck: FAIL on $(SCAN_NETLIST), see $(@D)/netlist.log"; exit 1; }
 	@touch $@
 
-# Both runs go ahead even when the first fails.
-xcheck:
+# known control outputs after a reset from an unknown start
+# The power-up bench starts with both resets released, so every register is unknown and takes
+# random requests before the first reset. A failed assertion in that time fails the run.
+# $(call POWERUP_RUN,file list,log,gate)
+define POWERUP_RUN
+$(call SIM_RUN,$(1),rle_powerup_tb,$(2),$(3)); echo $$? > $(2).status; \
+	grep -E -m 5 '$(SIM_ERROR)' $(2); grep -E '^powerup|FAIL' $(2) || tail -n 20 $(2)
+endef
+
+$(CHECKS)/rtl/powerup.pass: $(RTL_FILES) $(MACRO_MODELS) tb/rle_powerup_tb.sv $(SIM_TOOL_FILES)
+	@grep -q -x -F 'module $(TOP) #(parameter int LANES = $(LANES)) (' $(filter %/$(TOP).sv,$(RTL_FILES)) || \
+		{ echo "xcheck: FAIL: the top read does not default to LANES = $(LANES)"; exit 1; }
+	@rm -f $@ && mkdir -p $(@D)
+	@printf '%s\n' $(abspath tb/rle_powerup_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(RTL_CELL_MODELS)) > $(@D)/powerup.f
+	$(call POWERUP_RUN,$(@D)/powerup.f,$(@D)/powerup.log)
+	@test "$$(cat $(@D)/powerup.log.status)" = 0 && grep -q '^powerup: PASS' $(@D)/powerup.log || \
+		{ echo "xcheck: FAIL on the RTL from power-up, see $(@D)/powerup.log"; exit 1; }
+	@touch $@
+
+# The cell models' flops start unknown as the RTL's registers do.
+$(NETLIST_CHECKS)/xcheck/powerup.pass: $(SCAN_NETLIST) tb/rle_powerup_tb.sv scripts/scan_shift.py $(MACRO_MODELS) $(SIM_TOOL_FILES)
+	@rm -rf $@ $(@D)/powerup_gate && mkdir -p $(@D)
+	python3 scripts/scan_shift.py --netlist $< --cells $(CELL_MODELS) --models $(MACRO_MODELS) --out $(@D)/powerup_gate
+	@printf '%s\n' $(abspath tb/rle_powerup_tb.sv) '-f $(abspath $(@D)/powerup_gate/cells.f)' > $(@D)/powerup.f
+	$(call POWERUP_RUN,$(@D)/powerup.f,$(@D)/powerup.log,gate)
+	@test "$$(cat $(@D)/powerup.log.status)" = 0 && grep -q '^powerup: PASS' $(@D)/powerup.log || \
+		{ echo "xcheck: FAIL on $(SCAN_NETLIST) from power-up, see $(@D)/powerup.log"; exit 1; }
+	@touch $@
+
+# Every run goes ahead even when one before it fails. xcheck-rtl serves the configurations
+# without a placed netlist.
+XCHECK_RTL_PASSES = $(CHECKS)/rtl/xcheck.pass $(CHECKS)/rtl/powerup.pass
+XCHECK_NETLIST_PASSES = $(NETLIST_CHECKS)/xcheck/netlist.pass $(NETLIST_CHECKS)/xcheck/powerup.pass
+
+xcheck xcheck-rtl:
 	@status=0; \
-	$(MAKE) --no-print-directory $(CHECKS)/rtl/xcheck.pass || status=1; \
-	$(MAKE) --no-print-directory $(NETLIST_CHECKS)/xcheck/netlist.pass || status=1; \
+	for pass in $(XCHECK_RTL_PASSES) $(if $(filter xcheck,$@),$(XCHECK_NETLIST_PASSES)); do \
+		$(MAKE) --no-print-directory $$pass || status=1; \
+	done; \
 	exit $$status
 
 # The reset check must fail on RTL whose bvalid flop has lost its reset, and name that output.
+# The power-up run must fail on RTL whose input stripe flop has lost its reset, and name
+# s_axis_tready. It is not given the bvalid fault, because its requests before the reset
+# leave bvalid known and it passes that RTL.
 XCHECK_TEST = $(CHECKS)/rtl/xcheck_test
 XCHECK_BROKEN_RTL = $(addprefix $(XCHECK_TEST)/rtl/,$(notdir $(RTL_FILES)))
+XCHECK_POWERUP_BROKEN_RTL = $(addprefix $(XCHECK_TEST)/powerup_rtl/,$(notdir $(RTL_FILES)))
 
-xcheck-test: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv $(SIM_TOOL_FILES)
+xcheck-test: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv tb/rle_powerup_tb.sv $(SIM_TOOL_FILES)
 	@rm -rf $(XCHECK_TEST) && mkdir -p $(XCHECK_TEST)/rtl
 	@cp $(RTL_FILES) $(XCHECK_TEST)/rtl/
 	sed -i "0,/s_axil_bvalid <= 1'b0;/{//d}" $(XCHECK_TEST)/rtl/rle_csr.sv
@@ -104,9 +142,19 @@ xcheck-test: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv $(SIM_TOOL_FILES)
 	@grep -q -E '^xcheck: s_axil_bvalid unknown in [0-9]+ samples, first at cycle 5$$' $(XCHECK_TEST)/rtl.log && \
 		grep -q '^xcheck: FAIL, [0-9]* unknown samples' $(XCHECK_TEST)/rtl.log || \
 		{ echo "xcheck-test: FAIL: no unknown s_axil_bvalid reported"; exit 1; }
-	@echo "xcheck-test: PASS (the check rejects the RTL without the bvalid reset as expected)"
+	@mkdir -p $(XCHECK_TEST)/powerup_rtl && cp $(RTL_FILES) $(XCHECK_TEST)/powerup_rtl/
+	sed -i "0,/in_stripe_q <= 1'b0;/{//d}" $(XCHECK_TEST)/powerup_rtl/rle_in_stage.sv
+	@! cmp -s rtl/rle_in_stage.sv $(XCHECK_TEST)/powerup_rtl/rle_in_stage.sv || { echo "xcheck-test: FAIL: the patch changed nothing"; exit 1; }
+	@printf '%s\n' $(abspath tb/rle_powerup_tb.sv $(XCHECK_POWERUP_BROKEN_RTL) $(MACRO_MODELS) $(RTL_CELL_MODELS)) > $(XCHECK_TEST)/powerup.f
+	$(call POWERUP_RUN,$(XCHECK_TEST)/powerup.f,$(XCHECK_TEST)/powerup.log)
+	@if [ "$$(cat $(XCHECK_TEST)/powerup.log.status)" = 0 ]; then \
+		echo "xcheck-test: FAIL: the power-up run passed RTL without the input stripe reset"; exit 1; fi
+	@grep -q -E '^powerup: s_axis_tready unknown in [0-9]+ samples, first at cycle 60$$' $(XCHECK_TEST)/powerup.log && \
+		grep -q '^powerup: FAIL, [0-9]* unknown samples' $(XCHECK_TEST)/powerup.log || \
+		{ echo "xcheck-test: FAIL: no unknown s_axis_tready reported from power-up"; exit 1; }
+	@echo "xcheck-test: PASS (the check rejects the RTL without the bvalid reset, and the power-up run the RTL without the input stripe reset, as expected)"
 
-.PHONY: scan-shift scan-shift-test xcheck xcheck-test
+.PHONY: scan-shift scan-shift-test xcheck xcheck-rtl xcheck-test
 
 # margin by class of path, one mode and corner a session, on what the sign-off run timed
 # OpenROAD runs the script, as it runs the sign-off timing. The layout tool can't read the
