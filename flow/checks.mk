@@ -154,7 +154,47 @@ xcheck-test: $(RTL_FILES) $(MACRO_MODELS) tb/rle_xcheck_tb.sv tb/rle_powerup_tb.
 		{ echo "xcheck-test: FAIL: no unknown s_axis_tready reported from power-up"; exit 1; }
 	@echo "xcheck-test: PASS (the check rejects the RTL without the bvalid reset, and the power-up run the RTL without the input stripe reset, as expected)"
 
-.PHONY: scan-shift scan-shift-test xcheck xcheck-rtl xcheck-test
+# The power-up run must fail on the queue-full register block of release 1.8, whose snapshot
+# check was live before the first reset, with that assertion's report, and pass the released
+# block. The wrapper of release 1.8 is left to rf-priority-test, since the core asks it for no
+# write before the first reset in this run.
+XCHECK_POWERUP_TEST = $(TESTS)/xcheck_powerup
+XCHECK_POWERUP_PATCH = tests/cases/eco4_rtl_1_8.patch
+XCHECK_POWERUP_FILES = $(filter-out %/rle_csr.sv,$(RTL_FILES)) $(MACRO_MODELS) $(RTL_CELL_MODELS)
+
+# $(call XCHECK_POWERUP_SIM,run,register block)
+define XCHECK_POWERUP_SIM
+@printf '%s\n' $(abspath tb/rle_powerup_tb.sv $(2) $(XCHECK_POWERUP_FILES)) > $(XCHECK_POWERUP_TEST)/$(1).f
+$(call POWERUP_RUN,$(XCHECK_POWERUP_TEST)/$(1).f,$(XCHECK_POWERUP_TEST)/$(1).log)
+@grep -q '^powerup: [0-9]* cycles from an unknown start' $(XCHECK_POWERUP_TEST)/$(1).log || \
+	{ echo "xcheck-powerup-test: FAIL: the $(1) simulation did not run, see $(XCHECK_POWERUP_TEST)/$(1).log"; exit 1; }
+endef
+
+xcheck-powerup-test: $(RTL_FILES) $(MACRO_MODELS) tb/rle_powerup_tb.sv rtl/rle_csr.sv $(ECO_RTL_PATCHES) \
+		$(XCHECK_POWERUP_PATCH) $(SIM_TOOL_FILES)
+	@test "$(MEMORY) $(ECO)" = "rf eco4" || { echo "xcheck-powerup-test: FAIL: the queue-full register block needs MEMORY=rf ECO=eco4"; exit 1; }
+	@rm -rf $(XCHECK_POWERUP_TEST) && mkdir -p $(XCHECK_POWERUP_TEST)
+	cp rtl/rle_csr.sv $(XCHECK_POWERUP_TEST)/rle_csr.sv
+	for file in $(filter-out eco/eco4_rtl.patch,$(ECO_RTL_PATCHES)) $(XCHECK_POWERUP_PATCH); do \
+		patch --quiet --output=- $(XCHECK_POWERUP_TEST)/rle_csr.sv $$file > $(XCHECK_POWERUP_TEST)/rle_csr.next && \
+		mv $(XCHECK_POWERUP_TEST)/rle_csr.next $(XCHECK_POWERUP_TEST)/rle_csr.sv || exit 1; done
+	@! cmp -s $(RTL_COPY)/rle_csr.sv $(XCHECK_POWERUP_TEST)/rle_csr.sv || \
+		{ echo "xcheck-powerup-test: FAIL: $(XCHECK_POWERUP_PATCH) gives the released register block"; exit 1; }
+	@grep -n -F 'assert (count_snapshot <= ' $(XCHECK_POWERUP_TEST)/rle_csr.sv | cut -d : -f 1 > $(XCHECK_POWERUP_TEST)/assert.line
+	@test "$$(wc -l < $(XCHECK_POWERUP_TEST)/assert.line)" = 1 || \
+		{ echo "xcheck-powerup-test: FAIL: no single snapshot check in the faulty register block"; exit 1; }
+	$(call XCHECK_POWERUP_SIM,faulty,$(XCHECK_POWERUP_TEST)/rle_csr.sv)
+	@test "$$(cat $(XCHECK_POWERUP_TEST)/faulty.log.status)" = 1 && \
+		grep -q -E "$(call SIM_ASSERT_FAILED,rle_csr.sv,$$(cat $(XCHECK_POWERUP_TEST)/assert.line))" $(XCHECK_POWERUP_TEST)/faulty.log || \
+		{ echo "xcheck-powerup-test: FAIL: the run did not fail on the snapshot check of the faulty register block"; exit 1; }
+	$(call XCHECK_POWERUP_SIM,clean,$(RTL_COPY)/rle_csr.sv)
+	@if grep -q -E "$(SIM_ERROR)" $(XCHECK_POWERUP_TEST)/clean.log; then \
+		echo "xcheck-powerup-test: FAIL: the simulator reported an error with the released register block"; exit 1; fi
+	@test "$$(cat $(XCHECK_POWERUP_TEST)/clean.log.status)" = 0 && grep -q '^powerup: PASS' $(XCHECK_POWERUP_TEST)/clean.log || \
+		{ echo "xcheck-powerup-test: FAIL: the run with the released register block did not pass, see $(XCHECK_POWERUP_TEST)/clean.log"; exit 1; }
+	@echo "xcheck-powerup-test: PASS (the power-up run fails on the snapshot check of the release 1.8 register block, and passes the released block)"
+
+.PHONY: scan-shift scan-shift-test xcheck xcheck-rtl xcheck-test xcheck-powerup-test
 
 # margin by class of path, one mode and corner a session, on what the sign-off run timed
 # OpenROAD runs the script, as it runs the sign-off timing. The layout tool can't read the
