@@ -45,6 +45,7 @@ RF_PRIORITY_START = rf-priority: 4 writes with a read of the same row and 4 with
 RF_PRIORITY_PASS = rf-priority: PASS, writes asked with reads before reset take the file alone and land
 RF_PRIORITY_MESSAGE = rf-priority: FAIL cycle [0-9]+: file read and written in one cycle
 RF_PRIORITY_FILES = variants/rf/rle_clock_gate.sv $(MACRO_MODELS) $(RTL_CELL_MODELS)
+RF_PRIORITY_PREVIOUS = tests/cases/rf_window_ram_1_8.patch
 
 # $(call RF_PRIORITY_SIM,run,wrapper)
 define RF_PRIORITY_SIM
@@ -59,12 +60,13 @@ endef
 # A write and a read asked of the wrapper in one cycle before its first reset must clock only
 # the file's write port, and the write must read back after the reset. The bench must report
 # the read and write in one cycle of a wrapper built from the committed patch without the
-# priority, and must pass the released wrapper.
+# priority, and must pass the released wrapper. The wrapper of release 1.8, whose assertion
+# was live before the first reset, must fail the run on that assertion.
 rf-priority-test: SIM_TIME_LIMIT = 300
-rf-priority-test: $(RF_PRIORITY_BENCH) $(RF_PRIORITY_PATCH) $(RF_SOURCES) $(MACRO_MODELS) $(SIM_TOOL_FILES)
+rf-priority-test: $(RF_PRIORITY_BENCH) $(RF_PRIORITY_PATCH) $(RF_PRIORITY_PREVIOUS) $(RF_SOURCES) $(MACRO_MODELS) $(SIM_TOOL_FILES)
 	@test "$(MEMORY)" = rf || { echo "rf-priority-test: FAIL: the register-file bench needs MEMORY=rf"; exit 1; }
 	@test -n '$(SIM_RUN)' -a -n '$(RTL_CELL_MODELS)' || { echo "rf-priority-test: FAIL: no simulator command or cell models"; exit 1; }
-	@rm -rf $(RF_PRIORITY_TEST) && mkdir -p $(RF_PRIORITY_TEST)
+	@rm -rf $(RF_PRIORITY_TEST) && mkdir -p $(RF_PRIORITY_TEST)/previous
 	patch --quiet --output=- variants/rf/rle_window_ram.sv $(RF_PRIORITY_PATCH) > $(RF_PRIORITY_TEST)/rle_window_ram.sv
 	@! cmp -s variants/rf/rle_window_ram.sv $(RF_PRIORITY_TEST)/rle_window_ram.sv || \
 		{ echo "rf-priority-test: FAIL: the patch changed nothing"; exit 1; }
@@ -77,7 +79,20 @@ rf-priority-test: $(RF_PRIORITY_BENCH) $(RF_PRIORITY_PATCH) $(RF_SOURCES) $(MACR
 		echo "rf-priority-test: FAIL: read and write in one cycle reported with the released wrapper"; exit 1; fi
 	@test "$$(cat $(RF_PRIORITY_TEST)/clean.status)" = 0 && test "$$(tail -n 1 $(RF_PRIORITY_TEST)/clean.log)" = '$(RF_PRIORITY_PASS)' || \
 		{ echo "rf-priority-test: FAIL: the run with the released wrapper did not pass, see $(RF_PRIORITY_TEST)/clean.log"; exit 1; }
-	@echo "rf-priority-test: PASS (the bench reports the faulty wrapper's read and write in one cycle before reset, and the released wrapper's writes take the file alone and land)"
+	@if grep -q -E "$(SIM_ERROR)" $(RF_PRIORITY_TEST)/clean.log; then \
+		echo "rf-priority-test: FAIL: the simulator reported an error with the released wrapper"; exit 1; fi
+	patch --quiet --output=- variants/rf/rle_window_ram.sv $(RF_PRIORITY_PREVIOUS) > $(RF_PRIORITY_TEST)/previous/rle_window_ram.sv
+	@! cmp -s variants/rf/rle_window_ram.sv $(RF_PRIORITY_TEST)/previous/rle_window_ram.sv || \
+		{ echo "rf-priority-test: FAIL: $(RF_PRIORITY_PREVIOUS) changed nothing"; exit 1; }
+	@grep -n -F 'assert (!(write_enable && read_enable));' $(RF_PRIORITY_TEST)/previous/rle_window_ram.sv | cut -d : -f 1 > $(RF_PRIORITY_TEST)/previous/assert.line
+	@test "$$(wc -l < $(RF_PRIORITY_TEST)/previous/assert.line)" = 1 || \
+		{ echo "rf-priority-test: FAIL: no single request check in the wrapper of release 1.8"; exit 1; }
+	$(call RF_PRIORITY_SIM,previous,$(RF_PRIORITY_TEST)/previous/rle_window_ram.sv)
+	@test "$$(cat $(RF_PRIORITY_TEST)/previous.status)" = 1 && \
+		grep -q -E "$(call SIM_ASSERT_FAILED,rle_window_ram.sv,$$(cat $(RF_PRIORITY_TEST)/previous/assert.line))" $(RF_PRIORITY_TEST)/previous.log || \
+		{ echo "rf-priority-test: FAIL: the run did not fail on the request check of the wrapper of release 1.8"; exit 1; }
+	@grep -E -m 1 "$(call SIM_ASSERT_FAILED,rle_window_ram.sv,[0-9]+)" $(RF_PRIORITY_TEST)/previous.log
+	@echo "rf-priority-test: PASS (the bench reports the faulty wrapper's read and write in one cycle before reset, the released wrapper's writes take the file alone and land, and the release 1.8 wrapper fails the run on its assertion)"
 
 .PHONY: rf-priority-test
 

@@ -114,9 +114,8 @@ module rle_window_ram_tb;
              ASKS, ASKS);
 
     // both asked before the first reset
-    // The wrapper's assertion forbids asking both while the reset is high, which includes
-    // these cycles before the first reset, so it is off until the reset.
-    $assertoff(0, dut);
+    // The wrapper's assertion is on from time 0 and must not fire on these asks, which come
+    // before its first reset.
     for (int index = 0; index < ASKS; index++) begin
       ask(1'b1, SAME_ROW + index, 1'b1, SAME_ROW + index);
     end
@@ -132,7 +131,6 @@ module rle_window_ram_tb;
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    $asserton(0, dut);
     repeat (2) @(negedge clk);
 
     // read back
