@@ -335,10 +335,7 @@ TEST_TARGETS = model-check signoff-ci check-cells check-cells-test $(LAYOUT_TEST
 # the 900 MHz grade through placement, with its proof, cell checks and early sign-off
 TEST_TARGETS_900 = check-cells place check-floorplan check-cells-place equiv-place signoff-early
 # the derivative's function checks and the test of its bench's packer check, and its flow
-# through placement as for the 900 MHz grade; then the function checks of the three
-# configurations of the stripe length queue, of the queue-not-empty interrupt and of the
-# register-file derivative's queue-full interrupt, with the test of that bench's checks of both resets
-# together and of the random register accesses
+# through placement as for the 900 MHz grade
 TEST_TARGETS_X4 = signoff-ci packer-check-test xcheck check-cells place check-floorplan check-cells-place equiv-place signoff-early scan-shift
 # the register-file derivative's function checks, the test of its bench's read and write check,
 # the wrapper's write priority, and its flow through placement with the four-state check and
@@ -355,9 +352,16 @@ TEST_STEPS_base = $(TEST_TARGETS)
 TEST_STEPS_900 = $(addsuffix :GRADE=900,$(TEST_TARGETS_900))
 TEST_STEPS_x4 = $(addsuffix :LANES=4,$(TEST_TARGETS_X4))
 TEST_STEPS_rf = $(addsuffix :MEMORY=rf,$(TEST_TARGETS_RF))
+# the ECO configurations' function checks, the test of the queue-full bench's checks, and the
+# four-state check of the RTL of each configuration that a chip takes, with its test on the
+# queue-full register block of release 1.8
 TEST_STEPS_eco = signoff-ci:ECO=eco1 signoff-ci:ECO=eco1:GRADE=900 signoff-ci:ECO=eco1:LANES=4 \
-	signoff-ci:ECO=eco3 signoff-ci:MEMORY=rf:ECO=eco4 eco4-bench-test:MEMORY=rf:ECO=eco4
-TEST_LANES ?= base,900,x4,rf,eco
+	signoff-ci:ECO=eco3 signoff-ci:MEMORY=rf:ECO=eco4 eco4-bench-test:MEMORY=rf:ECO=eco4 \
+	xcheck-rtl:ECO=eco3 xcheck-rtl:GRADE=900:ECO=eco1 xcheck-rtl:LANES=4:ECO=eco1 xcheck-rtl:MEMORY=rf:ECO=eco4 \
+	xcheck-powerup-test:MEMORY=rf:ECO=eco4
+# Two lanes of about ten minutes each. Every step keeps the thread count that make test is
+# given, so a lane's results are those of a standalone build.
+TEST_LANES ?= base,900,eco x4,rf
 TEST_LOGS = $(BUILD_ROOT)/test
 
 # the name of the configuration that the variables select
