@@ -8,7 +8,7 @@
    localparam logic [1:0] OKAY   = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
  
-@@ -1053,16 +1054,24 @@
+@@ -1053,16 +1054,28 @@
    bit          model_lite_run = 1'b0;
    logic        model_irq = 1'b0;
    bit          model_queue_term = 1'b0;
@@ -30,10 +30,14 @@
    int          queue_irq_reads = 0;
 +  int          full_term_edges = 0;
 +  int          full_irq_reads = 0;
++  bit          full_held_phase = 1'b0;
++  int          full_held_reads = 0;
++  int          full_held_sets = 0;
++  int          full_held_clears = 0;
  
    always @(posedge clk) begin
      int slot;
-@@ -1102,16 +1111,20 @@
+@@ -1102,16 +1115,20 @@
      irq_status_history[slot] = model_irq_status;
      queue_enable_history[slot] = model_queue_enable;
      level_history[slot] = model_level;
@@ -56,7 +60,7 @@
      end
  
      // reset, writes, events and the count snapshot
-@@ -1122,20 +1135,26 @@
+@@ -1122,20 +1139,32 @@
        model_irq_status = 3'b000;
        model_queue_enable = 1'b0;
        model_level = 1'b0;
@@ -74,7 +78,13 @@
            IRQ_ENABLE[7:2]: model_irq_enable = s_axil_wdata[2:0];
            IRQ_STATUS[7:2]: clear = s_axil_wdata[2:0];
            QUEUE_IRQ[7:2]: model_queue_enable = s_axil_wdata[0];
-+          QUEUE_FULL_IRQ[7:2]: model_full_enable = s_axil_wdata[0];
++          QUEUE_FULL_IRQ[7:2]: begin
++            if (full_held_phase && model_full_level && s_axil_wdata[0] != model_full_enable) begin
++              full_held_sets += int'(s_axil_wdata[0]);
++              full_held_clears += int'(!s_axil_wdata[0]);
++            end
++            model_full_enable = s_axil_wdata[0];
++          end
            default: ;
          endcase
        end
@@ -84,18 +94,30 @@
      end
      model_lite_run = s_axil_aresetn;
    end
-@@ -1148,6 +1167,10 @@
+@@ -1148,6 +1177,11 @@
      case (address[7:2])
        IRQ_ENABLE[7:2]: expected = {29'd0, irq_enable_history[slot]};
        IRQ_STATUS[7:2]: expected = {29'd0, irq_status_history[slot]};
 +      QUEUE_FULL_IRQ[7:2]: begin
 +        expected = {30'd0, full_level_history[slot], full_enable_history[slot]};
 +        full_irq_reads++;
++        full_held_reads += int'(full_held_phase && full_level_history[slot]);
 +      end
        default: begin
          expected = {30'd0, level_history[slot], queue_enable_history[slot]};
          queue_irq_reads++;
-@@ -1169,13 +1192,19 @@
+@@ -1155,8 +1189,8 @@
+     endcase
+     irq_register_reads++;
+     if (response !== OKAY || data !== expected) begin
+-      fail($sformatf("read of 0x%02h taken at clk edge %0d: rresp %b data 0x%08h, expected OKAY and 0x%08h", address,
+-                     taken, response, data, expected));
++      fail($sformatf("%sread of 0x%02h taken at clk edge %0d: rresp %b data 0x%08h, expected OKAY and 0x%08h",
++                     full_held_phase ? "queue held full, " : "", address, taken, response, data, expected));
+     end
+   endfunction
+ 
+@@ -1169,13 +1203,19 @@
      if (level_wanted && queue_term_edges == 0) begin
        fail("irq never judged with the queue-not-empty level enabled and a length held");
      end
@@ -116,7 +138,7 @@
  
    function automatic int unsigned irq_access_next();
      irq_access_state = irq_access_state ^ (irq_access_state << 13);
-@@ -1188,6 +1217,8 @@
+@@ -1188,6 +1228,8 @@
      longint next_write;
      int unsigned pick;
      logic [3:0] strobe;
@@ -125,7 +147,7 @@
      next_write = 0;
      forever begin
        @(negedge clk);
-@@ -1197,11 +1228,15 @@
+@@ -1197,11 +1239,15 @@
          if (pick[5:4] != 2'b00) begin
            strobe[0] = 1'b1;
          end
@@ -144,7 +166,7 @@
          endcase
          irq_accesses++;
          next_write = cycle + 48 + longint'(irq_access_next() % 400);
-@@ -1220,7 +1255,11 @@
+@@ -1220,7 +1266,11 @@
      irq_accesses_on = 1'b0;
      run_plan();
      if (irq_accesses > 0) begin
@@ -157,7 +179,7 @@
      end
    endtask
  
-@@ -1232,7 +1271,8 @@
+@@ -1232,7 +1282,8 @@
      logic [31:0] expected;
      int slot;
      int stripe;
@@ -167,7 +189,7 @@
        check_irq_read(address, taken, data, response);
        return;
      end
-@@ -1892,7 +1932,7 @@
+@@ -1892,7 +1943,7 @@
      logic [1:0] response;
      bit done;
      logic [7:0] unmapped [7];
@@ -176,7 +198,7 @@
  
      // reset values
      read_register(STATUS, status_value);
-@@ -1907,6 +1947,7 @@
+@@ -1907,6 +1958,7 @@
      read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
      read_expect(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
      plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ reset value");
@@ -184,7 +206,7 @@
      run_plan();
      if (irq !== 1'b0) begin
        fail("irq high after reset");
-@@ -1939,6 +1980,7 @@
+@@ -1939,6 +1991,7 @@
      read_expect(CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after unmapped and read-only writes");
      read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after unmapped and read-only writes");
      plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ after unmapped and read-only writes");
@@ -192,7 +214,7 @@
      run_plan();
  
      // CONTROL and byte strobes
-@@ -1960,8 +2002,18 @@
+@@ -1960,8 +2013,18 @@
      plan_write(QUEUE_IRQ, 32'hFFFF_FFFF, 4'h1, OKAY);
      plan_read(QUEUE_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_IRQ written all ones with no length held");
      plan_read(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE after QUEUE_IRQ written all ones");
@@ -211,7 +233,7 @@
      run_plan();
      write_expect(IRQ_ENABLE, 32'h0, 4'hE, OKAY);
      read_expect(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE with byte 0 not strobed");
-@@ -2751,6 +2803,9 @@
+@@ -2751,6 +2814,9 @@
      clear_counters();
      run_whole_case("after resets");
      check_stats("after resets");
@@ -221,7 +243,7 @@
      drain_finish("resets");
    endtask
  
-@@ -2940,7 +2995,7 @@
+@@ -2940,7 +3006,7 @@
        end
      end
      write_expect(STRIPE_BYTES, 32'hFFFF_FFFF, 4'hF, OKAY);
@@ -230,7 +252,7 @@
      foreach (addresses[i]) begin
        lite_read(addresses[i], data, response, done);
        if (!done || response !== SLVERR || data !== 32'h0) begin
-@@ -2949,11 +3004,17 @@
+@@ -2949,11 +3015,17 @@
        write_expect(addresses[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
      end
      read_expect(STATUS, 32'h0, 32'h700, "STATUS[10:8] after a removing write with no length held");
@@ -249,7 +271,7 @@
      run_plan();
  
      // the removal on the empty queue leaves the next length
-@@ -3553,7 +3614,7 @@
+@@ -3553,7 +3625,7 @@
      // writes that leave the level and the enable
      plan_write(QUEUE_IRQ, 32'h0, 4'hE, OKAY);
      plan_write(QUEUE_IRQ, 32'h1, 4'h1, OKAY);
@@ -258,7 +280,7 @@
      plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
      plan_read(QUEUE_IRQ, 32'h3, 32'hFFFF_FFFF, "QUEUE_IRQ after writes that leave it");
      run_plan();
-@@ -3628,6 +3689,367 @@
+@@ -3628,6 +3700,367 @@
      queue_irq_done = 1'b1;
    end
  
@@ -626,12 +648,76 @@
    task automatic lengths_test();
      logic [31:0] data;
      logic [1:0] response;
-@@ -3660,6 +4082,8 @@
+@@ -3660,9 +4093,62 @@
      lost_in_lite_reset();
      queue_irq_start = 1'b1;
      wait (queue_irq_done);
 +    queue_full_start = 1'b1;
 +    wait (queue_full_done);
      drain_finish("lengths");
+   endtask
+ 
++  // random accesses with four lengths held: the drain waits, so no length is removed, and every stripe of the
++  // phase is lost
++  task automatic full_held_accesses();
++    int unsigned pick;
++    logic [3:0] strobe;
++    logic [7:0] targets [4];
++    int edges;
++    targets = '{IRQ_ENABLE, IRQ_STATUS, QUEUE_IRQ, STATUS};
++    drain_hold = 1'b1;
++    while (drain_busy) begin
++      @(negedge clk);
++    end
++    if (model_length.size() < QUEUE_DEPTH) begin
++      push_empty_stripes(QUEUE_DEPTH - model_length.size());
++    end
++    plan_read(STATUS, 32'h400, 32'h700, "four lengths held before the accesses with the queue full");
++    run_plan();
++    edges = full_term_edges;
++    full_held_phase = 1'b1;
++    for (int i = 0; i < 48; i++) begin
++      pick = irq_access_next();
++      strobe = 4'(irq_access_next());
++      if (pick[5:4] != 2'b00) begin
++        strobe[0] = 1'b1;
++      end
++      case (pick % 8)
++        0, 1: plan_read(QUEUE_FULL_IRQ, 32'h0, 32'h0, "");
++        2, 3, 4: plan_write(QUEUE_FULL_IRQ, irq_access_next(), strobe, OKAY);
++        5: plan_write(targets[pick[9:8]], irq_access_next(), strobe, OKAY);
++        6: plan_read(targets[pick[9:8]], 32'h0, 32'h0, "");
++        default: empty_stripes_wanted++;
++      endcase
++      run_plan();
++      idle_cycles(4 + int'(irq_access_next() % 40));
++    end
++    while (empty_stripes_wanted > 0) begin
++      @(negedge clk);
++    end
++    idle_cycles(8);
++    full_held_phase = 1'b0;
++    plan_read(STATUS, 32'h400, 32'h700, "four lengths held after the accesses with the queue full");
++    run_plan();
++    $display("queue held full: %0d reads of QUEUE_FULL_IRQ with the level 1, %0d sets and %0d clears of its enable, queue-full term high at %0d clk_lite edges",
++             full_held_reads, full_held_sets, full_held_clears, full_term_edges - edges);
++    if (full_held_reads < 8 || full_held_sets < 2 || full_held_clears < 2) begin
++      fail($sformatf("queue held full: %0d reads of QUEUE_FULL_IRQ with the level 1, %0d sets and %0d clears of its enable checked, expected at least 8, 2 and 2",
++                     full_held_reads, full_held_sets, full_held_clears));
++    end
++    drain_hold = 1'b0;
++  endtask
++
+   // traffic runs
+   task automatic traffic_test();
+     string names [$];
+@@ -3723,6 +4209,9 @@
+       $display("FIGURE latency_cycles %0d", worst_latency);
+     end
+     irq_sources_stop();
++    if (test_name == "basic" || test_name == "stress") begin
++      full_held_accesses();
++    end
+     drain_finish(test_name);
    endtask
  

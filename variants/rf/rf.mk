@@ -81,9 +81,9 @@ rf-priority-test: $(RF_PRIORITY_BENCH) $(RF_PRIORITY_PATCH) $(RF_SOURCES) $(MACR
 
 .PHONY: rf-priority-test
 
-# the queue-full interrupt bench's checks of both resets together and of QUEUE_FULL_IRQ among the random accesses
+# the queue-full interrupt bench's checks, each with the faulty register block patch that it must report
 ECO4_BENCH_TEST = $(TESTS)/eco4_bench
-ECO4_BENCH_CASES = eco4_reset_together eco4_random_access
+ECO4_BENCH_CASES = eco4_reset_together eco4_random_access eco4_full_level_read
 ECO4_BENCH_START_PATCHES = $(filter-out eco/eco4_rtl.patch,$(ECO_RTL_PATCHES))
 ECO4_BENCH_FILES = $(filter-out %/rle_csr.sv,$(RTL_FILES)) $(MACRO_MODELS) $(RTL_CELL_MODELS)
 ECO4_BENCH_RUN_eco4_reset_together = +test=lengths +case=protocol +seed=1
@@ -92,6 +92,9 @@ ECO4_BENCH_MESSAGE_eco4_reset_together = ^BENCH FAIL cycle [0-9]+: rst_n and s_a
 ECO4_BENCH_RUN_eco4_random_access = +test=basic +case=basic +seed=1
 ECO4_BENCH_START_eco4_random_access = test basic, cases basic, seed 1, clk period 1.250 ns
 ECO4_BENCH_MESSAGE_eco4_random_access = ^BENCH FAIL cycle [0-9]+: read of 0x34 taken at clk edge [0-9]+: rresp 00 data 0x0000000[0-3], expected OKAY and 0x0000000[0-3]$$
+ECO4_BENCH_RUN_eco4_full_level_read = +test=basic +case=basic +seed=1
+ECO4_BENCH_START_eco4_full_level_read = test basic, cases basic, seed 1, clk period 1.250 ns
+ECO4_BENCH_MESSAGE_eco4_full_level_read = ^BENCH FAIL cycle [0-9]+: queue held full, read of 0x34 taken at clk edge [0-9]+: rresp 00 data 0x0000000[01], expected OKAY and 0x0000000[23]$$
 
 # $(call ECO4_BENCH_SIM,case,run,register block)
 define ECO4_BENCH_SIM
@@ -131,6 +134,7 @@ eco4-bench-test: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) rtl/rle_csr.sv $(EC
 	@rm -rf $(ECO4_BENCH_TEST) && mkdir -p $(ECO4_BENCH_TEST)
 	$(call ECO4_BENCH_CASE,eco4_reset_together)
 	$(call ECO4_BENCH_CASE,eco4_random_access)
-	@echo "eco4-bench-test: PASS (the bench reports the enable kept through both resets together and a write of QUEUE_FULL_IRQ lost while the core is busy, and passes the released register block in the same runs)"
+	$(call ECO4_BENCH_CASE,eco4_full_level_read)
+	@echo "eco4-bench-test: PASS (the bench reports the enable kept through both resets together, a write of QUEUE_FULL_IRQ lost while the core is busy and the full level read as 0 with the queue held full, and passes the released register block in the same runs)"
 
 .PHONY: eco4-bench-test
