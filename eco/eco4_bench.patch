@@ -280,7 +280,7 @@
      plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
      plan_read(QUEUE_IRQ, 32'h3, 32'hFFFF_FFFF, "QUEUE_IRQ after writes that leave it");
      run_plan();
-@@ -3628,6 +3700,367 @@
+@@ -3628,6 +3700,443 @@
      queue_irq_done = 1'b1;
    end
  
@@ -509,6 +509,81 @@
 +    idle_cycles(16);
 +  endtask
 +
++  // offsets with address bits 7 and 6 set, and 0x74 and 0xB4: SLVERR, reads 0 and no effect, with four lengths
++  // held, IRQ_STATUS 5 and the enables 0 and then 1
++  task automatic alias_checks();
++    logic [7:0] aliases [$];
++    logic [31:0] kept [14];
++    logic [31:0] data;
++    logic [31:0] value;
++    logic [1:0] response;
++    bit done;
++    aliases.push_back(8'h74);
++    aliases.push_back(8'hB4);
++    for (int i = 0; i < 14; i++) begin
++      aliases.push_back(8'hC0 | 8'(4 * i));
++    end
++    @(negedge clk);
++    control_hold = 1'b1;
++    while (control_busy) begin
++      @(negedge clk);
++    end
++    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++    run_plan();
++    push_empty_stripes(QUEUE_DEPTH + 1 - model_length.size());
++    idle_cycles(8);
++    for (int i = 0; i < 14; i++) begin
++      read_register(8'(4 * i), kept[i]);
++    end
++    if (kept[1][10:8] != 3'd4 || kept[10] != 32'h5 || kept[8] == 32'h0) begin
++      fail($sformatf("address aliases: STATUS 0x%08h, IRQ_STATUS 0x%08h and STRIPES_DONE %0d before them, expected four lengths held, 5 and a stripe counted",
++                     kept[1], kept[10], kept[8]));
++    end
++
++    for (int pass = 0; pass < 2; pass++) begin
++      value = pass == 0 ? 32'hFFFF_FFFF : 32'h0;
++      if (pass == 1) begin
++        plan_write(IRQ_ENABLE, 32'h7, 4'hF, OKAY);
++        plan_write(QUEUE_IRQ, 32'h1, 4'hF, OKAY);
++        plan_write(QUEUE_FULL_IRQ, 32'h1, 4'hF, OKAY);
++        run_plan();
++        kept[9] = 32'h7;
++        kept[12] = 32'h3;
++        kept[13] = 32'h3;
++      end
++      foreach (aliases[i]) begin
++        lite_read(aliases[i], data, response, done);
++        if (!done || response !== SLVERR || data !== 32'h0) begin
++          fail($sformatf("address alias 0x%02h: read answered rresp %b data 0x%08h, expected SLVERR and 0", aliases[i],
++                         response, data));
++        end
++        lite_write(aliases[i], value, 4'hF, 0, response, done);
++        if (!done || response !== SLVERR) begin
++          fail($sformatf("address alias 0x%02h: write of 0x%08h answered bresp %b, expected SLVERR", aliases[i], value,
++                         response));
++        end
++      end
++      idle_cycles(8);
++      for (int i = 0; i < 14; i++) begin
++        plan_read(8'(4 * i), kept[i], 32'hFFFF_FFFF,
++                  $sformatf("register after writes of 0x%08h to the aliases with address bits 7 and 6 set", value));
++      end
++      run_plan();
++    end
++
++    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++    run_plan();
++    @(negedge clk);
++    control_hold = 1'b0;
++    $display("address aliases: %0d offsets read and written with all ones and with 0", aliases.size());
++  endtask
++
 +  task automatic queue_full_checks();
 +    logic [31:0] data;
 +    logic [1:0] response;
@@ -622,6 +697,7 @@
 +    expect_irq_level(from, cycle + 8, 1'b1, "stripe lost and IRQ_STATUS cleared with QUEUE_FULL_IRQ[0] set");
 +    enable_edge(QUEUE_FULL_IRQ, 32'h0, 1'b1, 1'b0, "QUEUE_FULL_IRQ[0] cleared with IRQ_STATUS cleared");
 +
++    alias_checks();
 +    full_random_mix();
 +    for (int phase = 0; phase < 2; phase++) begin
 +      full_both_resets(phase);
@@ -648,7 +724,7 @@
    task automatic lengths_test();
      logic [31:0] data;
      logic [1:0] response;
-@@ -3660,9 +4093,62 @@
+@@ -3660,9 +4169,62 @@
      lost_in_lite_reset();
      queue_irq_start = 1'b1;
      wait (queue_irq_done);
@@ -711,7 +787,7 @@
    // traffic runs
    task automatic traffic_test();
      string names [$];
-@@ -3723,6 +4209,9 @@
+@@ -3723,6 +4285,9 @@
        $display("FIGURE latency_cycles %0d", worst_latency);
      end
      irq_sources_stop();

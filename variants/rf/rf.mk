@@ -83,7 +83,7 @@ rf-priority-test: $(RF_PRIORITY_BENCH) $(RF_PRIORITY_PATCH) $(RF_SOURCES) $(MACR
 
 # the queue-full interrupt bench's checks, each with the faulty register block patch that it must report
 ECO4_BENCH_TEST = $(TESTS)/eco4_bench
-ECO4_BENCH_CASES = eco4_reset_together eco4_random_access eco4_full_level_read
+ECO4_BENCH_CASES = eco4_reset_together eco4_random_access eco4_full_level_read eco4_alias_decode eco4_alias_remove
 ECO4_BENCH_START_PATCHES = $(filter-out eco/eco4_rtl.patch,$(ECO_RTL_PATCHES))
 ECO4_BENCH_FILES = $(filter-out %/rle_csr.sv,$(RTL_FILES)) $(MACRO_MODELS) $(RTL_CELL_MODELS)
 ECO4_BENCH_RUN_eco4_reset_together = +test=lengths +case=protocol +seed=1
@@ -95,6 +95,12 @@ ECO4_BENCH_MESSAGE_eco4_random_access = ^BENCH FAIL cycle [0-9]+: read of 0x34 t
 ECO4_BENCH_RUN_eco4_full_level_read = +test=basic +case=basic +seed=1
 ECO4_BENCH_START_eco4_full_level_read = test basic, cases basic, seed 1, clk period 1.250 ns
 ECO4_BENCH_MESSAGE_eco4_full_level_read = ^BENCH FAIL cycle [0-9]+: queue held full, read of 0x34 taken at clk edge [0-9]+: rresp 00 data 0x0000000[01], expected OKAY and 0x0000000[23]$$
+ECO4_BENCH_RUN_eco4_alias_decode = +test=lengths +case=protocol +seed=1
+ECO4_BENCH_START_eco4_alias_decode = test lengths, cases protocol, seed 1, clk period 1.250 ns
+ECO4_BENCH_MESSAGE_eco4_alias_decode = ^BENCH FAIL cycle [0-9]+: address alias 0x74: read answered rresp 10 data 0x00000002, expected SLVERR and 0$$
+ECO4_BENCH_RUN_eco4_alias_remove = +test=lengths +case=protocol +seed=1
+ECO4_BENCH_START_eco4_alias_remove = test lengths, cases protocol, seed 1, clk period 1.250 ns
+ECO4_BENCH_MESSAGE_eco4_alias_remove = ^BENCH FAIL cycle [0-9]+: register after writes of 0xffffffff to the aliases with address bits 7 and 6 set: 0x04 reads 0x00000320, expected 0x00000420 \(mask 0xffffffff\)$$
 
 # $(call ECO4_BENCH_SIM,case,run,register block)
 define ECO4_BENCH_SIM
@@ -135,6 +141,8 @@ eco4-bench-test: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) rtl/rle_csr.sv $(EC
 	$(call ECO4_BENCH_CASE,eco4_reset_together)
 	$(call ECO4_BENCH_CASE,eco4_random_access)
 	$(call ECO4_BENCH_CASE,eco4_full_level_read)
-	@echo "eco4-bench-test: PASS (the bench reports the enable kept through both resets together, a write of QUEUE_FULL_IRQ lost while the core is busy and the full level read as 0 with the queue held full, and passes the released register block in the same runs)"
+	$(call ECO4_BENCH_CASE,eco4_alias_decode)
+	$(call ECO4_BENCH_CASE,eco4_alias_remove)
+	@echo "eco4-bench-test: PASS (the bench reports the enable kept through both resets together, a write of QUEUE_FULL_IRQ lost while the core is busy, the full level read as 0 with the queue held full, and QUEUE_FULL_IRQ and the removal reached through the offsets with address bits 7 and 6 set, and passes the released register block in the same runs)"
 
 .PHONY: eco4-bench-test
