@@ -237,7 +237,7 @@
      clear_counters();
      run_whole_case("after resets");
      check_stats("after resets");
-+    for (int phase = 0; phase < 2; phase++) begin
++    for (int phase = 0; phase < 4; phase++) begin
 +      full_both_resets(phase);
 +    end
      drain_finish("resets");
@@ -280,7 +280,7 @@
      plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
      plan_read(QUEUE_IRQ, 32'h3, 32'hFFFF_FFFF, "QUEUE_IRQ after writes that leave it");
      run_plan();
-@@ -3628,6 +3700,443 @@
+@@ -3628,6 +3700,584 @@
      queue_irq_done = 1'b1;
    end
  
@@ -399,13 +399,16 @@
 +    end
 +  endtask
 +
-+  // both resets together, each for its minimum length, from a clk_lite edge (phase 0) or from between two
-+  // (phase 1), with four lengths held, QUEUE_FULL_IRQ[0] set and the other registers at random; a write and a
-+  // read of QUEUE_FULL_IRQ wait in the first cycle after the resets
++  // both resets, each for its minimum length, with four lengths held, QUEUE_FULL_IRQ[0] set and the other
++  // registers at random: together from a clk_lite edge (phase 0) or from between two (phase 1), rst_n first from
++  // between two and s_axil_aresetn three clk edges later (phase 2), or s_axil_aresetn first and rst_n one
++  // clk_lite cycle later (phase 3); a write and a read of QUEUE_FULL_IRQ wait in the first cycle after
++  // s_axil_aresetn
 +  task automatic full_both_resets(int phase);
 +    bit was_held;
 +    int pushes;
 +    longint first;
++    longint core_first;
 +    longint lite_first;
 +    longint present;
 +    longint write_handshake;
@@ -433,18 +436,29 @@
 +    end
 +    write_control(random_next(2) & 32'h3);
 +
-+    first = lite_edge_from(cycle + 8) + phase;
-+    lite_first = lite_edge_from(first);
++    first = lite_edge_from(cycle + 8) + (phase == 1 || phase == 2);
++    core_first = phase == 3 ? first + 2 : first;
++    lite_first = phase == 2 ? first + 3 : lite_edge_from(first);
 +    present = lite_first + 4;
-+    what = $sformatf("rst_n and s_axil_aresetn together from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
-+                     first);
++    if (phase < 2) begin
++      what = $sformatf("rst_n and s_axil_aresetn together from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
++                       first);
++    end else begin
++      what = $sformatf("%s from clk edge %0d and %s from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
++                       phase == 2 ? "rst_n" : "s_axil_aresetn", first, phase == 2 ? "s_axil_aresetn" : "rst_n",
++                       phase == 2 ? lite_first : core_first);
++    end
 +    fork
 +      begin
-+        at_negedge_before(first);
++        at_negedge_before(core_first);
 +        rst_n = 1'b0;
-+        s_axil_aresetn = 1'b0;
-+        at_negedge_before(first + 4);
++        at_negedge_before(core_first + 4);
 +        rst_n = 1'b1;
++      end
++      begin
++        at_negedge_before(phase < 2 ? first : lite_first);
++        s_axil_aresetn = 1'b0;
++        at_negedge_before(phase < 2 ? first + 4 : lite_first + 4);
 +        s_axil_aresetn = 1'b1;
 +        control_shadow = 32'h2;
 +      end
@@ -452,7 +466,7 @@
 +      present_request(1'b0, QUEUE_FULL_IRQ, 32'h0, present, read_handshake);
 +    join
 +
-+    // irq held by the full level up to clk_lite edge 2 of the resets, 0 from there with every enable reset
++    // irq held by the full level up to clk_lite edge 2 of s_axil_aresetn, 0 from there with every enable reset
 +    check_request({what, ", QUEUE_FULL_IRQ write in the first cycle after them"}, 1'b1, present, present - 2, 1'b1,
 +                  "clk_lite edge ", 32'h0);
 +    check_request({what, ", QUEUE_FULL_IRQ read in the first cycle after them"}, 1'b0, present, present - 2, 1'b1,
@@ -480,14 +494,137 @@
 +    drain_hold = was_held;
 +  endtask
 +
++  // a write of 1 and a read of QUEUE_FULL_IRQ taken at the first clk_lite edge of both resets, four lengths held
++  // and every enable 0: neither is answered, the reset undoes the write, and irq stays 0
++  task automatic full_first_edge_access();
++    longint first;
++    longint from;
++    longint write_handshake;
++    longint read_handshake;
++    logic [1:0] write_response;
++    logic [1:0] read_response;
++    logic [31:0] data;
++    string what;
++    if (model_length.size() < QUEUE_DEPTH) begin
++      push_empty_stripes(QUEUE_DEPTH - model_length.size());
++    end
++    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++    plan_read(STATUS, 32'h400, 32'h700, "four lengths held before an access at the first edge of both resets");
++    plan_read(QUEUE_FULL_IRQ, 32'h2, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ before an access at the first edge of both resets");
++    run_plan();
++    @(negedge clk);
++    control_hold = 1'b1;
++    while (control_busy) begin
++      @(negedge clk);
++    end
++    first = lite_edge_from(cycle + 8);
++    what = $sformatf("QUEUE_FULL_IRQ written 1 and read at clk edge %0d, the first of rst_n and s_axil_aresetn together, four lengths held",
++                     first);
++    fork
++      begin
++        at_negedge_before(first);
++        rst_n = 1'b0;
++        s_axil_aresetn = 1'b0;
++        at_negedge_before(first + 4);
++        rst_n = 1'b1;
++        s_axil_aresetn = 1'b1;
++        control_shadow = 32'h2;
++      end
++      timed_access(1'b1, QUEUE_FULL_IRQ, 32'h1, 4'hF, 1'b1, QUEUE_FULL_IRQ, first - 2, write_handshake, read_handshake,
++                   write_response, read_response, data);
++    join
++    if (write_handshake != first || read_handshake != first) begin
++      fail($sformatf("%s: taken at clk edges %0d and %0d", what, write_handshake, read_handshake));
++    end
++    expect_irq_level(first - 8, first + 24, 1'b0, what);
++    if (first_high(PORT_BVALID, first, first + 24) >= 0 || first_high(PORT_RVALID, first, first + 24) >= 0) begin
++      fail({what, ": answered"});
++    end
++    plan_read(QUEUE_FULL_IRQ, 32'h0, 32'hFFFF_FFFF, {what, ": QUEUE_FULL_IRQ after them"});
++    plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, {what, ": QUEUE_IRQ after them"});
++    plan_read(STATUS, 32'h0, 32'h703, {what, ": STATUS busy, core in reset and lengths held after them"});
++    run_plan();
++
++    // four lengths held again with the enable 0: irq stays 0
++    @(negedge clk);
++    control_hold = 1'b0;
++    from = cycle;
++    push_empty_stripes(QUEUE_DEPTH);
++    plan_read(QUEUE_FULL_IRQ, 32'h2, 32'hFFFF_FFFF, {what, ": QUEUE_FULL_IRQ with four lengths held again"});
++    run_plan();
++    expect_irq_level(from, cycle, 1'b0, {what, ": four lengths held again"});
++  endtask
++
++  // one reset inside the random phase: rst_n alone, s_axil_aresetn alone or both, from a clk_lite edge or from
++  // between two, at the minimum lengths, with whatever lengths and enables the phase left, the full enable set
++  // first if asked
++  int mix_resets = 0;
++
++  task automatic mix_reset(int kind, bit set_enable);
++    int held;
++    bit enable;
++    longint first;
++    longint lite_first;
++    string what;
++    while (empty_stripes_wanted > 0) begin
++      @(negedge clk);
++    end
++    if (set_enable) begin
++      plan_write(QUEUE_FULL_IRQ, random_next(3) | 32'h1, 4'hF, OKAY);
++    end
++    run_plan();
++    idle_cycles(16);
++    @(negedge clk);
++    control_hold = 1'b1;
++    while (control_busy) begin
++      @(negedge clk);
++    end
++    first = lite_edge_from(cycle + 8) + int'(random_next(3) % 2);
++    lite_first = lite_edge_from(first);
++    held = model_length.size();
++    enable = model_full_enable;
++    what = $sformatf("%s from clk edge %0d in the random phase, %0d lengths held and QUEUE_FULL_IRQ[0] %0d",
++                     kind == 0 ? "rst_n" : kind == 1 ? "s_axil_aresetn" : "rst_n and s_axil_aresetn", first, held,
++                     enable);
++    at_negedge_before(first);
++    rst_n = kind == 1;
++    s_axil_aresetn = kind == 0;
++    at_negedge_before(first + 4);
++    rst_n = 1'b1;
++    s_axil_aresetn = 1'b1;
++    if (kind != 0) begin
++      control_shadow = 32'h2;
++      expect_irq_level(lite_first + 3, lite_first + 24, 1'b0, what);
++    end else begin
++      idle_cycles(16);
++    end
++    plan_read(QUEUE_FULL_IRQ, {30'd0, kind == 1 && held == QUEUE_DEPTH, kind == 0 && enable}, 32'hFFFF_FFFF,
++              {what, ": QUEUE_FULL_IRQ after it"});
++    plan_read(STATUS, kind == 1 ? 32'(held) << 8 : 32'h0, 32'h703, {what, ": STATUS after it"});
++    run_plan();
++    @(negedge clk);
++    control_hold = 1'b0;
++    mix_resets++;
++    $display("reset in the random phase: %s", what);
++  endtask
++
 +  // pushes, removals, reads and writes of the interrupt registers at random times, every irq edge judged by
-+  // the model
++  // the model; two resets of different kinds fall inside
 +  task automatic full_random_mix();
 +    int unsigned pick;
 +    logic [3:0] strobe;
 +    logic [7:0] targets [4];
++    int kind;
 +    targets = '{IRQ_ENABLE, QUEUE_IRQ, QUEUE_FULL_IRQ, IRQ_STATUS};
++    kind = int'(random_next(3) % 3);
 +    for (int i = 0; i < 40; i++) begin
++      if (i == 13 || i == 27) begin
++        mix_reset(kind, i == 13);
++        kind = (kind + 1 + int'(random_next(3) % 2)) % 3;
++      end
 +      @(negedge clk);
 +      pick = random_next(3);
 +      strobe = 4'(random_next(3));
@@ -507,6 +644,9 @@
 +    end
 +    run_plan();
 +    idle_cycles(16);
++    if (mix_resets != 2) begin
++      fail($sformatf("%0d resets placed in the random phase, expected 2", mix_resets));
++    end
 +  endtask
 +
 +  // offsets with address bits 7 and 6 set, and 0x74 and 0xB4: SLVERR, reads 0 and no effect, with four lengths
@@ -699,9 +839,10 @@
 +
 +    alias_checks();
 +    full_random_mix();
-+    for (int phase = 0; phase < 2; phase++) begin
++    for (int phase = 0; phase < 4; phase++) begin
 +      full_both_resets(phase);
 +    end
++    full_first_edge_access();
 +    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
 +    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
 +    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
@@ -724,7 +865,7 @@
    task automatic lengths_test();
      logic [31:0] data;
      logic [1:0] response;
-@@ -3660,9 +4169,62 @@
+@@ -3660,9 +4310,62 @@
      lost_in_lite_reset();
      queue_irq_start = 1'b1;
      wait (queue_irq_done);
@@ -787,7 +928,7 @@
    // traffic runs
    task automatic traffic_test();
      string names [$];
-@@ -3723,6 +4285,9 @@
+@@ -3723,6 +4426,9 @@
        $display("FIGURE latency_cycles %0d", worst_latency);
      end
      irq_sources_stop();

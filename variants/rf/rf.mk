@@ -81,14 +81,17 @@ rf-priority-test: $(RF_PRIORITY_BENCH) $(RF_PRIORITY_PATCH) $(RF_SOURCES) $(MACR
 
 .PHONY: rf-priority-test
 
-# the queue-full interrupt bench's checks, each with the faulty register block patch that it must report
+# the queue-full interrupt bench's checks, each with the faulty register block patch that it must report; the
+# enable kept through both resets together must also be reported by the check of an access at their first edge
 ECO4_BENCH_TEST = $(TESTS)/eco4_bench
-ECO4_BENCH_CASES = eco4_reset_together eco4_random_access eco4_full_level_read eco4_alias_decode eco4_alias_remove
+ECO4_BENCH_CASES = eco4_reset_together eco4_random_access eco4_full_level_read eco4_alias_decode eco4_alias_remove \
+	eco4_reset_overlap
 ECO4_BENCH_START_PATCHES = $(filter-out eco/eco4_rtl.patch,$(ECO_RTL_PATCHES))
 ECO4_BENCH_FILES = $(filter-out %/rle_csr.sv,$(RTL_FILES)) $(MACRO_MODELS) $(RTL_CELL_MODELS)
 ECO4_BENCH_RUN_eco4_reset_together = +test=lengths +case=protocol +seed=1
 ECO4_BENCH_START_eco4_reset_together = test lengths, cases protocol, seed 1, clk period 1.250 ns
 ECO4_BENCH_MESSAGE_eco4_reset_together = ^BENCH FAIL cycle [0-9]+: rst_n and s_axil_aresetn together from clk edge [0-9]+, four lengths held and QUEUE_FULL_IRQ\[0\] set, QUEUE_FULL_IRQ read in the first cycle after them: rresp 00 rdata 0x00000001, expected OKAY and 0x00000000$$
+ECO4_BENCH_ALSO_eco4_reset_together = ^BENCH FAIL cycle [0-9]+: QUEUE_FULL_IRQ written 1 and read at clk edge [0-9]+, the first of rst_n and s_axil_aresetn together, four lengths held: QUEUE_FULL_IRQ after them: 0x34 reads 0x00000001, expected 0x00000000 \(mask 0xffffffff\)$$
 ECO4_BENCH_RUN_eco4_random_access = +test=basic +case=basic +seed=1
 ECO4_BENCH_START_eco4_random_access = test basic, cases basic, seed 1, clk period 1.250 ns
 ECO4_BENCH_MESSAGE_eco4_random_access = ^BENCH FAIL cycle [0-9]+: read of 0x34 taken at clk edge [0-9]+: rresp 00 data 0x0000000[0-3], expected OKAY and 0x0000000[0-3]$$
@@ -101,6 +104,9 @@ ECO4_BENCH_MESSAGE_eco4_alias_decode = ^BENCH FAIL cycle [0-9]+: address alias 0
 ECO4_BENCH_RUN_eco4_alias_remove = +test=lengths +case=protocol +seed=1
 ECO4_BENCH_START_eco4_alias_remove = test lengths, cases protocol, seed 1, clk period 1.250 ns
 ECO4_BENCH_MESSAGE_eco4_alias_remove = ^BENCH FAIL cycle [0-9]+: register after writes of 0xffffffff to the aliases with address bits 7 and 6 set: 0x04 reads 0x00000320, expected 0x00000420 \(mask 0xffffffff\)$$
+ECO4_BENCH_RUN_eco4_reset_overlap = +test=lengths +case=protocol +seed=1
+ECO4_BENCH_START_eco4_reset_overlap = test lengths, cases protocol, seed 1, clk period 1.250 ns
+ECO4_BENCH_MESSAGE_eco4_reset_overlap = ^BENCH FAIL cycle [0-9]+: s_axil_aresetn from clk edge [0-9]+ and rst_n from clk edge [0-9]+, four lengths held and QUEUE_FULL_IRQ\[0\] set, QUEUE_FULL_IRQ read in the first cycle after them: rresp 00 rdata 0x00000001, expected OKAY and 0x00000000$$
 
 # $(call ECO4_BENCH_SIM,case,run,register block)
 define ECO4_BENCH_SIM
@@ -124,6 +130,8 @@ $(call ECO4_BENCH_SIM,$(1),faulty,$(ECO4_BENCH_TEST)/$(1)/rle_csr.sv)
 @if [ "$$(tail -n 1 $(ECO4_BENCH_TEST)/$(1)/faulty.log | cut -d : -f 1)" != 'BENCH FAIL' ] || \
 	! grep -q -E '$(ECO4_BENCH_MESSAGE_$(1))' $(ECO4_BENCH_TEST)/$(1)/faulty.log; then \
 	echo "eco4-bench-test: FAIL: the bench did not report the fault of tests/cases/$(1).patch with its check's message"; exit 1; fi
+$(if $(ECO4_BENCH_ALSO_$(1)),@grep -q -E '$(ECO4_BENCH_ALSO_$(1))' $(ECO4_BENCH_TEST)/$(1)/faulty.log || \
+	{ echo "eco4-bench-test: FAIL: the bench did not report the fault of tests/cases/$(1).patch with its second check's message"; exit 1; })
 $(call ECO4_BENCH_SIM,$(1),clean,$(RTL_COPY)/rle_csr.sv)
 @if grep -q -E '$(ECO4_BENCH_MESSAGE_$(1))' $(ECO4_BENCH_TEST)/$(1)/clean.log; then \
 	echo "eco4-bench-test: FAIL: the $(1) check failed on the released register block"; exit 1; fi
@@ -143,6 +151,7 @@ eco4-bench-test: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) rtl/rle_csr.sv $(EC
 	$(call ECO4_BENCH_CASE,eco4_full_level_read)
 	$(call ECO4_BENCH_CASE,eco4_alias_decode)
 	$(call ECO4_BENCH_CASE,eco4_alias_remove)
-	@echo "eco4-bench-test: PASS (the bench reports the enable kept through both resets together, a write of QUEUE_FULL_IRQ lost while the core is busy, the full level read as 0 with the queue held full, and QUEUE_FULL_IRQ and the removal reached through the offsets with address bits 7 and 6 set, and passes the released register block in the same runs)"
+	$(call ECO4_BENCH_CASE,eco4_reset_overlap)
+	@echo "eco4-bench-test: PASS (the bench reports the enable kept through both resets together and through resets that overlap in part, a write of QUEUE_FULL_IRQ lost while the core is busy, the full level read as 0 with the queue held full, and QUEUE_FULL_IRQ and the removal reached through the offsets with address bits 7 and 6 set, and passes the released register block in the same runs)"
 
 .PHONY: eco4-bench-test
