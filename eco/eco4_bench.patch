@@ -94,7 +94,12 @@
      end
      model_lite_run = s_axil_aresetn;
    end
-@@ -1148,6 +1177,11 @@
+@@ -1144,19 +1173,29 @@
+   function automatic void check_irq_read(logic [7:0] address, longint taken, logic [31:0] data, logic [1:0] response);
+     int slot;
+     logic [31:0] expected;
++    string prefix;
+     slot = int'(taken % HISTORY);
      case (address[7:2])
        IRQ_ENABLE[7:2]: expected = {29'd0, irq_enable_history[slot]};
        IRQ_STATUS[7:2]: expected = {29'd0, irq_status_history[slot]};
@@ -106,18 +111,22 @@
        default: begin
          expected = {30'd0, level_history[slot], queue_enable_history[slot]};
          queue_irq_reads++;
-@@ -1155,8 +1189,8 @@
+       end
      endcase
      irq_register_reads++;
++    prefix = "";
++    if (full_held_phase) begin
++      prefix = "queue held full, ";
++    end
      if (response !== OKAY || data !== expected) begin
 -      fail($sformatf("read of 0x%02h taken at clk edge %0d: rresp %b data 0x%08h, expected OKAY and 0x%08h", address,
 -                     taken, response, data, expected));
-+      fail($sformatf("%sread of 0x%02h taken at clk edge %0d: rresp %b data 0x%08h, expected OKAY and 0x%08h",
-+                     full_held_phase ? "queue held full, " : "", address, taken, response, data, expected));
++      fail($sformatf("%sread of 0x%02h taken at clk edge %0d: rresp %b data 0x%08h, expected OKAY and 0x%08h", prefix,
++                     address, taken, response, data, expected));
      end
    endfunction
  
-@@ -1169,13 +1203,19 @@
+@@ -1169,13 +1208,19 @@
      if (level_wanted && queue_term_edges == 0) begin
        fail("irq never judged with the queue-not-empty level enabled and a length held");
      end
@@ -138,7 +147,7 @@
  
    function automatic int unsigned irq_access_next();
      irq_access_state = irq_access_state ^ (irq_access_state << 13);
-@@ -1188,6 +1228,8 @@
+@@ -1188,6 +1233,8 @@
      longint next_write;
      int unsigned pick;
      logic [3:0] strobe;
@@ -147,7 +156,7 @@
      next_write = 0;
      forever begin
        @(negedge clk);
-@@ -1197,11 +1239,15 @@
+@@ -1197,11 +1244,15 @@
          if (pick[5:4] != 2'b00) begin
            strobe[0] = 1'b1;
          end
@@ -166,7 +175,7 @@
          endcase
          irq_accesses++;
          next_write = cycle + 48 + longint'(irq_access_next() % 400);
-@@ -1220,7 +1266,11 @@
+@@ -1220,7 +1271,11 @@
      irq_accesses_on = 1'b0;
      run_plan();
      if (irq_accesses > 0) begin
@@ -179,7 +188,7 @@
      end
    endtask
  
-@@ -1232,7 +1282,8 @@
+@@ -1232,7 +1287,8 @@
      logic [31:0] expected;
      int slot;
      int stripe;
@@ -189,7 +198,7 @@
        check_irq_read(address, taken, data, response);
        return;
      end
-@@ -1892,7 +1943,7 @@
+@@ -1892,7 +1948,7 @@
      logic [1:0] response;
      bit done;
      logic [7:0] unmapped [7];
@@ -198,7 +207,7 @@
  
      // reset values
      read_register(STATUS, status_value);
-@@ -1907,6 +1958,7 @@
+@@ -1907,6 +1963,7 @@
      read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
      read_expect(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
      plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ reset value");
@@ -206,7 +215,7 @@
      run_plan();
      if (irq !== 1'b0) begin
        fail("irq high after reset");
-@@ -1939,6 +1991,7 @@
+@@ -1939,6 +1996,7 @@
      read_expect(CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after unmapped and read-only writes");
      read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after unmapped and read-only writes");
      plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ after unmapped and read-only writes");
@@ -214,7 +223,7 @@
      run_plan();
  
      // CONTROL and byte strobes
-@@ -1960,8 +2013,18 @@
+@@ -1960,8 +2018,18 @@
      plan_write(QUEUE_IRQ, 32'hFFFF_FFFF, 4'h1, OKAY);
      plan_read(QUEUE_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_IRQ written all ones with no length held");
      plan_read(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE after QUEUE_IRQ written all ones");
@@ -233,7 +242,7 @@
      run_plan();
      write_expect(IRQ_ENABLE, 32'h0, 4'hE, OKAY);
      read_expect(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE with byte 0 not strobed");
-@@ -2751,6 +2814,9 @@
+@@ -2751,6 +2819,9 @@
      clear_counters();
      run_whole_case("after resets");
      check_stats("after resets");
@@ -243,7 +252,7 @@
      drain_finish("resets");
    endtask
  
-@@ -2940,7 +3006,7 @@
+@@ -2940,7 +3011,7 @@
        end
      end
      write_expect(STRIPE_BYTES, 32'hFFFF_FFFF, 4'hF, OKAY);
@@ -252,7 +261,7 @@
      foreach (addresses[i]) begin
        lite_read(addresses[i], data, response, done);
        if (!done || response !== SLVERR || data !== 32'h0) begin
-@@ -2949,11 +3015,17 @@
+@@ -2949,11 +3020,17 @@
        write_expect(addresses[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
      end
      read_expect(STATUS, 32'h0, 32'h700, "STATUS[10:8] after a removing write with no length held");
@@ -271,7 +280,7 @@
      run_plan();
  
      // the removal on the empty queue leaves the next length
-@@ -3553,7 +3625,7 @@
+@@ -3553,7 +3630,7 @@
      // writes that leave the level and the enable
      plan_write(QUEUE_IRQ, 32'h0, 4'hE, OKAY);
      plan_write(QUEUE_IRQ, 32'h1, 4'h1, OKAY);
@@ -280,7 +289,7 @@
      plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
      plan_read(QUEUE_IRQ, 32'h3, 32'hFFFF_FFFF, "QUEUE_IRQ after writes that leave it");
      run_plan();
-@@ -3628,6 +3700,584 @@
+@@ -3628,6 +3705,592 @@
      queue_irq_done = 1'b1;
    end
  
@@ -443,10 +452,12 @@
 +    if (phase < 2) begin
 +      what = $sformatf("rst_n and s_axil_aresetn together from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
 +                       first);
++    end else if (phase == 2) begin
++      what = $sformatf("rst_n from clk edge %0d and s_axil_aresetn from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
++                       first, lite_first);
 +    end else begin
-+      what = $sformatf("%s from clk edge %0d and %s from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
-+                       phase == 2 ? "rst_n" : "s_axil_aresetn", first, phase == 2 ? "s_axil_aresetn" : "rst_n",
-+                       phase == 2 ? lite_first : core_first);
++      what = $sformatf("s_axil_aresetn from clk edge %0d and rst_n from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
++                       first, core_first);
 +    end
 +    fork
 +      begin
@@ -568,6 +579,7 @@
 +    bit enable;
 +    longint first;
 +    longint lite_first;
++    string reset_name;
 +    string what;
 +    while (empty_stripes_wanted > 0) begin
 +      @(negedge clk);
@@ -586,9 +598,14 @@
 +    lite_first = lite_edge_from(first);
 +    held = model_length.size();
 +    enable = model_full_enable;
-+    what = $sformatf("%s from clk edge %0d in the random phase, %0d lengths held and QUEUE_FULL_IRQ[0] %0d",
-+                     kind == 0 ? "rst_n" : kind == 1 ? "s_axil_aresetn" : "rst_n and s_axil_aresetn", first, held,
-+                     enable);
++    reset_name = "rst_n and s_axil_aresetn";
++    if (kind == 0) begin
++      reset_name = "rst_n";
++    end else if (kind == 1) begin
++      reset_name = "s_axil_aresetn";
++    end
++    what = $sformatf("%s from clk edge %0d in the random phase, %0d lengths held and QUEUE_FULL_IRQ[0] %0d", reset_name,
++                     first, held, enable);
 +    at_negedge_before(first);
 +    rst_n = kind == 1;
 +    s_axil_aresetn = kind == 0;
@@ -865,7 +882,7 @@
    task automatic lengths_test();
      logic [31:0] data;
      logic [1:0] response;
-@@ -3660,9 +4310,62 @@
+@@ -3660,9 +4323,62 @@
      lost_in_lite_reset();
      queue_irq_start = 1'b1;
      wait (queue_irq_done);
@@ -928,7 +945,7 @@
    // traffic runs
    task automatic traffic_test();
      string names [$];
-@@ -3723,6 +4426,9 @@
+@@ -3723,6 +4439,9 @@
        $display("FIGURE latency_cycles %0d", worst_latency);
      end
      irq_sources_stop();
