@@ -8,7 +8,7 @@
    localparam logic [1:0] OKAY   = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
  
-@@ -1053,16 +1054,24 @@
+@@ -1053,16 +1054,28 @@
    bit          model_lite_run = 1'b0;
    logic        model_irq = 1'b0;
    bit          model_queue_term = 1'b0;
@@ -30,10 +30,14 @@
    int          queue_irq_reads = 0;
 +  int          full_term_edges = 0;
 +  int          full_irq_reads = 0;
++  bit          full_held_phase = 1'b0;
++  int          full_held_reads = 0;
++  int          full_held_sets = 0;
++  int          full_held_clears = 0;
  
    always @(posedge clk) begin
      int slot;
-@@ -1102,16 +1111,20 @@
+@@ -1102,16 +1115,20 @@
      irq_status_history[slot] = model_irq_status;
      queue_enable_history[slot] = model_queue_enable;
      level_history[slot] = model_level;
@@ -56,7 +60,7 @@
      end
  
      // reset, writes, events and the count snapshot
-@@ -1122,20 +1135,26 @@
+@@ -1122,20 +1139,32 @@
        model_irq_status = 3'b000;
        model_queue_enable = 1'b0;
        model_level = 1'b0;
@@ -74,7 +78,13 @@
            IRQ_ENABLE[7:2]: model_irq_enable = s_axil_wdata[2:0];
            IRQ_STATUS[7:2]: clear = s_axil_wdata[2:0];
            QUEUE_IRQ[7:2]: model_queue_enable = s_axil_wdata[0];
-+          QUEUE_FULL_IRQ[7:2]: model_full_enable = s_axil_wdata[0];
++          QUEUE_FULL_IRQ[7:2]: begin
++            if (full_held_phase && model_full_level && s_axil_wdata[0] != model_full_enable) begin
++              full_held_sets += int'(s_axil_wdata[0]);
++              full_held_clears += int'(!s_axil_wdata[0]);
++            end
++            model_full_enable = s_axil_wdata[0];
++          end
            default: ;
          endcase
        end
@@ -84,18 +94,39 @@
      end
      model_lite_run = s_axil_aresetn;
    end
-@@ -1148,6 +1167,10 @@
+@@ -1144,19 +1173,29 @@
+   function automatic void check_irq_read(logic [7:0] address, longint taken, logic [31:0] data, logic [1:0] response);
+     int slot;
+     logic [31:0] expected;
++    string prefix;
+     slot = int'(taken % HISTORY);
      case (address[7:2])
        IRQ_ENABLE[7:2]: expected = {29'd0, irq_enable_history[slot]};
        IRQ_STATUS[7:2]: expected = {29'd0, irq_status_history[slot]};
 +      QUEUE_FULL_IRQ[7:2]: begin
 +        expected = {30'd0, full_level_history[slot], full_enable_history[slot]};
 +        full_irq_reads++;
++        full_held_reads += int'(full_held_phase && full_level_history[slot]);
 +      end
        default: begin
          expected = {30'd0, level_history[slot], queue_enable_history[slot]};
          queue_irq_reads++;
-@@ -1169,13 +1192,19 @@
+       end
+     endcase
+     irq_register_reads++;
++    prefix = "";
++    if (full_held_phase) begin
++      prefix = "queue held full, ";
++    end
+     if (response !== OKAY || data !== expected) begin
+-      fail($sformatf("read of 0x%02h taken at clk edge %0d: rresp %b data 0x%08h, expected OKAY and 0x%08h", address,
+-                     taken, response, data, expected));
++      fail($sformatf("%sread of 0x%02h taken at clk edge %0d: rresp %b data 0x%08h, expected OKAY and 0x%08h", prefix,
++                     address, taken, response, data, expected));
+     end
+   endfunction
+ 
+@@ -1169,13 +1208,19 @@
      if (level_wanted && queue_term_edges == 0) begin
        fail("irq never judged with the queue-not-empty level enabled and a length held");
      end
@@ -116,7 +147,7 @@
  
    function automatic int unsigned irq_access_next();
      irq_access_state = irq_access_state ^ (irq_access_state << 13);
-@@ -1188,6 +1217,8 @@
+@@ -1188,6 +1233,8 @@
      longint next_write;
      int unsigned pick;
      logic [3:0] strobe;
@@ -125,7 +156,7 @@
      next_write = 0;
      forever begin
        @(negedge clk);
-@@ -1197,11 +1228,15 @@
+@@ -1197,11 +1244,15 @@
          if (pick[5:4] != 2'b00) begin
            strobe[0] = 1'b1;
          end
@@ -144,7 +175,7 @@
          endcase
          irq_accesses++;
          next_write = cycle + 48 + longint'(irq_access_next() % 400);
-@@ -1220,7 +1255,11 @@
+@@ -1220,7 +1271,11 @@
      irq_accesses_on = 1'b0;
      run_plan();
      if (irq_accesses > 0) begin
@@ -157,7 +188,7 @@
      end
    endtask
  
-@@ -1232,7 +1271,8 @@
+@@ -1232,7 +1287,8 @@
      logic [31:0] expected;
      int slot;
      int stripe;
@@ -167,7 +198,7 @@
        check_irq_read(address, taken, data, response);
        return;
      end
-@@ -1892,7 +1932,7 @@
+@@ -1892,7 +1948,7 @@
      logic [1:0] response;
      bit done;
      logic [7:0] unmapped [7];
@@ -176,7 +207,7 @@
  
      // reset values
      read_register(STATUS, status_value);
-@@ -1907,6 +1947,7 @@
+@@ -1907,6 +1963,7 @@
      read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
      read_expect(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
      plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ reset value");
@@ -184,7 +215,7 @@
      run_plan();
      if (irq !== 1'b0) begin
        fail("irq high after reset");
-@@ -1939,6 +1980,7 @@
+@@ -1939,6 +1996,7 @@
      read_expect(CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after unmapped and read-only writes");
      read_expect(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after unmapped and read-only writes");
      plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, "QUEUE_IRQ after unmapped and read-only writes");
@@ -192,7 +223,7 @@
      run_plan();
  
      // CONTROL and byte strobes
-@@ -1960,8 +2002,18 @@
+@@ -1960,8 +2018,18 @@
      plan_write(QUEUE_IRQ, 32'hFFFF_FFFF, 4'h1, OKAY);
      plan_read(QUEUE_IRQ, 32'h1, 32'hFFFF_FFFF, "QUEUE_IRQ written all ones with no length held");
      plan_read(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE after QUEUE_IRQ written all ones");
@@ -211,17 +242,17 @@
      run_plan();
      write_expect(IRQ_ENABLE, 32'h0, 4'hE, OKAY);
      read_expect(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE with byte 0 not strobed");
-@@ -2751,6 +2803,9 @@
+@@ -2751,6 +2819,9 @@
      clear_counters();
      run_whole_case("after resets");
      check_stats("after resets");
-+    for (int phase = 0; phase < 2; phase++) begin
++    for (int phase = 0; phase < 4; phase++) begin
 +      full_both_resets(phase);
 +    end
      drain_finish("resets");
    endtask
  
-@@ -2940,7 +2995,7 @@
+@@ -2940,7 +3011,7 @@
        end
      end
      write_expect(STRIPE_BYTES, 32'hFFFF_FFFF, 4'hF, OKAY);
@@ -230,7 +261,7 @@
      foreach (addresses[i]) begin
        lite_read(addresses[i], data, response, done);
        if (!done || response !== SLVERR || data !== 32'h0) begin
-@@ -2949,11 +3004,17 @@
+@@ -2949,11 +3020,17 @@
        write_expect(addresses[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
      end
      read_expect(STATUS, 32'h0, 32'h700, "STATUS[10:8] after a removing write with no length held");
@@ -249,7 +280,7 @@
      run_plan();
  
      // the removal on the empty queue leaves the next length
-@@ -3553,7 +3614,7 @@
+@@ -3553,7 +3630,7 @@
      // writes that leave the level and the enable
      plan_write(QUEUE_IRQ, 32'h0, 4'hE, OKAY);
      plan_write(QUEUE_IRQ, 32'h1, 4'h1, OKAY);
@@ -258,7 +289,7 @@
      plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
      plan_read(QUEUE_IRQ, 32'h3, 32'hFFFF_FFFF, "QUEUE_IRQ after writes that leave it");
      run_plan();
-@@ -3628,6 +3689,367 @@
+@@ -3628,6 +3705,592 @@
      queue_irq_done = 1'b1;
    end
  
@@ -377,13 +408,16 @@
 +    end
 +  endtask
 +
-+  // both resets together, each for its minimum length, from a clk_lite edge (phase 0) or from between two
-+  // (phase 1), with four lengths held, QUEUE_FULL_IRQ[0] set and the other registers at random; a write and a
-+  // read of QUEUE_FULL_IRQ wait in the first cycle after the resets
++  // both resets, each for its minimum length, with four lengths held, QUEUE_FULL_IRQ[0] set and the other
++  // registers at random: together from a clk_lite edge (phase 0) or from between two (phase 1), rst_n first from
++  // between two and s_axil_aresetn three clk edges later (phase 2), or s_axil_aresetn first and rst_n one
++  // clk_lite cycle later (phase 3); a write and a read of QUEUE_FULL_IRQ wait in the first cycle after
++  // s_axil_aresetn
 +  task automatic full_both_resets(int phase);
 +    bit was_held;
 +    int pushes;
 +    longint first;
++    longint core_first;
 +    longint lite_first;
 +    longint present;
 +    longint write_handshake;
@@ -411,18 +445,31 @@
 +    end
 +    write_control(random_next(2) & 32'h3);
 +
-+    first = lite_edge_from(cycle + 8) + phase;
-+    lite_first = lite_edge_from(first);
++    first = lite_edge_from(cycle + 8) + (phase == 1 || phase == 2);
++    core_first = phase == 3 ? first + 2 : first;
++    lite_first = phase == 2 ? first + 3 : lite_edge_from(first);
 +    present = lite_first + 4;
-+    what = $sformatf("rst_n and s_axil_aresetn together from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
-+                     first);
++    if (phase < 2) begin
++      what = $sformatf("rst_n and s_axil_aresetn together from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
++                       first);
++    end else if (phase == 2) begin
++      what = $sformatf("rst_n from clk edge %0d and s_axil_aresetn from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
++                       first, lite_first);
++    end else begin
++      what = $sformatf("s_axil_aresetn from clk edge %0d and rst_n from clk edge %0d, four lengths held and QUEUE_FULL_IRQ[0] set",
++                       first, core_first);
++    end
 +    fork
 +      begin
-+        at_negedge_before(first);
++        at_negedge_before(core_first);
 +        rst_n = 1'b0;
-+        s_axil_aresetn = 1'b0;
-+        at_negedge_before(first + 4);
++        at_negedge_before(core_first + 4);
 +        rst_n = 1'b1;
++      end
++      begin
++        at_negedge_before(phase < 2 ? first : lite_first);
++        s_axil_aresetn = 1'b0;
++        at_negedge_before(phase < 2 ? first + 4 : lite_first + 4);
 +        s_axil_aresetn = 1'b1;
 +        control_shadow = 32'h2;
 +      end
@@ -430,7 +477,7 @@
 +      present_request(1'b0, QUEUE_FULL_IRQ, 32'h0, present, read_handshake);
 +    join
 +
-+    // irq held by the full level up to clk_lite edge 2 of the resets, 0 from there with every enable reset
++    // irq held by the full level up to clk_lite edge 2 of s_axil_aresetn, 0 from there with every enable reset
 +    check_request({what, ", QUEUE_FULL_IRQ write in the first cycle after them"}, 1'b1, present, present - 2, 1'b1,
 +                  "clk_lite edge ", 32'h0);
 +    check_request({what, ", QUEUE_FULL_IRQ read in the first cycle after them"}, 1'b0, present, present - 2, 1'b1,
@@ -458,14 +505,143 @@
 +    drain_hold = was_held;
 +  endtask
 +
++  // a write of 1 and a read of QUEUE_FULL_IRQ taken at the first clk_lite edge of both resets, four lengths held
++  // and every enable 0: neither is answered, the reset undoes the write, and irq stays 0
++  task automatic full_first_edge_access();
++    longint first;
++    longint from;
++    longint write_handshake;
++    longint read_handshake;
++    logic [1:0] write_response;
++    logic [1:0] read_response;
++    logic [31:0] data;
++    string what;
++    if (model_length.size() < QUEUE_DEPTH) begin
++      push_empty_stripes(QUEUE_DEPTH - model_length.size());
++    end
++    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++    plan_read(STATUS, 32'h400, 32'h700, "four lengths held before an access at the first edge of both resets");
++    plan_read(QUEUE_FULL_IRQ, 32'h2, 32'hFFFF_FFFF, "QUEUE_FULL_IRQ before an access at the first edge of both resets");
++    run_plan();
++    @(negedge clk);
++    control_hold = 1'b1;
++    while (control_busy) begin
++      @(negedge clk);
++    end
++    first = lite_edge_from(cycle + 8);
++    what = $sformatf("QUEUE_FULL_IRQ written 1 and read at clk edge %0d, the first of rst_n and s_axil_aresetn together, four lengths held",
++                     first);
++    fork
++      begin
++        at_negedge_before(first);
++        rst_n = 1'b0;
++        s_axil_aresetn = 1'b0;
++        at_negedge_before(first + 4);
++        rst_n = 1'b1;
++        s_axil_aresetn = 1'b1;
++        control_shadow = 32'h2;
++      end
++      timed_access(1'b1, QUEUE_FULL_IRQ, 32'h1, 4'hF, 1'b1, QUEUE_FULL_IRQ, first - 2, write_handshake, read_handshake,
++                   write_response, read_response, data);
++    join
++    if (write_handshake != first || read_handshake != first) begin
++      fail($sformatf("%s: taken at clk edges %0d and %0d", what, write_handshake, read_handshake));
++    end
++    expect_irq_level(first - 8, first + 24, 1'b0, what);
++    if (first_high(PORT_BVALID, first, first + 24) >= 0 || first_high(PORT_RVALID, first, first + 24) >= 0) begin
++      fail({what, ": answered"});
++    end
++    plan_read(QUEUE_FULL_IRQ, 32'h0, 32'hFFFF_FFFF, {what, ": QUEUE_FULL_IRQ after them"});
++    plan_read(QUEUE_IRQ, 32'h0, 32'hFFFF_FFFF, {what, ": QUEUE_IRQ after them"});
++    plan_read(STATUS, 32'h0, 32'h703, {what, ": STATUS busy, core in reset and lengths held after them"});
++    run_plan();
++
++    // four lengths held again with the enable 0: irq stays 0
++    @(negedge clk);
++    control_hold = 1'b0;
++    from = cycle;
++    push_empty_stripes(QUEUE_DEPTH);
++    plan_read(QUEUE_FULL_IRQ, 32'h2, 32'hFFFF_FFFF, {what, ": QUEUE_FULL_IRQ with four lengths held again"});
++    run_plan();
++    expect_irq_level(from, cycle, 1'b0, {what, ": four lengths held again"});
++  endtask
++
++  // one reset inside the random phase: rst_n alone, s_axil_aresetn alone or both, from a clk_lite edge or from
++  // between two, at the minimum lengths, with whatever lengths and enables the phase left, the full enable set
++  // first if asked
++  int mix_resets = 0;
++
++  task automatic mix_reset(int kind, bit set_enable);
++    int held;
++    bit enable;
++    longint first;
++    longint lite_first;
++    string reset_name;
++    string what;
++    while (empty_stripes_wanted > 0) begin
++      @(negedge clk);
++    end
++    if (set_enable) begin
++      plan_write(QUEUE_FULL_IRQ, random_next(3) | 32'h1, 4'hF, OKAY);
++    end
++    run_plan();
++    idle_cycles(16);
++    @(negedge clk);
++    control_hold = 1'b1;
++    while (control_busy) begin
++      @(negedge clk);
++    end
++    first = lite_edge_from(cycle + 8) + int'(random_next(3) % 2);
++    lite_first = lite_edge_from(first);
++    held = model_length.size();
++    enable = model_full_enable;
++    reset_name = "rst_n and s_axil_aresetn";
++    if (kind == 0) begin
++      reset_name = "rst_n";
++    end else if (kind == 1) begin
++      reset_name = "s_axil_aresetn";
++    end
++    what = $sformatf("%s from clk edge %0d in the random phase, %0d lengths held and QUEUE_FULL_IRQ[0] %0d", reset_name,
++                     first, held, enable);
++    at_negedge_before(first);
++    rst_n = kind == 1;
++    s_axil_aresetn = kind == 0;
++    at_negedge_before(first + 4);
++    rst_n = 1'b1;
++    s_axil_aresetn = 1'b1;
++    if (kind != 0) begin
++      control_shadow = 32'h2;
++      expect_irq_level(lite_first + 3, lite_first + 24, 1'b0, what);
++    end else begin
++      idle_cycles(16);
++    end
++    plan_read(QUEUE_FULL_IRQ, {30'd0, kind == 1 && held == QUEUE_DEPTH, kind == 0 && enable}, 32'hFFFF_FFFF,
++              {what, ": QUEUE_FULL_IRQ after it"});
++    plan_read(STATUS, kind == 1 ? 32'(held) << 8 : 32'h0, 32'h703, {what, ": STATUS after it"});
++    run_plan();
++    @(negedge clk);
++    control_hold = 1'b0;
++    mix_resets++;
++    $display("reset in the random phase: %s", what);
++  endtask
++
 +  // pushes, removals, reads and writes of the interrupt registers at random times, every irq edge judged by
-+  // the model
++  // the model; two resets of different kinds fall inside
 +  task automatic full_random_mix();
 +    int unsigned pick;
 +    logic [3:0] strobe;
 +    logic [7:0] targets [4];
++    int kind;
 +    targets = '{IRQ_ENABLE, QUEUE_IRQ, QUEUE_FULL_IRQ, IRQ_STATUS};
++    kind = int'(random_next(3) % 3);
 +    for (int i = 0; i < 40; i++) begin
++      if (i == 13 || i == 27) begin
++        mix_reset(kind, i == 13);
++        kind = (kind + 1 + int'(random_next(3) % 2)) % 3;
++      end
 +      @(negedge clk);
 +      pick = random_next(3);
 +      strobe = 4'(random_next(3));
@@ -485,6 +661,84 @@
 +    end
 +    run_plan();
 +    idle_cycles(16);
++    if (mix_resets != 2) begin
++      fail($sformatf("%0d resets placed in the random phase, expected 2", mix_resets));
++    end
++  endtask
++
++  // offsets with address bits 7 and 6 set, and 0x74 and 0xB4: SLVERR, reads 0 and no effect, with four lengths
++  // held, IRQ_STATUS 5 and the enables 0 and then 1
++  task automatic alias_checks();
++    logic [7:0] aliases [$];
++    logic [31:0] kept [14];
++    logic [31:0] data;
++    logic [31:0] value;
++    logic [1:0] response;
++    bit done;
++    aliases.push_back(8'h74);
++    aliases.push_back(8'hB4);
++    for (int i = 0; i < 14; i++) begin
++      aliases.push_back(8'hC0 | 8'(4 * i));
++    end
++    @(negedge clk);
++    control_hold = 1'b1;
++    while (control_busy) begin
++      @(negedge clk);
++    end
++    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++    run_plan();
++    push_empty_stripes(QUEUE_DEPTH + 1 - model_length.size());
++    idle_cycles(8);
++    for (int i = 0; i < 14; i++) begin
++      read_register(8'(4 * i), kept[i]);
++    end
++    if (kept[1][10:8] != 3'd4 || kept[10] != 32'h5 || kept[8] == 32'h0) begin
++      fail($sformatf("address aliases: STATUS 0x%08h, IRQ_STATUS 0x%08h and STRIPES_DONE %0d before them, expected four lengths held, 5 and a stripe counted",
++                     kept[1], kept[10], kept[8]));
++    end
++
++    for (int pass = 0; pass < 2; pass++) begin
++      value = pass == 0 ? 32'hFFFF_FFFF : 32'h0;
++      if (pass == 1) begin
++        plan_write(IRQ_ENABLE, 32'h7, 4'hF, OKAY);
++        plan_write(QUEUE_IRQ, 32'h1, 4'hF, OKAY);
++        plan_write(QUEUE_FULL_IRQ, 32'h1, 4'hF, OKAY);
++        run_plan();
++        kept[9] = 32'h7;
++        kept[12] = 32'h3;
++        kept[13] = 32'h3;
++      end
++      foreach (aliases[i]) begin
++        lite_read(aliases[i], data, response, done);
++        if (!done || response !== SLVERR || data !== 32'h0) begin
++          fail($sformatf("address alias 0x%02h: read answered rresp %b data 0x%08h, expected SLVERR and 0", aliases[i],
++                         response, data));
++        end
++        lite_write(aliases[i], value, 4'hF, 0, response, done);
++        if (!done || response !== SLVERR) begin
++          fail($sformatf("address alias 0x%02h: write of 0x%08h answered bresp %b, expected SLVERR", aliases[i], value,
++                         response));
++        end
++      end
++      idle_cycles(8);
++      for (int i = 0; i < 14; i++) begin
++        plan_read(8'(4 * i), kept[i], 32'hFFFF_FFFF,
++                  $sformatf("register after writes of 0x%08h to the aliases with address bits 7 and 6 set", value));
++      end
++      run_plan();
++    end
++
++    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
++    plan_write(IRQ_STATUS, 32'h7, 4'hF, OKAY);
++    run_plan();
++    @(negedge clk);
++    control_hold = 1'b0;
++    $display("address aliases: %0d offsets read and written with all ones and with 0", aliases.size());
 +  endtask
 +
 +  task automatic queue_full_checks();
@@ -600,10 +854,12 @@
 +    expect_irq_level(from, cycle + 8, 1'b1, "stripe lost and IRQ_STATUS cleared with QUEUE_FULL_IRQ[0] set");
 +    enable_edge(QUEUE_FULL_IRQ, 32'h0, 1'b1, 1'b0, "QUEUE_FULL_IRQ[0] cleared with IRQ_STATUS cleared");
 +
++    alias_checks();
 +    full_random_mix();
-+    for (int phase = 0; phase < 2; phase++) begin
++    for (int phase = 0; phase < 4; phase++) begin
 +      full_both_resets(phase);
 +    end
++    full_first_edge_access();
 +    plan_write(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
 +    plan_write(QUEUE_IRQ, 32'h0, 4'hF, OKAY);
 +    plan_write(QUEUE_FULL_IRQ, 32'h0, 4'hF, OKAY);
@@ -626,12 +882,76 @@
    task automatic lengths_test();
      logic [31:0] data;
      logic [1:0] response;
-@@ -3660,6 +4082,8 @@
+@@ -3660,9 +4323,62 @@
      lost_in_lite_reset();
      queue_irq_start = 1'b1;
      wait (queue_irq_done);
 +    queue_full_start = 1'b1;
 +    wait (queue_full_done);
      drain_finish("lengths");
+   endtask
+ 
++  // random accesses with four lengths held: the drain waits, so no length is removed, and every stripe of the
++  // phase is lost
++  task automatic full_held_accesses();
++    int unsigned pick;
++    logic [3:0] strobe;
++    logic [7:0] targets [4];
++    int edges;
++    targets = '{IRQ_ENABLE, IRQ_STATUS, QUEUE_IRQ, STATUS};
++    drain_hold = 1'b1;
++    while (drain_busy) begin
++      @(negedge clk);
++    end
++    if (model_length.size() < QUEUE_DEPTH) begin
++      push_empty_stripes(QUEUE_DEPTH - model_length.size());
++    end
++    plan_read(STATUS, 32'h400, 32'h700, "four lengths held before the accesses with the queue full");
++    run_plan();
++    edges = full_term_edges;
++    full_held_phase = 1'b1;
++    for (int i = 0; i < 48; i++) begin
++      pick = irq_access_next();
++      strobe = 4'(irq_access_next());
++      if (pick[5:4] != 2'b00) begin
++        strobe[0] = 1'b1;
++      end
++      case (pick % 8)
++        0, 1: plan_read(QUEUE_FULL_IRQ, 32'h0, 32'h0, "");
++        2, 3, 4: plan_write(QUEUE_FULL_IRQ, irq_access_next(), strobe, OKAY);
++        5: plan_write(targets[pick[9:8]], irq_access_next(), strobe, OKAY);
++        6: plan_read(targets[pick[9:8]], 32'h0, 32'h0, "");
++        default: empty_stripes_wanted++;
++      endcase
++      run_plan();
++      idle_cycles(4 + int'(irq_access_next() % 40));
++    end
++    while (empty_stripes_wanted > 0) begin
++      @(negedge clk);
++    end
++    idle_cycles(8);
++    full_held_phase = 1'b0;
++    plan_read(STATUS, 32'h400, 32'h700, "four lengths held after the accesses with the queue full");
++    run_plan();
++    $display("queue held full: %0d reads of QUEUE_FULL_IRQ with the level 1, %0d sets and %0d clears of its enable, queue-full term high at %0d clk_lite edges",
++             full_held_reads, full_held_sets, full_held_clears, full_term_edges - edges);
++    if (full_held_reads < 8 || full_held_sets < 2 || full_held_clears < 2) begin
++      fail($sformatf("queue held full: %0d reads of QUEUE_FULL_IRQ with the level 1, %0d sets and %0d clears of its enable checked, expected at least 8, 2 and 2",
++                     full_held_reads, full_held_sets, full_held_clears));
++    end
++    drain_hold = 1'b0;
++  endtask
++
+   // traffic runs
+   task automatic traffic_test();
+     string names [$];
+@@ -3723,6 +4439,9 @@
+       $display("FIGURE latency_cycles %0d", worst_latency);
+     end
+     irq_sources_stop();
++    if (test_name == "basic" || test_name == "stress") begin
++      full_held_accesses();
++    end
+     drain_finish(test_name);
    endtask
  
