@@ -2269,3 +2269,18 @@ from a report, a review or a failing test, stated in its commit. One such
 change followed: the stream and response valids clear at the first reset
 edge (design review, DR-15). The outline that the frozen netlist gave is
 listed under Floorplan and stays fixed.
+
+Release 1.9 changed two assertions for a failing test, and no logic. In a
+four-state simulation that starts with the resets released and every
+register unknown, the queue-full register block's check that the count
+snapshot is at most 4 (``eco/eco4_rtl.patch``) failed before the first
+reset, as did the register-file wrapper's check that the file is never
+asked for a read and a write in one cycle
+(``variants/rf/rle_window_ram.sv``) when both were asked before the reset.
+Each check is now armed by the first edge that samples its reset low, in
+a flag that only the assertion reads. The power-up run of the four-state
+check and ``make rf-priority-test MEMORY=rf`` fail on the checks as they
+were in release 1.8 and pass them as they are now. Synthesis drops the
+flags with the assertions: the synthesized netlists of ``rle_slice-rf``
+and ``rle_slice-rf-eco4`` and their final DEFs keep the hashes of
+release 1.8 (rle_slice release notes, section 1.9).

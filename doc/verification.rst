@@ -636,6 +636,14 @@ empty patch and without ``MEMORY=rf``. A copy of the wrapper that drops
 the write when both are asked, built by hand, failed on its eight writes,
 each row reading back unknown. The target runs in CI.
 
+Since release 1.9 the wrapper's assertion is armed by its first reset, and
+the bench keeps it on from time 0 instead of turning it off until the
+reset. ``rf-priority-test`` makes a third run with the wrapper of release
+1.8 (``tests/cases/rf_window_ram_1_8.patch``), whose assertion was live
+before the first reset, and requires it to exit with status 1 on that
+assertion. At c02bb9e it did, and the released wrapper passed with no
+simulator error.
+
 Queue-full interrupt (rle_slice-rf-eco4)
 ========================================
 
@@ -923,41 +931,217 @@ no minimum or maximum. Run release-1.8-rf-eco4, from a clean checkout of
 12 bench runs with 6.6 s of simulation, and 24 of 24 gate-level runs on the
 synthesized and final netlists.
 
+Release 1.9 added five checks to ``eco/eco4_bench.patch``, for the cases
+that the list of release 1.8 left open. The figures below are from the
+sign-off's bench, coverage and mutant checks on cc65584, runs eco4-bench-3
+(``--only lock,design,bench``) and eco4-mut-3 (``--only
+mutants,coverage``), with ``-j 4``.
+
+Queue held full
+---------------
+
+The ``basic`` runs (seeds 1 and 2) and the ``stress`` runs (seeds 3 and 7)
+end with a phase of random accesses after their last case. The drain is
+stopped, so STRIPE_BYTES is not read and no length is removed, and empty
+stripes first fill the queue to four lengths. The phase then makes 48
+steps, each a read of QUEUE_FULL_IRQ (two in eight), a write of it with
+random data and strobes (three in eight), a write or read of IRQ_ENABLE,
+IRQ_STATUS, QUEUE_IRQ or STATUS (one in eight each), or one more empty
+stripe, whose length is lost (one in eight), with 4 to 43 idle ``clk``
+cycles after each. The interrupt model judges ``irq`` at every
+``clk_lite`` edge, STATUS must show four lengths before and after the
+phase, and a run fails if it checked fewer than 8 reads with the level at
+1, or fewer than 2 writes that set and 2 that clear the enable while full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reads with the level at 1
+     - Sets while full
+     - Clears while full
+   * - ``basic``, seed 1
+     - 16
+     - 4
+     - 3
+   * - ``basic``, seed 2
+     - 13
+     - 4
+     - 5
+   * - ``stress``, seed 3
+     - 10
+     - 5
+     - 6
+   * - ``stress``, seed 7
+     - 18
+     - 3
+     - 2
+
+Address aliases
+---------------
+
+The ``lengths`` run reads and writes 0x74, 0xB4 and 0xC0 to 0xF4, the alias
+with address bits 7 and 6 set of each of the 14 mapped offsets, in two
+passes. Before the first, four lengths are held and one more is lost, so
+IRQ_STATUS is 5. The first pass writes all ones with every strobe, and the
+second writes 0 after IRQ_ENABLE is written 7 and both queue enables 1.
+Every access must answer SLVERR and every read return 0, and after each
+pass all 14 registers must read as they did before it.
+
+Resets
+------
+
+The ``resets`` runs and the ``lengths`` run place both resets overlapping
+in part, after the two placements of both together, each reset at its
+minimum length with four lengths held, QUEUE_FULL_IRQ[0] set and the other
+registers at random. With ``rst_n`` first, ``rst_n`` falls between two
+``clk_lite`` edges and ``s_axil_aresetn`` three ``clk`` edges later. With
+``s_axil_aresetn`` first, ``rst_n`` falls one ``clk_lite`` cycle later.
+Each is checked as both together are: the write and read of
+QUEUE_FULL_IRQ presented in the first cycle after ``s_axil_aresetn``, the
+read returning 0, ``irq`` falling at ``clk_lite`` edge 2 of
+``s_axil_aresetn`` and staying 0, every register read back, and ``irq``
+rising again at the fourth push.
+
+The random phase of the ``lengths`` run (40 steps) places two resets of
+different kinds, drawn from ``rst_n`` alone, ``s_axil_aresetn`` alone and
+both, at the minimum lengths, with QUEUE_FULL_IRQ[0] set before the first.
+``irq`` is judged by the model, and QUEUE_FULL_IRQ and STATUS must read as
+the reset leaves them. The run fails unless both were placed. With seed 1
+they were ``rst_n`` alone with four lengths held and ``s_axil_aresetn``
+alone with one.
+
+The ``lengths`` run also presents a write of 1 and a read of QUEUE_FULL_IRQ
+so that both are taken at the first ``clk_lite`` edge of both resets
+together, with four lengths held and every enable 0. Neither response may
+come in the 24 ``clk`` edges from that edge, ``irq`` must stay 0, and
+QUEUE_FULL_IRQ, QUEUE_IRQ and STATUS must then read 0. The access in the
+first cycle after both resets is the check of both together above.
+
+Fault trials
+------------
+
+Every faulty patch in ``tests/cases`` is the released register block patch
+with one fault, and ``make eco4-bench-test MEMORY=rf ECO=eco4`` runs each in
+one run, requires the check's message, and requires the same run to pass
+the released block. The two patches of release 1.8 were made again from the
+released patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Faulty patch
+     - Fault
+     - Run, and the check that reports it
+   * - ``eco4_reset_together.patch``
+     - The enable is reset only while the core domain runs
+     - ``lengths``: both resets together, and the access at their first
+       edge (both messages required)
+   * - ``eco4_random_access.patch``
+     - A write of QUEUE_FULL_IRQ is ignored while STATUS busy is 1
+     - ``basic``, seed 1: the random accesses
+   * - ``eco4_full_level_read.patch``
+     - QUEUE_FULL_IRQ[1] reads 0 while four lengths are held
+     - ``basic``, seed 1: the phase with the queue held full
+   * - ``eco4_alias_decode.patch``
+     - QUEUE_FULL_IRQ is decoded from address bits 5 to 2 alone
+     - ``lengths``: ``address alias 0x74: read answered rresp 10 data
+       0x00000002, expected SLVERR and 0``
+   * - ``eco4_alias_remove.patch``
+     - The removing write of STRIPE_BYTES is decoded from address bits 5
+       to 2 alone, so a write of 0xEC removes a length
+     - ``lengths``: the read-back after the aliases, 0x04 one length short
+   * - ``eco4_reset_overlap.patch``
+     - The enable is cleared only at the last edge of the register
+       domain's reset, and not when ``rst_n`` begins at that edge
+     - ``lengths``: ``s_axil_aresetn`` first, then ``rst_n``
+
+The bench of release 1.8 passed all twelve runs with the alias and overlap
+faults, and failed the full-level fault only in the ``resets`` and
+``lengths`` runs. No fault of its own was built for the ``rst_n``-first
+placement, whose reset edges the register domain sees as with
+``s_axil_aresetn`` alone, for the resets in the random phase, whose seed 1
+placements reach states that the fixed checks reach, or for the access at
+the first edge, which only a fault that keeps the enable through the reset
+shows, the fault of ``eco4_reset_together.patch``. On cc65584
+``eco4-bench-test`` passed its 12 simulations in 14.5 s at four threads.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - Bench, run eco4-bench-3
+     - 12 of 12 runs pass, 9.5 s of simulation together on a loaded
+       machine (7.0 s at 6feb1b2, whose runs took the same cycles).
+       ``bench_cycles`` 21,135, ``window_cycles`` 522, worst
+       ``latency_cycles`` 277
+     - 40 s of simulation
+   * - Lines, run eco4-mut-3
+     - 99.24% (1,559 of 1,571)
+     - 90%
+   * - Branches, run eco4-mut-3
+     - 98.08% (613 of 625)
+     - 90%
+   * - Mutants, all modules, run eco4-mut-3
+     - 29 of 30 caught, one more proved equivalent
+     - 26 of 30
+   * - Mutants, control logic, run eco4-mut-3
+     - 20 of 20 caught
+     - 14 of 20
+
+The ``basic`` runs grew by 1,774 and 1,824 ``clk`` cycles, the ``stress``
+runs by 1,686 and 1,772, the ``resets`` runs by 856 each and the
+``lengths`` run by 2,390. The ``workload`` run is unchanged, so
+``bench_cycles`` and the sign-off record stand. The two branches added are
+the register domain running before the armed check of the register block
+and of the wrapper (rle_slice specification, section RTL freeze), which
+the sign-off's two-state bench never reaches because its first edges find
+the synchronized resets low. All twelve runs now exit with status 0 in the
+project's four-state simulator too.
+
 Weaknesses of the eco4 bench, and what it still does not cover:
 
-* The check that the queue-full term was judged high applies to the
-  ``lengths`` and ``resets`` runs. The traffic runs hold four lengths with
-  the full enable set only by chance, for 16 ``clk_lite`` edges in the
-  ``stress`` run with seed 3 and in no other.
-* Every random read of QUEUE_FULL_IRQ in the traffic runs found the queue
-  empty, because the drain removes each length soon after its push. These
-  reads see the level only at 0. The level at 1 is read in the ``lengths``
-  and ``resets`` runs, and in the traffic runs only ``irq`` shows it. The
-  ``modes`` run made no random write of QUEUE_FULL_IRQ.
-* Both resets together are placed with the two pins falling and rising at
-  the same edges, and with empty stripes only, so STRIPE_BYTES reads 0
-  after them whether or not the queue was emptied. STATUS[10:8] makes that
-  check. Resets that overlap only in part with the full enable set, a
-  reset inside the random phase, and a register access taken at the first
-  edge of both resets with four lengths held are not placed.
-* The unmapped offsets read and written in the ``csr`` and ``lengths`` runs
-  (0x38, 0x3B, 0x3C, 0x40, 0x80, 0xC0 and 0xFC) include none of 0x74, 0xB4
-  and 0xF4, so a decode of 0x34 that ignored address bits 7 and 6 would
-  pass.
+* The random reads of QUEUE_FULL_IRQ during traffic still find the queue
+  empty and see the level only at 0. The level at 1 is read in the phase
+  with the queue held full, which has only empty stripes, so no access
+  with four lengths held is made while the core is busy. The fault of
+  ``eco4_random_access.patch`` is caught only by the accesses during
+  traffic.
+* The held-full phase has little margin in the ``stress`` run with seed 7
+  (2 clears against a minimum of 2). It runs only in the ``basic`` and
+  ``stress`` runs, and the ``modes`` run makes no random write of
+  QUEUE_FULL_IRQ. STRIPE_BYTES is not read in the phase, so the held
+  lengths are checked by the drain after it.
+* The aliases are accessed in the ``lengths`` run only, with every strobe
+  set, data of all ones or 0, and no traffic. The aliases with only bit 6
+  or only bit 7 set are not accessed for the other registers (0x40 and
+  0x80 are among the unmapped offsets), so a decode of another register
+  that ignored only one of those bits would pass. 0xF8 is not accessed.
+* Each partial overlap is placed at one alignment, at the minimum lengths.
+  ``rst_n`` held longer than its minimum is not placed, nor the
+  ``rst_n``-first placement from a ``clk_lite`` edge.
+* The resets in the random phase run in the ``lengths`` run only, so their
+  kinds are fixed by its seed and both together is not drawn.
+* The access at the first edge of both resets is placed once, from a
+  ``clk_lite`` edge, as a write of 1 with the enable 0.
+* Three of the new checks have no fault of their own (above), and
+  ``eco4_reset_overlap.patch`` is a constructed fault. ``eco4-bench-test``
+  holds each check to one fault in one run.
 * The full level is predicted from the same queue model as the
   queue-not-empty level, so an error in that model would affect both. The
   explicit edge checks do not depend on it.
-* The ``csr`` run alone misses five of the thirteen faults above, which
-  only the ``lengths`` run catches.
-* ``eco4-bench-test`` holds each new check to one fault. The fault of the
-  resets shows only in the case from a ``clk_lite`` edge.
-* In the simulator, the register block's assertion that the count snapshot
-  is at most 4 fails at every ``clk_lite`` edge of the 48 cycles before the
-  first reset of both ``resets`` runs, where the snapshot is still
-  unknown, so these runs exit with status 1 although they end with ``BENCH
-  PASS``. The sign-off's bench simulates two states and does not see it.
-  For this reason ``eco4-bench-test`` takes the ``lengths`` run for the
-  resets.
+* The ``csr`` run alone misses five of the thirteen faults of release 1.7,
+  which only the ``lengths`` run catches, and the alias faults are caught
+  only by the ``lengths`` run.
+* The two simulators differ in the cycle counts of the ``latency`` run
+  (10,007 in the four-state simulator, 9,989 in the sign-off's) and of the
+  ``resets`` runs (9,279 and 42,985 against 9,249 and 42,961).
 
 Own checks
 ==========
@@ -1051,12 +1235,81 @@ Each of these is seen to fail on a committed or generated bad input by its
      - A write and a read asked together before the first reset clock the
        file's write port alone, and the write lands (section Write
        priority of the register-file wrapper).
-   * - Both resets together and random accesses of QUEUE_FULL_IRQ,
+   * - Resets, random accesses and aliases of QUEUE_FULL_IRQ,
        ``rle_slice-rf-eco4``
      - checks in the configuration's bench (test ``eco4-bench-test``)
-     - After both resets together QUEUE_FULL_IRQ and ``irq`` take their
-       reset values, and every random read of QUEUE_FULL_IRQ returns the
-       model's value (section Queue-full interrupt).
+     - After both resets, together or overlapping in part, QUEUE_FULL_IRQ
+       and ``irq`` take their reset values, every random read of
+       QUEUE_FULL_IRQ returns the model's value, also with the queue held
+       full, and the aliases of 0x34 and of every register answer SLVERR
+       and change nothing (section Queue-full interrupt).
+   * - No assertion before the first reset
+     - the power-up run of ``xcheck`` (test ``xcheck-powerup-test``)
+     - A four-state run that starts with both resets released trips no
+       assertion (section Four-state check from power-up).
+
+Four-state check from power-up
+==============================
+
+The reset bench of ``xcheck`` (``tb/rle_xcheck_tb.sv``) holds both resets
+low from time 0, so it never sees the design before its first reset. A
+chip's simulation starts with the resets released and every register
+unknown. The power-up bench ``rle_powerup_tb`` (``tb/rle_powerup_tb.sv``)
+does that. It runs 10 idle ``clk`` cycles and then 40 of random, known
+register and stream requests (seed 1), applies both resets at their
+minimum lengths as the reset bench does, and then checks every control
+output in every cycle while one stripe passes and registers are read and
+written, including VALUES_IN (8) and STRIPES_DONE (1). It fails if no
+output was unknown before the reset, which would mean that the run did not
+start unknown, and any failed assertion makes the simulator exit with
+status 1, which fails the run.
+
+``make xcheck`` runs both benches on the RTL and on the netlist, each with
+its own log and pass file, and ``make signoff`` runs it on the final
+netlist of every configuration. ``make xcheck-rtl`` runs the two RTL runs
+alone. CI runs ``xcheck`` on ``rle_slice``, ``rle_slice-x4`` and
+``rle_slice-rf`` (RTL and placed netlist), and ``xcheck-rtl`` on
+``rle_slice-eco3``, ``rle_slice-900-eco1``, ``rle_slice-x4-eco1`` and
+``rle_slice-rf-eco4``, which have no placed netlist there.
+
+Two tests see the power-up run fail. ``xcheck-test`` gives it RTL whose
+input stripe flop has lost its reset, and requires ``s_axis_tready``
+unknown from cycle 60. The bvalid fault of the reset bench is not used
+for it, because the requests before the reset leave bvalid known.
+``xcheck-powerup-test MEMORY=rf ECO=eco4`` builds the register block from
+the eco4 patch of release 1.8 (``tests/cases/eco4_rtl_1_8.patch``) and
+requires the run to exit with status 1 on its snapshot check, and the same
+run to pass the released block. At 5168119 it did, and by hand the old
+block failed with seeds 2 to 6 as well. The wrapper of release 1.8 does
+not fail this run: at RTL the core's window write enables are known 0 from
+the second cycle, so the wrapper is never asked for a read and a write
+together before the reset here. ``rf-priority-test`` covers it (section
+Write priority of the register-file wrapper).
+
+At c02bb9e, at four threads, ``xcheck-rtl`` passed for ``rle_slice`` and
+the four configurations that a chip takes, ``xcheck MEMORY=rf`` passed its
+four runs on the RTL and placed netlist, and both benches passed on the
+synthesized netlists of ``rle_slice`` and those four configurations. The
+runs on the final netlists are those of the release runs (rle_slice
+release notes, section 1.9).
+
+The power-up bench has these weaknesses:
+
+* Its requests before the reset leave some flops known, so a lost reset
+  there can pass it. The reset bench still catches the bvalid fault.
+* No stream beat is taken before the reset at RTL, because
+  ``s_axis_tready`` stays unknown. Register requests are taken.
+* It places one reset, both together at one clock phase, with no reset
+  alone and no reset during traffic.
+* Its own PASS line is printed even after a failed assertion. The status
+  check catches that, and the simulator's error lines are shown above it.
+* The check that the run started unknown has no test of its own. It was
+  seen to fail once by hand with the simulator's random two-state start,
+  in which the frozen RTL's patch builder assertion that the gap list
+  holds as many entries as its header says (``rle_patch_builder.sv`` line
+  306) also fired before the reset. A simulation that starts from random
+  two-state values with the resets released would stop there. The frozen
+  RTL was not changed.
 
 Known weaknesses
 ================
