@@ -688,6 +688,50 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 58,506
      - 9,028.9
+   * - release-1.9-rf-eco4
+     - cd74507
+     - 2
+     - metal-only ECO of the derivative with the release 1.9 bench and armed assertions, sign-off with release bars, PASS, own checks PASS with the power-up run
+     - +163.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 58,506
+     - 9,028.9
+   * - release-1.9-eco3
+     - cd74507
+     - 2
+     - metal-only ECO of the product, rebuilt from synthesis, sign-off with release bars, PASS (second attempt; the first lost its sign-off to the memory limit), own checks PASS
+     - +64.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 56,771
+     - 8,937.0
+   * - release-1.9-900-eco1
+     - cd74507
+     - 2
+     - ECO at 900 MHz, rebuilt from synthesis, sign-off with release bars, PASS, own checks PASS
+     - +28.0
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 56,233
+     - 8,795.1
+   * - release-1.9-x4-eco1
+     - cd74507
+     - 4
+     - ECO at four lanes, rebuilt from synthesis, sign-off with release bars, PASS, own checks PASS
+     - +48.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 63,406
+     - 9,945.9
 
 Records
 -------
@@ -744,3 +788,8 @@ Records
 * *Release 1.8* (``release_1_8.rst``): the function checks of the
   ``rle_slice-rf-eco4`` bench with both resets together and the random
   accesses of QUEUE_FULL_IRQ, and the release run of ``rle_slice-rf-eco4``.
+* *Release 1.9* (``release_1_9.rst``): the assertions armed by the first
+  reset with the netlists' hashes, the function checks of the
+  ``rle_slice-rf-eco4`` bench with its remaining cases, the release runs
+  of the four configurations that a chip takes, and the time of each CI
+  step.
