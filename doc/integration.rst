@@ -601,6 +601,19 @@ each does to the ports, and the edge at which each ready output rises after
 the release, are given in the rle_slice interface document, section Resets
 at the ports.
 
+In a four-state simulation of the chip the slice may start with both
+resets released and every register unknown. Its outputs are unknown until
+both resets have been applied. The checks of the queue-full register block
+and of the register-file wrapper are armed by the first edge that samples
+their reset low. In the power-up run of the four-state check (``make
+xcheck``), with idle and then random requests at the inputs before the
+reset, no assertion fired on the RTL of ``rle_slice``, ``rle_slice-x4``,
+``rle_slice-rf`` and the four configurations that a chip takes. From
+random two-state start values instead, the patch builder's assertion that
+its gap list holds as many entries as its header says can fire before the
+first reset (rle_slice verification, section Four-state check from
+power-up).
+
 Port budgets
 ============
 
