@@ -83,16 +83,22 @@ RTL_SOURCES = rtl/rle_pkg.sv $(filter-out rtl/rle_pkg.sv,$(sort $(wildcard rtl/*
 # and runs a patched copy of the bench.
 RTL_COPY = $(BUILD)/rtl
 RTL_PATCH = variants/x4/lanes.patch
-# eco2 changes no function, so it reads eco1's patches
-ECO_PATCHES_eco1 = eco1
+# eco2 changes no function, so it reads eco1's patches.
+# event_hold keeps an interrupt event's hold through rst_n. It is in each configuration that a
+# chip takes, last, and in no start of another ECO: rle_slice-eco1, rle_slice-eco2 and
+# rle_slice-rf keep their released function and layout. event_model is a bench patch alone: the
+# exact interrupt model of the eco3 bench follows the interface's rule for an event near rst_n.
+EVENT_HOLD_eco1 = $(if $(filter $(TOP)-900 $(TOP)-x4,$(BASE_NAME)),event_hold)
+ECO_PATCHES_eco1 = eco1 $(EVENT_HOLD_eco1)
 ECO_PATCHES_eco2 = eco1
-ECO_PATCHES_eco3 = eco1 eco3
-ECO_PATCHES_eco4 = eco1 eco3 eco4
+ECO_PATCHES_eco3 = eco1 eco3 event_hold event_model
+ECO_PATCHES_eco4 = eco1 eco3 eco4 event_hold event_model
 # The register-file derivative takes the product's function, eco1's and then eco3's patches,
 # and replaces the window-macro wrapper with its register-file form and clock gate.
 ECO_PATCHES_rf = eco1 eco3
+BENCH_ONLY_PATCHES = event_model
 FUNCTION_PATCHES = $(ECO_PATCHES_$(if $(ECO),$(ECO),$(filter rf,$(MEMORY))))
-ECO_RTL_PATCHES = $(foreach eco,$(FUNCTION_PATCHES),eco/$(eco)_rtl.patch)
+ECO_RTL_PATCHES = $(foreach eco,$(filter-out $(BENCH_ONLY_PATCHES),$(FUNCTION_PATCHES)),eco/$(eco)_rtl.patch)
 ECO_BENCH_PATCHES = $(foreach eco,$(FUNCTION_PATCHES),eco/$(eco)_bench.patch)
 RF_SOURCES = variants/rf/rle_window_ram.sv variants/rf/rle_clock_gate.sv
 RTL_COPIED = $(if $(FUNCTION_PATCHES),yes,$(filter 4,$(LANES)))
