@@ -285,14 +285,14 @@ The AXI4-Lite slave runs on ``clk_lite`` with 32-bit data and 8-bit byte
 addresses. It has no protection signals. Address bits [1:0] are ignored.
 
 A write is taken when AWVALID and WVALID are both high. At the first
-``clk_lite`` edge that samples both high with no write response waiting, the
-slave raises AWREADY and WREADY together for one cycle, so the handshake
-completes at the next edge. BVALID rises at that edge and stays high until
-BREADY. A read is taken in the same way when ARVALID is high: ARREADY is
-high for one cycle, and RVALID rises at the handshake edge and stays high
-until RREADY. One write and one read can be outstanding, and reads and
-writes proceed independently of each other. A new write or read is not
-taken while its response is still waiting.
+``clk_lite`` edge that samples both high and BVALID low, the slave raises
+AWREADY and WREADY together for one cycle, so the handshake completes at
+the next edge. BVALID rises at that edge and stays high until BREADY. A
+read is taken in the same way. At the first edge that samples ARVALID high
+and RVALID low, ARREADY is raised for one cycle, and RVALID rises at the
+handshake edge and stays high until RREADY. One write and one read can be
+outstanding, and reads and writes proceed independently of each other. A
+new write or read is not taken while its response is still waiting.
 
 Offsets 0x00 to 0x28 are mapped and answer OKAY (2'b00) in the base
 configurations, offsets 0x00 to 0x2C in the ECO configurations and offsets
