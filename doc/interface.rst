@@ -536,8 +536,9 @@ Requests that meet
    * - Requests
      - Outcome
    * - A counter event and a clear in the same ``clk`` cycle
-     - The clear wins and the event is not counted. The clear is seen for
-       two ``clk`` cycles, and no event of either cycle is counted.
+     - The clear wins and the event is not counted. The clear acts at the
+       two ``clk`` edges after the write's handshake edge, and a count due
+       at either is lost.
    * - A W1C write of an IRQ_STATUS bit and a new event of that bit in the
        same ``clk_lite`` cycle
      - The bit stays set.
