@@ -403,11 +403,14 @@ The seven counters (0x08 to 0x20) are 32-bit and wrap. They are kept on
 ``clk``, cleared by ``rst_n`` and by CONTROL.clear, and copied into
 ``clk_lite`` snapshots every ``clk_lite`` cycle. A run is counted under the
 sub-encoding that it is written in, so a repeat run of 11 or more values
-counts as a delta run. A read returns the counters and STATUS[1:0], and in
-the ECO configurations STATUS[10:8] and STRIPE_BYTES, as they were at most
-two ``clk_lite`` cycles before its address was taken. A read taken two or
-more ``clk_lite`` cycles after the write that sets CONTROL.clear returns
-counts from after the clear.
+counts as a delta run. VALUES_IN, BYTES_OUT and STRIPES_DONE count at the
+first ``clk`` edge after the transfer, and a run is counted after the input
+beat that closes it is taken and before its first byte is sent. A read
+returns the counters and STATUS[1:0], and in the ECO configurations
+STATUS[10:8] and STRIPE_BYTES, as they were at most two ``clk_lite`` cycles
+before its address was taken. A read taken two or more ``clk_lite`` cycles
+after the write that sets CONTROL.clear returns counts from after the
+clear.
 
 IRQ_STATUS[0] is set when a ``tlast`` beat is sent on ``m_axis``, and
 IRQ_STATUS[1] when a malformed input beat is taken. In the ECO
