@@ -408,9 +408,10 @@ first ``clk`` edge after the transfer, and a run is counted after the input
 beat that closes it is taken and before its first byte is sent. A read
 returns the counters and STATUS[1:0], and in the ECO configurations
 STATUS[10:8] and STRIPE_BYTES, as they were at most two ``clk_lite`` cycles
-before its address was taken. A read taken two or more ``clk_lite`` cycles
-after the write that sets CONTROL.clear returns counts from after the
-clear.
+before its address was taken, except the earliest read after
+``s_axil_aresetn`` (see Resets at the ports). A read taken two or more
+``clk_lite`` cycles after the write that sets CONTROL.clear returns counts
+from after the clear.
 
 IRQ_STATUS[0] is set when a ``tlast`` beat is sent on ``m_axis``, and
 IRQ_STATUS[1] when a malformed input beat is taken. In the ECO
@@ -611,9 +612,11 @@ Requests that meet
      - The queue, its count and the running length are kept, and the stripe
        in progress is pushed whole. IRQ_ENABLE[2] and IRQ_STATUS[2] reset to
        0, and a lost length sampled while the register domain is in reset
-       is not recorded. STRIPE_BYTES and STATUS[10:8] read 0 from the
-       snapshots in reset and reload in the first cycle after it. A register
-       transfer in progress is dropped, as in the base configurations.
+       is not recorded. STRIPE_BYTES and STATUS[10:8] are read from the
+       snapshots. The snapshots reload at the second ``clk_lite`` edge that
+       samples ``s_axil_aresetn`` high, so the earliest read after the reset
+       returns 0 from them. A register transfer in progress is dropped, as
+       in the base configurations.
    * - A removing write taken at the edge at which ``s_axil_aresetn`` is
        first sampled low (ECO configurations)
      - The write gets no response, but its length is removed, as a counter
@@ -645,8 +648,11 @@ Requests that meet
    * - ``s_axil_aresetn`` alone with lengths held and the level enabled
        (``rle_slice-eco3``, ``rle_slice-rf``, ``rle_slice-rf-eco4``)
      - QUEUE_IRQ[0] resets to 0 and ``irq`` is 0 from ``clk_lite`` edge 2,
-       as for the other sources. The queue keeps its lengths, and the level
-       reads 1 again once the snapshots reload after the reset.
+       as for the other sources. The queue keeps its lengths. The snapshots
+       reload at the second ``clk_lite`` edge that samples
+       ``s_axil_aresetn`` high, so the earliest read after the reset returns
+       0 from them, and later reads return the level 1 while a length is
+       held.
    * - A write or read of 0x30 (``rle_slice-eco3``, ``rle_slice-rf``), or of 0x34 and above
      - 0x30 answers OKAY. 0x34 and above answer SLVERR. Such a write is
        ignored and such a read returns 0.
@@ -675,8 +681,10 @@ Requests that meet
    * - ``s_axil_aresetn`` alone with four lengths held and the full level
        enabled (``rle_slice-rf-eco4``)
      - QUEUE_FULL_IRQ[0] resets to 0 and ``irq`` is 0 from ``clk_lite``
-       edge 2. The queue keeps its lengths, and the level reads 1 again once
-       the snapshots reload after the reset.
+       edge 2. The queue keeps its lengths. The snapshots reload at the
+       second ``clk_lite`` edge that samples ``s_axil_aresetn`` high, so the
+       earliest read after the reset returns 0 from them, and later reads
+       return the level 1 while four lengths are held.
    * - A stripe that ends while four lengths are held, with the full level
        enabled and no removal at its push edge (``rle_slice-rf-eco4``)
      - Its length is dropped and IRQ_STATUS[2] is set. The level and
@@ -721,8 +729,9 @@ the first at which the reset pin is sampled low.
      - Counters 0, STATUS[1] = 1, others kept. In the ECO configurations the
        queue is emptied, so STRIPE_BYTES and STATUS[10:8] read 0.
      - CONTROL, IRQ_ENABLE and IRQ_STATUS at reset values. The snapshots
-       reload from the counters in the first cycle after the reset. In the
-       ECO configurations the queue keeps its lengths, and STRIPE_BYTES and
+       reload at the second ``clk_lite`` edge that samples the pin high, so
+       the earliest read after the reset returns 0 from them. In the ECO
+       configurations the queue keeps its lengths, and STRIPE_BYTES and
        STATUS[10:8] read 0 until the snapshots reload. In ``rle_slice-eco3``,
        ``rle_slice-rf`` and ``rle_slice-rf-eco4`` QUEUE_IRQ[0] is 0, and
        QUEUE_IRQ[1] reads 0 until the snapshots reload. In
