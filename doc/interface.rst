@@ -325,9 +325,10 @@ Register map
    * - 0x04
      - STATUS
      - RO
-     - [0] busy: the core domain holds values, runs or bytes. [1] core in
-       reset. [6:4] LANES (constant). [10:8] LENGTHS: stripe lengths held,
-       0 to 4 (ECO configurations only).
+     - [0] busy: the core domain holds values, runs, bytes or the end of a
+       stripe not yet sent. [1] core in reset. [6:4] LANES (constant).
+       [10:8] LENGTHS: stripe lengths held, 0 to 4 (ECO configurations
+       only).
    * - 0x08
      - RUNS_SHORT_REPEAT
      - RO
