@@ -257,8 +257,9 @@ Output stream
 
 The bytes of a stripe form one RLE v2 stream that decodes with the stripe's
 mode. Byte *k* of a beat is in bits 8\ *k* + 7 to 8\ *k*, and byte 0 comes
-first in stream order. Bytes 0 to count - 1 carry data and the other bytes
-are not defined.
+first in stream order. Bytes 0 to count - 1 carry data. The other bytes
+are not defined, and like the rest of the beat they stay steady while the
+beat waits for ``m_axis_tready``.
 
 Every input ``tlast`` gives exactly one output ``tlast``, and stripes leave
 in the order in which they arrived. A beat has a byte count of 1 to 32. A
