@@ -396,8 +396,10 @@ configuration but ``rle_slice-eco3``, ``rle_slice-rf`` and ``rle_slice-rf-eco4``
 
 Enable is sampled at the ``clk`` edge before the one that takes a stripe's
 first beat, and signed at the edge that takes it. The sampled mode holds for
-the whole stripe. A stripe already started completes when enable is
-cleared, and the next stripe's first beat waits until enable is 1.
+the whole stripe. A CONTROL write whose handshake is at the edge that takes
+a first beat does not apply to that stripe. A stripe already started
+completes when enable is cleared, and the next stripe's first beat waits
+until enable is 1.
 A write of CONTROL also writes enable and signed from its data, so a clear
 must be written together with their current values.
 
