@@ -348,8 +348,10 @@ lengths of the last four stripes sent, the count of lengths held in
 STATUS[10:8], and the length-lost interrupt in bit 2 of IRQ_ENABLE and
 IRQ_STATUS (rle_slice interface, section Stripe length queue). An access at
 0x2C answers OKAY where the bases answer SLVERR, and 0x30 and above still
-answer SLVERR. Software that reads a stripe's length reads STRIPE_BYTES,
-then removes the entry by a write to it, once for each stripe-done event.
+answer SLVERR. Software reads STATUS[10:8] and then reads and removes that
+many lengths, because IRQ_STATUS[0] records stripes that end close together
+as one event and STRIPE_BYTES reads 0 both for an empty queue and for an
+empty stripe.
 
 The ports, pins, pin order, outline and abstract are those of the base.
 Every sign-off run of an ECO configuration checks the outline, pins, pin
