@@ -257,8 +257,9 @@ Output stream
 
 The bytes of a stripe form one RLE v2 stream that decodes with the stripe's
 mode. Byte *k* of a beat is in bits 8\ *k* + 7 to 8\ *k*, and byte 0 comes
-first in stream order. Bytes 0 to count - 1 carry data and the other bytes
-are not defined.
+first in stream order. Bytes 0 to count - 1 carry data. The other bytes
+are not defined, and like the rest of the beat they stay steady while the
+beat waits for ``m_axis_tready``.
 
 Every input ``tlast`` gives exactly one output ``tlast``, and stripes leave
 in the order in which they arrived. A beat has a byte count of 1 to 32. A
@@ -285,14 +286,14 @@ The AXI4-Lite slave runs on ``clk_lite`` with 32-bit data and 8-bit byte
 addresses. It has no protection signals. Address bits [1:0] are ignored.
 
 A write is taken when AWVALID and WVALID are both high. At the first
-``clk_lite`` edge that samples both high with no write response waiting, the
-slave raises AWREADY and WREADY together for one cycle, so the handshake
-completes at the next edge. BVALID rises at that edge and stays high until
-BREADY. A read is taken in the same way when ARVALID is high: ARREADY is
-high for one cycle, and RVALID rises at the handshake edge and stays high
-until RREADY. One write and one read can be outstanding, and reads and
-writes proceed independently of each other. A new write or read is not
-taken while its response is still waiting.
+``clk_lite`` edge that samples both high and BVALID low, the slave raises
+AWREADY and WREADY together for one cycle, so the handshake completes at
+the next edge. BVALID rises at that edge and stays high until BREADY. A
+read is taken in the same way. At the first edge that samples ARVALID high
+and RVALID low, ARREADY is raised for one cycle, and RVALID rises at the
+handshake edge and stays high until RREADY. One write and one read can be
+outstanding, and reads and writes proceed independently of each other. A
+new write or read is not taken while its response is still waiting.
 
 Offsets 0x00 to 0x28 are mapped and answer OKAY (2'b00) in the base
 configurations, offsets 0x00 to 0x2C in the ECO configurations and offsets
@@ -325,9 +326,10 @@ Register map
    * - 0x04
      - STATUS
      - RO
-     - [0] busy: the core domain holds values, runs or bytes. [1] core in
-       reset. [6:4] LANES (constant). [10:8] LENGTHS: stripe lengths held,
-       0 to 4 (ECO configurations only).
+     - [0] busy: the core domain holds values, runs, bytes or the end of a
+       stripe not yet sent. [1] core in reset. [6:4] LANES (constant).
+       [10:8] LENGTHS: stripe lengths held, 0 to 4 (ECO configurations
+       only).
    * - 0x08
      - RUNS_SHORT_REPEAT
      - RO
@@ -394,8 +396,10 @@ configuration but ``rle_slice-eco3``, ``rle_slice-rf`` and ``rle_slice-rf-eco4``
 
 Enable is sampled at the ``clk`` edge before the one that takes a stripe's
 first beat, and signed at the edge that takes it. The sampled mode holds for
-the whole stripe. A stripe already started completes when enable is
-cleared, and the next stripe's first beat waits until enable is 1.
+the whole stripe. A CONTROL write whose handshake is at the edge that takes
+a first beat does not apply to that stripe. A stripe already started
+completes when enable is cleared, and the next stripe's first beat waits
+until enable is 1.
 A write of CONTROL also writes enable and signed from its data, so a clear
 must be written together with their current values.
 
@@ -403,11 +407,15 @@ The seven counters (0x08 to 0x20) are 32-bit and wrap. They are kept on
 ``clk``, cleared by ``rst_n`` and by CONTROL.clear, and copied into
 ``clk_lite`` snapshots every ``clk_lite`` cycle. A run is counted under the
 sub-encoding that it is written in, so a repeat run of 11 or more values
-counts as a delta run. A read returns the counters and STATUS[1:0], and in
-the ECO configurations STATUS[10:8] and STRIPE_BYTES, as they were at most
-two ``clk_lite`` cycles before its address was taken. A read taken two or
-more ``clk_lite`` cycles after the write that sets CONTROL.clear returns
-counts from after the clear.
+counts as a delta run. VALUES_IN, BYTES_OUT and STRIPES_DONE count at the
+first ``clk`` edge after the transfer, and a run is counted after the input
+beat that closes it is taken and before its first byte is sent. A read
+returns the counters and STATUS[1:0], and in the ECO configurations
+STATUS[10:8] and STRIPE_BYTES, as they were at most two ``clk_lite`` cycles
+before its address was taken, except the earliest read after
+``s_axil_aresetn`` (see Resets at the ports). A read taken two or more
+``clk_lite`` cycles after the write that sets CONTROL.clear returns counts
+from after the clear.
 
 IRQ_STATUS[0] is set when a ``tlast`` beat is sent on ``m_axis``, and
 IRQ_STATUS[1] when a malformed input beat is taken. In the ECO
@@ -536,8 +544,9 @@ Requests that meet
    * - Requests
      - Outcome
    * - A counter event and a clear in the same ``clk`` cycle
-     - The clear wins and the event is not counted. The clear is seen for
-       two ``clk`` cycles, and no event of either cycle is counted.
+     - The clear wins and the event is not counted. The clear acts at the
+       two ``clk`` edges after the write's handshake edge, and a count due
+       at either is lost.
    * - A W1C write of an IRQ_STATUS bit and a new event of that bit in the
        same ``clk_lite`` cycle
      - The bit stays set.
@@ -607,9 +616,11 @@ Requests that meet
      - The queue, its count and the running length are kept, and the stripe
        in progress is pushed whole. IRQ_ENABLE[2] and IRQ_STATUS[2] reset to
        0, and a lost length sampled while the register domain is in reset
-       is not recorded. STRIPE_BYTES and STATUS[10:8] read 0 from the
-       snapshots in reset and reload in the first cycle after it. A register
-       transfer in progress is dropped, as in the base configurations.
+       is not recorded. STRIPE_BYTES and STATUS[10:8] are read from the
+       snapshots. The snapshots reload at the second ``clk_lite`` edge that
+       samples ``s_axil_aresetn`` high, so the earliest read after the reset
+       returns 0 from them. A register transfer in progress is dropped, as
+       in the base configurations.
    * - A removing write taken at the edge at which ``s_axil_aresetn`` is
        first sampled low (ECO configurations)
      - The write gets no response, but its length is removed, as a counter
@@ -641,8 +652,11 @@ Requests that meet
    * - ``s_axil_aresetn`` alone with lengths held and the level enabled
        (``rle_slice-eco3``, ``rle_slice-rf``, ``rle_slice-rf-eco4``)
      - QUEUE_IRQ[0] resets to 0 and ``irq`` is 0 from ``clk_lite`` edge 2,
-       as for the other sources. The queue keeps its lengths, and the level
-       reads 1 again once the snapshots reload after the reset.
+       as for the other sources. The queue keeps its lengths. The snapshots
+       reload at the second ``clk_lite`` edge that samples
+       ``s_axil_aresetn`` high, so the earliest read after the reset returns
+       0 from them, and later reads return the level 1 while a length is
+       held.
    * - A write or read of 0x30 (``rle_slice-eco3``, ``rle_slice-rf``), or of 0x34 and above
      - 0x30 answers OKAY. 0x34 and above answer SLVERR. Such a write is
        ignored and such a read returns 0.
@@ -671,8 +685,10 @@ Requests that meet
    * - ``s_axil_aresetn`` alone with four lengths held and the full level
        enabled (``rle_slice-rf-eco4``)
      - QUEUE_FULL_IRQ[0] resets to 0 and ``irq`` is 0 from ``clk_lite``
-       edge 2. The queue keeps its lengths, and the level reads 1 again once
-       the snapshots reload after the reset.
+       edge 2. The queue keeps its lengths. The snapshots reload at the
+       second ``clk_lite`` edge that samples ``s_axil_aresetn`` high, so the
+       earliest read after the reset returns 0 from them, and later reads
+       return the level 1 while four lengths are held.
    * - A stripe that ends while four lengths are held, with the full level
        enabled and no removal at its push edge (``rle_slice-rf-eco4``)
      - Its length is dropped and IRQ_STATUS[2] is set. The level and
@@ -717,8 +733,9 @@ the first at which the reset pin is sampled low.
      - Counters 0, STATUS[1] = 1, others kept. In the ECO configurations the
        queue is emptied, so STRIPE_BYTES and STATUS[10:8] read 0.
      - CONTROL, IRQ_ENABLE and IRQ_STATUS at reset values. The snapshots
-       reload from the counters in the first cycle after the reset. In the
-       ECO configurations the queue keeps its lengths, and STRIPE_BYTES and
+       reload at the second ``clk_lite`` edge that samples the pin high, so
+       the earliest read after the reset returns 0 from them. In the ECO
+       configurations the queue keeps its lengths, and STRIPE_BYTES and
        STATUS[10:8] read 0 until the snapshots reload. In ``rle_slice-eco3``,
        ``rle_slice-rf`` and ``rle_slice-rf-eco4`` QUEUE_IRQ[0] is 0, and
        QUEUE_IRQ[1] reads 0 until the snapshots reload. In
