@@ -584,6 +584,15 @@ Requests that meet
    * - A stream beat taken at the edge at which ``rst_n`` is first sampled
        low
      - Discarded by the reset.
+   * - An interrupt event, and ``rst_n`` first sampled low at a later
+       ``clk`` edge
+     - The event's IRQ_STATUS bit is set as without the reset, at the first
+       ``clk_lite`` edge that comes two or more ``clk`` edges after the
+       event, and ``irq`` follows. In ``rle_slice``, ``rle_slice-900``,
+       ``rle_slice-x4``, ``rle_slice-eco1``, ``rle_slice-eco2`` and
+       ``rle_slice-rf`` an event at a ``clk`` edge between ``clk_lite``
+       edges is not recorded when the next ``clk`` edge is the first to
+       sample ``rst_n`` low.
    * - A removal that takes effect at the ``clk`` edge at which a length is
        pushed (ECO configurations)
      - Both take effect. With four lengths held the new length is kept,
