@@ -114,6 +114,36 @@ class Netlist:
         return {name for name in self.cells if self.kind(name) == 'register'}
 
 
+# A register whose reset value came to depend on other logic is inferred as another flop type,
+# and synthesis names it by that type. It is the base's register under the name without the
+# type when exactly one register of either netlist has that stem, and the reference's cell is
+# renamed to the base's.
+def match_renamed(reference, base):
+    def stem(name):
+        return re.sub(r'\$_[A-Z0-9_]+_$', '', name)
+
+    base_registers = base.registers()
+    reference_registers = reference.registers()
+    base_stems = Counter(stem(name) for name in base_registers)
+    reference_stems = Counter(stem(name) for name in reference_registers)
+    base_by_stem = {stem(name): name for name in base_registers - reference_registers}
+    renamed = {}
+    for name in sorted(reference_registers - base_registers):
+        key = stem(name)
+        if key != name and key in base_by_stem and base_stems[key] == 1 and reference_stems[key] == 1:
+            renamed[name] = base_by_stem[key]
+    for old_name, new_name in renamed.items():
+        master, pins = reference.cells.pop(old_name)
+        reference.cells[new_name] = (master, pins)
+        for pin, net in pins.items():
+            if reference.driver.get(net) == (old_name, pin):
+                reference.driver[net] = (new_name, pin)
+            else:
+                reference.loads[net] = [(new_name if cell == old_name else cell, load_pin)
+                                        for cell, load_pin in reference.loads.get(net, [])]
+    return renamed
+
+
 # functions of the kit's cells from their Liberty
 def read_functions(paths):
     functions = {}
@@ -229,6 +259,11 @@ def main():
 
     def value(netlist, name, pin):
         return simulation.of_net(netlist, netlist.cells[name][1][pin])
+
+    renamed = match_renamed(reference, base)
+    if renamed:
+        print('eco patch: registers of another inferred type, matched to the base by name: ' +
+              ' '.join(f'{old_name} as {new_name}' for old_name, new_name in renamed.items()))
 
     # registers new, changed and gone
     reference_registers = reference.registers()

@@ -133,6 +133,7 @@ class Design:
     def __init__(self, arguments, outputs, functions, seed):
         self.reference = eco_patch.Netlist(arguments.reference, outputs)
         self.base = eco_patch.Netlist(arguments.base, outputs)
+        eco_patch.match_renamed(self.reference, self.base)
         self.simulation = SeededSimulation(arguments.bits, functions, seed)
         self.count = self.simulation.bits
         self.mask = self.simulation.mask
