@@ -1,5 +1,5 @@
-# Speed grade 900 MHz with the first functional ECO, the stripe length queue, on the
-# released database of rle_slice-900.
+# Speed grade 900 MHz with the first functional ECO, the stripe length queue and the interrupt
+# events held through rst_n, on the released database of rle_slice-900.
 name = "rle_slice-900-eco1"
 include = ["signoff/rle_slice-900-eco1.limits.toml", "signoff/rle_slice.common.toml", "signoff/rle_slice-900-eco1.except.toml"]
 design = "design-900-eco1.json"
@@ -26,7 +26,7 @@ sdc = ["constraints/rle_slice.shift.sdc"]
 [frozen]
 start = "build/rle_slice-900/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "the stripe length queue is a functional ECO on the released database"
+reason = "the stripe length queue and the event holds through rst_n are a functional ECO on the released database"
 
 # the ECO's own targets, as the specification plans them
 [[goal]]
@@ -39,4 +39,4 @@ max = 1500
 
 [[goal]]
 figure = "cells_removed"
-max = 141
+max = 146

@@ -1,5 +1,5 @@
-# Speed grade 800 MHz with the queue-not-empty interrupt, a metal-only change on the spare
-# cells of rle_slice-eco2.
+# Speed grade 800 MHz with the queue-not-empty interrupt and the interrupt events held through
+# rst_n, a metal-only change on the spare cells of rle_slice-eco2.
 name = "rle_slice-eco3"
 include = ["signoff/rle_slice-eco3.limits.toml", "signoff/rle_slice.common.toml"]
 design = "design-eco3.json"
@@ -21,7 +21,7 @@ sdc = ["constraints/rle_slice.shift.sdc"]
 [frozen]
 start = "build/rle_slice-eco2/6_final.def"
 keep = ["base_layers", "outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "the queue-not-empty interrupt is wired from spare cells in metal and vias only"
+reason = "the queue-not-empty interrupt and the event holds through rst_n are wired from spare cells in metal and vias only"
 
 # the ECO's own targets, as the specification plans them
 [[goal]]

@@ -1,5 +1,5 @@
-# Derivative in two-port register files with the queue-full interrupt, a metal-only change on
-# the spare cells of rle_slice-rf.
+# Derivative in two-port register files with the queue-full interrupt and the interrupt events
+# held through rst_n, a metal-only change on the spare cells of rle_slice-rf.
 name = "rle_slice-rf-eco4"
 include = ["signoff/rle_slice-rf-eco4.limits.toml", "signoff/rle_slice.common.toml"]
 design = "design-rf-eco4.json"
@@ -25,7 +25,7 @@ model = ["variants/rf/models/fakeregfile_128x64.sv"]
 [frozen]
 start = "build/rle_slice-rf/6_final.def"
 keep = ["base_layers", "outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "the queue-full interrupt is wired from spare cells in metal and vias only"
+reason = "the queue-full interrupt and the event holds through rst_n are wired from spare cells in metal and vias only"
 
 # the ECO's own targets, as the specification plans them
 [[goal]]

@@ -1,5 +1,5 @@
-# Four-lane derivative at 800 MHz with the first functional ECO, the stripe length queue, on the
-# released database of rle_slice-x4.
+# Four-lane derivative at 800 MHz with the first functional ECO, the stripe length queue and the
+# interrupt events held through rst_n, on the released database of rle_slice-x4.
 name = "rle_slice-x4-eco1"
 include = ["signoff/rle_slice-x4-eco1.limits.toml", "signoff/rle_slice.common.toml", "signoff/rle_slice-x4-eco1.except.toml"]
 design = "design-x4-eco1.json"
@@ -35,7 +35,7 @@ plusargs = ["+ready=100 +seed=1", "+ready=60 +valid=80 +seed=2"]
 [frozen]
 start = "build/rle_slice-x4/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "the stripe length queue is a functional ECO on the released database"
+reason = "the stripe length queue and the event holds through rst_n are a functional ECO on the released database"
 
 # the ECO's own targets, as the specification plans them
 [[goal]]
@@ -48,4 +48,4 @@ max = 1500
 
 [[goal]]
 figure = "cells_removed"
-max = 171
+max = 177
