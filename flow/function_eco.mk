@@ -6,7 +6,9 @@ ECO_PREFIX = $(ECO)_
 ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 ECO_LIBERTY = $(filter-out %SEQ%,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*)))
-ECO_ENV = BASE_RESULTS_DIR=$(START_BUILD) ECO_PATCH=$(BUILD)/eco/patch.txt ECO_PREFIX=$(ECO_PREFIX)
+# new clock leaves by place in the configurations that a chip takes, in rows in rle_slice-eco1
+ECO_LEAF_GROUPING = $(if $(filter $(NAME),$(CHIP_NAMES)),place,rows)
+ECO_ENV = BASE_RESULTS_DIR=$(START_BUILD) ECO_PATCH=$(BUILD)/eco/patch.txt ECO_PREFIX=$(ECO_PREFIX) ECO_LEAF_GROUPING=$(ECO_LEAF_GROUPING)
 
 # Configurations built side by side share the base and the earlier ECOs, so one build at a time
 # makes each of their files, and a build that waited for the lock finds it made.

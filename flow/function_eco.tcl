@@ -420,6 +420,32 @@ if {$eco_step eq "patch"} {
   global_connect
   legalize $block $start_status
 
+  # Rows of 20 um leave a leaf's far sinks late and its slew high where the flops spread, so
+  # the new leaves of rle_slice-900-eco1 and rle_slice-x4-eco1 are cut from the flops by place,
+  # each cut across the longer side. rle_slice-eco1 keeps its rows, since its database is the
+  # start of eco2.
+  set leaf_grouping $::env(ECO_LEAF_GROUPING)
+  if {$leaf_grouping ni {rows place}} {
+    error "function eco: no leaf grouping $leaf_grouping"
+  }
+
+  proc place_groups {insts count} {
+    if {$count <= 1} {
+      return [list $insts]
+    }
+    set xs [lmap inst $insts {lindex [center $inst] 0}]
+    set ys [lmap inst $insts {lindex [center $inst] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+      set difference [expr {[lindex [center $a] $axis] - [lindex [center $b] $axis]}]
+      expr {$difference != 0 ? $difference : [string compare [$a getName] [$b getName]]}
+    }} $axis] $insts]
+    set low_count [expr {$count / 2}]
+    set cut [expr {[llength $sorted] * $low_count / $count}]
+    return [concat [place_groups [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
+      [place_groups [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+  }
+
   # clocks
   # clk flops hang on the leaves that clock the counters and clk_lite flops on those that clock
   # the snapshots, up to the tree's cluster size. Where those leaves are full, a new leaf
@@ -510,16 +536,24 @@ if {$eco_step eq "patch"} {
       lappend new_cells $branch
       puts "function eco: ${prefix}clock_${clock}_branch beside [$parent_driver getName]"
     }
-    set waiting [lsort -command {apply {{a b} {
-      lassign [center $a] ax ay
-      lassign [center $b] bx by
-      expr {$ay / 20000 != $by / 20000 ? $ay - $by : $ax - $bx}
-    }}} $waiting]
     set group_count [expr {([llength $waiting] + $clock_sink_cluster - 1) / $clock_sink_cluster}]
+    if {$leaf_grouping eq "place"} {
+      set groups [place_groups $waiting $group_count]
+    } else {
+      set waiting [lsort -command {apply {{a b} {
+        lassign [center $a] ax ay
+        lassign [center $b] bx by
+        expr {$ay / 20000 != $by / 20000 ? $ay - $by : $ax - $bx}
+      }}} $waiting]
+      set groups {}
+      for {set group 0} {$group < $group_count} {incr group} {
+        set first [expr {$group * [llength $waiting] / $group_count}]
+        set last [expr {($group + 1) * [llength $waiting] / $group_count - 1}]
+        lappend groups [lrange $waiting $first $last]
+      }
+    }
     for {set group 0} {$group < $group_count} {incr group} {
-      set first [expr {$group * [llength $waiting] / $group_count}]
-      set last [expr {($group + 1) * [llength $waiting] / $group_count - 1}]
-      set members [lrange $waiting $first $last]
+      set members [lindex $groups $group]
       set x [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [center $inst] 0}]] / [llength $members]}]
       set y [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [center $inst] 1}]] / [llength $members]}]
       set name "${prefix}clock_${clock}_$group"
