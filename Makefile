@@ -84,9 +84,9 @@ RTL_SOURCES = rtl/rle_pkg.sv $(filter-out rtl/rle_pkg.sv,$(sort $(wildcard rtl/*
 RTL_COPY = $(BUILD)/rtl
 RTL_PATCH = variants/x4/lanes.patch
 # eco2 changes no function, so it reads eco1's patches.
-# event_hold keeps an interrupt event's hold through rst_n. It is in each configuration that a
-# chip takes, last, and in no start of another ECO: rle_slice-eco1, rle_slice-eco2 and
-# rle_slice-rf keep their released function and layout. event_model is a bench patch alone: the
+# event_hold keeps the second cycle of an interrupt event's hold when rst_n falls. It is in each
+# configuration that a chip takes, last, and in no start of another ECO: rle_slice-eco1,
+# rle_slice-eco2 and rle_slice-rf keep their released function and layout. event_model is a bench patch alone: the
 # exact interrupt model of the eco3 bench follows the interface's rule for an event near rst_n.
 EVENT_HOLD_eco1 = $(if $(filter $(TOP)-900 $(TOP)-x4,$(BASE_NAME)),event_hold)
 ECO_PATCHES_eco1 = eco1 $(EVENT_HOLD_eco1)
@@ -273,13 +273,16 @@ $(BUILD)/equiv/place/pass: $(BUILD)/netlists/3_place.v $(BUILD)/stamps/equiv.sha
 equiv-place: $(BUILD)/equiv/place/pass
 
 # sign-off
-# An ECO configuration's function checks in CI are those of its patched sources: lock, design
-# and bench. Its mutants and coverage run in the whole sign-off. So do the register-file
-# derivative's, whose function is eco3's.
+# CI runs mutants and coverage on the bases and on each configuration that a chip takes, whose
+# sources hold every ECO patch and the register-file wrapper. The other ECO configurations and
+# the register-file derivative run lock, design and bench there, and the rest in the whole
+# sign-off.
+CHIP_NAMES = $(TOP)-eco3 $(TOP)-900-eco1 $(TOP)-x4-eco1 $(TOP)-rf-eco4
 CI_CHECKS_BASE = lock,design,bench,mutants,coverage
 CI_CHECKS_ECO = lock,design,bench
+CI_CHECKS = $(CI_CHECKS_$(if $(FUNCTION_PATCHES),$(if $(filter $(NAME),$(CHIP_NAMES)),BASE,ECO),BASE))
 signoff-ci: $(RTL_FILES) $(BENCH_FILES)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS_$(if $(FUNCTION_PATCHES),ECO,BASE)) --out $(SIGNOFF_OUT)/$(NAME).ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(NAME).ci
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/$(NAME).early
