@@ -114,6 +114,7 @@ SYNTH_OUT = $(BUILD)
 include tools/tools.mk
 -include flow/layout.mk
 -include variants/rf/rf.mk
+-include eco/event_hold.mk
 
 # layout targets that CI runs, unless flow/layout.mk names its own
 LAYOUT_TEST_TARGETS ?= place
