@@ -1,6 +1,6 @@
 --- a/tb/rle_slice_tb.sv
 +++ b/tb/rle_slice_tb.sv
-@@ -2420,6 +2420,202 @@
+@@ -2420,6 +2420,214 @@
      idle_cycles(8);
    endtask
  
@@ -38,6 +38,7 @@
 +    logic expected_irq;
 +    logic [31:0] expected;
 +    logic [31:0] clear;
++    logic [31:0] remaining;
 +    logic [31:0] data;
 +    logic [1:0] response;
 +    bit done;
@@ -111,26 +112,37 @@
 +    end else begin
 +      set_note = $sformatf("IRQ_STATUS set at clk edge %0d", set_edge);
 +    end
-+    clear = offset == 0 ? 32'h7 : expected;
 +
-+    // read after the reset, then a W1C write of the bits set
++    // read after the reset, then W1C writes of the bits set
++    // A lost length clears bit 0 first, so that bit 2 alone holds irq until the second write.
 +    lite_read(IRQ_STATUS, data, response, done);
 +    if (!done || response !== OKAY || data !== expected) begin
 +      event_fail($sformatf("%s: IRQ_STATUS read after the reset gives rresp %b data 0x%08h, expected OKAY and 0x%08h",
 +                           what, response, data, expected));
 +    end
-+    lite_write(IRQ_STATUS, clear, 4'hF, 0, response, done);
-+    clear_edge = write_handshake_cycle;
-+    if (!done || response !== OKAY) begin
-+      event_fail($sformatf("%s: W1C write of 0x%08h to IRQ_STATUS: bresp %b, expected OKAY", what, clear, response));
-+    end
-+    lite_read(IRQ_STATUS, data, response, done);
-+    if (!done || response !== OKAY || data !== 32'h0) begin
-+      event_fail($sformatf("%s: IRQ_STATUS after a W1C write of 0x%08h gives rresp %b data 0x%08h, expected OKAY and 0",
-+                           what, clear, response, data));
++    remaining = expected;
++    for (int step = 0; step == 0 || remaining != 32'h0; step++) begin
++      if (offset == 0) begin
++        clear = 32'h7;
++      end else if (kind == 2 && step == 0) begin
++        clear = 32'h1;
++      end else begin
++        clear = remaining;
++      end
++      remaining = remaining & ~clear;
++      lite_write(IRQ_STATUS, clear, 4'hF, 0, response, done);
++      clear_edge = write_handshake_cycle;
++      if (!done || response !== OKAY) begin
++        event_fail($sformatf("%s: W1C write of 0x%08h to IRQ_STATUS: bresp %b, expected OKAY", what, clear, response));
++      end
++      lite_read(IRQ_STATUS, data, response, done);
++      if (!done || response !== OKAY || data !== remaining) begin
++        event_fail($sformatf("%s: IRQ_STATUS after a W1C write of 0x%08h gives rresp %b data 0x%08h, expected OKAY and 0x%08h",
++                             what, clear, response, data, remaining));
++      end
 +    end
 +
-+    // irq rises at the clk_lite edge after the one that sets the bit and falls at the one after the clear
++    // irq rises at the clk_lite edge after the one that sets the bits and falls at the one after the last clear
 +    wait_cycle(clear_edge + 16);
 +    wrong = -1;
 +    wrong_edges = 0;
@@ -203,7 +215,7 @@
    task automatic resets_test();
      reset_both_at_start(1'b1);
      drain_on = 1'b1;
-@@ -2440,6 +2636,8 @@
+@@ -2440,6 +2648,8 @@
      if (release_takes == 0 || enable_takes == 0) begin
        fail("no first beat checked at its edge after rst_n or after a CONTROL.enable write");
      end
