@@ -23,16 +23,17 @@ $(call SIM_RUN,$(EVENT_HOLD_TEST)/$(1).f,rle_slice_tb,$(EVENT_HOLD_TEST)/$(1).lo
 	{ echo "event-hold-test: FAIL: the $(1) run did not place every event near rst_n, see $(EVENT_HOLD_TEST)/$(1).log"; exit 1; }
 endef
 
-# $(call EVENT_HOLD_LOST,event,IRQ_STATUS expected)
-define EVENT_HOLD_LOST
+# $(call EVENT_HOLD_DROPPED,event,IRQ_STATUS expected)
+define EVENT_HOLD_DROPPED
 @grep -q -E "^BENCH FAIL cycle [0-9]+: $(1) at clk edge [0-9]+ between clk_lite edges, rst_n first sampled low at the event's edge \+ 1: IRQ_STATUS read after the reset gives rresp 00 data 0x00000000, expected OKAY and $(2)$$" $(EVENT_HOLD_TEST)/released.log && \
 	grep -q -E "^BENCH FAIL cycle [0-9]+: $(1) at clk edge [0-9]+ between clk_lite edges, rst_n first sampled low at the event's edge \+ 1: irq is 0 at clk edge [0-9]+, expected 1 " $(EVENT_HOLD_TEST)/released.log || \
 	{ echo "event-hold-test: FAIL: no read and irq message for the $(1) event with the released register block"; exit 1; }
 endef
 
 # The register block built without the mend must fail the resets run on each event placed between two
-# clk_lite edges with rst_n first sampled low at the next clk edge, with a read and an irq message for each,
-# and on no other case. The configuration's own register block must pass the same run.
+# clk_lite edges with rst_n first sampled low at the next clk edge, with a read and an irq message for each
+# and a message for bit 2 after the W1C write of bit 0, and on no other case. The configuration's own register
+# block must pass the same run.
 event-hold-test: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) rtl/rle_csr.sv $(ECO_RTL_PATCHES) $(SIM_TOOL_FILES)
 	@test -n '$(filter $(NAME),$(EVENT_HOLD_CONFIGURATIONS))' || \
 		{ echo "event-hold-test: FAIL: $(NAME) is not one of $(EVENT_HOLD_CONFIGURATIONS)"; exit 1; }
@@ -49,13 +50,15 @@ event-hold-test: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) rtl/rle_csr.sv $(EC
 	$(call EVENT_HOLD_SIM,released,$(EVENT_HOLD_TEST)/rle_csr.sv)
 	@test "$$(tail -n 1 $(EVENT_HOLD_TEST)/released.log | cut -d : -f 1)" = 'BENCH FAIL' || \
 		{ echo "event-hold-test: FAIL: the run with the released register block did not fail"; exit 1; }
-	$(call EVENT_HOLD_LOST,stripe done,0x00000001)
-	$(call EVENT_HOLD_LOST,protocol error,0x00000002)
-	$(call EVENT_HOLD_LOST,length lost,0x00000005)
+	$(call EVENT_HOLD_DROPPED,stripe done,0x00000001)
+	$(call EVENT_HOLD_DROPPED,protocol error,0x00000002)
+	$(call EVENT_HOLD_DROPPED,length lost,0x00000005)
+	@grep -q -E "^BENCH FAIL cycle [0-9]+: length lost at clk edge [0-9]+ between clk_lite edges, rst_n first sampled low at the event's edge \+ 1: IRQ_STATUS after a W1C write of 0x00000001 gives rresp 00 data 0x00000000, expected OKAY and 0x00000004$$" $(EVENT_HOLD_TEST)/released.log || \
+		{ echo "event-hold-test: FAIL: no message for bit 2 left after bit 0 was cleared with the released register block"; exit 1; }
 	@if grep -E "$(EVENT_HOLD_ANY)" $(EVENT_HOLD_TEST)/released.log | grep -q -v -E "$(EVENT_HOLD_FAULT)"; then \
 		echo "event-hold-test: FAIL: the released register block failed a case that it passes"; exit 1; fi
-	@test "$$(grep -c -E "$(EVENT_HOLD_ANY)" $(EVENT_HOLD_TEST)/released.log)" = 6 || \
-		{ echo "event-hold-test: FAIL: the released register block did not give exactly six messages of the test"; exit 1; }
+	@test "$$(grep -c -E "$(EVENT_HOLD_ANY)" $(EVENT_HOLD_TEST)/released.log)" = 7 || \
+		{ echo "event-hold-test: FAIL: the released register block did not give exactly the seven messages of the test"; exit 1; }
 	$(call EVENT_HOLD_SIM,own,$(RTL_COPY)/rle_csr.sv)
 	@if grep -q -E "$(EVENT_HOLD_ANY)" $(EVENT_HOLD_TEST)/own.log; then \
 		echo "event-hold-test: FAIL: $(NAME)'s register block failed an event near rst_n"; exit 1; fi
