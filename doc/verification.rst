@@ -1143,6 +1143,214 @@ Weaknesses of the eco4 bench, and what it still does not cover:
   (10,007 in the four-state simulator, 9,989 in the sign-off's) and of the
   ``resets`` runs (9,279 and 42,985 against 9,249 and 42,961).
 
+Interrupt events near rst_n
+===========================
+
+The register block holds each ``clk`` event for two ``clk`` cycles, so
+that one ``clk_lite`` edge samples it. As released, ``rst_n`` clears the
+hold, so an event whose transfer is at a ``clk`` edge between two
+``clk_lite`` edges, with ``rst_n`` first sampled low at the next ``clk``
+edge, loses its second cycle before any ``clk_lite`` edge has seen it.
+IRQ_STATUS stays 0 and ``irq`` never rises. The rle_slice interface
+(section Register map) sets the bit at the first ``clk_lite`` edge two or
+more ``clk`` edges after the event, and the rle_slice specification
+(section Resets) discards only a transfer that completes at the first edge
+that samples ``rst_n`` low. ``eco/event_hold_rtl.patch`` makes each hold
+take its event flop's value when ``rst_n`` is low. It is the last register
+block patch of ``rle_slice-900-eco1``, ``rle_slice-x4-eco1``,
+``rle_slice-eco3`` and ``rle_slice-rf-eco4``.
+
+The bench of these four configurations takes ``eco/event_hold_bench.patch``
+last, after the patches of its ECOs, and the benches of ``rle_slice-eco3``
+and ``rle_slice-rf-eco4`` then take ``eco/event_model_bench.patch``. Both
+``resets`` runs (seeds 1 and 2) place the test after their 24 reset events.
+The queue is drained, 0 is written to 0x30 and 0x34 (QUEUE_IRQ and
+QUEUE_FULL_IRQ where they are mapped, SLVERR elsewhere), CONTROL is written
+1 and IRQ_ENABLE 7. Each case then clears IRQ_STATUS and places one event:
+
+* stripe done, the ``tlast`` transfer of an empty stripe on ``m_axis``,
+* protocol error, a one-beat stripe of lane count 6 with ``tlast`` taken on
+  ``s_axis``,
+* length lost, the ``tlast`` transfer of an empty stripe with four lengths
+  held, which also sets bit 0.
+
+Each event is placed at a ``clk`` edge on a ``clk_lite`` edge and at one
+between two, and ``rst_n`` is first sampled low 0, 1, 2 and 3 ``clk`` edges
+after it and held low for 4 ``clk`` cycles, its minimum (rle_slice
+specification, section Resets). ``s_axil_aresetn`` stays high. That makes
+24 cases. With ``rst_n`` first sampled low at the event's own edge, the
+transfer is discarded (rle_slice interface, section Requests that meet, a
+stream beat taken at that edge), so the bench expects no bit and no
+``irq``. In the other cases the bit is set at the first ``clk_lite`` edge
+*S* two or more ``clk`` edges after the event.
+
+After the reset, IRQ_STATUS is read and must give the event's bits (1, 2,
+or 5 for a lost length), or 0. W1C writes then clear the bits, for a lost
+length bit 0 first, so that bit 2 alone holds ``irq`` until the second
+write, and a read after each write must give the bits left. ``irq`` is
+checked at every ``clk_lite`` edge from 8 ``clk`` edges before the event to
+12 after the handshake *W* of the last W1C write: it must rise at the
+``clk_lite`` edge after *S* and fall at the one after *W*, and stay 0 where
+the transfer is discarded. An event that misses its planned edge is placed
+again, up to four times, and a case that is never placed fails the run.
+Each message names the event, its edge, the parity and the reset offset,
+and gives the value read and the one expected, for example::
+
+    BENCH FAIL cycle 7429: stripe done at clk edge 7410 between clk_lite edges, rst_n first sampled low at the event's edge + 1: IRQ_STATUS read after the reset gives rresp 00 data 0x00000000, expected OKAY and 0x00000001
+
+These messages are printed even after the bench's first 25 errors, since
+the interrupt model of ``rle_slice-eco3`` and ``rle_slice-rf-eco4`` reports
+the same fault at each ``clk_lite`` edge and would use up the count first.
+Against the benches of 2b49784, run by hand in the project's simulator,
+each ``resets`` run grows by 3,470 to 3,512 ``clk`` cycles.
+
+The interrupt model of ``rle_slice-eco3`` and ``rle_slice-rf-eco4`` took
+its rule for an event near ``rst_n`` from the released block: it dropped an
+event when ``rst_n`` was sampled low at any ``clk`` edge from the one
+before the event to the one two before the ``clk_lite`` edge that sets its
+bit. ``eco/event_model_bench.patch`` changes the rule to the interface's.
+An event at ``clk`` edge *E*, the edge of its transfer, is lost only when
+*E* samples ``rst_n`` low. With the old rule, in the bench of 914c612
+without that patch run by hand, both ``resets`` runs of ``rle_slice-eco3``
+failed on the mended block with 45 errors, the model reporting ``irq`` high
+where it expected 0, while its ``workload``, ``basic`` (seed 1), ``csr``
+and ``lengths`` runs passed. With the new rule the model also reports the
+released block's fault (``irq is 0 at clk edge 7657, expected 1 from
+IRQ_STATUS 001``).
+
+Fail test
+---------
+
+``make event-hold-test`` with the selectors of one of the four
+configurations builds the register block from the configuration's patches
+without ``eco/event_hold_rtl.patch`` into its test folder, fails if that
+block equals the configuration's own, and runs the ``resets`` run on
+``protocol`` with seed 1 twice, at the grade's ``clk`` period. With the
+block without the mend the run must end in ``BENCH FAIL`` with exactly
+seven messages of the test: the read and ``irq`` messages of each event
+placed between two ``clk_lite`` edges with ``rst_n`` first sampled low one
+edge after it, and for the lost length the read after the W1C write of
+bit 0. With the configuration's own block the run must give no message of
+the test, exit with status 0 and end with ``BENCH PASS``. Each run must
+print its opening line and place all 24 cases, so a simulation that did not
+run fails the target, as does any other configuration.
+
+At commit 914c612 the target passed for each of the four configurations in
+about 1 s, and the run without the mend failed, as required. It also
+failed, as it should, with a simulator command that does nothing, with the
+``rle_slice-eco3`` bench without ``eco/event_hold_bench.patch``, with the
+released block given as the configuration's own, and for ``rle_slice``,
+``rle_slice-eco1``, ``rle_slice-eco2`` and ``rle_slice-rf``.
+
+Single faults in the mended hold, each built by hand into a copy of the
+register block of ``rle_slice-900-eco1`` outside the repository, failed the
+``resets`` run on ``protocol`` with seed 1 of the bench of 914c612 with
+messages of the test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Fault in the reset branch of the hold
+     - Messages of the test
+   * - Stripe hold set to 1
+     - 30
+   * - Error hold taken from the stripe event
+     - 9
+   * - Length-lost hold cleared (the fault of the released block for bit
+       2 alone)
+     - 3
+   * - Length-lost hold set to 1
+     - 48
+   * - Error hold cleared
+     - 2
+   * - Each hold keeps the event of its own edge as well, so that an event
+       at the reset's first edge is kept
+     - 6, all on a ``clk_lite`` edge at offset 0
+
+Figures
+-------
+
+At commit 914c612, run event-ci is ``make signoff-ci`` and run event-mc is
+``signoff run signoff/<configuration>.toml -j 8 --only
+lock,design,bench,mutants,coverage``, each at eight threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Check
+     - ``rle_slice-900-eco1``
+     - ``rle_slice-x4-eco1``
+     - ``rle_slice-eco3``
+     - ``rle_slice-rf-eco4``
+   * - Bench, event-ci
+     - 12 of 12 pass
+     - 12 of 12 pass
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - ``rtl_simulation_s`` (bar 40 s), event-ci and event-mc
+     - 6.80 s, 5.75 s
+     - 9.79 s, 8.22 s
+     - 7.24 s, 7.00 s
+     - 6.19 s, 8.10 s
+   * - ``resets`` runs with seeds 1 and 2 in the sign-off's simulator,
+       ``clk`` cycles
+     - 10,629 and 44,327
+     - 10,211 and 33,841
+     - 10,869 and 44,567
+     - 12,721 and 46,475
+   * - ``bench_cycles``, ``window_cycles``, worst ``latency_cycles``
+     - 21,133, 522, 277
+     - 10,893, 266, 149
+     - 21,135, 522, 277
+     - 21,135, 522, 277
+   * - Lines, event-mc
+     - 99.23% (1,543 of 1,555)
+     - 99.36% (1,543 of 1,553)
+     - 99.23% (1,547 of 1,559)
+     - 99.24% (1,559 of 1,571)
+   * - Branches, event-mc
+     - 98.38% (607 of 617)
+     - 99.03% (612 of 618)
+     - 98.39% (610 of 620)
+     - 98.08% (613 of 625)
+   * - Mutants, all modules and control logic, event-mc
+     - 29 of 30, 20 of 20
+     - 29 of 30 (28 by the configuration's own bench), 20 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - ``event-hold-test``
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+
+In each run event-mc one more mutant was proved equivalent, and the
+survivor is the packer's ``lead[0]`` stuck at 0 (section Coverage and
+mutants). The draw placed no mutant in the changed lines of the hold, and
+no line or branch of the hold is left uncovered. The coverage and mutant
+figures round to those of the release 1.9 runs (rle_slice release notes,
+section 1.9), which count the four-lane derivative's own bench alone.
+
+Weaknesses of the test:
+
+* Each case is placed once, at one alignment, in the ``resets`` runs alone,
+  with ``rst_n`` at its minimum length and ``s_axil_aresetn`` high. A
+  longer ``rst_n``, both resets and two events near one reset are not
+  placed.
+* The protocol error is placed only as a one-beat stripe of lane count 6
+  with ``tlast``. The other malformed beats are not placed near ``rst_n``.
+* The lost length's transfer also sets bit 0, so ``irq`` shows bit 2 alone
+  only between the two W1C writes.
+* The case at the event's own edge rests on the interface's row for a
+  stream beat taken at that edge, which does not name IRQ_STATUS.
+* The benches of ``rle_slice-900-eco1`` and ``rle_slice-x4-eco1`` have no
+  interrupt model, so an event near a reset elsewhere in their runs is not
+  judged at its exact edge.
+* The fail test has one fault, the released block. The faults of the table
+  above were tried by hand and are not kept.
+
 Own checks
 ==========
 
@@ -1247,6 +1455,13 @@ Each of these is seen to fail on a committed or generated bad input by its
      - the power-up run of ``xcheck`` (test ``xcheck-powerup-test``)
      - A four-state run that starts with both resets released trips no
        assertion (section Four-state check from power-up).
+   * - Interrupt events near ``rst_n``, the four configurations that a chip
+       takes
+     - checks in the configuration's bench (test ``event-hold-test``)
+     - An event one to three ``clk`` edges before ``rst_n`` sets its
+       IRQ_STATUS bit and raises ``irq`` at the edges that the interface
+       gives, and one at the reset's first edge is discarded (section
+       Interrupt events near rst_n).
 
 Four-state check from power-up
 ==============================
@@ -1339,16 +1554,20 @@ Known weaknesses
   were not chased, except the output funnel's busy, which the ``csr`` run of
   ``rle_slice-eco3`` and ``rle_slice-rf`` now catches.
 
-* In ``rle_slice-eco3`` and ``rle_slice-rf`` the interrupt model drops an
-  event when ``rst_n`` is sampled low at a ``clk`` edge from the one before
-  the event up to the one before the ``clk_lite`` edge that would set its
-  bit. The interface does not state this case, and the rule is taken from
-  the design. The random register accesses run in five of the twelve runs,
-  not in those that measure figures. A read of QUEUE_IRQ one edge after the
-  removing write of the last length, a push and a removal at one edge with
-  two or more lengths held and the level enabled, and a write of QUEUE_IRQ
-  at the first edge of ``s_axil_aresetn`` are not placed on purpose, and
-  are checked only where random traffic meets them.
+* ``rle_slice-eco1``, ``rle_slice-eco2`` and ``rle_slice-rf`` keep the
+  released register block and its fault, so an event between two
+  ``clk_lite`` edges is lost when ``rst_n`` is first sampled low at the next
+  ``clk`` edge (section Interrupt events near rst_n). Their benches keep the
+  released rule: the bench of ``rle_slice-rf`` runs eco3's interrupt model
+  without ``eco/event_model_bench.patch``, and those of ``rle_slice-eco1``
+  and ``rle_slice-eco2`` place no such event.
+* In the benches of ``rle_slice-eco3`` and ``rle_slice-rf`` the random
+  register accesses run in five of the twelve runs, not in those that
+  measure figures. A read of QUEUE_IRQ one edge after the removing write of
+  the last length, a push and a removal at one edge with two or more
+  lengths held and the level enabled, and a write of QUEUE_IRQ at the first
+  edge of ``s_axil_aresetn`` are not placed on purpose, and are checked only
+  where random traffic meets them.
 * The eco3 bench check took 34.7 to 49 s against 34.2 to 45 s for the eco1
   bench when measured back to back under load, and 33.5 and 35.7 s against
   34.8 s alone on the machine at 961bdad, within the bench's 40 s. With the
