@@ -1240,7 +1240,8 @@ about 1 s, and the run without the mend failed, as required. It also
 failed, as it should, with a simulator command that does nothing, with the
 ``rle_slice-eco3`` bench without ``eco/event_hold_bench.patch``, with the
 released block given as the configuration's own, and for ``rle_slice``,
-``rle_slice-eco1``, ``rle_slice-eco2`` and ``rle_slice-rf``.
+``rle_slice-eco1``, ``rle_slice-eco2`` and ``rle_slice-rf``. The target is
+not among the steps of the test command, so CI does not run it.
 
 Single faults in the mended hold, each built by hand into a copy of the
 register block of ``rle_slice-900-eco1`` outside the repository, failed the
