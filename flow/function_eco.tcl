@@ -421,29 +421,40 @@ if {$eco_step eq "patch"} {
   legalize $block $start_status
 
   # Rows of 20 um leave a leaf's far sinks late and its slew high where the flops spread, so
-  # the new leaves of rle_slice-900-eco1 and rle_slice-x4-eco1 are cut from the flops by place,
-  # each cut across the longer side. rle_slice-eco1 keeps its rows, since its database is the
-  # start of eco2.
+  # the new leaves of rle_slice-900-eco1 and rle_slice-x4-eco1 are cut from the flops by place
+  # until each holds at most a cluster within 30 um, half the perimeter of its box.
+  # rle_slice-eco1 keeps its rows, since its database is the start of eco2.
   set leaf_grouping $::env(ECO_LEAF_GROUPING)
   if {$leaf_grouping ni {rows place}} {
     error "function eco: no leaf grouping $leaf_grouping"
   }
 
-  proc place_groups {insts count} {
-    if {$count <= 1} {
-      return [list $insts]
-    }
+  proc place_groups {insts cluster reach} {
     set xs [lmap inst $insts {lindex [center $inst] 0}]
     set ys [lmap inst $insts {lindex [center $inst] 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $insts] < 2 || ([llength $insts] <= $cluster && $width + $height <= $reach)} {
+      return [list $insts]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -command [list apply {{axis a b} {
       set difference [expr {[lindex [center $a] $axis] - [lindex [center $b] $axis]}]
       expr {$difference != 0 ? $difference : [string compare [$a getName] [$b getName]]}
     }} $axis] $insts]
-    set low_count [expr {$count / 2}]
-    set cut [expr {[llength $sorted] * $low_count / $count}]
-    return [concat [place_groups [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
-      [place_groups [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+    # the widest gap in the middle half, so that a cut follows the flops' own groups
+    set count [llength $sorted]
+    set cut [expr {$count / 2}]
+    set widest -1
+    for {set index [expr {max(1, $count / 4)}]} {$index <= [expr {max(1, 3 * $count / 4)}]} {incr index} {
+      set gap [expr {[lindex [center [lindex $sorted $index]] $axis] - [lindex [center [lindex $sorted [expr {$index - 1}]]] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    return [concat [place_groups [lrange $sorted 0 [expr {$cut - 1}]] $cluster $reach] \
+      [place_groups [lrange $sorted $cut end] $cluster $reach]]
   }
 
   # clocks
@@ -536,10 +547,12 @@ if {$eco_step eq "patch"} {
       lappend new_cells $branch
       puts "function eco: ${prefix}clock_${clock}_branch beside [$parent_driver getName]"
     }
-    set group_count [expr {([llength $waiting] + $clock_sink_cluster - 1) / $clock_sink_cluster}]
-    if {$leaf_grouping eq "place"} {
-      set groups [place_groups $waiting $group_count]
+    if {[llength $waiting] == 0} {
+      set groups {}
+    } elseif {$leaf_grouping eq "place"} {
+      set groups [place_groups $waiting $clock_sink_cluster [expr {30 * $dbu}]]
     } else {
+      set group_count [expr {([llength $waiting] + $clock_sink_cluster - 1) / $clock_sink_cluster}]
       set waiting [lsort -command {apply {{a b} {
         lassign [center $a] ax ay
         lassign [center $b] bx by
@@ -552,7 +565,7 @@ if {$eco_step eq "patch"} {
         lappend groups [lrange $waiting $first $last]
       }
     }
-    for {set group 0} {$group < $group_count} {incr group} {
+    for {set group 0} {$group < [llength $groups]} {incr group} {
       set members [lindex $groups $group]
       set x [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [center $inst] 0}]] / [llength $members]}]
       set y [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [center $inst] 1}]] / [llength $members]}]
