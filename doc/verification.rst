@@ -1204,19 +1204,14 @@ the same fault at each ``clk_lite`` edge and would use up the count first.
 Against the benches of 2b49784, run by hand in the project's simulator,
 each ``resets`` run grows by 3,470 to 3,512 ``clk`` cycles.
 
-The interrupt model of ``rle_slice-eco3`` and ``rle_slice-rf-eco4`` took
-its rule for an event near ``rst_n`` from the released block: it dropped an
-event when ``rst_n`` was sampled low at any ``clk`` edge from the one
-before the event to the one two before the ``clk_lite`` edge that sets its
-bit. ``eco/event_model_bench.patch`` changes the rule to the interface's.
-An event at ``clk`` edge *E*, the edge of its transfer, is lost only when
-*E* samples ``rst_n`` low. With the old rule, in the bench of 914c612
-without that patch run by hand, both ``resets`` runs of ``rle_slice-eco3``
-failed on the mended block with 45 errors, the model reporting ``irq`` high
-where it expected 0, while its ``workload``, ``basic`` (seed 1), ``csr``
-and ``lengths`` runs passed. With the new rule the model also reports the
+The interrupt model of ``rle_slice-eco3`` and ``rle_slice-rf-eco4``
+(``eco/event_model_bench.patch`` on the eco3 bench) follows the interface:
+an event at ``clk`` edge *E*, the edge of its transfer, is lost only when
+*E* samples ``rst_n`` low. With this rule the model also reports the
 released block's fault (``irq is 0 at clk edge 7657, expected 1 from
-IRQ_STATUS 001``).
+IRQ_STATUS 001``). ``rle_slice-rf`` has the eco3 bench without the patch,
+and its model keeps the rule of its released block (section Known
+weaknesses).
 
 Fail test
 ---------
@@ -1240,8 +1235,8 @@ about 1 s, and the run without the mend failed, as required. It also
 failed, as it should, with a simulator command that does nothing, with the
 ``rle_slice-eco3`` bench without ``eco/event_hold_bench.patch``, with the
 released block given as the configuration's own, and for ``rle_slice``,
-``rle_slice-eco1``, ``rle_slice-eco2`` and ``rle_slice-rf``. The target is
-not among the steps of the test command, so CI does not run it.
+``rle_slice-eco1``, ``rle_slice-eco2`` and ``rle_slice-rf``. CI runs it
+for each of the four configurations.
 
 Single faults in the mended hold, each built by hand into a copy of the
 register block of ``rle_slice-900-eco1`` outside the repository, failed the
