@@ -420,13 +420,36 @@ if {$eco_step eq "patch"} {
   global_connect
   legalize $block $start_status
 
-  # Rows of 20 um leave a leaf's far sinks late and its slew high where the flops spread, so
-  # the new leaves of rle_slice-900-eco1 and rle_slice-x4-eco1 are cut from the flops by place
-  # until each holds at most a cluster within 30 um, half the perimeter of its box.
-  # rle_slice-eco1 keeps its rows, since its database is the start of eco2.
+  # Rows of 20 um on one branch leave a leaf's far sinks late and its slew high where the flops
+  # spread, so the new leaves of rle_slice-900-eco1 and rle_slice-x4-eco1 are cut from the
+  # flops by place until each holds at most a cluster within 30 um, half the perimeter of its
+  # box. rle_slice-eco1 keeps its rows, since its database is the start of eco2.
   set leaf_grouping $::env(ECO_LEAF_GROUPING)
   if {$leaf_grouping ni {rows place}} {
     error "function eco: no leaf grouping $leaf_grouping"
+  }
+
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+
+  # the clock port at the root of a net through buffers alone, or nothing behind any other cell
+  proc clock_root {net} {
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        return [expr {[llength [$net getBTerms]] > 0 ? [[lindex [$net getBTerms] 0] getName] : ""}]
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        return ""
+      }
+      set net [[$driver findITerm A] getNet]
+    }
   }
 
   proc place_groups {insts cluster reach} {
@@ -515,7 +538,7 @@ if {$eco_step eq "patch"} {
     # The branch buffer hangs beside the counters' parent buffer of the earliest arrival, on
     # the same net, so that each existing net of the tree gains one small buffer input at most
     # and the new leaves sit as deep in the tree as the counters' own.
-    if {[llength $waiting] > 0} {
+    if {[llength $waiting] > 0 && $leaf_grouping eq "rows"} {
       set parent_driver ""
       foreach {name leaf} $leaves {
         foreach iterm [[lindex $leaf 0] getITerms] {
@@ -565,10 +588,59 @@ if {$eco_step eq "patch"} {
         lappend groups [lrange $waiting $first $last]
       }
     }
+    # Cut by place, a leaf hangs beside the nearest leaf of an ungated start flop of its clock,
+    # on that leaf's parent net, so that its flops sit as deep in the tree as the start's and
+    # no branch net runs across the core. A parent net takes a second new leaf only where none
+    # is left within twice the distance.
+    if {[llength $groups] > 0 && $leaf_grouping eq "place"} {
+      set new_names {}
+      foreach inst $new_cells {
+        dict set new_names [$inst getName] 1
+      }
+      set parents {}
+      set seen {}
+      foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match SDF* $master] && ![string match DFF* $master] || [dict exists $new_names [$inst getName]]} {
+          continue
+        }
+        set leaf_net [[$inst findITerm CLK] getNet]
+        if {$leaf_net eq "NULL" || [dict exists $seen [$leaf_net getName]]} {
+          continue
+        }
+        dict set seen [$leaf_net getName] 1
+        set driver [net_driver $leaf_net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          continue
+        }
+        set parent_net [[$driver findITerm A] getNet]
+        if {[clock_root $parent_net] ne $clock} {
+          continue
+        }
+        dict lappend parents [$parent_net getName] [center $driver]
+      }
+      if {[dict size $parents] == 0} {
+        error "function eco: no ungated $clock leaf for the new leaves"
+      }
+      set parent_use {}
+    }
     for {set group 0} {$group < [llength $groups]} {incr group} {
       set members [lindex $groups $group]
       set x [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [center $inst] 0}]] / [llength $members]}]
       set y [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [center $inst] 1}]] / [llength $members]}]
+      if {$leaf_grouping eq "place"} {
+        set best ""
+        dict for {name places} $parents {
+          set near [tcl::mathfunc::min {*}[lmap place $places {distance $place [list $x $y]}]]
+          set cost [expr {$near * (1 + ([dict exists $parent_use $name] ? [dict get $parent_use $name] : 0))}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best $name
+            set best_cost $cost
+          }
+        }
+        dict incr parent_use $best
+        set parent [$block findNet $best]
+      }
       set name "${prefix}clock_${clock}_$group"
       set buffer [odb::dbInst_create $block $leaf_master $name]
       set leaf_net [odb::dbNet_create $block "${prefix}clocknet_${clock}_$group"]
@@ -590,7 +662,7 @@ if {$eco_step eq "patch"} {
       $buffer setPlacementStatus PLACED
       lappend leaf_buffers $buffer
       lappend new_cells $buffer
-      puts "function eco: $name clocks [llength $members] flops"
+      puts "function eco: $name clocks [llength $members] flops[expr {$leaf_grouping eq "place" ? " from [$parent getName]" : ""}]"
     }
   }
   if {[llength $leaf_buffers] > 0} {
