@@ -1134,7 +1134,16 @@ allows about 300 cells of repair after the patch, and the target of no
 moved cell were set before that run. The patch step gives the same counts
 on every rebuild of a base. The sign-off configurations hold the targets as goals on
 the frozen check's figures ``cells_added``, ``cells_removed`` and
-``cells_moved``.
+``cells_moved``. The columns of ``rle_slice-900-eco1`` and
+``rle_slice-x4-eco1`` are those of their patch with the event hold (section
+RTL freeze), read from its first run in release 1.10. Their new clock
+leaves are cut from the waiting flops by place, at the widest gap across
+the longer side, until each leaf holds at most a cluster within 30 um of
+half perimeter. Each new leaf buffer hangs on the parent net of the
+nearest leaf of an ungated start flop of its clock, so its flops sit as
+deep in the tree as the start's. ``rle_slice-eco1`` keeps its leaves in
+rows of 20 um under one branch buffer beside the counters' parent buffer,
+since its database is the start of ``rle_slice-eco2``.
 
 .. list-table:: Planned figures of the ECO configurations
    :header-rows: 1
@@ -1150,12 +1159,12 @@ the frozen check's figures ``cells_added``, ``cells_removed`` and
      - 232
    * - Logic cells copied from the reference
      - 860
-     - 884
-     - 921
-   * - Clock buffers (one branch and its leaves)
+     - 913
+     - 914
+   * - Clock buffers (eco1: one branch and its leaves; the others: leaves)
      - 10
-     - 10
-     - 9
+     - 18
+     - 13
    * - Inverters in new scan links, isolating buffers
      - 8, 7
      - 8, 7
@@ -1166,8 +1175,8 @@ the frozen check's figures ``cells_added``, ``cells_removed`` and
      - 1,500
    * - Target ``cells_removed`` (at most)
      - 114
-     - 141
-     - 171
+     - 146
+     - 177
    * - Target ``cells_moved`` (at most)
      - 0
      - 0
@@ -2284,3 +2293,18 @@ were in release 1.8 and pass them as they are now. Synthesis drops the
 flags with the assertions: the synthesized netlists of ``rle_slice-rf``
 and ``rle_slice-rf-eco4`` and their final DEFs keep the hashes of
 release 1.8 (rle_slice release notes, section 1.9).
+
+The register block holds each interrupt event for two ``clk`` cycles, so
+that one ``clk_lite`` edge samples it. In the frozen RTL the hold is
+cleared while the core is in reset, which loses an event between
+``clk_lite`` edges when the next ``clk`` edge is the first to sample
+``rst_n`` low (rle_slice interface, section Requests that meet). In the
+four configurations that a chip takes, ``eco/event_hold_rtl.patch`` is
+applied last and makes each hold take its event flop's value in reset, so
+an event before the reset keeps its second cycle and one at the reset's
+first edge is still discarded. ``rle_slice-900-eco1`` and
+``rle_slice-x4-eco1`` take it in their functional ECO, and
+``rle_slice-eco3`` and ``rle_slice-rf-eco4`` in their metal-only change. No
+start of another ECO takes it: ``rle_slice``, ``rle_slice-900``,
+``rle_slice-x4``, ``rle_slice-eco1``, ``rle_slice-eco2`` and
+``rle_slice-rf`` keep the released register block and its fault.
