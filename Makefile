@@ -357,24 +357,24 @@ TEST_TARGETS_RF = signoff-ci rf-collision-test rf-priority-test xcheck check-cel
 # after another in a lane, and lanes run side by side. Each chain's output goes to its log and is
 # printed whole when the chain ends. A failed step fails its chain and the test command, which
 # names the chain and the step.
-TEST_CHAINS = base 900 x4 rf eco1 metal
+TEST_CHAINS = base 900 x4 rf eco1 eco3 900-eco1 x4-eco1 rf-eco4
 TEST_STEPS_base = $(TEST_TARGETS)
 TEST_STEPS_900 = $(addsuffix :GRADE=900,$(TEST_TARGETS_900))
 TEST_STEPS_x4 = $(addsuffix :LANES=4,$(TEST_TARGETS_X4))
 TEST_STEPS_rf = $(addsuffix :MEMORY=rf,$(TEST_TARGETS_RF))
 # The ECO configurations' function checks, with mutants and coverage where a chip takes the
-# configuration, the test of the event hold's bench case on the released register block, and
-# the four-state check of the RTL. The metal-only chain adds the test of the queue-full bench's
-# checks and the four-state check's test on the queue-full register block of release 1.8.
-TEST_STEPS_eco1 = signoff-ci:ECO=eco1 \
-	signoff-ci:ECO=eco1:GRADE=900 event-hold-test:ECO=eco1:GRADE=900 xcheck-rtl:GRADE=900:ECO=eco1 \
-	signoff-ci:ECO=eco1:LANES=4 event-hold-test:ECO=eco1:LANES=4 xcheck-rtl:LANES=4:ECO=eco1
-TEST_STEPS_metal = signoff-ci:ECO=eco3 event-hold-test:ECO=eco3 xcheck-rtl:ECO=eco3 \
-	signoff-ci:MEMORY=rf:ECO=eco4 event-hold-test:MEMORY=rf:ECO=eco4 eco4-bench-test:MEMORY=rf:ECO=eco4 \
-	xcheck-rtl:MEMORY=rf:ECO=eco4 xcheck-powerup-test:MEMORY=rf:ECO=eco4
-# Three lanes. Every step keeps the thread count that make test is given, so a lane's results
-# are those of a standalone build.
-TEST_LANES ?= base,900 x4,rf eco1,metal
+# configuration, and there the test of the event hold's bench case on the released register
+# block and the four-state check of the RTL. The queue-full configuration adds the test of its
+# bench's checks and the four-state check's test on its register block of release 1.8.
+TEST_STEPS_CHIP = signoff-ci event-hold-test xcheck-rtl
+TEST_STEPS_eco1 = signoff-ci:ECO=eco1
+TEST_STEPS_eco3 = $(addsuffix :ECO=eco3,$(TEST_STEPS_CHIP))
+TEST_STEPS_900-eco1 = $(addsuffix :GRADE=900:ECO=eco1,$(TEST_STEPS_CHIP))
+TEST_STEPS_x4-eco1 = $(addsuffix :LANES=4:ECO=eco1,$(TEST_STEPS_CHIP))
+TEST_STEPS_rf-eco4 = $(addsuffix :MEMORY=rf:ECO=eco4,$(TEST_STEPS_CHIP) eco4-bench-test xcheck-powerup-test)
+# Three lanes, balanced on the steps' times in run ci-1.10-first. Every step keeps the thread
+# count that make test is given, so a lane's results are those of a standalone build.
+TEST_LANES ?= base,eco3,900-eco1 x4,x4-eco1,eco1 rf,rf-eco4,900
 TEST_LOGS = $(BUILD_ROOT)/test
 
 # the name of the configuration that the variables select
