@@ -372,6 +372,26 @@ same cell and file names, and ``make signoff ECO=eco3`` signs off the same
 database. ``rle_slice-900-eco1`` and ``rle_slice-x4-eco1`` stay as in
 release 1.4.
 
+Since release 1.10 the four configurations that a chip takes also keep an
+interrupt event's hold through ``rst_n`` (rle_slice specification, section
+RTL freeze): ``rle_slice-eco3`` and ``rle_slice-rf-eco4`` in their
+metal-only change, ``rle_slice-900-eco1`` and ``rle_slice-x4-eco1`` in
+their functional ECO. The other configurations keep the released register
+block, which loses an event between ``clk_lite`` edges when the next
+``clk`` edge is the first to sample ``rst_n`` low (rle_slice interface,
+section Requests that meet).
+
+The metal-only change is made on ``rle_slice-eco2`` as make rebuilds it from
+the frozen RTL and scripts. On the build machine of release 1.10 that final
+DEF has the SHA-256 1e9910d3772d3386..., where releases 1.5 to 1.9
+recorded 2c6ff8f8bbabab7a.... Its 49 clusters of 735 spare cells, 37 hold
+buffers on the spare links and the start cells sized in place (the
+committed exception list) are as recorded for release 1.5, but its cell
+area is 0.03 um2 below the record, so at least one cell differs. The cause
+was not traced.
+A chip whose base layers came from an earlier release must compare them
+with this database before it takes the metal layers of release 1.10.
+
 The register map gains QUEUE_IRQ at 0x30 (rle_slice interface, section
 Queue-not-empty interrupt). Offsets up to 0x30 answer OKAY and 0x34 and
 above SLVERR. IRQ_STATUS and IRQ_ENABLE are unchanged, so a driver of
@@ -385,12 +405,12 @@ one each of ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``XOR2x1``, a TIELO and
 a TIEHI), named ``spare_<cluster>_<cell>``. Every standard-cell site lies
 within 22.41 um (Manhattan) of a whole cluster, against a limit of 25 um. Spare inputs are tied
 to their cluster's tie cells and outputs are open, except the spare flops,
-which are clocked and in the scan chains from the start. ``rle_slice-eco3`` uses 31 spare gates and
+which are clocked and in the scan chains from the start. ``rle_slice-eco3`` uses 37 spare gates and
 one spare flop of seven clusters near the register block. A spare gate
 put into a ``clk`` path of ``rle_slice-eco3`` with the farthest unused
-spare within 25 um costs up to 123.2 ps at SS (23 trials, mean 83.7 ps),
-so 660 of its 10,595 ``clk`` endpoints (6.23%) cannot take one (``make
-spare-cost ECO=eco3``, run record-1.6-eco3; rle_slice specification,
+spare within 25 um costs up to 121.0 ps at SS (23 trials, mean 79.2 ps),
+so 636 of its 10,595 ``clk`` endpoints (6.00%) cannot take one (``make
+spare-cost ECO=eco3``, run release-1.10-eco3; rle_slice specification,
 section Spare cells and the metal-only ECO (release 1.5)).
 
 The ports, pins, pin order, outline and abstract are those of the base:
@@ -412,19 +432,18 @@ flop is clocked and in a scan chain from the start. A tie cell counts as in
 use when its net reaches a pin outside its cluster.
 
 .. figure:: images/rle_slice-eco3_spares.png
-   :alt: rle_slice-eco3 with its 49 spare clusters marked and the 32 spares in use in seven clusters near the south edge
+   :alt: rle_slice-eco3 with its 49 spare clusters marked and the 38 spares in use in seven clusters near the south edge
 
    The 49 spare clusters of ``rle_slice-eco3`` (cyan squares with their
-   numbers) and the 32 spares in use (magenta dots), drawn from the final
-   DEF of release 1.5 (run release-1.5-eco3, SHA-256 77602b881746da97...).
+   numbers) and the 38 spares in use (magenta dots), drawn from the final
+   DEF of run release-1.10-eco3.
 
 The map's summary line for that DEF reads ``spare map: 49 clusters, 735
-spares, 32 in use``, with the counts by spare below. The 32 are the spares
+spares, 38 in use``, with the counts by spare below. The 38 are the spares
 that the metal-only change was assigned, one for one, in clusters 14, 18,
-21, 22, 26, 27 and 30 (Spare cells and the metal-only ECO for release 1.5,
-section Figures).
+21, 22, 26, 27 and 30.
 
-.. list-table:: Spares in use in rle_slice-eco3, release 1.5
+.. list-table:: Spares in use in rle_slice-eco3, release 1.10
    :header-rows: 1
    :widths: 30 30 20 20
 
@@ -434,15 +453,15 @@ section Figures).
      - Placed
    * - ``inv``
      - ``INVx1``
-     - 9
+     - 12
      - 98
    * - ``nand2``
      - ``NAND2x1``
-     - 12
+     - 13
      - 98
    * - ``nor2``
      - ``NOR2x1``
-     - 10
+     - 12
      - 98
    * - ``flop``
      - ``SDFHx1``
@@ -462,7 +481,7 @@ section Figures).
      - 49 each
    * - All
      -
-     - 32
+     - 38
      - 735
 
 Register-file derivative
@@ -542,29 +561,29 @@ wants, and needs no W1C write for this source, since the level follows the
 count. ``rst_n`` alone empties the queue and takes the level and ``irq``
 low, as for QUEUE_IRQ.
 
-The change uses 29 spare gates (9 ``INVx1``, 11 ``NAND2x1`` and 9
-``NOR2x1``) and the ``clk_lite`` spare flop of cluster 03, in clusters 03,
-06, 10 and 19 beside the register block, and reroutes 52 nets. Beside the
-register block, cluster 11 and the clusters on the south edge (02, 04, 09)
-are untouched, clusters 06 and 19 keep 13 and 18 of their 19 spares, and
-seven ``clk_lite`` spare flops are left (clusters 02, 06, 09, 10, 14, 18
-and 23). A spare gate put into a ``clk`` path with the farthest unused
-spare within 20 um costs up to 104.9 ps at SS (24 trials, mean 66.3 ps),
-and no ``clk`` endpoint of the 10,651 has less setup slack than that, as
-before the change (104.1 ps, mean 67.5 ps; ``make spare-cost MEMORY=rf
-ECO=eco4``, run record-1.7-rf-eco4).
+The change uses 32 spare gates (11 ``INVx1``, 12 ``NAND2x1``, 8
+``NOR2x1`` and one ``OAI22x1``) and the ``clk_lite`` spare flop of cluster
+03, in clusters 03, 06, 10, 11 and 19 beside the register block, and
+reroutes 62 nets. Beside the register block, the clusters on the south
+edge (02, 04, 09) are untouched, clusters 06, 11 and 19 keep 14, 18 and 16
+of their 19 spares, and seven ``clk_lite`` spare flops are left (clusters
+02, 06, 09, 10, 14, 18 and 23). A spare gate put into a ``clk`` path with
+the farthest unused spare within 20 um costs up to 104.9 ps at SS (23
+trials, mean 67.2 ps), and no ``clk`` endpoint of the 10,651 has less
+setup slack than that (``make spare-cost MEMORY=rf ECO=eco4``, run
+release-1.10-rf-eco4).
 
 .. figure:: images/rle_slice-rf-eco4_spares.png
-   :alt: rle_slice-rf-eco4 with its 71 spare clusters marked and the 30 spares in use in clusters 03, 06, 10 and 19 near the south edge
+   :alt: rle_slice-rf-eco4 with its 71 spare clusters marked and the 33 spares in use in clusters 03, 06, 10, 11 and 19 near the south edge
 
    The 71 spare clusters of ``rle_slice-rf-eco4`` (cyan squares with their
-   numbers) and the 30 spares in use (magenta dots), drawn by ``make
+   numbers) and the 33 spares in use (magenta dots), drawn by ``make
    spare-map-doc MEMORY=rf ECO=eco4`` from the final DEF of run
-   record-1.7-rf-eco4.
+   release-1.10-rf-eco4.
 
-The map's summary line reads ``spare map: 71 clusters, 1349 spares, 30 in
-use``: 1 of 71 flops, 9 of 213 INV, 11 of 284 NAND2 and 9 of 284 NOR2, and
-no BUF, AOI22, OAI22, AO22, XOR2 or tie cell.
+The map's summary line reads ``spare map: 71 clusters, 1349 spares, 33 in
+use``: 1 of 71 flops, 11 of 213 INV, 12 of 284 NAND2, 8 of 284 NOR2 and 1
+of 71 OAI22, and no BUF, AOI22, AO22, XOR2 or tie cell.
 
 Supply pins
 -----------

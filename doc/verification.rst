@@ -1550,13 +1550,13 @@ Known weaknesses
   were not chased, except the output funnel's busy, which the ``csr`` run of
   ``rle_slice-eco3`` and ``rle_slice-rf`` now catches.
 
-* ``rle_slice-eco1``, ``rle_slice-eco2`` and ``rle_slice-rf`` keep the
-  released register block and its fault, so an event between two
-  ``clk_lite`` edges is lost when ``rst_n`` is first sampled low at the next
-  ``clk`` edge (section Interrupt events near rst_n). Their benches keep the
-  released rule: the bench of ``rle_slice-rf`` runs eco3's interrupt model
-  without ``eco/event_model_bench.patch``, and those of ``rle_slice-eco1``
-  and ``rle_slice-eco2`` place no such event.
+* ``rle_slice``, ``rle_slice-900``, ``rle_slice-x4``, ``rle_slice-eco1``,
+  ``rle_slice-eco2`` and ``rle_slice-rf`` keep the released register block
+  and its fault, so an event between two ``clk_lite`` edges is lost when
+  ``rst_n`` is first sampled low at the next ``clk`` edge (section
+  Interrupt events near rst_n). Their benches keep the released rule: the
+  bench of ``rle_slice-rf`` runs eco3's interrupt model without
+  ``eco/event_model_bench.patch``, and the others place no such event.
 * In the benches of ``rle_slice-eco3`` and ``rle_slice-rf`` the random
   register accesses run in five of the twelve runs, not in those that
   measure figures. A read of QUEUE_IRQ one edge after the removing write of
