@@ -429,6 +429,10 @@ if {$eco_step eq "patch"} {
     error "function eco: no leaf grouping $leaf_grouping"
   }
 
+  # Cut by place, a flop takes a counters' leaf only within 40 um of its buffer, since a leaf
+  # that reached six flops 119 to 134 um away broke the clock slew limit at four lanes.
+  set leaf_reach [expr {40 * $dbu}]
+
   proc net_driver {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -525,7 +529,7 @@ if {$eco_step eq "patch"} {
           set best_distance [distance $place [center $inst]]
         }
       }
-      if {$best eq ""} {
+      if {$best eq "" || ($leaf_grouping eq "place" && $best_distance > $leaf_reach)} {
         lappend waiting $inst
         continue
       }
