@@ -39,20 +39,20 @@ rle_slice-900-eco1,bench_cycles,21133
 rle_slice-900-eco1,bench_lanes,2
 rle_slice-900-eco1,bench_latency_cycles,277
 rle_slice-900-eco1,bench_window_cycles,522
-rle_slice-900-eco1,cell_area_um2,8795.11
+rle_slice-900-eco1,cell_area_um2,8796.46
 rle_slice-900-eco1,core_area_um2,23338.1
 rle_slice-900-eco1,die_area_um2,24021.5
 rle_slice-900-eco1,excepted_endpoints,0
 rle_slice-900-eco1,exceptions,2
-rle_slice-900-eco1,hold_slack_ns,0.013875
+rle_slice-900-eco1,hold_slack_ns,0.014203
 rle_slice-900-eco1,latency_over_cap,-3
 rle_slice-900-eco1,period_ns,1.111
-rle_slice-900-eco1,power_mw,62.1666
-rle_slice-900-eco1,setup_slack_ns,0.027986
-rle_slice-900-eco1,synth_cells,50274
+rle_slice-900-eco1,power_mw,62.1987
+rle_slice-900-eco1,setup_slack_ns,0.023256
+rle_slice-900-eco1,synth_cells,50828
 rle_slice-900-eco1,timed_endpoints,48498
 rle_slice-900-eco1,window_cycles_over_plan,-22
-rle_slice-900-eco1,wire_length_um,431481
+rle_slice-900-eco1,wire_length_um,430667
 rle_slice-eco1,bench_cycles,21133
 rle_slice-eco1,bench_lanes,2
 rle_slice-eco1,bench_latency_cycles,277
@@ -93,20 +93,20 @@ rle_slice-eco3,bench_cycles,21135
 rle_slice-eco3,bench_lanes,2
 rle_slice-eco3,bench_latency_cycles,277
 rle_slice-eco3,bench_window_cycles,522
-rle_slice-eco3,cell_area_um2,8936.97
+rle_slice-eco3,cell_area_um2,8936.94
 rle_slice-eco3,core_area_um2,23338.1
 rle_slice-eco3,die_area_um2,24021.5
 rle_slice-eco3,excepted_endpoints,0
 rle_slice-eco3,exceptions,2
-rle_slice-eco3,hold_slack_ns,0.011192
+rle_slice-eco3,hold_slack_ns,0.011642
 rle_slice-eco3,latency_over_cap,-3
 rle_slice-eco3,period_ns,1.25
-rle_slice-eco3,power_mw,57.5196
-rle_slice-eco3,setup_slack_ns,0.064936
-rle_slice-eco3,synth_cells,50272
+rle_slice-eco3,power_mw,57.5193
+rle_slice-eco3,setup_slack_ns,0.064615
+rle_slice-eco3,synth_cells,50388
 rle_slice-eco3,timed_endpoints,48598
 rle_slice-eco3,window_cycles_over_plan,-22
-rle_slice-eco3,wire_length_um,424115
+rle_slice-eco3,wire_length_um,424282
 rle_slice-rf,bench_cycles,21135
 rle_slice-rf,bench_lanes,2
 rle_slice-rf,bench_latency_cycles,277
@@ -134,15 +134,15 @@ rle_slice-rf-eco4,core_area_um2,22587.8
 rle_slice-rf-eco4,die_area_um2,23260.1
 rle_slice-rf-eco4,excepted_endpoints,0
 rle_slice-rf-eco4,exceptions,2
-rle_slice-rf-eco4,hold_slack_ns,0.012668
+rle_slice-rf-eco4,hold_slack_ns,0.01326
 rle_slice-rf-eco4,latency_over_cap,-3
 rle_slice-rf-eco4,period_ns,1.25
-rle_slice-rf-eco4,power_mw,46.2757
+rle_slice-rf-eco4,power_mw,46.2758
 rle_slice-rf-eco4,setup_slack_ns,0.163217
-rle_slice-rf-eco4,synth_cells,50208
+rle_slice-rf-eco4,synth_cells,49990
 rle_slice-rf-eco4,timed_endpoints,49034
 rle_slice-rf-eco4,window_cycles_over_plan,-22
-rle_slice-rf-eco4,wire_length_um,408456
+rle_slice-rf-eco4,wire_length_um,408585
 rle_slice-x4,bench_cycles,10893
 rle_slice-x4,bench_lanes,4
 rle_slice-x4,bench_latency_cycles,149
