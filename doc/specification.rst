@@ -1139,9 +1139,10 @@ the frozen check's figures ``cells_added``, ``cells_removed`` and
 RTL freeze), read from its first run in release 1.10. Their new clock
 leaves are cut from the waiting flops by place, at the widest gap across
 the longer side, until each leaf holds at most a cluster within 30 um of
-half perimeter. Each new leaf buffer hangs on the parent net of the
-nearest leaf of an ungated start flop of its clock, so its flops sit as
-deep in the tree as the start's. ``rle_slice-eco1`` keeps its leaves in
+half perimeter. A new flop takes a counters' leaf only within 40 um of its
+buffer. Each new leaf buffer hangs on the parent net of the nearest leaf
+of an ungated start flop of its clock, so its flops sit as deep in the
+tree as the start's. ``rle_slice-eco1`` keeps its leaves in
 rows of 20 um under one branch buffer beside the counters' parent buffer,
 since its database is the start of ``rle_slice-eco2``.
 
@@ -1164,7 +1165,7 @@ since its database is the start of ``rle_slice-eco2``.
    * - Clock buffers (eco1: one branch and its leaves; the others: leaves)
      - 10
      - 18
-     - 13
+     - 14
    * - Inverters in new scan links, isolating buffers
      - 8, 7
      - 8, 7
@@ -2018,6 +2019,46 @@ registers, and the tie nets of the clusters used.
 The assignment gives each gate the nearest free spare of its type to the
 pins that it joins, which put six gates in cluster 06, outside the planned
 list, and none in cluster 11. Every other figure is within the plan.
+
+Event hold in the ECOs (release 1.10)
+=====================================
+
+``eco/event_hold_rtl.patch`` makes the three interrupt holds take their
+event flop's value in reset (section RTL freeze). Synthesis then infers
+each hold as a plain flop and names it by that type, so the patch script
+matches a register to the start's by its name without the inferred type
+when exactly one register of either netlist has that stem. The holds are
+changed registers. The functional ECOs copy their new data cones, and the
+metal-only changes keep each hold's data net through an OR correction over
+one net of the layout, two spare gates a hold.
+
+.. list-table:: Metal-only changes with the event hold, runs record-1.10-eco3 and record-1.10-rf-eco4
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``rle_slice-eco3`` (plan of release 1.5)
+     - ``rle_slice-rf-eco4`` (plan of release 1.7)
+   * - Spare gates used
+     - 37 (12 ``INVx1``, 13 ``NAND2x1``, 12 ``NOR2x1``), plan at most 36
+     - 32 (11 ``INVx1``, 12 ``NAND2x1``, 8 ``NOR2x1``, one ``OAI22x1``),
+       plan at most 40
+   * - Spare flops used
+     - 1
+     - 1, ``spare_03_flop``
+   * - Clusters used
+     - 14, 18, 21, 22, 26, 27 and 30
+     - 03, 06, 10, 11 and 19
+   * - ``nets_rerouted``
+     - 76, target at most 120
+     - 62, target at most 120
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized``
+     - 0 each
+     - 0 each
+
+The plan of release 1.5 was made for the queue-not-empty interrupt alone,
+and the six gates of the holds take ``rle_slice-eco3`` one gate past it.
 
 Resets
 ======
