@@ -588,7 +588,9 @@ Requests that meet
        ``clk`` edge
      - The event's IRQ_STATUS bit is set as without the reset, at the first
        ``clk_lite`` edge that comes two or more ``clk`` edges after the
-       event, and ``irq`` follows. In ``rle_slice``, ``rle_slice-900``,
+       event, and ``irq`` follows. An event whose transfer is at the edge
+       that first samples ``rst_n`` low is discarded with the transfer and
+       sets no bit. In ``rle_slice``, ``rle_slice-900``,
        ``rle_slice-x4``, ``rle_slice-eco1``, ``rle_slice-eco2`` and
        ``rle_slice-rf`` an event at a ``clk`` edge between ``clk_lite``
        edges is not recorded when the next ``clk`` edge is the first to
