@@ -165,17 +165,17 @@ rle_slice-x4-eco1,bench_cycles,10893
 rle_slice-x4-eco1,bench_lanes,4
 rle_slice-x4-eco1,bench_latency_cycles,149
 rle_slice-x4-eco1,bench_window_cycles,266
-rle_slice-x4-eco1,cell_area_um2,9945.94
+rle_slice-x4-eco1,cell_area_um2,9947.83
 rle_slice-x4-eco1,core_area_um2,25574.1
 rle_slice-x4-eco1,die_area_um2,26289.2
 rle_slice-x4-eco1,excepted_endpoints,0
 rle_slice-x4-eco1,exceptions,2
-rle_slice-x4-eco1,hold_slack_ns,0.01433
+rle_slice-x4-eco1,hold_slack_ns,0.014789
 rle_slice-x4-eco1,latency_over_cap,-3
 rle_slice-x4-eco1,period_ns,1.25
-rle_slice-x4-eco1,power_mw,59.5686
-rle_slice-x4-eco1,setup_slack_ns,0.047984
-rle_slice-x4-eco1,synth_cells,57054
+rle_slice-x4-eco1,power_mw,59.5752
+rle_slice-x4-eco1,setup_slack_ns,0.048726
+rle_slice-x4-eco1,synth_cells,57134
 rle_slice-x4-eco1,timed_endpoints,53286
 rle_slice-x4-eco1,window_cycles_over_plan,-22
-rle_slice-x4-eco1,wire_length_um,470696
+rle_slice-x4-eco1,wire_length_um,470670
