@@ -732,6 +732,171 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 63,406
      - 9,945.9
+   * - pre-900-eco1
+     - 950f2e6 working tree
+     - 2
+     - functional ECO at 900 MHz with the event hold, leaves in rows; sign-off of timing, frozen and clocks only, FAIL (exception list, port skew 55.9 ps of 55.6)
+     - +32.5
+     - 0
+     - +13.9
+     - 0
+     - not run
+     - 
+     - 
+   * - pre-x4-eco1
+     - 950f2e6 working tree
+     - 4
+     - functional ECO at four lanes with the event hold, leaves in rows; sign-off of timing, frozen and clocks only, FAIL (clock slew 61.5 ps of 60)
+     - +47.8
+     - 0
+     - +14.7
+     - 0
+     - not run
+     - 
+     - 
+   * - pre-eco3
+     - 950f2e6 working tree
+     - 2
+     - metal-only ECO with the event hold; sign-off of timing, frozen and clocks only, PASS but for goals without bench figures
+     - +64.6
+     - 0
+     - +11.6
+     - 0
+     - not run
+     - 
+     - 
+   * - pre-rf-eco4
+     - 950f2e6 working tree
+     - 2
+     - metal-only ECO of the derivative with the event hold; the same checks, PASS but for goals without bench figures
+     - +163.2
+     - 0
+     - +13.3
+     - 0
+     - not run
+     - 
+     - 
+   * - clk-900-eco1
+     - 9c08027
+     - 2
+     - leaves cut at the widest gap on one branch; sign-off of frozen, clocks, slack and electrical only, FAIL (port skew 70.0 ps of 55.6)
+     - +34.4
+     - 0
+     - +13.8
+     - 0
+     - not run
+     - 
+     - 
+   * - clk-x4-eco1
+     - 9c08027
+     - 4
+     - leaves cut at the widest gap on one branch; the same checks, PASS
+     - +47.2
+     - 0
+     - +14.8
+     - 0
+     - not run
+     - 
+     - 
+   * - record-1.10-rf-eco4
+     - 784ba6b
+     - 2
+     - metal-only ECO of the derivative with the event hold, sign-off record, PASS, own checks PASS
+     - +163.2
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 58,506
+     - 9,028.9
+   * - record-1.10-eco3
+     - cab171d
+     - 2
+     - metal-only ECO with the event hold, sign-off record, PASS (second attempt; the first lost its sign-off to the memory limit beside three other sign-off runs), own checks PASS
+     - +64.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 56,771
+     - 8,936.9
+   * - record-1.10-900-eco1
+     - d56292b
+     - 2
+     - functional ECO at 900 MHz with the event hold, leaves beside start leaves, sign-off record, PASS, own checks PASS
+     - +23.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 56,245
+     - 8,796.5
+   * - record-1.10-x4-eco1
+     - 075fa71
+     - 4
+     - functional ECO at four lanes with the event hold, leaves beside start leaves, sign-off record, FAIL (clock slew 62.1 ps of 60)
+     - +48.4
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - not kept
+     - 9,947.7
+   * - record-1.10-x4-eco1b
+     - 1017081
+     - 4
+     - the same with a reach of 40 um for counters' leaves, sign-off record, PASS, own checks PASS
+     - +48.7
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 63,402
+     - 9,947.8
+   * - release-1.10-eco3
+     - 746c34f
+     - 2
+     - metal-only ECO with the event hold, rebuilt from synthesis, sign-off with release bars, PASS, own checks PASS
+     - +64.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 56,771
+     - 8,936.9
+   * - release-1.10-rf-eco4
+     - 1b2f3c3
+     - 2
+     - metal-only ECO of the derivative with the event hold, rebuilt from synthesis, sign-off with release bars, PASS, own checks PASS
+     - +163.2
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 58,506
+     - 9,028.9
+   * - release-1.10-900-eco1
+     - 1b2f3c3
+     - 2
+     - ECO at 900 MHz with the event hold, rebuilt from synthesis, sign-off with release bars, PASS, own checks PASS
+     - +23.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 56,245
+     - 8,796.5
+   * - release-1.10-x4-eco1
+     - 1b2f3c3
+     - 4
+     - ECO at four lanes with the event hold and leaves beside start leaves, rebuilt from synthesis, sign-off with release bars, PASS (second attempt; the first lost its sign-off to the memory limit as the third sign-off run on the machine), own checks PASS
+     - +48.7
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 63,402
+     - 9,947.8
 
 Records
 -------
@@ -793,3 +958,8 @@ Records
   ``rle_slice-rf-eco4`` bench with its remaining cases, the release runs
   of the four configurations that a chip takes, and the time of each CI
   step.
+* *Release 1.10* (``release_1_10.rst``): the event hold and its bench, the
+  ECO scripts' register match and the functional ECO's new clock leaves,
+  the rebuilt start of the product, the record and release runs of the four
+  configurations that a chip takes, and CI with mutants and coverage on
+  them.
