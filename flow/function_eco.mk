@@ -39,9 +39,26 @@ $(BUILD)/5_1_patch.odb $(BUILD)/5_1_patch.spef $(BUILD)/scan_chains.txt &: $(BUI
 	$(call ROUTE_RUN,flow/function_eco.tcl,5_1_patch,ECO_STEP=patch $(ECO_ENV))
 	@grep -E '^function eco:' $(LAYOUT_LOGS)/5_1_patch.log
 
+# At 900 MHz the repair judges on the patched layout's wires as the open extractor reads them,
+# with the via resistances of the kit's RC settings (flow/extract_open.tcl), which is how
+# sign-off reads them. The layout tool's own extraction reads some of this ECO's paths into the
+# length queue over 20 ps faster, above the repair's margin where sign-off finds them under it.
+ECO_REPAIR_SPEF = $(if $(filter $(NAME),rle_slice-900-eco1),$(BUILD)/5_1_patch.open.spef)
+
+$(BUILD)/5_1_patch.def: $(BUILD)/5_1_patch.odb flow/write_def.tcl
+	$(call ROUTE_RUN,flow/write_def.tcl,5_1_patch_def,DEF_DB=$(BUILD)/5_1_patch.odb DEF_FILE=$@)
+
+$(BUILD)/5_1_patch.open.spef: $(BUILD)/5_1_patch.def $(LAYOUT_SETTINGS) flow/extract_open.tcl
+	@mkdir -p $(LAYOUT_LOGS)
+	$(LAYOUT_ENV) EXTRACT_DEF=$(BUILD)/5_1_patch.def EXTRACT_SPEF=$@.tmp $(OPENROAD) -no_init -no_splash -threads 1 \
+		-exit flow/extract_open.tcl > $(LAYOUT_LOGS)/5_1_patch_extract.log 2>&1 || \
+		{ tail -n 30 $(LAYOUT_LOGS)/5_1_patch_extract.log; exit 1; }
+	@grep -E '^extract:' $(LAYOUT_LOGS)/5_1_patch_extract.log
+	@mv $@.tmp $@
+
 $(BUILD)/5_2_eco.odb $(BUILD)/5_2_eco.spef &: $(BUILD)/5_1_patch.odb $(BUILD)/stamps/repair.sha $(CONSTRAINT_FILES) \
-		$(LAYOUT_SETTINGS) flow/function_eco.tcl
-	$(call ROUTE_RUN,flow/function_eco.tcl,5_2_eco,ECO_STEP=repair $(ECO_ENV) $(REPAIR_ENV))
+		$(LAYOUT_SETTINGS) flow/function_eco.tcl $(ECO_REPAIR_SPEF)
+	$(call ROUTE_RUN,flow/function_eco.tcl,5_2_eco,ECO_STEP=repair $(ECO_ENV) $(REPAIR_ENV) ECO_REPAIR_SPEF=$(ECO_REPAIR_SPEF))
 	@grep -E '^function eco:' $(LAYOUT_LOGS)/5_2_eco.log
 
 eco: $(BUILD)/5_2_eco.odb

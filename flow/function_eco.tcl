@@ -963,7 +963,12 @@ foreach name [split [string trim [read $base_file]] "\n"] {
 }
 close $base_file
 set lock_status [dict filter $start_status script {name status} {dict exists $base_cells $name}]
-read_spef $results_dir/5_1_patch.spef
+# ECO_REPAIR_SPEF, where set, holds the patched layout's wires from the open extractor
+# (flow/extract_open.tcl), which the repair then judges on in place of its own extraction.
+set repair_spef [expr {[info exists ::env(ECO_REPAIR_SPEF)] && $::env(ECO_REPAIR_SPEF) ne "" ? \
+  $::env(ECO_REPAIR_SPEF) : "$results_dir/5_1_patch.spef"}]
+puts "function eco: repair reads the wires of $repair_spef"
+read_spef $repair_spef
 report_corners before
 set held {}
 foreach inst [$block getInsts] {
