@@ -1012,6 +1012,27 @@ route_changed $block $pins_before repair
 extract_parasitics -ext_model_file $rc_rules
 write_spef $results_dir/5_2_eco.spef
 read_spef $results_dir/5_2_eco.spef
+# After a repair on the open extractor's wires, hold is repaired once more on the layout
+# tool's own extraction of the routed result, on which the hand-off models are timed, so that
+# an input's hold in the models keeps the same margin. The changed nets are routed again.
+if {$repair_spef ne "$results_dir/5_1_patch.spef"} {
+  set pins_repaired [net_pins $block]
+  set cells_repaired [llength [$block getInsts]]
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_args {*}$repair_args
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  puts "function eco: hold on the layout's own wires added [expr {[llength [$block getInsts]] - $cells_repaired}] cells"
+  legalize $block $lock_status
+  route_changed $block $pins_repaired hold
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $results_dir/5_2_eco.spef
+  read_spef $results_dir/5_2_eco.spef
+}
 puts "function eco: [check_antennas -report_file $results_dir/reports/function_eco_antennas.rpt] antenna violations"
 report_corners after
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results_dir/reports/function_eco_limits.rpt
