@@ -39,20 +39,20 @@ rle_slice-900-eco1,bench_cycles,21133
 rle_slice-900-eco1,bench_lanes,2
 rle_slice-900-eco1,bench_latency_cycles,277
 rle_slice-900-eco1,bench_window_cycles,522
-rle_slice-900-eco1,cell_area_um2,8796.46
+rle_slice-900-eco1,cell_area_um2,8800.27
 rle_slice-900-eco1,core_area_um2,23338.1
 rle_slice-900-eco1,die_area_um2,24021.5
 rle_slice-900-eco1,excepted_endpoints,0
 rle_slice-900-eco1,exceptions,2
-rle_slice-900-eco1,hold_slack_ns,0.014203
+rle_slice-900-eco1,hold_slack_ns,0.016076
 rle_slice-900-eco1,latency_over_cap,-3
 rle_slice-900-eco1,period_ns,1.111
-rle_slice-900-eco1,power_mw,62.1987
-rle_slice-900-eco1,setup_slack_ns,0.023256
+rle_slice-900-eco1,power_mw,62.1998
+rle_slice-900-eco1,setup_slack_ns,0.030685
 rle_slice-900-eco1,synth_cells,50828
 rle_slice-900-eco1,timed_endpoints,48498
 rle_slice-900-eco1,window_cycles_over_plan,-22
-rle_slice-900-eco1,wire_length_um,430667
+rle_slice-900-eco1,wire_length_um,430718
 rle_slice-eco1,bench_cycles,21133
 rle_slice-eco1,bench_lanes,2
 rle_slice-eco1,bench_latency_cycles,277
