@@ -1104,7 +1104,16 @@ fill. The steps are these.
    at the old sinks of their leaves. Start cells and every clock net and
    clock cell are held. The margins are those of the base's repair after
    routing, without power recovery. The changed nets are then routed
-   again.
+   again. In ``rle_slice-900-eco1`` the repair reads the patched layout's
+   wires as the open extractor gives them from its DEF, with the kit's RC
+   rules and via resistances, which is the extraction that sign-off times.
+   The layout tool's own extraction reads some of the paths of this ECO
+   into the length queue over 20 ps faster, above the repair's margin
+   where sign-off finds them under it. Once the changed nets are routed,
+   hold is repaired again at the same margin on the layout tool's own
+   extraction, on which the hand-off models are timed, and the nets that
+   this changes are routed again. ``rle_slice-eco1`` and
+   ``rle_slice-x4-eco1`` repair on the layout tool's extraction alone.
 8. **Finish.** Fill, the final database and the GDS are made as for the
    base.
 
