@@ -54,7 +54,11 @@ applies the derate to the models' clock-to-output and clock tree arcs.
      - ``rle_slice.spef``
      - One file, since the layout is extracted once with the kit's single
        rule file. It serves the SS and the FF corner alike, so it carries no
-       corner-specific RC.
+       corner-specific RC. It is the layout tool's extraction, which takes
+       no via resistance from the kit's RC settings. Sign-off extracts the
+       same layout afresh with the open extractor and the kit's via
+       resistances, and the two can differ by some 20 ps on a long path
+       (run record *Release 1.11*).
    * - Constraints
      - ``rle_slice_func.sdc``, ``rle_slice_shift.sdc``
      - The functional and scan shift constraints of ``constraints/``, as
@@ -371,6 +375,12 @@ ECO=eco3`` builds its views into ``build/rle_slice-eco3/views`` under the
 same cell and file names, and ``make signoff ECO=eco3`` signs off the same
 database. ``rle_slice-900-eco1`` and ``rle_slice-x4-eco1`` stay as in
 release 1.4.
+
+Release 1.11 lays out ``rle_slice-900-eco1`` again on the same start and
+patch, with its repair judged on the wires that sign-off times, so its
+netlist, parasitics, timing models and GDS are new. Its scan chain order
+is that of release 1.10, and its ports, pins, outline and abstract stay
+those of the base.
 
 Since release 1.10 the four configurations that a chip takes also keep an
 interrupt event's hold through ``rst_n`` (rle_slice specification, section

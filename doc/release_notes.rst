@@ -2349,3 +2349,200 @@ the record that holds it.
 * **Shift models.** The ``scan_en`` arcs of the shift timing models rest on
   the layout's own timing, since sign-off holds ``scan_en`` constant in
   both modes.
+
+Release 1.11
+============
+
+This is release 1.11 of the block, tagged ``v1.11``. It changes the
+layout of ``rle_slice-900-eco1`` alone:
+
+* Its functional ECO repairs setup and hold on the patched layout's wires
+  as the open extractor reads them, the extraction that sign-off times,
+  and then hold once more on the layout tool's own extraction, on which
+  the hand-off models are timed (rle_slice specification, section ECO
+  flow). On the layout tool's wires the new path from
+  ``u_out_funnel.stat_bytes[0]`` into ``u_csr.length_entry[0][20]`` had
+  read +43.9 ps, above the repair's margin of 33 ps, where sign-off read
+  +23.3 ps, under the aim of +25.3 ps (section Aims of release 1.4).
+  Setup at SS is now +30.7 ps, on a start path, and hold at FF +16.1 ps.
+* The RTL, the patch, the start and every other configuration are
+  unchanged. ``rle_slice-eco1`` and ``rle_slice-x4-eco1``, which the
+  changed scripts also build, rebuilt to their final DEFs of release 1.10.
+
+Run release-1.11-900-eco1 was made from a clean checkout of commit
+3dffc2b, with an empty build folder, the locked copy beside it and the
+sign-off command's release bars (``make signoff GRADE=900 ECO=eco1
+SIGNOFF_ARGS=--release``), building its start from synthesis. It gave
+SIGNOFF PASS with nothing open, 30 checks with the lock, the frozen
+check and the record among them, and every own check passed, the
+four-state check of the final netlist with its power-up run included. Its
+start rebuilt byte for byte, and its final DEF equals that of run
+record-1.11-900-eco1 (run record *Release 1.11*). The release runs of
+the other three configurations that a chip takes are those of release
+1.10. CI ran the test command on a clean checkout of
+3dffc2b in three lanes and passed in 16 min 50 s, with that release run
+beside it on the machine.
+
+Configurations of release 1.11
+------------------------------
+
+The RTL is frozen (rle_slice specification, section RTL freeze). Every
+other configuration changes it only by the patches in ``eco/`` and the
+files of ``variants/``, applied to a copy in its build folder. An ECO
+configuration builds its start first, as released, and changes that
+database. The four configurations in bold are the ones a chip takes.
+
+.. csv-table::
+   :header: Configuration, What it is, make selector, Last built, Start, Figures from
+   :widths: 17, 29, 16, 8, 12, 18
+
+   ``rle_slice``, "800 MHz, two lanes, window memories in ``fakeram7_128x64``", (default), 1.10, , release-1.3 at 05a8e7b
+   ``rle_slice-900``, "the same RTL, outline and pins at 900 MHz", ``GRADE=900``, 1.11, , release-1.3-900 at 05a8e7b
+   ``rle_slice-x4``, "four analyzer and packer lanes at 800 MHz, own outline", ``LANES=4``, 1.10, , release-1.3-x4 at 05a8e7b
+   ``rle_slice-eco1``, "stripe length queue at 0x2C, functional ECO", ``ECO=eco1``, 1.10, ``rle_slice``, release-1.5-eco1 at 961bdad
+   **rle_slice-900-eco1**, "stripe length queue and event hold at 900 MHz", ``GRADE=900 ECO=eco1``, 1.11, ``rle_slice-900``, release-1.11-900-eco1 at 3dffc2b
+   **rle_slice-x4-eco1**, "stripe length queue and event hold at four lanes", ``LANES=4 ECO=eco1``, 1.10, ``rle_slice-x4``, release-1.10-x4-eco1 at 1b2f3c3
+   ``rle_slice-eco2``, "spare cells added to eco1, base-layer revision", ``ECO=eco2``, 1.10, ``rle_slice-eco1``, release-1.5-eco2 at 961bdad
+   **rle_slice-eco3**, "the 800 MHz product, queue-not-empty interrupt at 0x30 and event hold, metal-only", ``ECO=eco3``, 1.10, ``rle_slice-eco2``, release-1.10-eco3 at 746c34f
+   ``rle_slice-rf``, "the product's function with the window store in ``fakeregfile_128x64`` two-port files and spare cells from placement, own outline", ``MEMORY=rf``, 1.10, , release-1.7-rf at ee5683b
+   **rle_slice-rf-eco4**, "queue-full interrupt at 0x34 and event hold on ``rle_slice-rf``, metal-only", ``MEMORY=rf ECO=eco4``, 1.10, ``rle_slice-rf``, release-1.10-rf-eco4 at 1b2f3c3
+
+"Last built" is the last release whose release run built the
+configuration, as its own configuration or as a start. The event hold
+keeps an interrupt event that comes just before ``rst_n`` (rle_slice
+specification, section RTL freeze). Only the four configurations in bold
+have it, so every start keeps its released layout. The six others keep a
+register block that loses an event between ``clk_lite`` edges when the
+next ``clk`` edge is the first to sample ``rst_n`` low (rle_slice
+interface, section Requests that meet). Releases 1.10 and 1.11 rebuilt
+the final DEF of every start byte for byte but that of ``rle_slice-eco2``
+(Open items). Each run named above gave SIGNOFF PASS under the release bars,
+which hold its figures to the sign-off record, and
+every own check passed. The rle_slice interface gives each configuration's
+registers, resets and interrupts, and the integration notes its outline,
+pins and hand-off views.
+
+Targets and results of release 1.11
+-----------------------------------
+
+Each column's figures are from the sign-off report and own checks of the
+run in its heading. Estimates rest on the memories' typical-only timing
+views or on the memory power that the limits assume.
+
+.. csv-table::
+   :header: Target, Limit, "``rle_slice-eco3``, release-1.10-eco3", "``rle_slice-900-eco1``, release-1.11-900-eco1", "``rle_slice-x4-eco1``, release-1.10-x4-eco1", "``rle_slice-rf-eco4``, release-1.10-rf-eco4"
+   :widths: 20, 16, 16, 16, 16, 16
+
+   "Clock ``clk``, ``clk_lite``", , "1.25, 2.5 ns", "1.111, 2.222 ns", "1.25, 2.5 ns", "1.25, 2.5 ns"
+   "Setup slack at SS, 5% OCV, ``func`` and ``shift``", >= 0 ps, "+64.6, +6,577.7 ps", "+30.7, +6,556.0 ps", "+48.7, +6,559.1 ps", "+163.2, +6,564.4 ps"
+   "Hold slack at SS and FF, both modes", >= 0 ps, "+40.1, +11.6 ps", "+41.3, +16.1 ps", "+40.8, +14.8 ps", "+39.0, +13.3 ps"
+   "Uncertainty, setup and hold", "40 ps core, 80 ps control; 8 ps", as limited, as limited, as limited, as limited
+   "Port budgets: ``s_axis``, ``m_axis``, AXI4-Lite; scan", "450, 600, 1,100 ps; 3.0 ns", met, met, met, met
+   "Die area, fixed at 50% starting utilization", "24,021 to 24,022 um2; x4: 26,289 to 26,290; rf: 23,260 to 23,261", "24,021.5 um2", "24,021.5 um2", "26,289.2 um2", "23,260.1 um2"
+   "Utilization of the core, routed", , 53.01%, 52.42%, 52.36%, 52.37%
+   "Macro area as placed", "at least 3,357 um2; rf: 2,715 um2", "3,357.4 um2", "3,357.4 um2", "3,357.4 um2", "2,715.3 um2"
+   "Placed standard cells", "about 50,000 (plan)", "56,771", "56,299", "63,402", "58,506"
+   "Unapproved instances, every netlist", 0, 0, 0, 0, 0
+   "SLVT share of instances", at most 35%, 0%, 1.34%, 0%, 0%
+   "Static IR drop, worst rail", at most 2%, 1.39% (estimate), 1.47% (estimate), 1.55% (estimate), 1.30% (estimate)
+   "DRC and router violations", 0, 0 and 0, 0 and 0, 0 and 0, 0 and 0
+   "Lanes", 2 to 4, 2, 2, 4, 2
+   "Cycles a full window", "1,024/lanes + 32: 544; x4: 288", 522, 522, 266, 522
+   "Latency without contention", "512/lanes + 24: 280; x4: 152 cycles", 277, 277, 149, 277
+   "ECO: cells added, removed, moved, resized; nets rerouted", "at most 0, 0, 0, 0; 120 (eco3, rf-eco4), and 1,500, 146 (x4: 177), 0 (eco1)", "0, 0, 0, 0; 76", "1,347, 146, 0, not kept; 2,273", "1,426, 177, 0, not kept; 2,303", "0, 0, 0, 0; 62"
+   "Spare reach", "eco3: 25 um; rf-eco4: 20 um", 22.41 um, no spares, no spares, 19.23 um
+   "Coverage of lines and branches; mutants", "90%; 26 of 30 and 14 of 20", "99.23%, 98.39%; 29 and 20", "99.23%, 98.38%; 29 and 20", "99.36%, 99.03%; 28 and 20", "99.24%, 98.08%; 29 and 20"
+   "No control output unknown after reset, and no assertion from power-up (own check), final netlist", pass, pass, pass, pass, pass
+
+Power at TT on the workload is 57.519, 62.2, 59.6 and 46.276 mW, in the
+columns' order (estimates, most of it the memories'). The release bars
+hold every sign-off limit, the locked goals and the ECOs' own targets,
+and every one passed in each run.
+
+Open items of release 1.11
+--------------------------
+
+None of these fails a limit. Each is listed with its figure, its cause and
+the record that holds it.
+
+* **Setup aim of the four-lane ECO missed.** ``rle_slice-x4-eco1`` has
+  +48.7 ps against the aim of +56.1 ps (release 1.3 less 10 ps), after the
+  tries of the run record *Stripe length queue ECO for release 1.4*. The
+  limit is an ``s_axis`` input into ``u_in_stage`` behind hold buffers,
+  start cells that the ECO may not move or size.
+* **Thinnest margins.** Hold at FF is +11.6 ps in ``rle_slice-eco3`` (a
+  scan link), +13.3 ps in ``rle_slice-rf-eco4`` (``s_axis``
+  inputs), +16.1 and +14.8 ps on scan links in the 900 MHz and four-lane
+  ECOs. The port skew of ``clk`` in ``rle_slice-eco3`` is 61.5 ps against
+  62.5 ps, since its spare flops hang on ungated leaves and are clocked
+  early (run record *Spare cells and the metal-only ECO for release 1.5*).
+* **Two extractions.** The layout tool's extraction, on which every
+  repair but that of the 900 MHz ECO is judged and the hand-off models and
+  SPEF of every configuration are made, takes no via resistance from
+  the kit's RC settings and differs from sign-off's on the same wires in both directions. On the
+  final database of ``rle_slice-900-eco1`` in release 1.10 it read a path
+  of the ECO 21.5 ps faster and a start path 13.5 ps slower (run record
+  *Release 1.11*). The 900 MHz ECO repairs setup and hold on
+  sign-off's extraction and hold once more on the layout tool's, whose
+  timing reads that layout at +6.2 ps of setup where sign-off reads
+  +30.7 ps. The other configurations keep repair margins set on the
+  layout tool's timing, and their sign-off figures pass with them.
+* **The product's spare cost.** In ``rle_slice-eco3`` a spare gate within
+  25 um costs up to 121.0 ps at SS, so 636 of the 10,595 ``clk`` endpoints
+  (6.00%) cannot take one (run release-1.10-eco3, ``make spare-cost
+  ECO=eco3``). The product keeps its repair margins so that its layout
+  rebuilds byte for byte. ``rle_slice-rf-eco4`` has no such endpoint. The
+  event hold took ``rle_slice-eco3`` to 37 spare gates, one more than the
+  plan of release 1.5 for the queue-not-empty interrupt alone.
+* **The product's start rebuilt on another machine.** ``rle_slice-eco2``
+  rebuilds with a final DEF that differs from the hash of releases 1.5 to
+  1.9, with 0.03 um2 less cell area, for a cause not traced. The metal-only
+  change of ``rle_slice-eco3`` is made and signed off on the database as
+  rebuilt (rle_slice integration notes, section Spare cells and the
+  queue-not-empty interrupt; run record *Release 1.10*).
+* **Estimates.** Power, IR drop and the memory paths rest on the memories'
+  typical-only timing views and on the power that the limits assume beside
+  their Liberty (18.0 mW of ``rle_slice-rf-eco4``'s figure). The 900 MHz
+  drop with the memory power scaled by the clock is given by ``make
+  ir-estimate GRADE=900`` (rle_slice integration notes).
+* **Open bench cases of the queue-full interrupt.** The random reads of
+  QUEUE_FULL_IRQ during traffic still see the level only at 0, and the
+  phase with the queue held full has empty stripes only. The aliases are
+  accessed in one run, without those with only bit 6 or only bit 7 set
+  for the other registers. Each partial overlap of the resets is placed at
+  one alignment, the resets in the random phase are fixed by one seed, and
+  three new checks have no fault of their own (rle_slice verification,
+  section Queue-full interrupt (rle_slice-rf-eco4)).
+* **Power-up.** The power-up run places one reset, both together. From
+  random two-state values with the resets released, the frozen patch
+  builder's gap-list assertion fires before the first reset. The two-state
+  bench never reaches the armed checks before their reset, so
+  ``rle_slice-rf-eco4`` has 613 of 625 branches (rle_slice verification,
+  section Four-state check from power-up).
+* **Interrupt events near rst_n.** The six configurations that no chip
+  takes keep the released register block, which loses an event between
+  ``clk_lite`` edges when the next ``clk`` edge is the first to sample
+  ``rst_n`` low. The directed test places each case once, at the minimum
+  ``rst_n`` length with ``s_axil_aresetn`` high, and the benches of
+  ``rle_slice-900-eco1`` and ``rle_slice-x4-eco1`` judge ``irq`` at exact
+  edges only in that test (rle_slice verification, section Interrupt
+  events near rst_n).
+* **Other bench cases.** The wrap of a stripe length at 2\ :sup:`32` is not
+  simulated, and the file model does not check the first edge of a run
+  (rle_slice verification, section Known weaknesses).
+* **Packer cases that no input reaches.** The packer's ``lead[0]`` mutant
+  survives at both lane counts, and its 33-byte segment path is reached by
+  no input. The argument is reasoned from the RTL, and an assertion in the
+  four-lane bench guards it (rle_slice verification, section Segments of 33
+  bytes). At four lanes a patch-builder mutant is caught only by the
+  derivative's own bench, and release-1.10-x4-eco1 drew it (28 of 30,
+  where its record run drew 29).
+* **Keep-out.** The abstract gives the footprint on the OVERLAP layer,
+  which the kit's technology LEF leaves undefined, so the chip's technology
+  LEF must define it. One layout tool moves the chip's cells out of the
+  keep-out in detailed placement unless they are fixed first. Routing in
+  the keep-out was not tried (rle_slice integration notes, section
+  Keep-out).
+* **Shift models.** The ``scan_en`` arcs of the shift timing models rest on
+  the layout's own timing, since sign-off holds ``scan_en`` constant in
+  both modes.

@@ -897,6 +897,83 @@ those of stock blocks. Area is standard-cell area.
      - 0
      - 63,402
      - 9,947.8
+   * - trace-1.9-900-eco1
+     - 77b1909
+     - 2
+     - functional ECO at 900 MHz of release 1.9 rebuilt on its start, final DEF equal to release 1.9's; its path into ``u_csr.length_entry[0][20]`` timed on the open extractor's wires
+     - +13.0
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - trace-1.10-900-eco1
+     - 1b2f3c3
+     - 2
+     - final database of release-1.10-900-eco1 timed on the layout tool's and the open extractor's wires (+22.4 ps on the latter)
+     - +16.4
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 56,245
+     - 8,796.5
+   * - fix-1.11-900-eco1a
+     - c22db50
+     - 2
+     - functional ECO at 900 MHz repaired on the open extractor's wires (+29.9 ps on them)
+     - +6.2
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - record-1.11-900-eco1-first
+     - c22db50
+     - 2
+     - the same, sign-off record, PASS; own checks FAIL (views check: ``scan_in[7]`` hold 0.3 ps over its budget at FF), stopped after it
+     - +30.7
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - not kept
+     - 8,800.1
+   * - fix-1.11-900-eco1b
+     - working tree before c29dfed
+     - 2
+     - the same with hold repaired once more on the layout tool's wires, ``signoff run --only slack,electrical`` PASS, views check PASS
+     - +30.7
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 56,299
+     - not kept
+   * - record-1.11-900-eco1
+     - c29dfed
+     - 2
+     - the same, sign-off record, PASS, own checks PASS
+     - +30.7
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 56,299
+     - 8,800.3
+   * - release-1.11-900-eco1
+     - 3dffc2b
+     - 2
+     - ECO at 900 MHz repaired on sign-off's extraction and hold again on the layout tool's, rebuilt from synthesis, sign-off with release bars, PASS, own checks PASS
+     - +30.7
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 56,299
+     - 8,800.3
 
 Records
 -------
@@ -963,3 +1040,8 @@ Records
   the rebuilt start of the product, the record and release runs of the four
   configurations that a chip takes, and CI with mutants and coverage on
   them.
+* *Release 1.11* (``release_1_11.rst``): the slower path of the 900 MHz
+  ECO traced to its placement and to the repair's extraction, the repair
+  on the open extractor's wires, the views check that failed on the first
+  record run and the hold pass that mended it, and the record and release
+  runs of ``rle_slice-900-eco1``.
